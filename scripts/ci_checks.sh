@@ -32,6 +32,7 @@ step part-early make part-gplace-early
 step part-floorplan make part-gplace-floorplan
 step floorplan-bad-input sh tests/cases/check_floorplan_bad/run.sh
 step cells-bad-input sh tests/cases/check_cells_bad/run.sh
+step reset-sim-bad-input sh tests/cases/reset_sim_bad/run.sh
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
