@@ -60,7 +60,8 @@ First review
      - TAP, test-control and BIST-start flops reset asynchronously by
        ``tap_trst_n``, unscanned
      - four-state reset simulation with test_clk stopped
-     - not built yet
+     - ``scripts/reset_sim.py`` passes on the synthesized netlists; to be
+       repeated on the final ones
    * - DR-6
      - Column selectors switched by scan_en release columns at different times,
        so core_clk pulse counts differ by up to seven between columns.

@@ -388,3 +388,22 @@ a scan shift simulation through every chain on the final netlist, a four-state
 reset simulation, flat timing across the hierarchy, insertion delay and skew,
 SLVT share, utilization and channel widths, chain balance and lockup latches,
 and both IR scenarios.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Script
+     - What it holds
+   * - ``scripts/check_floorplan.py``
+     - utilization, keep-outs, pin sides and layers, macro orientation, scan
+       flops and clock-gate test enables, routing layers
+   * - ``scripts/check_cells.py``
+     - SLVT share at most 32%, placed cells at most 10% over the plan
+   * - ``scripts/reset_sim.py``
+     - Icarus, four-state: with ``test_clk`` stopped and ``tap_trst_n`` low,
+       both resets at their minimum length, every control output of
+       ``ce_part`` and ``ce_top`` is known for 600 cycles from the end of reset
+       (TLAST counts only with TVALID)
+
+Each of them is run once in CI on a bad input (``tests/cases/*_bad``) and must
+fail there.
