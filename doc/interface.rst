@@ -42,7 +42,9 @@ Clocks and resets
 Each reset is asserted asynchronously into a two-flop synchronizer of its
 domain and released on that domain's clock. All other flops of the domain use
 the synchronized reset synchronously, except the TAP, which ``tap_trst_n``
-resets asynchronously.
+resets asynchronously. A partition registers its ``rst_n`` and hands each unit
+its own copy, so the partition's logic enters and leaves reset two cycles after
+the port.
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +237,17 @@ until the clear ends. FACTOR_START while busy is ignored and sets ERR_ACCESS;
 when idle it factors all eight pilots from the active set and the present
 covariances, as at a slot start.
 
-A partition takes a covariance access ahead of a waiting SOS beat: ``pil_tready``
-stays low while ``cfg_req`` is high for a MATRIX address.
+A partition takes a configuration access ahead of a waiting SOS beat. Its
+``pil_tready`` is a register and is low in every cycle that follows a cycle with
+``cfg_req`` high. A beat accepted in the cycle ``cfg_req`` rises
+is held inside the partition until the access has been acknowledged.
 
 Status and noise variance (partition)
 -------------------------------------
 
-``stat_busy`` is STATUS.BUSY. ``stat_done`` is high for one cycle when a slot's
-covariance update ends. ``stat_error`` is the OR of the error flags.
+``stat_busy`` is STATUS.BUSY and ``stat_done`` is high for one cycle when a slot's
+covariance update ends. Both are registered and so follow one cycle late.
+``stat_error`` is the OR of the error flags.
 
 ``nv_valid`` is high for one cycle with the new noise variance on
 ``nv_value[15:0]``, which the partition stores in SHD_SIGMA2.

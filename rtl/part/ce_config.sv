@@ -4,7 +4,7 @@ module ce_config (
   input  logic              clk,
   input  logic              rst_n,
 
-  // configuration bus
+  // configuration bus, registered at the partition's edge
   input  logic              cfg_req,
   input  logic              cfg_we,
   input  logic [11:0]       cfg_addr,
@@ -26,7 +26,7 @@ module ce_config (
 
   // error events
   input  logic              set_pivot,
-  input  logic              set_sat,
+  input  logic [3:0]        set_sat,
   input  logic              set_framing,
   input  logic              set_sigma,
   output logic              error,
@@ -40,7 +40,8 @@ module ce_config (
   output logic [2:0]        active_nre,
   output logic [2:0]        active_shift,
   output logic [15:0]       active_seed,
-  output logic [15:0]       active_sigma2,
+  output logic [15:0]       active_sig,
+  output logic              sigma_low,
   output logic [19:0][2:0]  cov_pilot,
   output logic [19:0]       cov_member,
   output logic [19:0]       cov_serve,
@@ -70,6 +71,8 @@ module ce_config (
   logic [2:0]        act_shift;
   logic [15:0]       act_seed;
   logic [15:0]       act_sigma2;
+  logic [15:0]       act_sig;
+  logic              act_low;
   logic [10:0]       act_cov [20];
   logic              active_valid;
   logic              err_pivot;
@@ -90,7 +93,6 @@ module ce_config (
 
   state_t      state;
   logic [1:0]  wait_count;
-  logic [31:0] read_value;
 
   logic        is_matrix;
   logic [4:0]  matrix;
@@ -110,34 +112,34 @@ module ce_config (
   assign register_access = start_access && !matrix_valid;
   assign refused         = start_access && matrix_valid && busy;
 
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start_access) begin
+          state_next = (matrix_valid && !busy) ? READ_WAIT : ACK;
+        end
+      end
+      READ_WAIT: if (wait_count == 2'(RAM_LATENCY - 1)) state_next = MERGE;
+      MERGE:     state_next = cfg_we ? WRITE : ACK;
+      WRITE:     state_next = ACK;
+      ACK:       state_next = RELEASE;
+      RELEASE:   if (!cfg_req) state_next = IDLE;
+      default:   state_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
       wait_count <= 2'd0;
+      cfg_ack    <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start_access) begin
-            if (matrix_valid && !busy) begin
-              state      <= READ_WAIT;
-              wait_count <= 2'd0;
-            end else begin
-              state <= ACK;
-            end
-          end
-        end
-        READ_WAIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'(RAM_LATENCY - 1)) begin
-            state <= MERGE;
-          end
-        end
-        MERGE:   state <= cfg_we ? WRITE : ACK;
-        WRITE:   state <= ACK;
-        ACK:     state <= RELEASE;
-        RELEASE: if (!cfg_req) state <= IDLE;
-        default: state <= IDLE;
-      endcase
+      state      <= state_next;
+      wait_count <= (state == READ_WAIT) ? wait_count + 2'd1 : 2'd0;
+      cfg_ack    <= (state_next == ACK);
     end
   end
 
@@ -190,18 +192,19 @@ module ce_config (
     endcase
   end
 
+  // Read data goes straight to the port from this register and is zero
+  // outside the acknowledge cycle.
   always_ff @(posedge clk) begin
-    if (register_access) begin
-      read_value <= cfg_we ? 32'd0 : register_value;
-    end else if (refused) begin
-      read_value <= 32'd0;
-    end else if (state == MERGE) begin
-      read_value <= cfg_we ? 32'd0 : (entry[0] ? ram_rdata[entry[1]][63:32] : ram_rdata[entry[1]][31:0]);
+    if (!rst_n) begin
+      cfg_rdata <= 32'd0;
+    end else if (register_access && !cfg_we) begin
+      cfg_rdata <= register_value;
+    end else if (state == MERGE && !cfg_we) begin
+      cfg_rdata <= entry[0] ? ram_rdata[entry[1]][63:32] : ram_rdata[entry[1]][31:0];
+    end else begin
+      cfg_rdata <= 32'd0;
     end
   end
-
-  assign cfg_ack   = (state == ACK);
-  assign cfg_rdata = (state == ACK) ? read_value : 32'd0;
 
   // register writes
   logic write_register;
@@ -247,6 +250,8 @@ module ce_config (
       act_shift    <= 3'd0;
       act_seed     <= 16'd0;
       act_sigma2   <= 16'd0;
+      act_sig      <= 16'd0;
+      act_low      <= 1'b0;
       active_valid <= 1'b0;
       for (int c = 0; c < 20; c++) begin
         act_cov[c] <= 11'd0;
@@ -256,6 +261,8 @@ module ce_config (
       act_shift    <= shd_shift;
       act_seed     <= shd_seed;
       act_sigma2   <= shd_sigma2;
+      act_sig      <= (shd_sigma2 < 16'd4) ? 16'd4 : shd_sigma2;
+      act_low      <= (shd_sigma2 < 16'd4);
       active_valid <= 1'b1;
       for (int c = 0; c < 20; c++) begin
         act_cov[c] <= shd_cov[c];
@@ -268,7 +275,8 @@ module ce_config (
   assign active_nre    = act_nre;
   assign active_shift  = act_shift;
   assign active_seed   = act_seed;
-  assign active_sigma2 = act_sigma2;
+  assign active_sig    = act_sig;
+  assign sigma_low     = act_low;
 
   always_comb begin
     for (int c = 0; c < 20; c++) begin
@@ -288,8 +296,27 @@ module ce_config (
   assign factor_start  = control_write && cfg_wdata[0] && !busy;
 
   // sticky flags; a new event wins over a clear in the same cycle
+  // The units' events are registered first and so land a cycle later.
   logic error_clear;
   logic set_access;
+  logic pivot_q;
+  logic [3:0] sat_q;
+  logic framing_q;
+  logic sigma_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_q   <= 1'b0;
+      sat_q     <= 4'd0;
+      framing_q <= 1'b0;
+      sigma_q   <= 1'b0;
+    end else begin
+      pivot_q   <= set_pivot;
+      sat_q     <= set_sat;
+      framing_q <= set_framing;
+      sigma_q   <= set_sigma;
+    end
+  end
 
   assign error_clear = control_write && cfg_wdata[1];
   assign set_access  = refused || (control_write && cfg_wdata[0] && busy);
@@ -302,10 +329,10 @@ module ce_config (
       err_sigma   <= 1'b0;
       err_access  <= 1'b0;
     end else begin
-      err_pivot   <= set_pivot   || (err_pivot   && !error_clear);
-      err_sat     <= set_sat     || (err_sat     && !error_clear);
-      err_framing <= set_framing || (err_framing && !error_clear);
-      err_sigma   <= set_sigma   || (err_sigma   && !error_clear);
+      err_pivot   <= pivot_q   || (err_pivot   && !error_clear);
+      err_sat     <= (|sat_q)  || (err_sat     && !error_clear);
+      err_framing <= framing_q || (err_framing && !error_clear);
+      err_sigma   <= sigma_q   || (err_sigma   && !error_clear);
       err_access  <= set_access  || (err_access  && !error_clear);
     end
   end

@@ -7,9 +7,9 @@
 // for each word, every covariance of the pilot in index order. The dither
 // must follow covariance-major order, so the engine jumps the LFSR ahead:
 // 4 steps a word, 72 steps a learning covariance. One read-modify-write
-// takes 5 cycles (address, RAM and register, subtract-dither-shift-add,
-// saturate and write); words are never written twice in a slot, so no
-// forwarding is needed.
+// takes 5 cycles (address, two of RAM and register while the S and dither
+// part is formed, add, shift-saturate-write). Words are never written twice
+// in a slot, so no forwarding is needed.
 module ce_cov_update
   import ce_part_pkg::*;
 #(
@@ -213,11 +213,49 @@ module ce_cov_update
     end
   end
 
+  // S results: sigma^2 taken off the diagonal, then saturation into the window
+  // The active sigma^2 changes only at the start of a slot, so a local copy
+  // one cycle behind is exact during the update and keeps the clamp in the
+  // sequencer off the subtract.
+  logic [15:0]               sig_q;
+  logic                      result_valid [LANES];
+  logic [SLOT_BITS-1:0]      result_slot [LANES];
+  logic                      result_diagonal [LANES];
+  logic signed [39:0]        result_re [LANES];
+  logic signed [39:0]        result_im [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n || flush) begin
+        result_valid[lane] <= 1'b0;
+      end else begin
+        result_valid[lane] <= lane_res[lane].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sig_q <= sig;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_res[lane].valid) begin
+        logic [5:0] row_col;
+        row_col = entry_row_col(lane_res[lane].tag[5:0]);
+        result_slot[lane]     <= SLOT_BITS'(int'(lane_res[lane].tag[5:0]) % WINDOW);
+        result_diagonal[lane] <= (row_col[5:3] == row_col[2:0]);
+        result_re[lane]       <= (row_col[5:3] == row_col[2:0]) ? lane_res[lane].re - 40'(sig_q) : lane_res[lane].re;
+        result_im[lane]       <= lane_res[lane].im;
+      end
+    end
+  end
+
   always_comb begin
     arrive_slots = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_res[lane].valid) begin
-        arrive_slots[int'(lane_res[lane].tag[5:0]) % WINDOW] = 1'b1;
+      if (result_valid[lane]) begin
+        arrive_slots[result_slot[lane]] = 1'b1;
       end
     end
   end
@@ -234,15 +272,11 @@ module ce_cov_update
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_res[lane].valid) begin
-        logic [5:0]         row_col;
-        logic signed [39:0] diagonal;
-        row_col  = entry_row_col(lane_res[lane].tag[5:0]);
-        diagonal = lane_res[lane].re - 40'(sig);
-        if (row_col[5:3] == row_col[2:0]) begin
-          window[int'(lane_res[lane].tag[5:0]) % WINDOW] <= {16'd0, sat16(diagonal)};
+      if (result_valid[lane]) begin
+        if (result_diagonal[lane]) begin
+          window[result_slot[lane]] <= {16'd0, sat16(result_re[lane])};
         end else begin
-          window[int'(lane_res[lane].tag[5:0]) % WINDOW] <= {sat16(lane_res[lane].im), sat16(lane_res[lane].re)};
+          window[result_slot[lane]] <= {sat16(result_im[lane]), sat16(result_re[lane])};
         end
       end
     end
@@ -251,17 +285,10 @@ module ce_cov_update
   logic s_over;
 
   always_comb begin
-    logic [5:0] row_col;
-    s_over  = 1'b0;
-    row_col = '0;
+    s_over = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_res[lane].valid) begin
-        row_col = entry_row_col(lane_res[lane].tag[5:0]);
-        if (row_col[5:3] == row_col[2:0]) begin
-          s_over = s_over || over16(lane_res[lane].re - 40'(sig));
-        end else begin
-          s_over = s_over || over16(lane_res[lane].re) || over16(lane_res[lane].im);
-        end
+      if (result_valid[lane]) begin
+        s_over = s_over || over16(result_re[lane]) || (!result_diagonal[lane] && over16(result_im[lane]));
       end
     end
   end
@@ -333,9 +360,13 @@ module ce_cov_update
   assign step_size = 4'(shift_setting) + 4'd1;
 
   // modify: one word, four parts
+  // We form r + ((s - r + dither) >>> k) as (s + dither + r * 2**k - r) >>> k,
+  // so the RAM data meets a single carry chain. The part without r is ready
+  // while the read is under way.
   logic [1:0][31:0]        old_entries;
   logic [1:0][31:0]        s_entries;
-  logic signed [18:0]      sum_q [4];
+  logic signed [17:0]      seed_q [4];
+  logic signed [26:0]      wide_q [4];
   logic                    restart_q;
   logic [1:0][31:0]        new_entries;
   logic                    rmw_over;
@@ -344,38 +375,46 @@ module ce_cov_update
   assign s_entries   = {window[slot_odd], window[slot_even]};
 
   always_ff @(posedge clk) begin
-    if (rmw == R_MODIFY) begin
+    if (rmw == R_WAIT) begin
       restart_q <= !learning;
       for (int part = 0; part < 4; part++) begin
-        logic signed [15:0] r_value;
         logic signed [15:0] s_value;
         logic [15:0]        d_state;
-        logic signed [18:0] difference;
-        r_value = old_entries[part / 2][16 * (part % 2) +: 16];
         s_value = s_entries[part / 2][16 * (part % 2) +: 16];
         d_state = lfsr_jump(dither_cov, part);
-        difference = 19'(s_value) - 19'(r_value) + 19'(d_state & 16'((17'd1 << step_size) - 17'd1));
-        sum_q[part] <= 19'(r_value) + (difference >>> step_size);
+        seed_q[part] <= 18'(s_value) + 18'(d_state & 16'((17'd1 << step_size) - 17'd1)) + 18'sd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rmw == R_MODIFY) begin
+      for (int part = 0; part < 4; part++) begin
+        logic signed [15:0] r_value;
+        r_value = old_entries[part / 2][16 * (part % 2) +: 16];
+        wide_q[part] <= 27'(seed_q[part]) + (27'(r_value) <<< step_size) + 27'(~r_value);
       end
     end
   end
 
   always_comb begin
     logic signed [15:0] value;
+    logic signed [26:0] sum;
     logic [5:0]         row_col;
     rmw_over = 1'b0;
     for (int part = 0; part < 4; part++) begin
       row_col = entry_row_col(6'(2 * int'(rmw_word) + part / 2));
+      sum     = wide_q[part] >>> step_size;
       if (restart_q) begin
         value = s_entries[part / 2][16 * (part % 2) +: 16];
-      end else if (sum_q[part] > 19'sd32767) begin
+      end else if (sum > 27'sd32767) begin
         value    = 16'sh7fff;
         rmw_over = 1'b1;
-      end else if (sum_q[part] < -19'sd32768) begin
+      end else if (sum < -27'sd32768) begin
         value    = 16'sh8000;
         rmw_over = 1'b1;
       end else begin
-        value = sum_q[part][15:0];
+        value = sum[15:0];
       end
       if ((part % 2 == 1) && (row_col[5:3] == row_col[2:0])) begin
         value = 16'sd0;
@@ -504,6 +543,12 @@ module ce_cov_update
     end
   end
 
-  assign err_sat = s_over || ((rmw == R_WRITE) && rmw_over);
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      err_sat <= 1'b0;
+    end else begin
+      err_sat <= s_over || ((rmw == R_WRITE) && rmw_over);
+    end
+  end
 
 endmodule

@@ -77,7 +77,9 @@ module ce_filter_engine
 );
 
   localparam int RAM_LATENCY = 3;
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 10;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS  = $clog2(QUEUE_DEPTH + 2 * RAM_LATENCY + 1);
   localparam int OWNER_BITS  = (LANES > 2) ? 2 : 1;
 
   localparam logic [1:0] STAGE_W = 2'd1;
@@ -113,6 +115,8 @@ module ce_filter_engine
     logic                  a_from_y;
     logic signed [16:0]    a_re;
     logic signed [16:0]    a_im;
+    logic                  negate_re;
+    logic                  negate_im;
     logic                  b_power;
     logic [2:0]            b_index;
     logic [OWNER_BITS-1:0] b_owner;
@@ -157,6 +161,7 @@ module ce_filter_engine
     logic       pilot;
     logic       select;
     logic [7:0] address;
+    logic [9:0] word;
   } described_t;
 
   function automatic described_t describe(input gen_t at, input logic [2:0] at_row, input logic [2:0] at_term);
@@ -245,6 +250,7 @@ module ce_filter_engine
     result.step.half = entry[0];
     result.select    = entry[1];
     result.address   = 8'(matrix) * 8'd9 + 8'(entry[5:2]);
+    result.word      = {matrix, entry[5:1]};
     return result;
   endfunction
 
@@ -266,6 +272,7 @@ module ce_filter_engine
   logic       step_pilot;
   logic       step_select;
   logic [7:0] step_address;
+  logic [9:0] step_word;
 
   assign step         = current.step;
   assign step_ram     = current.ram;
@@ -273,63 +280,65 @@ module ce_filter_engine
   assign step_pilot   = current.pilot;
   assign step_select  = current.select;
   assign step_address = current.address;
+  assign step_word    = current.word;
 
-  // reuse of the last word read
+  // Reuse of the last word read. Words are compared by matrix and entry
+  // rather than by RAM address, which is the same test without the multiply
+  // on the path to the arbiter.
   logic       last_read_valid;
-  logic       last_select;
-  logic [7:0] last_address;
+  logic [9:0] last_word;
   logic       step_reuse;
 
-  assign step_reuse = last_read_valid && (last_select == step_select) && (last_address == step_address);
+  assign step_reuse = last_read_valid && (last_word == step_word);
 
   // queue credit
+  // The backlog counts the steps fetched and not yet issued, those in the
+  // fetch pipe included, and is kept as a register so that the credit does
+  // not wait for an adder.
   logic [RAM_LATENCY-1:0] pipe_valid;
   logic [RAM_LATENCY-1:0] pipe_pair;
-  logic [3:0]             queue_count;
-  logic [3:0]             in_flight;
+  logic [COUNT_BITS-1:0]  backlog;
   logic                   credit;
   logic                   credit_pair;
 
-  always_comb begin
-    in_flight = 4'd0;
-    for (int stage = 0; stage < RAM_LATENCY; stage++) begin
-      in_flight = in_flight + 4'(pipe_valid[stage]) + 4'(pipe_pair[stage]);
-    end
-  end
+  logic [COUNT_BITS-1:0]  backlog_hold;
+  logic [COUNT_BITS-1:0]  backlog_fetch;
 
-  assign credit      = (queue_count + in_flight) < 4'(QUEUE_DEPTH);
-  assign credit_pair = (queue_count + in_flight) < 4'(QUEUE_DEPTH - 1);
+  assign credit      = backlog < COUNT_BITS'(QUEUE_DEPTH);
+  assign credit_pair = backlog < COUNT_BITS'(QUEUE_DEPTH - 1);
 
   assign ram_request   = step_valid && step_ram && !step_reuse && credit;
   assign ram_select    = step_select;
-  assign ram_backlog   = queue_count + in_flight;
+  assign ram_backlog   = (backlog > COUNT_BITS'(15)) ? 4'd15 : 4'(backlog);
   assign ram_address   = step_address;
   assign pilot_request = step_valid && step_pilot && credit;
   assign pilot_address = {pilot_q, subband_q};
 
+  // The grant arrives late through the arbiter, so everything that follows
+  // an advance is worked out without it and only selected by it.
   logic advance;
+  logic pair_ready;
   logic pair;
 
-  assign advance = step_valid && credit
-                && (step_pilot ? pilot_grant : (!step_ram || step_reuse || ram_grant))
-                && !(gen == G_H_WAIT);
-  assign pair    = advance && row_continues && credit_pair
-                && (following.select == step_select) && (following.address == step_address);
+  assign advance    = step_valid && credit
+                   && (step_pilot ? pilot_grant : (!step_ram || step_reuse || ram_grant))
+                   && !(gen == G_H_WAIT);
+  assign pair_ready = row_continues && credit_pair && (following.word == step_word);
+  assign pair       = advance && pair_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || gen == G_LOAD_Y) begin
       last_read_valid <= 1'b0;
     end else if (advance && step_ram && !step_reuse) begin
       last_read_valid <= 1'b1;
-      last_select     <= step_select;
-      last_address    <= step_address;
+      last_word       <= step_word;
     end
   end
 
   // program sequence; after a pair the second step decides what comes next
   logic [2:0] done_term;
 
-  assign done_term = pair ? following_term : term;
+  assign done_term = pair_ready ? following_term : term;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -506,16 +515,14 @@ module ce_filter_engine
     result.b_owner  = from.b_owner;
     result.b_need   = from.b_need;
     result.tag      = from.tag;
-    result.a_re     = entry_re;
-    result.a_im     = entry_im;
+    result.a_re      = entry_re;
+    result.a_im      = entry_im;
+    result.negate_re = 1'b0;
+    result.negate_im = 1'b0;
     case (from.a_source)
       A_RAM: begin
-        if (from.a_negate) begin
-          result.a_re = -entry_re;
-        end
-        if (from.a_negate != from.a_conjugate) begin
-          result.a_im = -entry_im;
-        end
+        result.negate_re = from.a_negate;
+        result.negate_im = (from.a_negate != from.a_conjugate);
       end
       A_POWER: begin
         result.a_re = 17'sd1 <<< (6'd10 + 6'(el_q));
@@ -539,15 +546,16 @@ module ce_filter_engine
   assign incoming_second = resolve(arrive_second, arrive_word);
 
   // queue
-  queued_t    queue [QUEUE_DEPTH];
-  logic [2:0] queue_read;
-  logic [2:0] queue_write;
-  logic [2:0] queue_write_next;
-  logic       push;
-  logic       pop;
+  queued_t               queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_write_next;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic                  push;
+  logic                  pop;
 
-  function automatic logic [2:0] wrap(input logic [2:0] index);
-    return (index == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  function automatic logic [QUEUE_BITS-1:0] wrap(input logic [QUEUE_BITS-1:0] index);
+    return (index == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
   assign push             = arrive_valid && !arrive.load_y;
@@ -555,9 +563,9 @@ module ce_filter_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      queue_read  <= 3'd0;
-      queue_write <= 3'd0;
-      queue_count <= 4'd0;
+      queue_read  <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
     end else begin
       if (push) begin
         queue_write <= arrive_pair ? wrap(queue_write_next) : queue_write_next;
@@ -565,7 +573,18 @@ module ce_filter_engine
       if (pop) begin
         queue_read <= wrap(queue_read);
       end
-      queue_count <= queue_count + 4'(push) + 4'(push && arrive_pair) - 4'(pop);
+      queue_count <= queue_count + COUNT_BITS'(push) + COUNT_BITS'(push && arrive_pair) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign backlog_hold  = backlog - COUNT_BITS'(pop) - COUNT_BITS'(arrive_valid && arrive.load_y);
+  assign backlog_fetch = backlog_hold + COUNT_BITS'(1) + COUNT_BITS'(pair_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      backlog <= '0;
+    end else begin
+      backlog <= advance ? backlog_fetch : backlog_hold;
     end
   end
 
@@ -595,7 +614,7 @@ module ce_filter_engine
   logic               b_ready;
 
   assign head       = queue[queue_read];
-  assign head_valid = (queue_count != 4'd0);
+  assign head_valid = (queue_count != '0);
   logic               bypass;
 
   // A result of this lane that is being written now is forwarded, which
@@ -621,8 +640,10 @@ module ce_filter_engine
       lane_op.a_re = 17'(signed'(zfile[head.b_index][15:0]));
       lane_op.a_im = 17'(signed'(zfile[head.b_index][35:20]));
     end else begin
-      lane_op.a_re = head.a_re;
-      lane_op.a_im = head.a_im;
+      lane_op.a_re      = head.a_re;
+      lane_op.a_im      = head.a_im;
+      lane_op.negate_re = head.negate_re;
+      lane_op.negate_im = head.negate_im;
     end
     if (head.b_power) begin
       lane_op.b_re = 20'sd1 <<< (6'd12 + 6'(el_q));
@@ -676,15 +697,26 @@ module ce_filter_engine
     end
   end
 
-  // rows of h
-  assign row_write     = lane_res.valid && lane_res.tag[11];
-  assign row_buffer    = lane_res.tag[5];
-  assign row_index     = lane_res.tag[2:0];
-  assign row_value     = {sat16(lane_res.im), sat16(lane_res.re)};
-  assign row_saturated = lane_res.tag[3] || over16(lane_res.re) || over16(lane_res.im);
-
-  assign err_sat = lane_res.valid && (lane_res.tag[11] ? (over16(lane_res.re) || over16(lane_res.im))
+  // rows of h, formatted and registered on their way to the estimate output
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      row_write <= 1'b0;
+      err_sat   <= 1'b0;
+    end else begin
+      row_write <= lane_res.valid && lane_res.tag[11];
+      err_sat   <= lane_res.valid && (lane_res.tag[11] ? (over16(lane_res.re) || over16(lane_res.im))
                                                         : result_over);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_res.valid && lane_res.tag[11]) begin
+      row_buffer    <= lane_res.tag[5];
+      row_index     <= lane_res.tag[2:0];
+      row_value     <= {sat16(lane_res.im), sat16(lane_res.re)};
+      row_saturated <= lane_res.tag[3] || over16(lane_res.re) || over16(lane_res.im);
+    end
+  end
 
   // results still to come
   logic [2:0] pending;
@@ -698,9 +730,9 @@ module ce_filter_engine
   end
 
   assign outstanding = (pending != 3'd0);
-  assign z_busy      = (gen != G_IDLE && gen != G_H_WAIT && gen != G_H_MAC) || (in_flight != 4'd0)
+  assign z_busy      = (gen != G_IDLE && gen != G_H_WAIT && gen != G_H_MAC) || (pipe_valid != '0)
                     || head_valid;
   assign generating  = (gen != G_IDLE) && (gen != G_H_WAIT) && (gen != G_H_MAC);
-  assign h_busy      = (gen == G_H_WAIT) || (gen == G_H_MAC) || (in_flight != 4'd0) || head_valid;
+  assign h_busy      = (gen == G_H_WAIT) || (gen == G_H_MAC) || (pipe_valid != '0) || head_valid;
 
 endmodule

@@ -43,7 +43,19 @@ module ce_inverter
   output logic               err_sat
 );
 
-  localparam int RAM_LATENCY = 3;
+  // Requests go out through our own register, so read data arrives four
+  // cycles after a request is decided.
+  localparam int READ_LATENCY = 4;
+
+  // The last term of a column sum may issue once the pivot unit announces the
+  // next leading one, which is then readable within LEAD_NOTICE cycles. The
+  // result cannot return sooner than through the op register and a lane.
+  localparam int LEAD_NOTICE      = 3;
+  localparam int LANE_LATENCY_MIN = 5;
+
+  if (LANE_LATENCY_MIN + 1 < LEAD_NOTICE) begin : g_lead_check
+    $error("a column sum could return before the leading one it is rounded with");
+  end
 
   typedef enum logic [3:0] {
     IDLE,
@@ -72,6 +84,16 @@ module ce_inverter
     KIND_U,
     KIND_VN
   } kind_t;
+
+  // The reset port arrives late in the cycle and fans out to most of the
+  // flops here, so it is taken through a flop of our own first. The inverter
+  // then leaves reset one cycle after the rest of the partition, long before
+  // it can be started.
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
 
   state_t state;
   logic [2:0] pilot;
@@ -121,107 +143,117 @@ module ce_inverter
 
   assign matrix_base = 8'(member) * 8'd9;
 
-  logic [RAM_LATENCY-1:0] pipe_valid;
-  logic [RAM_LATENCY-1:0] pipe_first;
-  logic [RAM_LATENCY-1:0] pipe_last;
-  logic [RAM_LATENCY-1:0] pipe_zero;
-  logic [RAM_LATENCY-1:0][3:0] pipe_step;
+  logic [READ_LATENCY-1:0]      pipe_valid;
+  logic [READ_LATENCY-1:0]      pipe_first;
+  logic [READ_LATENCY-1:0]      pipe_last;
+  logic [READ_LATENCY-1:0]      pipe_zero;
+  logic [READ_LATENCY-1:0][3:0] pipe_step;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (reset || flush) begin
       pipe_valid <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[RAM_LATENCY-2:0], sum_read};
+      pipe_valid <= {pipe_valid[READ_LATENCY-2:0], sum_read};
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_first <= {pipe_first[RAM_LATENCY-2:0], sum_first};
-    pipe_last  <= {pipe_last[RAM_LATENCY-2:0], sum_last};
-    pipe_zero  <= {pipe_zero[RAM_LATENCY-2:0], !any_member};
-    pipe_step  <= {pipe_step[RAM_LATENCY-2:0], sum_step};
+    pipe_first <= {pipe_first[READ_LATENCY-2:0], sum_first};
+    pipe_last  <= {pipe_last[READ_LATENCY-2:0], sum_last};
+    pipe_zero  <= {pipe_zero[READ_LATENCY-2:0], !any_member};
+    pipe_step  <= {pipe_step[READ_LATENCY-2:0], sum_step};
   end
 
-  logic        data_valid;
-  logic        data_first;
-  logic        data_last;
-  logic [3:0]  data_step;
+  // read data register
+  logic             data_valid;
+  logic             data_first;
+  logic             data_last;
+  logic [3:0]       data_step;
   logic [1:0][63:0] data;
+  logic [3:0]       data_diagonal;
+  logic             reads_pending;
 
-  assign data_valid = pipe_valid[RAM_LATENCY-1];
-  assign data_first = pipe_first[RAM_LATENCY-1];
-  assign data_last  = pipe_last[RAM_LATENCY-1];
-  assign data_step  = pipe_step[RAM_LATENCY-1];
-  assign data[0]    = pipe_zero[RAM_LATENCY-1] ? 64'd0 : ram_rdata[0];
-  assign data[1]    = pipe_zero[RAM_LATENCY-1] ? 64'd0 : ram_rdata[1];
-
-  // diagonal sums
-  logic signed [21:0] diag_sum [8];
-  logic [2:0]         diag_index [2];
-  logic [1:0][15:0]   diag_part;
-
-  always_comb begin
-    case (data_step[1:0])
-      2'd0: begin
-        diag_index[0] = 3'd0;
-        diag_part[0]  = data[0][15:0];
-        diag_index[1] = 3'd2;
-        diag_part[1]  = data[1][47:32];
-      end
-      2'd1: begin
-        diag_index[0] = 3'd1;
-        diag_part[0]  = data[0][15:0];
-        diag_index[1] = 3'd4;
-        diag_part[1]  = data[1][15:0];
-      end
-      2'd2: begin
-        diag_index[0] = 3'd3;
-        diag_part[0]  = data[0][47:32];
-        diag_index[1] = 3'd5;
-        diag_part[1]  = data[1][15:0];
-      end
-      default: begin
-        diag_index[0] = 3'd6;
-        diag_part[0]  = data[0][47:32];
-        diag_index[1] = 3'd7;
-        diag_part[1]  = data[1][47:32];
-      end
-    endcase
-  end
-
-  logic signed [21:0] diag_next [2];
-
-  always_comb begin
-    for (int ram = 0; ram < 2; ram++) begin
-      diag_next[ram] = diag_sum[diag_index[ram]] + 22'(signed'(diag_part[ram]));
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= pipe_valid[READ_LATENCY-1];
     end
   end
+
+  always_ff @(posedge clk) begin
+    logic [5:0] row_col;
+    data_first <= pipe_first[READ_LATENCY-1];
+    data_last  <= pipe_last[READ_LATENCY-1];
+    data_step  <= pipe_step[READ_LATENCY-1];
+    for (int ram = 0; ram < 2; ram++) begin
+      data[ram] <= pipe_zero[READ_LATENCY-1] ? 64'd0 : ram_rdata[ram];
+    end
+    for (int part = 0; part < 4; part++) begin
+      row_col = entry_row_col(6'(4 * pipe_step[READ_LATENCY-1] + 4'(part)));
+      data_diagonal[part] <= (row_col[5:3] == row_col[2:0]);
+    end
+  end
+
+  assign reads_pending = (pipe_valid != '0) || data_valid;
+
+  // diagonal sums
+  // Diagonal i comes from one RAM, one of the four diagonal steps and one
+  // half of the word, so every sum has its own adder and no read multiplexer.
+  function automatic logic [15:0] diag_word(input int i, input logic [1:0][63:0] word);
+    case (i)
+      0:       return word[0][15:0];
+      1:       return word[0][15:0];
+      2:       return word[1][47:32];
+      3:       return word[0][47:32];
+      4:       return word[1][15:0];
+      5:       return word[1][15:0];
+      6:       return word[0][47:32];
+      default: return word[1][47:32];
+    endcase
+  endfunction
+
+  function automatic logic [1:0] diag_step(input int i);
+    case (i)
+      0, 2:    return 2'd0;
+      1, 4:    return 2'd1;
+      3, 5:    return 2'd2;
+      default: return 2'd3;
+    endcase
+  endfunction
+
+  logic signed [21:0] diag_sum [8];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (state == IDLE || state == NEXT) begin
         diag_sum[i] <= 22'({1'b0, sig});
-      end else if ((state == DIAG_SUM || state == DIAG_DRAIN) && data_valid) begin
-        for (int ram = 0; ram < 2; ram++) begin
-          if (diag_index[ram] == 3'(i)) begin
-            diag_sum[i] <= diag_next[ram];
-          end
-        end
+      end else if ((state == DIAG_SUM || state == DIAG_DRAIN) && data_valid && data_step[1:0] == diag_step(i)) begin
+        diag_sum[i] <= diag_sum[i] + 22'(signed'(diag_word(i, data)));
       end
     end
   end
 
   // normalization shift: smallest eQ with rnd(M, eQ) <= 32767
+  // The maximum runs as a free-running tree of three register stages and the
+  // threshold search as a fourth. The sums are final once the diagonal reads
+  // drain, and the first entry sum is done no sooner than seven cycles later,
+  // so norm_shift_q has settled by its first use.
+  logic signed [21:0] peak_pair [4];
+  logic signed [21:0] peak_quad [2];
   logic signed [21:0] peak;
   logic [2:0]         norm_shift;
+  logic [2:0]         norm_shift_q;
 
-  always_comb begin
-    peak = diag_sum[0];
-    for (int i = 1; i < 8; i++) begin
-      if (diag_sum[i] > peak) begin
-        peak = diag_sum[i];
-      end
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      peak_pair[k] <= (diag_sum[2 * k + 1] > diag_sum[2 * k]) ? diag_sum[2 * k + 1] : diag_sum[2 * k];
     end
+    for (int k = 0; k < 2; k++) begin
+      peak_quad[k] <= (peak_pair[2 * k + 1] > peak_pair[2 * k]) ? peak_pair[2 * k + 1] : peak_pair[2 * k];
+    end
+    peak <= (peak_quad[1] > peak_quad[0]) ? peak_quad[1] : peak_quad[0];
+    norm_shift_q <= norm_shift;
   end
 
   always_comb begin
@@ -236,43 +268,33 @@ module ce_inverter
     end
   end
 
-  logic [2:0] norm_shift_q;
-
-  always_ff @(posedge clk) begin
-    if (state == DIAG_DRAIN && pipe_valid == '0) begin
-      norm_shift_q <= norm_shift;
-    end
-  end
-
   // entry sums, four entries a word pair
   logic signed [21:0] entry_re [4];
   logic signed [21:0] entry_im [4];
   logic signed [21:0] add_re [4];
   logic signed [21:0] add_im [4];
-  logic               is_diagonal [4];
+  logic signed [21:0] base_re [4];
+  logic signed [21:0] base_im [4];
 
   always_comb begin
-    logic [5:0] row_col;
     for (int part = 0; part < 4; part++) begin
       add_re[part] = 22'(signed'(data[part / 2][32 * (part % 2) +: 16]));
       add_im[part] = 22'(signed'(data[part / 2][32 * (part % 2) + 16 +: 16]));
-      row_col = entry_row_col(6'(4 * data_step + 4'(part)));
-      is_diagonal[part] = (row_col[5:3] == row_col[2:0]);
+      if (data_first) begin
+        base_re[part] = data_diagonal[part] ? 22'({1'b0, sig}) : 22'sd0;
+        base_im[part] = 22'sd0;
+      end else begin
+        base_re[part] = entry_re[part];
+        base_im[part] = entry_im[part];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == ENTRY_SUM || state == ENTRY_DRAIN) begin
-      if (data_valid) begin
-        for (int part = 0; part < 4; part++) begin
-          if (data_first) begin
-            entry_re[part] <= (is_diagonal[part] ? 22'({1'b0, sig}) : 22'sd0) + add_re[part];
-            entry_im[part] <= add_im[part];
-          end else begin
-            entry_re[part] <= entry_re[part] + add_re[part];
-            entry_im[part] <= entry_im[part] + add_im[part];
-          end
-        end
+    if ((state == ENTRY_SUM || state == ENTRY_DRAIN) && data_valid) begin
+      for (int part = 0; part < 4; part++) begin
+        entry_re[part] <= base_re[part] + add_re[part];
+        entry_im[part] <= base_im[part] + add_im[part];
       end
     end
   end
@@ -281,7 +303,7 @@ module ce_inverter
   logic [3:0] entry_pair;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (reset || flush) begin
       entry_done <= 1'b0;
     end else begin
       entry_done <= (state == ENTRY_SUM || state == ENTRY_DRAIN) && data_valid && data_last;
@@ -308,20 +330,32 @@ module ce_inverter
     return rounded[15:0];
   endfunction
 
-  // Qn of the four entries of a word pair
-  logic [15:0] qn_re [4];
-  logic [15:0] qn_im [4];
+  // Qn of the four entries of a word pair, one register stage
+  logic        qn_valid;
+  logic [3:0]  qn_pair;
+  logic [31:0] qn [4];
   logic        qn_saturated;
 
-  always_comb begin
-    qn_saturated = 1'b0;
-    for (int part = 0; part < 4; part++) begin
-      logic sat_re;
-      logic sat_im;
-      qn_re[part]  = normalize(entry_re[part], norm_shift_q, sat_re);
-      qn_im[part]  = normalize(entry_im[part], norm_shift_q, sat_im);
-      qn_saturated = qn_saturated || sat_re || sat_im;
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      qn_valid <= 1'b0;
+    end else begin
+      qn_valid <= entry_done;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic sat_re;
+    logic sat_im;
+    logic any_sat;
+    any_sat = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      qn[part][15:0]  <= normalize(entry_re[part], norm_shift_q, sat_re);
+      qn[part][31:16] <= normalize(entry_im[part], norm_shift_q, sat_im);
+      any_sat = any_sat || sat_re || sat_im;
+    end
+    qn_pair      <= entry_pair;
+    qn_saturated <= entry_done && any_sat;
   end
 
   // shifts k = 1 to 5 by which both parts of an entry still fit 16 bits
@@ -349,6 +383,8 @@ module ce_inverter
   logic [15:0] column_recip [8];
   logic [15:0] column_mantissa [8];
   logic [4:0]  column_lead [8];
+  logic [3:0]  column_shift [8];
+  logic [4:0]  lead_min;
   logic [7:0]  recip_ready;
   logic [7:0]  lead_ready;
   logic signed [39:0] partial_q;
@@ -377,19 +413,21 @@ module ce_inverter
   logic [2:0]         pivot_next_row;
   logic [2:0]         pivot_step_column;
   logic [5:0]         pivot_sub_entry;
+  logic               pivot_vn_valid;
+  logic [31:0]        pivot_vn;
 
   assign pivot_next_row  = pivot_column + 3'd1;
   assign pivot_sub_entry = entry_index(pivot_column, pivot_next_row);
 
   ce_pivot u_pivot (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (!reset),
     .flush         (flush),
     .start         (pivot_start),
     .start_pivot   (pivot_start_value),
-    .vn_valid      (vn_ready[pivot_next_row]),
-    .vn_re         (vn_buffer[pivot_next_row][15:0]),
-    .vn_im         (vn_buffer[pivot_next_row][31:16]),
+    .vn_valid      (pivot_vn_valid),
+    .vn_re         (pivot_vn[15:0]),
+    .vn_im         (pivot_vn[31:16]),
     .partial_valid (partial_ready),
     .partial       (partial_q),
     .column        (pivot_column),
@@ -411,7 +449,7 @@ module ce_inverter
     .next_lead_column (pivot_step_column)
   );
 
-  // entry of the files as seen by one lane
+  // entry of the L file as seen by one lane
   function automatic logic [31:0] lane_read(input int lane, input logic [5:0] entry);
     logic [31:0] value;
     value = '0;
@@ -423,17 +461,12 @@ module ce_inverter
     return value;
   endfunction
 
-  // leading ones known, or known by the time a result could return
-  logic [7:0] lead_known;
-
-  always_comb begin
-    lead_known = lead_ready;
-    if (pivot_lead_soon) begin
-      lead_known[pivot_step_column] = 1'b1;
-    end
-  end
-
   // LDL op sequence
+  // The counters name the next op. It is decoded into the pending register,
+  // checked there against the ready flags and read from the files into the op
+  // register, which drives the lanes. Within a column the partial sum goes
+  // first, then L, the sums of the next column and last U, which those sums
+  // do not need, so that their early terms cover the wait for L.
   phase_t     phase;
   logic [2:0] column;
   logic [2:0] group;
@@ -482,125 +515,56 @@ module ce_inverter
   // written and read by one lane only.
   logic [3:0] lane_row [LANES];
   logic       lane_active [LANES];
+  logic       term_first;
+  logic       term_last;
+  logic [2:0] mac_column;
+  logic [5:0] lane_entry [LANES];
+
+  assign term_first = (term == 4'd0);
+  assign term_last  = (term == phase_terms - 4'd1);
+  assign mac_column = 3'(term - 4'd1);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_row[lane]    = row_low + 4'((lane + 8 * LANES - int'(row_low)) % LANES) + 4'(group) * 4'(LANES);
       lane_active[lane] = (lane_row[lane] <= 4'd7)
                        && !((phase == OP_FIRST_PIVOT || phase == OP_PARTIAL) && lane_row[lane] != row_low);
-    end
-  end
-
-  // operands and readiness of each lane
-  logic        term_first;
-  logic        term_last;
-  logic [2:0]  mac_column;
-  logic [5:0]  ufile_entry;
-  logic [31:0] ufile_value;
-  logic        issue_ok;
-  logic        lane_ok [LANES];
-  logic [5:0]  read_entry [LANES];
-  logic [31:0] read_value [LANES];
-  lane_op_t    next_op [LANES];
-
-  assign term_first  = (term == 4'd0);
-  assign term_last   = (term == phase_terms - 4'd1);
-  assign mac_column  = 3'(term - 4'd1);
-  assign ufile_entry = entry_index(mac_column, phase_column);
-  assign ufile_value = ufile[ufile_entry[5:2]][ufile_entry[1:0]];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] row;
-      row = lane_row[lane][2:0];
-      next_op[lane] = '0;
-      lane_ok[lane] = 1'b1;
-      read_entry[lane] = 6'd0;
-      case (phase)
-        OP_L: begin
-          next_op[lane].a_re  = {1'b0, column_recip[column]};
-          next_op[lane].b_re  = 20'(signed'(vn_buffer[row][15:0]));
-          next_op[lane].b_im  = 20'(signed'(vn_buffer[row][31:16]));
-          next_op[lane].shift = 6'd16;
-          next_op[lane].tag   = {3'd0, 3'(KIND_L), row, column};
-          lane_ok[lane] = recip_ready[column] && vn_ready[row];
-        end
-        OP_U: begin
-          read_entry[lane]    = entry_index(column, row);
-          next_op[lane].b_re  = {4'd0, column_mantissa[column]};
-          next_op[lane].shift = 6'd35 - 6'(column_lead[column]);
-          next_op[lane].tag   = {3'd0, 3'(KIND_U), row, column};
-          lane_ok[lane] = l_ready[read_entry[lane]];
-        end
-        default: begin
-          if (term_first) begin
-            read_entry[lane]   = entry_index(phase_column, row);
-            next_op[lane].b_re = 20'sd1024;
-          end else begin
-            read_entry[lane]   = entry_index(mac_column, row);
-            next_op[lane].b_re = 20'(signed'(ufile_value[15:0]));
-            next_op[lane].b_im = 20'(signed'(ufile_value[31:16]));
-            lane_ok[lane] = l_ready[read_entry[lane]] && u_ready[ufile_entry];
-          end
-          if (phase == OP_FIRST_PIVOT) begin
-            next_op[lane].tag = {3'd0, 3'(KIND_PIVOT), row, phase_column};
-          end else if (phase == OP_PARTIAL) begin
-            next_op[lane].tag = {3'd0, 3'(KIND_PARTIAL), row, phase_column};
-          end else begin
-            next_op[lane].tag = {3'd0, 3'(KIND_VN), row, phase_column};
-            // A column sum may issue its last term once the pivot of its
-            // column is being loaded: its result comes back after the
-            // leading one that the rounding needs.
-            if (term_last) begin
-              lane_ok[lane] = lane_ok[lane] && lead_known[phase_column];
-            end
-          end
-        end
-      endcase
-      read_value[lane] = lane_read(lane, read_entry[lane]);
-      if (phase != OP_L) begin
-        if (term_first || phase == OP_U) begin
-          next_op[lane].a_re = 17'(signed'(read_value[lane][15:0]));
-          next_op[lane].a_im = -17'(signed'(read_value[lane][31:16]));
-        end else begin
-          next_op[lane].a_re = -17'(signed'(read_value[lane][15:0]));
-          next_op[lane].a_im = -17'(signed'(read_value[lane][31:16]));
-        end
-      end
-      next_op[lane].first = term_first;
-      next_op[lane].last  = term_last;
-    end
-  end
-
-  always_comb begin
-    issue_ok = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_active[lane] && !lane_ok[lane]) begin
-        issue_ok = 1'b0;
+      if (phase == OP_L) begin
+        lane_entry[lane] = 6'd0;
+      end else if (phase == OP_U) begin
+        lane_entry[lane] = entry_index(column, lane_row[lane][2:0]);
+      end else if (term_first) begin
+        lane_entry[lane] = entry_index(phase_column, lane_row[lane][2:0]);
+      end else begin
+        lane_entry[lane] = entry_index(mac_column, lane_row[lane][2:0]);
       end
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_op[lane]       = next_op[lane];
-      lane_op[lane].valid = (state == LDL) && !ops_done && lane_active[lane] && issue_ok;
-    end
-  end
+  // pending op
+  logic       pending_valid;
+  phase_t     pending_phase;
+  logic [2:0] pending_column;
+  logic [2:0] pending_phase_column;
+  logic       pending_first;
+  logic       pending_last;
+  logic [5:0] pending_ufile_entry;
+  logic       pending_active [LANES];
+  logic [2:0] pending_row [LANES];
+  logic [5:0] pending_entry [LANES];
+  logic       take;
+  logic       issue;
 
-  // advance through the sequence
-  logic issue;
-
-  assign issue = (state == LDL) && !ops_done && issue_ok;
+  assign take = (state == LDL) && !ops_done && (!pending_valid || issue);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || state != LDL) begin
+    if (reset || flush || state != LDL) begin
       phase    <= OP_FIRST_PIVOT;
       column   <= 3'd0;
       group    <= 3'd0;
       term     <= 4'd0;
-      ops_done <= (state != LDL) ? 1'b0 : ops_done;
-    end else if (issue) begin
+      ops_done <= 1'b0;
+    end else if (take) begin
       if (!term_last) begin
         term <= term + 4'd1;
       end else begin
@@ -613,8 +577,8 @@ module ce_inverter
             OP_FIRST_PIVOT:  phase <= OP_FIRST_COLUMN;
             OP_FIRST_COLUMN: phase <= OP_PARTIAL;
             OP_PARTIAL:      phase <= (column == 3'd6) ? OP_PARTIAL : OP_L;
-            OP_L:            phase <= OP_U;
-            OP_U:            phase <= OP_COLUMN;
+            OP_L:            phase <= OP_COLUMN;
+            OP_COLUMN:       phase <= OP_U;
             default: begin
               phase  <= OP_PARTIAL;
               column <= column + 3'd1;
@@ -628,76 +592,247 @@ module ce_inverter
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset || flush || state != LDL) begin
+      pending_valid <= 1'b0;
+    end else if (take) begin
+      pending_valid <= 1'b1;
+    end else if (issue) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      pending_phase        <= phase;
+      pending_column       <= column;
+      pending_phase_column <= phase_column;
+      pending_first        <= term_first;
+      pending_last         <= term_last;
+      pending_ufile_entry  <= entry_index(mac_column, phase_column);
+      for (int lane = 0; lane < LANES; lane++) begin
+        pending_active[lane] <= lane_active[lane];
+        pending_row[lane]    <= lane_row[lane][2:0];
+        pending_entry[lane]  <= lane_entry[lane];
+      end
+    end
+  end
+
+  // leading ones known, or known by the time a result could return
+  logic [7:0] lead_known;
+
+  always_comb begin
+    lead_known = lead_ready;
+    if (pivot_lead_soon) begin
+      lead_known[pivot_step_column] = 1'b1;
+    end
+  end
+
+  // readiness and operands of the pending op
+  logic        lane_ok [LANES];
+  logic [31:0] read_value [LANES];
+  logic [31:0] ufile_value;
+  lane_op_t    next_op [LANES];
+  kind_t       pending_kind;
+
+  always_comb begin
+    case (pending_phase)
+      OP_FIRST_PIVOT: pending_kind = KIND_PIVOT;
+      OP_PARTIAL:     pending_kind = KIND_PARTIAL;
+      OP_L:           pending_kind = KIND_L;
+      OP_U:           pending_kind = KIND_U;
+      default:        pending_kind = KIND_VN;
+    endcase
+  end
+
+  assign ufile_value = ufile[pending_ufile_entry[5:2]][pending_ufile_entry[1:0]];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] row;
+      row = pending_row[lane];
+      read_value[lane] = lane_read(lane, pending_entry[lane]);
+      next_op[lane]    = '0;
+      case (pending_phase)
+        OP_L: begin
+          next_op[lane].a_re  = {1'b0, column_recip[pending_column]};
+          next_op[lane].b_re  = 20'(signed'(vn_buffer[row][15:0]));
+          next_op[lane].b_im  = 20'(signed'(vn_buffer[row][31:16]));
+          next_op[lane].shift = 6'd16;
+          next_op[lane].tag   = {3'd0, 3'(KIND_L), row, pending_column};
+          lane_ok[lane] = recip_ready[pending_column] && vn_ready[row];
+        end
+        OP_U: begin
+          next_op[lane].a_re  = 17'(signed'(read_value[lane][15:0]));
+          next_op[lane].a_im  = -17'(signed'(read_value[lane][31:16]));
+          next_op[lane].b_re  = {4'd0, column_mantissa[pending_column]};
+          next_op[lane].shift = 6'd35 - 6'(column_lead[pending_column]);
+          next_op[lane].tag   = {3'd0, 3'(KIND_U), row, pending_column};
+          lane_ok[lane] = l_ready[pending_entry[lane]];
+        end
+        default: begin
+          if (pending_first) begin
+            next_op[lane].a_re = 17'(signed'(read_value[lane][15:0]));
+            next_op[lane].a_im = -17'(signed'(read_value[lane][31:16]));
+            next_op[lane].b_re = 20'sd1024;
+            lane_ok[lane] = 1'b1;
+          end else begin
+            next_op[lane].a_re = -17'(signed'(read_value[lane][15:0]));
+            next_op[lane].a_im = -17'(signed'(read_value[lane][31:16]));
+            next_op[lane].b_re = 20'(signed'(ufile_value[15:0]));
+            next_op[lane].b_im = 20'(signed'(ufile_value[31:16]));
+            lane_ok[lane] = l_ready[pending_entry[lane]] && u_ready[pending_ufile_entry];
+          end
+          next_op[lane].tag = {3'd0, 3'(pending_kind), row, pending_phase_column};
+          if (pending_kind == KIND_VN && pending_last) begin
+            lane_ok[lane] = lane_ok[lane] && lead_known[pending_phase_column];
+          end
+        end
+      endcase
+      next_op[lane].first = pending_first;
+      next_op[lane].last  = pending_last;
+    end
+  end
+
+  always_comb begin
+    issue = pending_valid;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pending_active[lane] && !lane_ok[lane]) begin
+        issue = 1'b0;
+      end
+    end
+  end
+
+  // op register
+  lane_op_t op_q [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      op_q[lane]       <= next_op[lane];
+      op_q[lane].valid <= !reset && !flush && issue && pending_active[lane];
+    end
+  end
+
+  assign lane_op = op_q;
+
   // lane results
   logic [2:0]  result_kind [LANES];
   logic [2:0]  result_row [LANES];
   logic [2:0]  result_column [LANES];
-  logic [5:0]  result_entry [LANES];
-  logic [15:0] result16_re [LANES];
-  logic [15:0] result16_im [LANES];
-  logic        result_over [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       result_kind[lane]   = lane_res[lane].tag[8:6];
       result_row[lane]    = lane_res[lane].tag[5:3];
       result_column[lane] = lane_res[lane].tag[2:0];
-      result_entry[lane]  = entry_index(result_column[lane], result_row[lane]);
-      result16_re[lane]   = sat16(lane_res[lane].re);
-      result16_im[lane]   = sat16(lane_res[lane].im);
-      result_over[lane]   = over16(lane_res[lane].re) || over16(lane_res[lane].im);
+    end
+  end
+
+  // L and U results, one register stage before the files
+  logic        factor_valid [LANES];
+  logic        factor_is_l [LANES];
+  logic [5:0]  factor_entry [LANES];
+  logic [31:0] factor_value [LANES];
+  logic        factor_over [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset || flush) begin
+        factor_valid[lane] <= 1'b0;
+      end else begin
+        factor_valid[lane] <= lane_res[lane].valid
+                           && (result_kind[lane] == 3'(KIND_L) || result_kind[lane] == 3'(KIND_U));
+      end
+      factor_is_l[lane]  <= (result_kind[lane] == 3'(KIND_L));
+      factor_entry[lane] <= entry_index(result_column[lane], result_row[lane]);
+      factor_value[lane] <= {sat16(lane_res[lane].im), sat16(lane_res[lane].re)};
+      factor_over[lane]  <= over16(lane_res[lane].re) || over16(lane_res[lane].im);
     end
   end
 
   // rounding of column sums into vn, two stages
+  // vn = sat16((acc >>> s) + bit s-1 of acc) with s = n - 10, which equals
+  // sat16(rnd(acc, s)). The first stage clamps acc >>> s to 18 bits, which
+  // keeps every value that saturates beyond 16 bits after the increment.
   logic               vn_stage_valid [LANES];
   logic [2:0]         vn_stage_row [LANES];
-  logic               vn_stage_exact [LANES];
-  logic signed [39:0] vn_stage_re [LANES];
-  logic signed [39:0] vn_stage_im [LANES];
-  logic [4:0]         vn_shift [LANES];
+  logic signed [17:0] vn_stage_re [LANES];
+  logic signed [17:0] vn_stage_im [LANES];
+  logic               vn_stage_carry_re [LANES];
+  logic               vn_stage_carry_im [LANES];
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      vn_shift[lane] = column_lead[result_column[lane]] - 5'd10;
+  function automatic logic signed [17:0] clamp18(input logic signed [39:0] value);
+    if (value > 40'sd65535) begin
+      return 18'sd65535;
+    end else if (value < -40'sd65536) begin
+      return -18'sd65536;
     end
-  end
+    return value[17:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n || flush) begin
+      logic [3:0] shift;
+      shift = column_shift[result_column[lane]];
+      if (reset || flush) begin
         vn_stage_valid[lane] <= 1'b0;
       end else begin
         vn_stage_valid[lane] <= lane_res[lane].valid && (result_kind[lane] == 3'(KIND_VN));
       end
-      if (lane_res[lane].valid && (result_kind[lane] == 3'(KIND_VN))) begin
-        vn_stage_row[lane]   <= result_row[lane];
-        vn_stage_exact[lane] <= (vn_shift[lane] == 5'd0);
-        if (vn_shift[lane] == 5'd0) begin
-          vn_stage_re[lane] <= lane_res[lane].re;
-          vn_stage_im[lane] <= lane_res[lane].im;
-        end else begin
-          vn_stage_re[lane] <= lane_res[lane].re >>> (vn_shift[lane] - 5'd1);
-          vn_stage_im[lane] <= lane_res[lane].im >>> (vn_shift[lane] - 5'd1);
-        end
-      end
+      vn_stage_row[lane]      <= result_row[lane];
+      vn_stage_re[lane]       <= clamp18(lane_res[lane].re >>> shift);
+      vn_stage_im[lane]       <= clamp18(lane_res[lane].im >>> shift);
+      vn_stage_carry_re[lane] <= (shift != 4'd0) && lane_res[lane].re[{2'b00, shift - 4'd1}];
+      vn_stage_carry_im[lane] <= (shift != 4'd0) && lane_res[lane].im[{2'b00, shift - 4'd1}];
     end
   end
 
   logic signed [39:0] vn_round_re [LANES];
   logic signed [39:0] vn_round_im [LANES];
+  logic [31:0]        vn_value [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      vn_round_re[lane] = vn_stage_exact[lane] ? vn_stage_re[lane] : ((vn_stage_re[lane] + 40'sd1) >>> 1);
-      vn_round_im[lane] = vn_stage_exact[lane] ? vn_stage_im[lane] : ((vn_stage_im[lane] + 40'sd1) >>> 1);
+      vn_round_re[lane] = 40'(vn_stage_re[lane]) + 40'(vn_stage_carry_re[lane]);
+      vn_round_im[lane] = 40'(vn_stage_im[lane]) + 40'(vn_stage_carry_im[lane]);
+      vn_value[lane]    = {sat16(vn_round_im[lane]), sat16(vn_round_re[lane])};
+    end
+  end
+
+  // vn for the pivot, registered from the buffer or from the rounding
+  // The register holds what vn_buffer and vn_ready hold in the next cycle, so
+  // it also drops the flag in the cycle that a lane takes the entry.
+  logic [7:0] vn_clear;
+
+  always_comb begin
+    vn_clear = '0;
+    if (pivot_vn_take) begin
+      vn_clear[pivot_next_row] = 1'b1;
+    end
+    if (issue && pending_phase == OP_L) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pending_active[lane]) begin
+          vn_clear[pending_row[lane]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pivot_vn       <= vn_buffer[pivot_next_row];
+    pivot_vn_valid <= vn_ready[pivot_next_row] && !vn_clear[pivot_next_row];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (vn_stage_valid[lane] && vn_stage_row[lane] == pivot_next_row) begin
+        pivot_vn       <= vn_value[lane];
+        pivot_vn_valid <= 1'b1;
+      end
     end
   end
 
   // file updates
   logic pilot_start;
 
-  assign pilot_start = (state == ENTRY_DRAIN) && (pipe_valid == '0) && !entry_done;
+  assign pilot_start = (state == ENTRY_DRAIN) && !reads_pending && !entry_done && !qn_valid;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 36; e++) begin
@@ -707,20 +842,20 @@ module ce_inverter
       upper = (int'(entry_row_col(6'(e))) & 7);
       lower = (int'(entry_row_col(6'(e))) >> 3);
       lane  = upper % LANES;
-      if (entry_done && entry_pair == 4'(e / 4)) begin
-        lfile[e / 4][e % 4] <= {qn_im[e % 4], qn_re[e % 4]};
+      if (qn_valid && qn_pair == 4'(e / 4)) begin
+        lfile[e / 4][e % 4] <= qn[e % 4];
       end
       if (upper == lower + 1 && pivot_l_write && pivot_sub_entry == 6'(e)) begin
         lfile[e / 4][e % 4] <= pivot_l;
       end
-      if (upper != lower && lane_res[lane].valid && result_kind[lane] == 3'(KIND_L) && result_entry[lane] == 6'(e)) begin
-        lfile[e / 4][e % 4] <= {result16_im[lane], result16_re[lane]};
+      if (upper != lower && factor_valid[lane] && factor_is_l[lane] && factor_entry[lane] == 6'(e)) begin
+        lfile[e / 4][e % 4] <= factor_value[lane];
       end
       if (upper == lower + 1 && pivot_u_write && pivot_sub_entry == 6'(e)) begin
         ufile[e / 4][e % 4] <= pivot_u;
       end
-      if (upper != lower && lane_res[lane].valid && result_kind[lane] == 3'(KIND_U) && result_entry[lane] == 6'(e)) begin
-        ufile[e / 4][e % 4] <= {result16_im[lane], result16_re[lane]};
+      if (upper != lower && factor_valid[lane] && !factor_is_l[lane] && factor_entry[lane] == 6'(e)) begin
+        ufile[e / 4][e % 4] <= factor_value[lane];
       end
     end
   end
@@ -733,14 +868,22 @@ module ce_inverter
       new_fits = new_fits & {el_mask(pivot_l), 1'b1};
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_res[lane].valid && result_kind[lane] == 3'(KIND_L)) begin
-        new_fits = new_fits & {el_mask({result16_im[lane], result16_re[lane]}), 1'b1};
+      if (factor_valid[lane] && factor_is_l[lane]) begin
+        new_fits = new_fits & {el_mask(factor_value[lane]), 1'b1};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || pilot_start) begin
+    if (reset) begin
+      l_ready       <= '0;
+      u_ready       <= '0;
+      vn_ready      <= '0;
+      recip_ready   <= '0;
+      lead_ready    <= '0;
+      partial_ready <= 1'b0;
+      el_fits       <= '1;
+    end else if (flush || pilot_start) begin
       l_ready       <= '0;
       u_ready       <= '0;
       vn_ready      <= '0;
@@ -756,9 +899,7 @@ module ce_inverter
       if (pivot_u_write) begin
         u_ready[pivot_sub_entry] <= 1'b1;
       end
-      if (pivot_vn_take) begin
-        vn_ready[pivot_next_row] <= 1'b0;
-      end
+      vn_ready <= vn_ready & ~vn_clear;
       if (pivot_partial_take) begin
         partial_ready <= 1'b0;
       end
@@ -768,24 +909,16 @@ module ce_inverter
       if (pivot_recip_write) begin
         recip_ready[pivot_column] <= 1'b1;
       end
-      if (issue && phase == OP_L) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (lane_active[lane]) begin
-            vn_ready[lane_row[lane][2:0]] <= 1'b0;
-          end
-        end
-      end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_res[lane].valid) begin
-          case (result_kind[lane])
-            3'(KIND_PARTIAL): partial_ready <= 1'b1;
-            3'(KIND_L): begin
-              l_ready[result_entry[lane]] <= 1'b1;
-            end
-            3'(KIND_U): u_ready[result_entry[lane]] <= 1'b1;
-            default: begin
-            end
-          endcase
+        if (lane_res[lane].valid && result_kind[lane] == 3'(KIND_PARTIAL)) begin
+          partial_ready <= 1'b1;
+        end
+        if (factor_valid[lane]) begin
+          if (factor_is_l[lane]) begin
+            l_ready[factor_entry[lane]] <= 1'b1;
+          end else begin
+            u_ready[factor_entry[lane]] <= 1'b1;
+          end
         end
         if (vn_stage_valid[lane]) begin
           vn_ready[vn_stage_row[lane]] <= 1'b1;
@@ -797,7 +930,7 @@ module ce_inverter
   always_ff @(posedge clk) begin
     for (int row = 0; row < 8; row++) begin
       if (vn_stage_valid[row % LANES] && vn_stage_row[row % LANES] == 3'(row)) begin
-        vn_buffer[row] <= {sat16(vn_round_im[row % LANES]), sat16(vn_round_re[row % LANES])};
+        vn_buffer[row] <= vn_value[row % LANES];
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -806,7 +939,9 @@ module ce_inverter
       end
     end
     if (pivot_lead_write) begin
-      column_lead[pivot_column] <= pivot_lead;
+      column_lead[pivot_column]  <= pivot_lead;
+      column_shift[pivot_column] <= 4'(pivot_lead - 5'd10);
+      lead_min <= (pivot_column == 3'd0 || pivot_lead < lead_min) ? pivot_lead : lead_min;
     end
     if (pivot_recip_write) begin
       column_recip[pivot_column]    <= pivot_recip;
@@ -818,6 +953,7 @@ module ce_inverter
   assign pivot_start_value = lane_res[0].re;
 
   // exponents of the finished factors
+  // emin = min over i of de[i] = min over i of n[i], plus 6 + eQ.
   logic [2:0] el;
   logic [7:0] de [8];
   logic [5:0] emin;
@@ -838,12 +974,7 @@ module ce_inverter
     for (int i = 0; i < 8; i++) begin
       de[i] = 8'(column_lead[i]) + 8'd6 + 8'(norm_shift_q);
     end
-    emin = 6'(de[0]);
-    for (int i = 1; i < 8; i++) begin
-      if (6'(de[i]) < emin) begin
-        emin = 6'(de[i]);
-      end
-    end
+    emin = 6'(lead_min) + 6'd6 + 6'(norm_shift_q);
   end
 
   // stored form
@@ -869,11 +1000,17 @@ module ce_inverter
   // pilot state machine
   logic ldl_finished;
 
-  assign ldl_finished = ops_done && !pivot_busy && recip_ready[7] && (lane_res[0].valid == 1'b0)
-                     && (vn_stage_valid[0] == 1'b0);
+  always_comb begin
+    ldl_finished = ops_done && !pending_valid && !pivot_busy && recip_ready[7];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (op_q[lane].valid || lane_res[lane].valid || factor_valid[lane] || vn_stage_valid[lane]) begin
+        ldl_finished = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (reset || flush) begin
       state       <= IDLE;
       pilot       <= 3'd0;
       member      <= 5'd0;
@@ -905,7 +1042,7 @@ module ce_inverter
           end
         end
         DIAG_DRAIN: begin
-          if (pipe_valid == '0) begin
+          if (!reads_pending) begin
             state    <= ENTRY_SUM;
             member   <= first_member;
             sum_step <= 4'd0;
@@ -955,7 +1092,7 @@ module ce_inverter
   assign sum_first = (state == DIAG_SUM) ? (member == first_member && sum_step == 4'd0) : (member == first_member);
   assign sum_last  = (state == ENTRY_SUM) && !more_members;
 
-  // RAM requests
+  // RAM requests, registered
   logic [7:0] diag_address [2];
 
   always_comb begin
@@ -983,24 +1120,28 @@ module ce_inverter
 
   assign factor_base = (8'd20 + 8'(pilot)) * 8'd9;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int ram = 0; ram < 2; ram++) begin
-      ram_ce[ram]    = sum_read || ((state == WRITE) && (write_word[0] == 1'(ram)));
-      ram_we[ram]    = (state == WRITE);
-      ram_wdata[ram] = {stored[1], stored[0]};
-      if (state == WRITE) begin
-        ram_addr[ram] = factor_base + 8'(write_word[4:1]);
-      end else if (state == DIAG_SUM) begin
-        ram_addr[ram] = matrix_base + diag_address[ram];
+      if (reset || flush) begin
+        ram_ce[ram] <= 1'b0;
       end else begin
-        ram_addr[ram] = matrix_base + 8'(sum_step);
+        ram_ce[ram] <= sum_read || ((state == WRITE) && (write_word[0] == 1'(ram)));
+      end
+      ram_we[ram]    <= (state == WRITE);
+      ram_wdata[ram] <= {stored[1], stored[0]};
+      if (state == WRITE) begin
+        ram_addr[ram] <= factor_base + 8'(write_word[4:1]);
+      end else if (state == DIAG_SUM) begin
+        ram_addr[ram] <= matrix_base + diag_address[ram];
+      end else begin
+        ram_addr[ram] <= matrix_base + 8'(sum_step);
       end
     end
   end
 
   // exponents kept for the filter
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       factor_el   <= '0;
       factor_emin <= '0;
     end else if (state == WRITE && write_word == 5'd0) begin
@@ -1009,24 +1150,35 @@ module ce_inverter
     end
   end
 
-  // flags
+  // flags, registered
+  logic sat_event;
+
   always_comb begin
-    err_sat = (entry_done && qn_saturated) || pivot_saturated;
+    sat_event = qn_saturated || pivot_saturated;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_res[lane].valid && (result_kind[lane] == 3'(KIND_L) || result_kind[lane] == 3'(KIND_U))
-          && result_over[lane]) begin
-        err_sat = 1'b1;
+      if (factor_valid[lane] && factor_over[lane]) begin
+        sat_event = 1'b1;
       end
       if (vn_stage_valid[lane] && (over16(vn_round_re[lane]) || over16(vn_round_im[lane]))) begin
-        err_sat = 1'b1;
+        sat_event = 1'b1;
       end
     end
   end
 
-  assign err_pivot = pivot_clamp;
-
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (reset) begin
+      err_sat   <= 1'b0;
+      err_pivot <= 1'b0;
+    end else begin
+      err_sat   <= sat_event;
+      err_pivot <= pivot_clamp;
+    end
+  end
+
+  // The last factor word is in the request register while done is high, and
+  // the sequencer still passes it on in that cycle.
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
       done <= 1'b0;
     end else begin
       done <= (state == WRITE) && (write_word == 5'd17) && (pilot == 3'd7);

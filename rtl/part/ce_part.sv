@@ -55,6 +55,61 @@ module ce_part #(
 
   import ce_part_pkg::*;
 
+  // reset tree
+  // The port reset is registered once and then copied once per unit, so no
+  // net carries the reset of the whole partition. keep stops synthesis from
+  // merging the copies, which share one input.
+  logic reset_root_n;
+  logic ram_rst_n;
+  logic edge_rst_n;
+  logic pilot_in_rst_n;
+  logic despread_rst_n;
+  logic inverter_rst_n;
+  logic filter_rst_n;
+  logic est_out_rst_n;
+  logic cov_update_rst_n;
+  logic config_rst_n;
+  logic sequencer_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_root_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    ram_rst_n        <= reset_root_n;
+    edge_rst_n       <= reset_root_n;
+    pilot_in_rst_n   <= reset_root_n;
+    despread_rst_n   <= reset_root_n;
+    inverter_rst_n   <= reset_root_n;
+    filter_rst_n     <= reset_root_n;
+    est_out_rst_n    <= reset_root_n;
+    cov_update_rst_n <= reset_root_n;
+    config_rst_n     <= reset_root_n;
+    sequencer_rst_n  <= reset_root_n;
+  end
+
+  // configuration bus, registered at the edge
+  // The bus is a request and acknowledge handshake, so the extra cycle is
+  // seen only as a later cfg_ack.
+  logic        cfg_req_q;
+  logic        cfg_we_q;
+  logic [11:0] cfg_addr_q;
+  logic [31:0] cfg_wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
+      cfg_req_q <= 1'b0;
+    end else begin
+      cfg_req_q <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_we_q    <= cfg_we;
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
+  end
+
   // SRAM ports
   logic [1:0]        cov_ce;
   logic [1:0]        cov_we;
@@ -69,7 +124,7 @@ module ce_part #(
 
   ce_sram_pilot u_pilot_ram0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (ram_rst_n),
     .ce          (pilot_ce[0]),
     .we          (pilot_we[0]),
     .addr        (pilot_addr[0]),
@@ -87,7 +142,7 @@ module ce_part #(
 
   ce_sram_pilot u_pilot_ram1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (ram_rst_n),
     .ce          (pilot_ce[1]),
     .we          (pilot_we[1]),
     .addr        (pilot_addr[1]),
@@ -105,7 +160,7 @@ module ce_part #(
 
   ce_sram_cov u_cov_ram0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (ram_rst_n),
     .ce          (cov_ce[0]),
     .we          (cov_we[0]),
     .addr        (cov_addr[0]),
@@ -123,7 +178,7 @@ module ce_part #(
 
   ce_sram_cov u_cov_ram1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (ram_rst_n),
     .ce          (cov_ce[1]),
     .we          (cov_we[1]),
     .addr        (cov_addr[1]),
@@ -143,6 +198,7 @@ module ce_part #(
   logic              flush;
   logic              resync;
   logic              accept_slot;
+  logic              accept_next;
   logic              busy;
   logic              clearing;
   logic              in_slot;
@@ -158,7 +214,7 @@ module ce_part #(
   logic [2:0]        active_nre;
   logic [2:0]        active_shift;
   logic [15:0]       active_seed;
-  logic [15:0]       active_sigma2;
+  logic              sigma_low;
   logic [19:0][2:0]  cov_pilot;
   logic [19:0]       cov_member;
   logic [19:0]       cov_serve;
@@ -178,18 +234,19 @@ module ce_part #(
   // pilot input
   logic         beat_valid;
   logic         beat_take;
-  logic [255:0] beat_data;
+  logic [255:0] beat_data_n;
   logic         beat_first;
   logic [2:0]   beat_cover;
   logic         beat_subband_first;
   logic         beat_subband_last;
   logic [4:0]   beat_subband;
-  logic [15:0]  beat_seed;
+  logic [7:0]   beat_sign;
+  logic [7:0]   beat_cross;
   logic [2:0]   beat_nre;
 
   ce_pilot_in u_pilot_in (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (pilot_in_rst_n),
     .flush              (flush),
     .pil_tvalid         (pil_tvalid),
     .pil_tready         (pil_tready),
@@ -197,8 +254,10 @@ module ce_part #(
     .pil_tuser          (pil_tuser),
     .pil_tlast          (pil_tlast),
     .accept_slot        (accept_slot),
+    .accept_next        (accept_next),
     .resync             (resync),
     .cfg_req            (cfg_req),
+    .cfg_hold           (cfg_req_q),
     .shadow_nre         (shadow_nre),
     .active_nre         (active_nre),
     .shadow_seed        (shadow_seed),
@@ -208,13 +267,14 @@ module ce_part #(
     .in_slot            (in_slot),
     .beat_valid         (beat_valid),
     .beat_take          (beat_take),
-    .beat_data          (beat_data),
+    .beat_data_n        (beat_data_n),
     .beat_first         (beat_first),
     .beat_cover         (beat_cover),
     .beat_subband_first (beat_subband_first),
     .beat_subband_last  (beat_subband_last),
     .beat_subband       (beat_subband),
-    .beat_seed          (beat_seed),
+    .beat_sign          (beat_sign),
+    .beat_cross         (beat_cross),
     .beat_nre           (beat_nre),
     .err_framing        (err_framing)
   );
@@ -222,26 +282,27 @@ module ce_part #(
   // despreader
   logic [1:0]        dsp_ce;
   logic [7:0]        dsp_addr;
-  logic [1:0][127:0] dsp_wdata;
+  logic [127:0]      dsp_wdata_n;
   logic [5:0]        subbands_ready;
 
   ce_despread u_despread (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (despread_rst_n),
     .flush              (flush),
     .beat_valid         (beat_valid),
     .beat_take          (beat_take),
-    .beat_data          (beat_data),
+    .beat_data_n        (beat_data_n),
     .beat_first         (beat_first),
     .beat_cover         (beat_cover),
     .beat_subband_first (beat_subband_first),
     .beat_subband_last  (beat_subband_last),
     .beat_subband       (beat_subband),
-    .beat_seed          (beat_seed),
+    .beat_sign          (beat_sign),
+    .beat_cross         (beat_cross),
     .beat_nre           (beat_nre),
     .ram_ce             (dsp_ce),
     .ram_addr           (dsp_addr),
-    .ram_wdata          (dsp_wdata),
+    .ram_wdata_n        (dsp_wdata_n),
     .subbands_ready     (subbands_ready),
     .err_sat            (err_sat_despread)
   );
@@ -260,9 +321,15 @@ module ce_part #(
   logic      update_phase;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_rst_n;
+
+    (* keep *) always_ff @(posedge clk) begin
+      lane_rst_n <= reset_root_n;
+    end
+
     ce_mac_lane u_lane (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (lane_rst_n),
       .op    (lane_op[lane]),
       .res   (lane_res[lane])
     );
@@ -292,7 +359,7 @@ module ce_part #(
     .LANES (LANES)
   ) u_inverter (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (inverter_rst_n),
     .flush       (flush),
     .start       (inverter_start),
     .done        (inverter_done),
@@ -338,7 +405,7 @@ module ce_part #(
     .LANES (LANES)
   ) u_filter (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (filter_rst_n),
     .flush          (flush),
     .start          (filter_start),
     .subbands_ready (subbands_ready),
@@ -377,7 +444,7 @@ module ce_part #(
     .LANES (LANES)
   ) u_est_out (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (est_out_rst_n),
     .flush         (flush),
     .slot_count    (slot_number),
     .buffer_free   (buffer_free),
@@ -414,7 +481,7 @@ module ce_part #(
     .LANES (LANES)
   ) u_cov_update (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (cov_update_rst_n),
     .flush         (flush),
     .start         (update_start),
     .done          (update_done),
@@ -445,11 +512,11 @@ module ce_part #(
 
   ce_config u_config (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .cfg_req       (cfg_req),
-    .cfg_we        (cfg_we),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .rst_n         (config_rst_n),
+    .cfg_req       (cfg_req_q),
+    .cfg_we        (cfg_we_q),
+    .cfg_addr      (cfg_addr_q),
+    .cfg_wdata     (cfg_wdata_q),
     .cfg_rdata     (cfg_rdata),
     .cfg_ack       (cfg_ack),
     .nv_valid      (nv_valid),
@@ -461,7 +528,7 @@ module ce_part #(
     .slot_start    (slot_start),
     .slot_take     (slot_take),
     .set_pivot     (err_pivot),
-    .set_sat       (err_sat_inverter || err_sat_filter || err_sat_update || err_sat_despread),
+    .set_sat       ({err_sat_inverter, err_sat_filter, err_sat_update, err_sat_despread}),
     .set_framing   (err_framing),
     .set_sigma     (err_sigma),
     .error         (stat_error),
@@ -471,7 +538,8 @@ module ce_part #(
     .active_nre    (active_nre),
     .active_shift  (active_shift),
     .active_seed   (active_seed),
-    .active_sigma2 (active_sigma2),
+    .active_sig    (sig),
+    .sigma_low     (sigma_low),
     .cov_pilot     (cov_pilot),
     .cov_member    (cov_member),
     .cov_serve     (cov_serve),
@@ -492,22 +560,22 @@ module ce_part #(
     .LANES (LANES)
   ) u_sequencer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (sequencer_rst_n),
     .mbist_en       (mbist_en),
     .slot_start     (slot_start),
     .factor_command (factor_command),
     .inverter_done  (inverter_done),
     .filter_done    (filter_done),
     .update_done    (update_done),
-    .active_sigma2  (active_sigma2),
+    .sigma_low      (sigma_low),
     .slot_count     (slot_count),
     .flush          (flush),
     .resync         (resync),
     .accept_slot    (accept_slot),
+    .accept_next    (accept_next),
     .inverter_start (inverter_start),
     .filter_start   (filter_start),
     .update_start   (update_start),
-    .sig            (sig),
     .err_sigma      (err_sigma),
     .busy           (busy),
     .clearing       (clearing),
@@ -533,7 +601,7 @@ module ce_part #(
     .cfg_wdata      (cfg_ram_wdata),
     .dsp_ce         (dsp_ce),
     .dsp_addr       (dsp_addr),
-    .dsp_wdata      (dsp_wdata),
+    .dsp_wdata_n    (dsp_wdata_n),
     .flt_pilot_ce   (flt_pilot_ce),
     .flt_pilot_addr (flt_pilot_addr),
     .upd_pilot_ce   (upd_pilot_ce),
@@ -554,8 +622,15 @@ module ce_part #(
   );
 
   // status
-  assign stat_busy = busy;
-  assign stat_done = slot_done;
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
+      stat_busy <= 1'b1;
+      stat_done <= 1'b0;
+    end else begin
+      stat_busy <= busy;
+      stat_done <= slot_done;
+    end
+  end
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 8'd0;

@@ -1,7 +1,9 @@
 // Shared types and helpers of the partition.
 package ce_part_pkg;
 
-  // one MAC request to a lane
+  // One MAC request to a lane. The negate flags take A's parts negated, which
+  // costs the lane nothing; they are meant for operands of at most 16 bits,
+  // whose negation fits A.
   typedef struct packed {
     logic               valid;
     logic               first;
@@ -9,6 +11,8 @@ package ce_part_pkg;
     logic [5:0]         shift;
     logic signed [16:0] a_re;
     logic signed [16:0] a_im;
+    logic               negate_re;
+    logic               negate_im;
     logic signed [19:0] b_re;
     logic signed [19:0] b_im;
     logic [11:0]        tag;

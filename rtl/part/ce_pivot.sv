@@ -4,10 +4,10 @@
 // seeds the reciprocal from a 64-entry table and refines it with one
 // Newton-Raphson step. It then forms the first subdiagonal factors
 // l[j+1][j] and u[j+1][j] and the next pivot, dq = P - Re(l * u), where P is
-// that pivot's sum without column j, supplied by the lanes. Every step is a
-// stage of half products followed by a stage that adds them, so one column
-// takes 12 cycles from pivot register to pivot register. Four 17 x 13 signed
-// half multipliers are shared by the five multiply steps.
+// that pivot's sum without column j, supplied by the lanes. Every multiply is
+// a stage of products followed by a stage that adds and rounds them, so one
+// column takes 12 cycles from pivot register to pivot register. Two 17 x 17
+// signed multipliers are shared by the five multiply steps.
 module ce_pivot (
   input  logic               clk,
   input  logic               rst_n,
@@ -70,7 +70,6 @@ module ce_pivot (
   logic signed [15:0] l_im_q;
   logic signed [15:0] u_re_q;
   logic signed [15:0] u_im_q;
-  logic signed [29:0] half_q [4];
 
   // reciprocal seed table, round(2**31 / (32768 + 512*i + 256))
   function automatic logic [15:0] seed_table(input logic [5:0] index);
@@ -170,68 +169,164 @@ module ce_pivot (
     end
   end
 
-  // half multipliers
-  logic signed [16:0] mul_a [4];
-  logic signed [12:0] mul_b [4];
+  // sequence
+  step_t step_next;
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      mul_a[index] = '0;
-      mul_b[index] = '0;
-    end
+    step_next = step;
     case (step)
-      NR_PRODUCT: begin
-        mul_a[0] = {1'b0, mantissa_q};
-        mul_b[0] = {1'b0, seed_q[11:0]};
-        mul_a[1] = {1'b0, mantissa_q};
-        mul_b[1] = {9'd0, seed_q[15:12]};
-      end
-      NR_CORRECTION: begin
-        mul_a[0] = {1'b0, seed_q};
-        mul_b[0] = {1'b0, error_q[11:0]};
-        mul_a[1] = {1'b0, seed_q};
-        mul_b[1] = error_q[24:12];
-      end
-      L_PRODUCT: begin
-        mul_a[0] = 17'(vn_re);
-        mul_b[0] = {1'b0, recip_q[11:0]};
-        mul_a[1] = 17'(vn_re);
-        mul_b[1] = {9'd0, recip_q[15:12]};
-        mul_a[2] = 17'(vn_im);
-        mul_b[2] = {1'b0, recip_q[11:0]};
-        mul_a[3] = 17'(vn_im);
-        mul_b[3] = {9'd0, recip_q[15:12]};
-      end
-      U_PRODUCT: begin
-        mul_a[0] = 17'(l_re_q);
-        mul_b[0] = {1'b0, mantissa_q[11:0]};
-        mul_a[1] = 17'(l_re_q);
-        mul_b[1] = {9'd0, mantissa_q[15:12]};
-        mul_a[2] = -17'(l_im_q);
-        mul_b[2] = {1'b0, mantissa_q[11:0]};
-        mul_a[3] = -17'(l_im_q);
-        mul_b[3] = {9'd0, mantissa_q[15:12]};
-      end
-      D_PRODUCT: begin
-        mul_a[0] = 17'(l_re_q);
-        mul_b[0] = {1'b0, u_re_q[11:0]};
-        mul_a[1] = 17'(l_re_q);
-        mul_b[1] = 13'(signed'(u_re_q[15:12]));
-        mul_a[2] = 17'(l_im_q);
-        mul_b[2] = {1'b0, u_im_q[11:0]};
-        mul_a[3] = 17'(l_im_q);
-        mul_b[3] = 13'(signed'(u_im_q[15:12]));
-      end
-      default: begin
-      end
+      IDLE:          if (start) step_next = NORMALIZE;
+      NORMALIZE:     step_next = SEED;
+      SEED:          step_next = NR_PRODUCT;
+      NR_PRODUCT:    step_next = NR_ERROR;
+      NR_ERROR:      step_next = NR_CORRECTION;
+      NR_CORRECTION: step_next = NR_RESULT;
+      NR_RESULT:     step_next = (column == 3'd7) ? IDLE : L_PRODUCT;
+      L_PRODUCT:     if (vn_valid) step_next = L_RESULT;
+      L_RESULT:      step_next = U_PRODUCT;
+      U_PRODUCT:     step_next = U_RESULT;
+      U_RESULT:      step_next = D_PRODUCT;
+      D_PRODUCT:     step_next = D_RESULT;
+      D_RESULT:      if (partial_valid) step_next = NORMALIZE;
+      default:       step_next = IDLE;
     endcase
   end
 
-  // joined halves
-  logic signed [41:0] joined [2];
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      step   <= IDLE;
+      column <= 3'd0;
+    end else begin
+      step <= step_next;
+      if (step == IDLE && start) begin
+        column <= 3'd0;
+      end else if (step == D_RESULT && partial_valid) begin
+        column <= column + 3'd1;
+      end
+    end
+  end
 
-  assign joined[0] = (42'(half_q[1]) <<< 12) + 42'(half_q[0]);
-  assign joined[1] = (42'(half_q[3]) <<< 12) + 42'(half_q[2]);
+  // multiply steps, one flop each, so that the operand select is not decoded
+  logic use_nr_product;
+  logic use_nr_correction;
+  logic use_l;
+  logic use_u;
+  logic use_d;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      use_nr_product    <= 1'b0;
+      use_nr_correction <= 1'b0;
+      use_l             <= 1'b0;
+      use_u             <= 1'b0;
+      use_d             <= 1'b0;
+    end else begin
+      use_nr_product    <= (step_next == NR_PRODUCT);
+      use_nr_correction <= (step_next == NR_CORRECTION);
+      use_l             <= (step_next == L_PRODUCT);
+      use_u             <= (step_next == U_PRODUCT);
+      use_d             <= (step_next == D_PRODUCT);
+    end
+  end
+
+  // multipliers
+  // Two 17 x 17 signed multipliers form a * b + k or -(a * b) + k, and keep
+  // the product as a carry-save pair. The step after adds the pair, together
+  // with whatever else it sums, in one carry chain. The addends carry the
+  // -2**31 of the error, r0 of the correction and the rounding constants of
+  // l and u. Rows are 40 bits wide, the width of the pivot, so that the pair
+  // adds up modulo 2**40 to the signed product.
+  localparam int WIDTH = 40;
+  localparam int ROWS  = 19;
+
+  // Row i is b << i where bit i of a is set, and bit 16 of a weighs -2**16.
+  // A negative row is the complement of b shifted, and the ones it lacks are
+  // gathered in row 17.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(input logic signed [16:0] a,
+                                                              input logic signed [16:0] b,
+                                                              input logic negate,
+                                                              input logic signed [WIDTH-1:0] addend);
+    logic [WIDTH-1:0] wide;
+    wide = WIDTH'(b);
+    for (int i = 0; i < 17; i++) begin
+      if (!a[i]) begin
+        product_rows[i] = '0;
+      end else if ((i == 16) != negate) begin
+        product_rows[i] = ~wide << i;
+      end else begin
+        product_rows[i] = wide << i;
+      end
+    end
+    product_rows[17] = negate ? WIDTH'(a[15:0]) : WIDTH'({a[16], 16'd0});
+    product_rows[18] = addend;
+  endfunction
+
+  // three rows into two per level, six levels
+  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [ROWS-1:0][WIDTH-1:0] rows);
+    logic [ROWS-1:0][WIDTH-1:0] level;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    int count;
+    int next_count;
+    level = rows;
+    count = ROWS;
+    for (int depth = 0; depth < 8; depth++) begin
+      if (count > 2) begin
+        next       = '0;
+        next_count = 0;
+        for (int group = 0; group < ROWS / 3; group++) begin
+          if (3 * group + 2 < count) begin
+            next[next_count]     = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
+            next[next_count + 1] = ((level[3 * group] & level[3 * group + 1])
+                                  | (level[3 * group] & level[3 * group + 2])
+                                  | (level[3 * group + 1] & level[3 * group + 2])) << 1;
+            next_count += 2;
+          end
+        end
+        for (int rest = 3 * (count / 3); rest < count; rest++) begin
+          next[next_count] = level[rest];
+          next_count += 1;
+        end
+        level = next;
+        count = next_count;
+      end
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  logic [1:0][WIDTH-1:0]   product_q [2];
+  logic signed [16:0]      mul_a [2];
+  logic signed [16:0]      mul_b [2];
+  logic [1:0]              mul_negate;
+  logic signed [WIDTH-1:0] mul_k [2];
+  logic signed [WIDTH-1:0] u_round_constant;
+
+  assign u_round_constant = WIDTH'(1) << (6'd34 - {1'b0, lead_q});
+
+  // The correction r0 * (2**31 - e) is formed as 2**16 * y + x from two
+  // products that are never negative, so their pairs also add up exactly when
+  // widened. Here x = r0 * ~e[15:0] + r0 and y = r0 * (32767 - e[24:16]), and
+  // the second factor of y is e[24], six copies of its complement and
+  // ~e[24:16], with no adder.
+  logic [16:0] correction_low;
+  logic [16:0] correction_high;
+
+  assign correction_low  = {1'b0, ~error_q[15:0]};
+  assign correction_high = {1'b0, error_q[24], {6{~error_q[24]}}, ~error_q[24:16]};
+
+  always_comb begin
+    mul_a[0] = ({17{use_nr_product}} & 17'(mantissa_q)) | ({17{use_nr_correction}} & 17'(seed_q))
+             | ({17{use_l}} & 17'(vn_re)) | ({17{use_u || use_d}} & 17'(l_re_q));
+    mul_b[0] = ({17{use_nr_product}} & 17'(seed_q)) | ({17{use_nr_correction}} & correction_low)
+             | ({17{use_l}} & 17'(recip_q)) | ({17{use_u}} & 17'(mantissa_q)) | ({17{use_d}} & 17'(u_re_q));
+    mul_k[0] = ({WIDTH{use_nr_product}} & -(WIDTH'(1) << 31)) | ({WIDTH{use_nr_correction}} & WIDTH'(seed_q))
+             | ({WIDTH{use_l}} & WIDTH'(32768)) | ({WIDTH{use_u}} & u_round_constant);
+    mul_a[1] = ({17{use_nr_correction}} & 17'(seed_q)) | ({17{use_l}} & 17'(vn_im))
+             | ({17{use_u || use_d}} & 17'(l_im_q));
+    mul_b[1] = ({17{use_nr_correction}} & correction_high) | ({17{use_l}} & 17'(recip_q))
+             | ({17{use_u}} & 17'(mantissa_q)) | ({17{use_d}} & 17'(u_im_q));
+    mul_k[1] = ({WIDTH{use_l}} & WIDTH'(32768)) | ({WIDTH{use_u}} & u_round_constant);
+    mul_negate = {use_u, use_d};
+  end
 
   // step results
   logic signed [24:0] error_next;
@@ -239,26 +334,30 @@ module ce_pivot (
   logic signed [41:0] l_round_re;
   logic signed [41:0] l_round_im;
   logic [5:0]         u_shift;
-  logic signed [41:0] u_round_constant;
   logic signed [41:0] u_round_re;
   logic signed [41:0] u_round_im;
   logic signed [39:0] next_pivot;
 
-  assign error_next = 25'(joined[0] - 42'sh080000000);
+  logic signed [WIDTH-1:0] product [2];
 
-  // The min(65535, r) of the Newton-Raphson step is left out: over every
-  // mantissa the refined value stays between 32767 and 65532.
-  assign refined = 16'(((48'(seed_q) <<< 31) - (48'(half_q[1]) <<< 12) - 48'(half_q[0])) >>> 31);
+  assign product[0] = product_q[0][0] + product_q[0][1];
+  assign product[1] = product_q[1][0] + product_q[1][1];
 
-  assign l_round_re = (joined[0] + 42'sd32768) >>> 16;
-  assign l_round_im = (joined[1] + 42'sd32768) >>> 16;
+  assign error_next = 25'(product[0]);
 
-  assign u_shift          = 6'd35 - {1'b0, lead_q};
-  assign u_round_constant = 42'sd1 <<< (u_shift - 6'd1);
-  assign u_round_re       = (joined[0] + u_round_constant) >>> u_shift;
-  assign u_round_im       = (joined[1] + u_round_constant) >>> u_shift;
+  // The min(65535, r) of the Newton-Raphson step is left out, because over
+  // every mantissa the refined value stays between 32767 and 65532.
+  assign refined = 16'(((48'(product_q[1][0]) << 16) + (48'(product_q[1][1]) << 16)
+                       + 48'(product_q[0][0]) + 48'(product_q[0][1])) >> 31);
 
-  assign next_pivot = partial - 40'(joined[0]) + 40'(joined[1]);
+  assign l_round_re = 42'(product[0] >>> 16);
+  assign l_round_im = 42'(product[1] >>> 16);
+
+  assign u_shift    = 6'd35 - {1'b0, lead_q};
+  assign u_round_re = 42'(product[0] >>> u_shift);
+  assign u_round_im = 42'(product[1] >>> u_shift);
+
+  assign next_pivot = partial + product_q[0][0] + product_q[0][1] + product_q[1][0] + product_q[1][1];
 
   function automatic logic signed [15:0] clamp16(input logic signed [41:0] value);
     if (value > 42'sd32767) begin
@@ -273,56 +372,10 @@ module ce_pivot (
     return (value > 42'sd32767) || (value < -42'sd32768);
   endfunction
 
-  // sequence
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      step   <= IDLE;
-      column <= 3'd0;
-    end else begin
-      case (step)
-        IDLE: begin
-          if (start) begin
-            step   <= NORMALIZE;
-            column <= 3'd0;
-          end
-        end
-        NORMALIZE:     step <= SEED;
-        SEED:          step <= NR_PRODUCT;
-        NR_PRODUCT:    step <= NR_ERROR;
-        NR_ERROR:      step <= NR_CORRECTION;
-        NR_CORRECTION: step <= NR_RESULT;
-        NR_RESULT: begin
-          if (column == 3'd7) begin
-            step <= IDLE;
-          end else begin
-            step <= L_PRODUCT;
-          end
-        end
-        L_PRODUCT: begin
-          if (vn_valid) begin
-            step <= L_RESULT;
-          end
-        end
-        L_RESULT:      step <= U_PRODUCT;
-        U_PRODUCT:     step <= U_RESULT;
-        U_RESULT:      step <= D_PRODUCT;
-        D_PRODUCT:     step <= D_RESULT;
-        D_RESULT: begin
-          if (partial_valid) begin
-            step   <= NORMALIZE;
-            column <= column + 3'd1;
-          end
-        end
-        default: step <= IDLE;
-      endcase
-    end
-  end
-
   // datapath registers
   logic product_step;
 
-  assign product_step = (step == NR_PRODUCT) || (step == NR_CORRECTION) || (step == U_PRODUCT)
-                     || (step == D_PRODUCT) || ((step == L_PRODUCT) && vn_valid);
+  assign product_step = use_nr_product || use_nr_correction || use_u || use_d || (use_l && vn_valid);
 
   always_ff @(posedge clk) begin
     if (step == IDLE && start) begin
@@ -357,8 +410,8 @@ module ce_pivot (
 
   always_ff @(posedge clk) begin
     if (product_step) begin
-      for (int index = 0; index < 4; index++) begin
-        half_q[index] <= mul_a[index] * mul_b[index];
+      for (int index = 0; index < 2; index++) begin
+        product_q[index] <= carry_save(product_rows(mul_a[index], mul_b[index], mul_negate[index], mul_k[index]));
       end
     end
   end
@@ -367,16 +420,20 @@ module ce_pivot (
   logic recip_strobe;
   logic l_strobe;
   logic u_strobe;
+  logic saturated_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       recip_strobe <= 1'b0;
       l_strobe     <= 1'b0;
       u_strobe     <= 1'b0;
+      saturated_q  <= 1'b0;
     end else begin
       recip_strobe <= (step == NR_RESULT);
       l_strobe     <= (step == L_RESULT);
       u_strobe     <= (step == U_RESULT);
+      saturated_q  <= ((step == L_RESULT) && (outside16(l_round_re) || outside16(l_round_im)))
+                   || ((step == U_RESULT) && (outside16(u_round_re) || outside16(u_round_im)));
     end
   end
 
@@ -393,8 +450,7 @@ module ce_pivot (
   assign u_value      = {u_im_q, u_re_q};
   assign partial_take = (step == D_RESULT) && partial_valid;
   assign clamp        = (step == NORMALIZE) && below_floor;
-  assign saturated    = ((step == L_RESULT) && (outside16(l_round_re) || outside16(l_round_im)))
-                     || ((step == U_RESULT) && (outside16(u_round_re) || outside16(u_round_im)));
+  assign saturated    = saturated_q;
   assign busy         = (step != IDLE);
 
   // The next column's pivot is registered this cycle or was last cycle, so

@@ -21,17 +21,17 @@ module ce_sequencer
   input  logic                 inverter_done,
   input  logic                 filter_done,
   input  logic                 update_done,
-  input  logic [15:0]          active_sigma2,
+  input  logic                 sigma_low,
   input  logic [7:0]           slot_count,
 
   // control
   output logic                 flush,
   output logic                 resync,
   output logic                 accept_slot,
+  output logic                 accept_next,
   output logic                 inverter_start,
   output logic                 filter_start,
   output logic                 update_start,
-  output logic [15:0]          sig,
   output logic                 err_sigma,
   output logic                 busy,
   output logic                 clearing,
@@ -61,7 +61,7 @@ module ce_sequencer
   // pilot RAM requests
   input  logic [1:0]           dsp_ce,
   input  logic [7:0]           dsp_addr,
-  input  logic [1:0][127:0]    dsp_wdata,
+  input  logic [127:0]         dsp_wdata_n,
   input  logic                 flt_pilot_ce,
   input  logic [7:0]           flt_pilot_addr,
   input  logic                 upd_pilot_ce,
@@ -96,6 +96,7 @@ module ce_sequencer
   } state_t;
 
   state_t     state;
+  state_t     state_next;
   logic [7:0] clear_address;
   logic       bist_q;
 
@@ -107,35 +108,41 @@ module ce_sequencer
     end
   end
 
+  always_comb begin
+    state_next = state;
+    if (mbist_en || bist_q) begin
+      state_next = BIST;
+    end else begin
+      case (state)
+        BIST:  state_next = CLEAR;
+        CLEAR: if (clear_address == 8'hff) state_next = IDLE;
+        IDLE: begin
+          if (slot_start) begin
+            state_next = SLOT_FACTOR;
+          end else if (factor_command) begin
+            state_next = COMMAND_FACTOR;
+          end
+        end
+        SLOT_FACTOR:    if (inverter_done) state_next = SLOT_FILTER;
+        SLOT_FILTER:    if (filter_done) state_next = SLOT_UPDATE;
+        SLOT_UPDATE:    if (update_done) state_next = IDLE;
+        COMMAND_FACTOR: if (inverter_done) state_next = IDLE;
+        default:        state_next = IDLE;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= CLEAR;
       clear_address <= 8'd0;
-    end else if (mbist_en || bist_q) begin
-      state         <= BIST;
-      clear_address <= 8'd0;
     end else begin
-      case (state)
-        BIST: state <= CLEAR;
-        CLEAR: begin
-          clear_address <= clear_address + 8'd1;
-          if (clear_address == 8'hff) begin
-            state <= IDLE;
-          end
-        end
-        IDLE: begin
-          if (slot_start) begin
-            state <= SLOT_FACTOR;
-          end else if (factor_command) begin
-            state <= COMMAND_FACTOR;
-          end
-        end
-        SLOT_FACTOR:    if (inverter_done) state <= SLOT_FILTER;
-        SLOT_FILTER:    if (filter_done) state <= SLOT_UPDATE;
-        SLOT_UPDATE:    if (update_done) state <= IDLE;
-        COMMAND_FACTOR: if (inverter_done) state <= IDLE;
-        default:        state <= IDLE;
-      endcase
+      state <= state_next;
+      if (mbist_en || bist_q) begin
+        clear_address <= 8'd0;
+      end else if (state == CLEAR) begin
+        clear_address <= clear_address + 8'd1;
+      end
     end
   end
 
@@ -159,6 +166,7 @@ module ce_sequencer
   assign flush          = (state == BIST);
   assign resync         = (state == CLEAR) && (clear_address == 8'hff);
   assign accept_slot    = (state == IDLE);
+  assign accept_next    = (state_next == IDLE);
   assign busy           = (state != IDLE);
   assign clearing       = (state == CLEAR);
   assign slot_done      = (state == SLOT_UPDATE) && update_done;
@@ -167,8 +175,7 @@ module ce_sequencer
   assign filter_phase = (state == SLOT_FILTER);
   assign update_phase = (state == SLOT_UPDATE);
 
-  assign sig       = (active_sigma2 < 16'd4) ? 16'd4 : active_sigma2;
-  assign err_sigma = inverter_start && (active_sigma2 < 16'd4);
+  assign err_sigma = inverter_start && sigma_low;
 
   always_ff @(posedge clk) begin
     if (slot_start) begin
@@ -177,49 +184,49 @@ module ce_sequencer
   end
 
   // covariance RAM requests
+  // The owner of the RAMs comes from one-hot selects registered from the next
+  // state, so each request bit passes a single AND-OR on its way in. They are
+  // kept apart from the lanes' copies, which share their inputs.
+  logic              select_clear;
+  logic              select_factor;
+  logic              select_filter;
+  logic              select_update;
+  logic              select_config;
   logic [1:0]        next_cov_ce;
   logic [1:0]        next_cov_we;
   logic [1:0][7:0]   next_cov_addr;
   logic [1:0][63:0]  next_cov_wdata;
 
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_clear  <= 1'b1;
+      select_factor <= 1'b0;
+      select_filter <= 1'b0;
+      select_update <= 1'b0;
+      select_config <= 1'b0;
+    end else begin
+      select_clear  <= (state_next == CLEAR);
+      select_factor <= (state_next == SLOT_FACTOR) || (state_next == COMMAND_FACTOR);
+      select_filter <= (state_next == SLOT_FILTER);
+      select_update <= (state_next == SLOT_UPDATE);
+      select_config <= (state_next == IDLE);
+    end
+  end
+
   always_comb begin
-    next_cov_ce    = '0;
-    next_cov_we    = '0;
-    next_cov_addr  = '0;
-    next_cov_wdata = '0;
-    case (state)
-      CLEAR: begin
-        next_cov_ce   = 2'b11;
-        next_cov_we   = 2'b11;
-        next_cov_addr = {clear_address, clear_address};
-      end
-      SLOT_FACTOR, COMMAND_FACTOR: begin
-        next_cov_ce    = inv_ce;
-        next_cov_we    = inv_we;
-        next_cov_addr  = inv_addr;
-        next_cov_wdata = inv_wdata;
-      end
-      SLOT_FILTER: begin
-        next_cov_ce   = flt_ce;
-        next_cov_addr = flt_addr;
-      end
-      SLOT_UPDATE: begin
-        next_cov_ce    = upd_ce;
-        next_cov_we    = upd_we;
-        next_cov_addr  = upd_addr;
-        next_cov_wdata = upd_wdata;
-      end
-      IDLE: begin
-        for (int ram = 0; ram < 2; ram++) begin
-          next_cov_ce[ram]    = cfg_ce && (cfg_select == 1'(ram));
-          next_cov_we[ram]    = cfg_we;
-          next_cov_addr[ram]  = cfg_addr;
-          next_cov_wdata[ram] = cfg_wdata;
-        end
-      end
-      default: begin
-      end
-    endcase
+    for (int ram = 0; ram < 2; ram++) begin
+      logic config_here;
+      config_here = select_config && cfg_ce && (cfg_select == 1'(ram));
+      next_cov_ce[ram]    = select_clear || (select_factor && inv_ce[ram]) || (select_filter && flt_ce[ram]) ||
+                            (select_update && upd_ce[ram]) || config_here;
+      next_cov_we[ram]    = select_clear || (select_factor && inv_we[ram]) || (select_update && upd_we[ram]) ||
+                            (select_config && cfg_we);
+      next_cov_addr[ram]  = (clear_address & {8{select_clear}}) | (inv_addr[ram] & {8{select_factor}}) |
+                            (flt_addr[ram] & {8{select_filter}}) | (upd_addr[ram] & {8{select_update}}) |
+                            (cfg_addr & {8{select_config}});
+      next_cov_wdata[ram] = (inv_wdata[ram] & {64{select_factor}}) | (upd_wdata[ram] & {64{select_update}}) |
+                            (cfg_wdata & {64{select_config}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -254,10 +261,10 @@ module ce_sequencer
     if (|dsp_ce) begin
       next_pilot_ce = dsp_ce;
       next_pilot_we = dsp_ce;
-    end else if (state == SLOT_FILTER && flt_pilot_ce) begin
+    end else if (select_filter && flt_pilot_ce) begin
       next_pilot_ce   = 2'b11;
       next_pilot_addr = flt_pilot_addr;
-    end else if (state == SLOT_UPDATE && upd_pilot_ce) begin
+    end else if (select_update && upd_pilot_ce) begin
       next_pilot_ce   = 2'b11;
       next_pilot_addr = upd_pilot_addr;
     end
@@ -271,26 +278,48 @@ module ce_sequencer
     end
   end
 
+  // Only the despreader writes, one RAM at a time, so both RAMs share one
+  // data register. The word arrives inverted and leaves from the flops'
+  // inverted outputs.
+  logic [127:0] pilot_wdata_n;
+
   always_ff @(posedge clk) begin
     for (int ram = 0; ram < 2; ram++) begin
       if (next_pilot_ce[ram]) begin
-        pilot_we[ram]    <= next_pilot_we[ram];
-        pilot_addr[ram]  <= next_pilot_addr;
-        pilot_wdata[ram] <= dsp_wdata[ram];
+        pilot_we[ram]   <= next_pilot_we[ram];
+        pilot_addr[ram] <= next_pilot_addr;
       end
+    end
+    if (|dsp_ce) begin
+      pilot_wdata_n <= dsp_wdata_n;
     end
   end
 
+  assign pilot_wdata = {~pilot_wdata_n, ~pilot_wdata_n};
+
   // lanes
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      case (state)
-        SLOT_FACTOR, COMMAND_FACTOR: lane_op[lane] = inv_op[lane];
-        SLOT_FILTER:                 lane_op[lane] = flt_op[lane];
-        SLOT_UPDATE:                 lane_op[lane] = upd_op[lane];
-        default:                     lane_op[lane] = LANE_IDLE;
-      endcase
+  // The operand multiplexer is steered by one-hot selects registered from the
+  // next state. Each lane has its own copy, kept apart in synthesis.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic use_inverter;
+    logic use_filter;
+    logic use_updater;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        use_inverter <= 1'b0;
+        use_filter   <= 1'b0;
+        use_updater  <= 1'b0;
+      end else begin
+        use_inverter <= (state_next == SLOT_FACTOR) || (state_next == COMMAND_FACTOR);
+        use_filter   <= (state_next == SLOT_FILTER);
+        use_updater  <= (state_next == SLOT_UPDATE);
+      end
     end
+
+    assign lane_op[lane] = (inv_op[lane] & {$bits(lane_op_t){use_inverter}}) |
+                           (flt_op[lane] & {$bits(lane_op_t){use_filter}}) |
+                           (upd_op[lane] & {$bits(lane_op_t){use_updater}});
   end
 
 endmodule
