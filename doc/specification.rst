@@ -36,7 +36,7 @@ A partition works through a slot as follows.
 2. It factors the regularized matrix of every pilot,
    ``Q_p = sum of the member covariances of p + sigma^2 I = L D L^H``, from the
    active set and the covariances as the previous slot left them. This takes
-   about 1,500 cycles, while the first subbands arrive.
+   about 1,850 cycles, while the first subbands arrive.
 3. It despreads and averages every subband into ``y[p][sb]`` (8 antennas, 16-bit
    complex) and writes it to the pilot RAMs.
 4. As soon as a subband is written and the factors are ready, it filters it:
@@ -89,10 +89,10 @@ slot, with the parameter ``LANES = 2``:
      - 4,608
    * - Factorization, 8 pilots of about 140 MACs, pivots of 12 cycles at most
      - about 1,100
-     - about 1,500, under the input of the first subbands
+     - about 1,850, under the input of the first subbands
 
 This gives about 30,700 cycles against the budget of 40,000. For any ``N_RE`` up
-to 64 the input of a subband (at most 512 cycles, plus about 64 cycles of
+to 64 the input of a subband (at most 512 cycles, plus about 128 cycles of
 scaling) stays behind its filtering (768 cycles), so the slot length hardly
 depends on ``N_RE``. RAM latency, phase changes and output stalls have about
 9,000 cycles left. One lane takes about 60,000 cycles and three about 22,000.
@@ -116,7 +116,7 @@ Partition
    * - Unit
      - Job
    * - Pilot input
-     - AXI4-Stream slave with a skid buffer, slot framing (SOS, TAKE, TLAST)
+     - AXI4-Stream slave with a port register, slot framing (SOS, TAKE, TLAST)
    * - Despreader and averager
      - descrambling, Walsh covers, 64 complex sums per subband, scaling by
        ``1/N_RE``
@@ -168,8 +168,8 @@ three lanes.
        accumulate stage
    * - Inverter pivot (read, reciprocal, multiply, accumulate, write back)
      - 12 cycles
-     - register read 1, seed table 1, Newton-Raphson 4, normalize 1, multiply 2,
-       accumulate 1, write back 1, so 11 cycles
+     - normalize 1, seed table 1, Newton-Raphson 4, then l, u and the next
+       pivot 2 each, so 12 cycles
    * - Covariance read-modify-write with the 218 ps read and bank mux
      - 5 cycles
      - address 1, read and bank mux 1, subtract, dither and shift 1, add,
