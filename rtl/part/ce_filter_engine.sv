@@ -291,18 +291,16 @@ module ce_filter_engine
 
   assign step_reuse = last_read_valid && (last_word == step_word);
 
-  // queue credit
-  // The backlog counts the steps fetched and not yet issued, those in the
-  // fetch pipe included, and is kept as a register so that the credit does
-  // not wait for an adder.
+  // Queue credit. The backlog counts the steps fetched and not yet issued,
+  // those in the fetch pipe included, and is kept as a register so that the
+  // credit does not wait for an adder.
   logic [RAM_LATENCY-1:0] pipe_valid;
   logic [RAM_LATENCY-1:0] pipe_pair;
   logic [COUNT_BITS-1:0]  backlog;
-  logic                   credit;
-  logic                   credit_pair;
-
   logic [COUNT_BITS-1:0]  backlog_hold;
   logic [COUNT_BITS-1:0]  backlog_fetch;
+  logic                   credit;
+  logic                   credit_pair;
 
   assign credit      = backlog < COUNT_BITS'(QUEUE_DEPTH);
   assign credit_pair = backlog < COUNT_BITS'(QUEUE_DEPTH - 1);
@@ -506,15 +504,15 @@ module ce_filter_engine
     entry    = from.half ? word[63:32] : word[31:0];
     entry_re = 17'(signed'(entry[15:0]));
     entry_im = 17'(signed'(entry[31:16]));
-    result.first    = from.first;
-    result.last     = from.last;
-    result.shift    = from.shift;
-    result.a_from_y = (from.a_source == A_Y);
-    result.b_power  = from.b_power;
-    result.b_index  = from.b_index;
-    result.b_owner  = from.b_owner;
-    result.b_need   = from.b_need;
-    result.tag      = from.tag;
+    result.first     = from.first;
+    result.last      = from.last;
+    result.shift     = from.shift;
+    result.a_from_y  = (from.a_source == A_Y);
+    result.b_power   = from.b_power;
+    result.b_index   = from.b_index;
+    result.b_owner   = from.b_owner;
+    result.b_need    = from.b_need;
+    result.tag       = from.tag;
     result.a_re      = entry_re;
     result.a_im      = entry_im;
     result.negate_re = 1'b0;

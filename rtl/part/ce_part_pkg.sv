@@ -1,9 +1,8 @@
 // Shared types and helpers of the partition.
 package ce_part_pkg;
 
-  // One MAC request to a lane. The negate flags take A's parts negated, which
-  // costs the lane nothing; they are meant for operands of at most 16 bits,
-  // whose negation fits A.
+  // One MAC request to a lane. The negate flags negate the real or imaginary
+  // part of A inside the multiplier, exactly and at no cost in delay.
   typedef struct packed {
     logic               valid;
     logic               first;
