@@ -163,18 +163,18 @@ three lanes.
      - Plan
    * - Lane accumulate, 40-bit complex
      - 1 cycle
-     - operand registers, two multiplier stages (partial products and
-       compression, then the final add of the complex product), one
-       accumulate stage
+     - operand registers, Booth rows reduced to carry-save form, the final add
+       of the complex product, the accumulate stage, and the right shift into
+       the result register, so a result comes five cycles after its last
+       request
    * - Inverter pivot (read, reciprocal, multiply, accumulate, write back)
      - 12 cycles
      - normalize 1, seed table 1, Newton-Raphson 4, then l, u and the next
        pivot 2 each, so 12 cycles
    * - Covariance read-modify-write with the 218 ps read and bank mux
      - 5 cycles
-     - address 1, read and bank mux 1, subtract, dither and shift 1, add,
-       saturate and write 1, with one cycle of forwarding for back-to-back
-       updates of one word
+     - address 1, RAM and read register 2, add 1, shift, saturate and write 1.
+       No word is written twice in a slot, so there is no forwarding
 
 Every register-to-register path is planned at 700 ps or less of logic and
 wire at SS after placement. With the 1017.25 ps period that leaves 317 ps for
