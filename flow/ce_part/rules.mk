@@ -7,13 +7,21 @@ PART_STAMPS := $(PART_WORK)/stamps
 PART_MODES := func capture mbist shift
 
 PART_RTL ?= $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/common/*.sv))
-PART_SDC := $(sort $(wildcard constraints/ce_part/*.sdc))
+# The views SDC is read by the views alone, so it stays out of the stages' inputs.
+PART_VIEWS_SDC := constraints/ce_part/views.sdc
+PART_SDC := $(filter-out $(PART_VIEWS_SDC),$(sort $(wildcard constraints/ce_part/*.sdc)))
 PART_TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
+PART_PLACED := $(PART_WORK)/placed.odb
+PART_CTS := $(PART_WORK)/cts.odb
 
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_ROOT)/flow/ce_part/config.mk \
   WORK_HOME=$(PART_ROOT)/$(PART_WORK) NUM_CORES=4 \
   VERILOG_FILES="$(abspath $(PART_RTL))"
+
+# after placement
+PART_BACK_ORFS = $(subst flow/ce_part/config.mk,flow/ce_part/backend.mk,$(PART_ORFS))
 
 # Each stage runs again only when the content of its inputs changes, because
 # the checkout is laid anew each session and its dates mean nothing.
@@ -66,3 +74,96 @@ part-early: part-place
 	  --input designs/ce_part.json \
 	  --output build/signoff/ce_part.early/report.json \
 	  -- signoff run signoff/ce_part.toml --early $(PART_WORK)/placed.odb
+
+# Views for the top: abstract LEF and one Liberty file a corner, each corner
+# in its own session. They follow the latest database, the tree's once built.
+PART_VIEWS := $(PART_WORK)/views
+PART_VIEW_CORNERS := slow typ fast
+PART_VIEWS_ODB = $(if $(wildcard $(PART_CTS)),$(PART_CTS),$(PART_PLACED))
+PART_VIEWS_CLOCKS = $(if $(wildcard $(PART_CTS)),propagated,ideal)
+
+.PHONY: part-views
+part-views: part-place
+	$(PART_STAGE) --stamp $(PART_STAMPS)/views --input $(PART_VIEWS_ODB) \
+	  --input $(PART_VIEWS_SDC) --input flow/common/views.tcl \
+	  --input flow/ce_part/backend.mk --input flow/ce_part/parasitics.tcl \
+	  --setting "$(PART_VIEWS_ODB) $(PART_VIEWS_CLOCKS)" \
+	  --output $(PART_VIEWS)/ce_part.lef \
+	  $(foreach c,$(PART_VIEW_CORNERS),--output $(PART_VIEWS)/ce_part_$c.lib) \
+	  -- sh -c 'for corner in $(PART_VIEW_CORNERS); do \
+	       $(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/views.tcl \
+	         RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	         VIEWS_ODB=$(PART_ROOT)/$(PART_VIEWS_ODB) VIEWS_CLOCKS=$(PART_VIEWS_CLOCKS) \
+	         VIEWS_SDC=$(PART_VIEWS_SDC) VIEWS_DIR=$(PART_ROOT)/$(PART_VIEWS) >/dev/null || exit 1; \
+	     done'
+
+# Scan chains, stitched by location after placement. The chain file goes to
+# the top with the views.
+PART_SCANNED := $(PART_WORK)/scanned.odb
+PART_CHAINS := $(PART_WORK)/scan/ce_part_chains.txt
+PART_LOGS := $(PART_WORK)/logs/asap7/ce_part/base
+
+.PHONY: part-scan
+part-scan: part-place
+	$(PART_STAGE) --stamp $(PART_STAMPS)/scan --input $(PART_STAMPS)/place \
+	  --input flow/common/scan_stitch.py --input flow/common/scan_check.py \
+	  --output $(PART_SCANNED) --output $(PART_CHAINS) \
+	  -- sh -c 'set -o pipefail; mkdir -p $(PART_LOGS) && \
+	     openroad -python -exit flow/common/scan_stitch.py $(PART_PLACED) $(PART_SCANNED) $(PART_CHAINS) \
+	       2>&1 | tee $(PART_LOGS)/4_0_scan.log | grep "scan stitch" && \
+	     openroad -python -exit flow/common/scan_check.py $(PART_SCANNED) $(PART_CHAINS) \
+	       2>&1 | tee -a $(PART_LOGS)/4_0_scan.log | grep "scan check"'
+
+# Clock tree, balance and hold repair (post_cts.tcl), then the chains traced
+# again, every mode timed and the tree measured at each corner.
+# The flow's CTS step reads 3_place.odb, so the stitched database takes its place.
+PART_CLOCK_CORNERS := slow typ fast
+
+.PHONY: part-cts
+part-cts: part-scan
+	$(PART_STAGE) --stamp $(PART_STAMPS)/cts --input $(PART_STAMPS)/scan \
+	  --input flow/ce_part/backend.mk --input flow/ce_part/parasitics.tcl \
+	  --input flow/ce_part/pre_cts.tcl --input flow/ce_part/post_cts.tcl \
+	  --input flow/common/tree_timing.tcl --input flow/common/clock_report.tcl \
+	  --output $(PART_CTS) \
+	  -- sh -c 'set -o pipefail; cp $(PART_SCANNED) $(PART_RESULTS)/3_place.odb && \
+	     $(PART_BACK_ORFS) do-cts >/dev/null && cp $(PART_RESULTS)/4_cts.odb $(PART_CTS) && \
+	     openroad -python -exit flow/common/scan_check.py $(PART_CTS) $(PART_CHAINS) \
+	       2>&1 | tee $(PART_LOGS)/4_2_scan_check.log | grep "scan check" && \
+	     $(call part_tree_reports,$(PART_CTS),cts,)'
+
+# Timing of every mode and the clock figures of every corner for a database
+# with its tree: $(1) database, $(2) report folder, $(3) folder of one SPEF a
+# corner, or empty for placement estimates
+define part_tree_reports
+for mode in $(PART_MODES); do \
+  $(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/tree_timing.tcl \
+    RUN_LOG_NAME_STEM=$(2)_timing_$$mode TIMING_MODE=$$mode TIMING_ODB=$(PART_ROOT)/$(1) \
+    TIMING_SDC=constraints/ce_part/$$mode.sdc TIMING_SPEF_DIR=$(3) \
+    TIMING_REPORTS=$(PART_ROOT)/$(PART_WORK)/reports/$(2) >/dev/null || exit 1; \
+done; \
+for corner in $(PART_CLOCK_CORNERS); do \
+  $(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/clock_report.tcl \
+    RUN_LOG_NAME_STEM=$(2)_clock_$$corner CLOCK_CORNER=$$corner CLOCK_ODB=$(PART_ROOT)/$(1) \
+    CLOCK_SDC=constraints/ce_part/func.sdc CLOCK_SPEF=$(if $(3),$(3)/$$corner.spef) \
+    CLOCK_REPORT=$(PART_ROOT)/$(PART_WORK)/reports/$(2)/clock_$$corner.csv >/dev/null || exit 1; \
+done; \
+cat $(foreach m,$(PART_MODES),$(PART_WORK)/reports/$(2)/$m.csv) \
+  $(foreach c,$(PART_CLOCK_CORNERS),$(PART_WORK)/reports/$(2)/clock_$c.csv)
+endef
+
+# Global route of the tree's database, with the overflow of each layer in its
+# log, and every mode timed on its parasitics
+PART_GROUTED := $(PART_WORK)/groute.odb
+PART_GROUTE_REPORTS := $(PART_WORK)/reports/groute
+
+.PHONY: part-groute
+part-groute: part-cts
+	$(PART_STAGE) --stamp $(PART_STAMPS)/groute --input $(PART_STAMPS)/cts \
+	  --input flow/common/groute.tcl \
+	  --output $(PART_GROUTED) \
+	  -- sh -c '$(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/groute.tcl \
+	       RUN_LOG_NAME_STEM=5_1_groute GROUTE_INPUT=$(PART_ROOT)/$(PART_CTS) \
+	       GROUTE_OUTPUT=$(PART_ROOT)/$(PART_GROUTED) GROUTE_SDC=$(PART_ROOT)/constraints/ce_part/flow.sdc \
+	       GROUTE_REPORTS=$(PART_ROOT)/$(PART_GROUTE_REPORTS) >/dev/null && \
+	     $(call part_tree_reports,$(PART_GROUTED),groute,$(PART_ROOT)/$(PART_GROUTE_REPORTS))'

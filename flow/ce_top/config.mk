@@ -10,11 +10,14 @@ CE_PART_LIB_SLOW ?= $(CE_PART_VIEWS)/ce_part_slow.lib
 CE_PART_LIB_FAST ?= $(CE_PART_VIEWS)/ce_part_fast.lib
 
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_PART_STUB ?= build/ce_top/ce_part_stub.sv
 export TOP_FLOORPLAN ?= build/ce_top/floorplan
 
 # synthesis
-# The partition comes from its Liberty view, so its RTL stays out.
-export VERILOG_FILES       = $(TOP_RTL)
+# The partition is a black box with its RTL's ports (flow/ce_top/part_stub.py),
+# so that the top synthesises before the partition has views.
+export VERILOG_FILES       = $(TOP_RTL) $(TOP_PART_STUB)
+export SYNTH_BLACKBOXES    = ce_part
 export SYNTH_SCRIPT        = flow/common/synth.tcl
 export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = constraints/ce_top/func.sdc
@@ -45,6 +48,10 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
+# Timing-driven global placement aborts in OpenSTA (RequiredCmp::requiredsSave,
+# an index past the end, from Rebuffer::fullyRebuffer) on the partition's real
+# views, so it is off; setup repair after detailed placement does that work.
+export GPL_TIMING_DRIVEN      = 0
 export PLACE_DENSITY          = 0.45
 export TNS_END_PERCENT        = 100
 export POST_DETAIL_PLACE_TCL  = flow/ce_top/post_place.tcl

@@ -3,6 +3,7 @@
 
 Run as: openroad -python -exit floorplan.py 1_synth.odb OUT_DIR
 Check:  python3 floorplan.py --compare OUT_DIR/power_sources.toml signoff/ce_top.toml
+        openroad -python -exit floorplan.py --check floorplan.odb
 """
 
 import fnmatch
@@ -14,6 +15,7 @@ import sys
 
 PARTITION = "ce_part"
 COLUMNS = 4
+ASPECT = 2.0
 CHANNEL = 12.0
 MARGIN_WEST = MARGIN_EAST = MARGIN_NORTH = 12.0
 MARGIN_SOUTH = 52.0
@@ -42,10 +44,6 @@ def up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
-def snap(value, grid):
-    return round(value / grid) * grid
-
-
 def on_track(value, layer):
     offset, pitch = TRACKS[layer]
     return offset + round((value - offset) / pitch) * pitch
@@ -71,6 +69,16 @@ def signal_pins(master, dbu):
                 found.append((layer.getName(), (box.xMin() + box.xMax()) / 2 / dbu,
                               (box.yMin() + box.yMax()) / 2 / dbu))
     return found
+
+
+def aligned_below(start, grid, fits, floor):
+    """Last multiple of grid at or below start, and above floor, for which fits(value) holds."""
+    value = math.floor(start / grid + 1e-9) * grid
+    while value > floor + 1e-9:
+        if fits(value):
+            return value
+        value -= grid
+    raise SystemExit(f"no place below {start:.3f} um puts the partition's pins on the tracks")
 
 
 def aligned(start, grid, fits, limit=2000):
@@ -122,32 +130,50 @@ def main():
     width = master.getWidth() / dbu
     height = master.getHeight() / dbu
 
-    # Columns and rows, each at the first place at or beyond its margin or
-    # channel where every pin of the partition lies on a routing track of the
-    # top, upright in the south row and mirrored about X in the north row.
+    # Columns and rows on the site and row grids, at places where every pin
+    # of the partition lies on a routing track of the top, upright in the
+    # south row and mirrored about X in the north row. Channels are the widest
+    # such gap up to CHANNEL, and the south strip (or, for a tall partition,
+    # the west and east margins) takes what the 2:1 outline leaves over.
     partition_pins = signal_pins(master, dbu)
     fits_x = lambda x: all(on_grid(x + px, l) for l, px, py in partition_pins if l in VERTICAL)
     fits_south = lambda y: all(on_grid(y + py, l) for l, px, py in partition_pins if l in HORIZONTAL)
     fits_north = lambda y: all(on_grid(y + height - py, l) for l, px, py in partition_pins if l in HORIZONTAL)
-    xs = []
-    x = MARGIN_WEST
-    for _ in range(COLUMNS):
-        xs.append(aligned(x, X_GRID, fits_x))
-        x = xs[-1] + width + CHANNEL
-    die_w = up(xs[-1] + width + MARGIN_EAST, X_GRID)
-    y_south = aligned(MARGIN_SOUTH, Y_GRID, fits_south)
-    y_north = aligned(y_south + height + CHANNEL, Y_GRID, fits_north)
-    die_h = up(y_north + height + MARGIN_NORTH, Y_GRID)
+
+    def columns_from(x):
+        xs = [aligned(x, X_GRID, fits_x)]
+        for _ in range(COLUMNS - 1):
+            xs.append(aligned_below(xs[-1] + width + CHANNEL, X_GRID, fits_x, xs[-1] + width))
+        return xs
+
+    xs = columns_from(MARGIN_WEST)
+    natural_w = up(xs[-1] + width + MARGIN_EAST, X_GRID)
+    natural_h = up(MARGIN_SOUTH + 2 * height + CHANNEL + MARGIN_NORTH, Y_GRID)
+    die_w = natural_w
+    die_h = max(natural_h, math.floor(die_w / ASPECT / Y_GRID + 1e-9) * Y_GRID)
+    if die_h > die_w / ASPECT + Y_GRID:
+        die_w = up(die_h * ASPECT, X_GRID)
+        xs = columns_from(MARGIN_WEST + (die_w - natural_w) / 2)
+    y_north = aligned_below(die_h - MARGIN_NORTH - height, Y_GRID, fits_north, 0.0)
+    y_south = aligned(y_north - CHANNEL - height, Y_GRID, fits_south)
+    if y_south + height >= y_north:
+        raise SystemExit("no spine channel is left between the rows")
+    if y_south < MARGIN_SOUTH - 1e-6:
+        raise SystemExit(f"south strip of {y_south:.3f} um, less than {MARGIN_SOUTH}")
     spine_lo = y_south + height
     spine_hi = y_north
     spine_y = (spine_lo + spine_hi) / 2
+    channels = [xs[k + 1] - xs[k] - width for k in range(COLUMNS - 1)]
 
     log = [
         f"partition {width:.3f} x {height:.3f} um",
         f"die {die_w:.3f} x {die_h:.3f} um (aspect {die_w / die_h:.2f})",
         f"columns at x = {', '.join(f'{v:.3f}' for v in xs)}",
         f"south row at y = {y_south:.3f}, north row at y = {y_north:.3f} (MX)",
-        f"spine channel {spine_lo:.3f} to {spine_hi:.3f} um",
+        f"spine channel {spine_lo:.3f} to {spine_hi:.3f} um ({spine_hi - spine_lo:.3f} um)",
+        f"column channels {', '.join(f'{c:.3f}' for c in channels)} um",
+        f"margins west {xs[0]:.3f}, east {die_w - xs[-1] - width:.3f}, "
+        f"north {die_h - y_north - height:.3f}, south {y_south:.3f} um",
     ]
 
     with open(os.path.join(out, "floorplan.mk"), "w") as f:
@@ -280,6 +306,101 @@ def main():
     print("\n".join(log))
 
 
+def check(path):
+    """Hold a floorplanned or placed top to the plan. Every line says PASS or FAIL."""
+    import odb
+
+    failures = []
+
+    def report(name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            failures.append(name)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    die_w, die_h = die.dx() / dbu, die.dy() / dbu
+    slack = 1e-3
+
+    # outline
+    aspect = die_w / die_h
+    report("outline", abs(aspect - ASPECT) <= 0.005 * ASPECT,
+           f"{die_w:.3f} x {die_h:.3f} um, {die_w * die_h / 1e6:.4f} mm2, aspect {aspect:.3f}")
+
+    # partitions: two rows of four, the north row mirrored about X
+    parts = [i for i in block.getInsts() if i.getMaster().getName() == PARTITION]
+    boxes = {i.getName(): i.getBBox() for i in parts}
+    rows = sorted({b.yMin() for b in boxes.values()})
+    south = sorted((i for i in parts if i.getBBox().yMin() == rows[0]), key=lambda i: i.getBBox().xMin())
+    north = sorted((i for i in parts if i.getBBox().yMin() == rows[-1]), key=lambda i: i.getBBox().xMin())
+    shape_ok = (len(parts) == 2 * COLUMNS and len(rows) == 2 and len(south) == COLUMNS
+                and [i.getBBox().xMin() for i in south] == [i.getBBox().xMin() for i in north])
+    orient_ok = all(i.getOrient() == "R0" for i in south) and all(i.getOrient() == "MX" for i in north)
+    fixed_ok = all(i.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for i in parts)
+    report("partitions", shape_ok and orient_ok and fixed_ok,
+           f"{len(parts)} in {len(rows)} rows, south " + " ".join(f"{i.getName()} {i.getOrient()}" for i in south)
+           + ", north " + " ".join(f"{i.getName()} {i.getOrient()}" for i in north)
+           + f", {'fixed' if fixed_ok else 'not all fixed'}")
+    if not shape_ok:
+        print(f"check_floorplan ce_top: FAIL ({', '.join(failures)})")
+        return 1
+
+    # channels and margins
+    gaps = [(south[k + 1].getBBox().xMin() - south[k].getBBox().xMax()) / dbu for k in range(COLUMNS - 1)]
+    spine = (north[0].getBBox().yMin() - south[0].getBBox().yMax()) / dbu
+    report("channels", all(0 < g <= CHANNEL + slack for g in gaps + [spine]),
+           f"columns {', '.join(f'{g:.3f}' for g in gaps)} um, spine {spine:.3f} um, at most {CHANNEL}")
+    margins = {"west": south[0].getBBox().xMin() / dbu, "east": (die.xMax() - south[-1].getBBox().xMax()) / dbu,
+               "north": (die.yMax() - north[0].getBBox().yMax()) / dbu, "south": south[0].getBBox().yMin() / dbu}
+    least = {"west": MARGIN_WEST, "east": MARGIN_EAST, "north": MARGIN_NORTH, "south": MARGIN_SOUTH}
+    report("margins", all(margins[k] >= least[k] - X_GRID for k in margins),
+           ", ".join(f"{k} {v:.3f}" for k, v in margins.items()) + " um, at least "
+           + ", ".join(f"{k} {v}" for k, v in least.items()))
+
+    # pins: edge by group, layers M2 to M7
+    corner = 0.1 * die_w
+    rules = [("pil_*", "west", lambda x, y: south[0].getBBox().yMax() / dbu - 40 <= y <= north[0].getBBox().yMin() / dbu + 40),
+             ("est_*", "east", lambda x, y: y <= south[0].getBBox().yMin() / dbu),
+             ("core_clk", "south", lambda x, y: x <= corner),
+             ("test_clk", "south", lambda x, y: x <= corner),
+             ("*", "south", lambda x, y: True)]
+    wrong = []
+    layers = [l.getName() for l in block.getTech().getLayers() if l.getType() == "ROUTING"]
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edge, where = next((e, w) for pattern, e, w in rules if fnmatch.fnmatchcase(name, pattern))
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                x, y = (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+                side = ("west" if box.xMin() == die.xMin() else "east" if box.xMax() == die.xMax()
+                        else "south" if box.yMin() == die.yMin() else "north" if box.yMax() == die.yMax() else "inside")
+                layer = box.getTechLayer().getName()
+                if side != edge or not where(x, y) or not layers.index("M2") <= layers.index(layer) <= layers.index("M7"):
+                    wrong.append(f"{name} {side} {layer} ({x:.1f}, {y:.1f})")
+        if not list(bterm.getBPins()):
+            wrong.append(f"{name} unplaced")
+    report("pins", not wrong, f"pilot west at the spine, estimates east below the south row, clocks at the "
+           f"southwest corner, the rest south, all on M2 to M7" + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
+
+    # supply: M8 and M9 carry the grid and nothing else
+    high = [n.getName() for n in block.getNets() if n.getSigType() not in ("POWER", "GROUND")
+            for sw in n.getSWires() for w in sw.getWires() if w.getTechLayer().getName() in ("M8", "M9")]
+    grid = {n.getName(): sorted({w.getTechLayer().getName() for sw in n.getSWires() for w in sw.getWires()
+                                 if w.getTechLayer() is not None and w.getTechLayer().getType() == "ROUTING"})
+            for n in block.getNets() if n.getSigType() in ("POWER", "GROUND")}
+    report("grid", not high and all({"M7", "M8", "M9"} <= set(v) for v in grid.values()) and len(grid) == 2,
+           "; ".join(f"{k} on {' '.join(v)}" for k, v in sorted(grid.items())))
+
+    print(f"check_floorplan ce_top: {'FAIL' if failures else 'PASS'}"
+          + (f" ({', '.join(failures)})" if failures else ""))
+    return 1 if failures else 0
+
+
 def bit_order(name):
     match = re.match(r"(.*)\[(\d+)\]$", name)
     return (match.group(1), int(match.group(2))) if match else (name, -1)
@@ -288,4 +409,6 @@ def bit_order(name):
 if __name__ == "__main__":
     if sys.argv[1] == "--compare":
         sys.exit(compare(sys.argv[2], sys.argv[3]))
+    if sys.argv[1] == "--check":
+        sys.exit(check(sys.argv[2]))
     main()

@@ -3,46 +3,119 @@ source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# A partition's flops see core_clk at its pin latency plus its own insertion,
-# which the partition's run reports (CE_TOP_PART_INSERTION in ps, 250 by the
-# budget). The top's flops hang on a shorter branch, so buffers go in ahead of
-# the top selector until their mean arrival reaches that sum.
+# A partition's flops see core_clk at its pin plus its own insertion, which
+# its views state (CE_TOP_PART_INSERTION in ps at the slow corner, less
+# CE_TOP_PART_SPREAD at the earliest flop). The top's flops hang on shorter
+# branches, so buffers go in ahead of the top selector, and then ahead of the
+# ungated branch, until the mean arrival of their flops reaches the
+# partitions' flops. Arrivals are taken midway between early and late at the
+# slow corner, as mean_clock_arrival takes them.
+global balance_block balance_buffer
 set balance_block [ord::get_db_block]
 set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_insertion [expr {[info exists ::env(CE_TOP_PART_INSERTION)] ? $::env(CE_TOP_PART_INSERTION) : 250}]
 
-set balance_pins [get_pins -of_objects [get_cells -filter "ref_name == ce_part"] -filter "name == clk"]
-set balance_target 0.0
-foreach pin $balance_pins {
-  set arrival [dict get [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] [list core_clk slow rise]]
-  set balance_target [expr {$balance_target + [sta::time_sta_ui $arrival] / [llength $balance_pins]}]
+proc balance_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set late [dict get [::clock_arrival::edges $vertex rise max] {core_clk slow rise}]
+  set early [dict get [::clock_arrival::edges $vertex rise min] {core_clk slow rise}]
+  return [sta::time_sta_ui [expr {($late + $early) / 2}]]
 }
-set balance_target [expr {$balance_target + $balance_insertion}]
 
-# The top's branch is the H-tree net that feeds the top selector.
-set balance_net [$balance_block findNet htree_top]
-for {set step 0} {$step < 12} {incr step} {
-  set mean [mean_clock_arrival core_clk slow]
-  puts "balance: top flops at [format %.1f $mean] ps, partition flops at [format %.1f $balance_target] ps"
-  if {$mean >= $balance_target - 10} { break }
-  set inst [odb::dbInst_create $balance_block $balance_buffer balance_buf$step]
-  set net [odb::dbNet_create $balance_block balance_net$step]
-  $net setSigType CLOCK
-  foreach iterm [$balance_net getITerms] {
-    if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $net }
+proc balance_mean {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [balance_arrival $pin]}]
   }
-  [$inst findITerm A] connect $balance_net
-  [$inst findITerm Y] connect $net
-  set location [[lindex [$net getITerms] 0] getBBox]
-  $inst setLocation [$location xMin] [$location yMin]
-  $inst setPlacementStatus PLACED
-  set balance_net $net
-  global_connect
-  estimate_parasitics -placement
+  return [expr {$sum / [llength $pins]}]
 }
+
+# One buffer at a time goes in ahead of the loads (odb iterms, on one net).
+proc balance_branch {loads pins target name} {
+  global balance_block balance_buffer
+  for {set step 0} {$step < 24} {incr step} {
+    set mean [balance_mean $pins]
+    puts "balance: $name at [format %.1f $mean] ps, partition flops at [format %.1f $target] ps"
+    if {$mean >= $target - 10} { return }
+    set driver_net [[lindex $loads 0] getNet]
+    set location [[lindex $loads 0] getBBox]
+    set inst [odb::dbInst_create $balance_block $balance_buffer ${name}_balance_buf$step]
+    set net [odb::dbNet_create $balance_block ${name}_balance_net$step]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm A] connect $driver_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation [$location xMin] [$location yMin]
+    $inst setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+  }
+}
+
+set balance_target 0.0
+set balance_pins [get_pins -of_objects [get_cells -filter "ref_name == ce_part"] -filter "name == clk"]
+sta::worst_slack_cmd max
+foreach pin $balance_pins {
+  set balance_target [expr {$balance_target + [balance_arrival $pin] / [llength $balance_pins]}]
+}
+set balance_target [expr {$balance_target + $::env(CE_TOP_PART_INSERTION) - $::env(CE_TOP_PART_SPREAD) / 2.0}]
+
+# the top's flops: htree.tcl lists the ungated ones in htree_local_pins
+set balance_local {}
+set balance_top {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} { continue }
+  if {![dict exists [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {core_clk slow rise}]} { continue }
+  set name "[[sta::sta_to_db_inst [$pin instance]] getName]/[get_property $pin lib_pin_name]"
+  if {$name in $::htree_local_pins} {
+    lappend balance_local $pin
+  } else {
+    lappend balance_top $pin
+  }
+}
+
+if {![llength $balance_local] || ![llength $balance_top]} {
+  error "balance: no flops found on the top's ungated branch or behind its selector"
+}
+
+set balance_loads {}
+foreach iterm [[$balance_block findNet htree_top] getITerms] {
+  if {[$iterm isInputSignal]} { lappend balance_loads $iterm }
+}
+balance_branch $balance_loads $balance_top $balance_target top
+balance_branch [list [[$balance_block findInst htree_local_buf] findITerm A]] $balance_local $balance_target ungated
+
+# Timing repair after the tree put a BUFx3 into the trunk (57 ps, 100 ps of
+# slew), so the trunk, the H-trees, the balance buffers and their nets are
+# left alone from here on. The tree builder itself refuses dont_touch nets, so
+# this waits until the tree is built.
+foreach net [$balance_block getNets] {
+  if {[string match htree_* [$net getName]] || [string match *_balance_net* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+foreach inst [$balance_block getInsts] {
+  if {[string match htree_* [$inst getName]] || [string match *_balance_buf* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# The tree step moved the selectors and their gates onto the spine, which
+# stretched their enable and select nets; repair those before timing.
+repair_design_helper
 
 # port budgets from the built tree, then repair
+# Setup is capped at 2000 moves: the top misses by some 400 ps on paths that
+# only the RTL can shorten, and an open-ended pass ran on for many minutes.
 set ::clock_tree_built 1
 source $::env(CE_TOP_SDC)
-repair_timing_helper
+repair_timing_helper -max_iterations 2000
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -4,11 +4,13 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/ce_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOORPLAN := $(TOP_WORK)/floorplan
 
-# partition views, from the partition's placed abstract
+# partition views, from the partition's placed abstract, and the top's
+# run-time copies of its Liberty (top-views)
 CE_PART_VIEWS ?= build/ce_part/views
+TOP_VIEWS := $(TOP_WORK)/views
 CE_PART_LEF ?= $(CE_PART_VIEWS)/ce_part.lef
-CE_PART_LIB_SLOW ?= $(CE_PART_VIEWS)/ce_part_slow.lib
-CE_PART_LIB_FAST ?= $(CE_PART_VIEWS)/ce_part_fast.lib
+CE_PART_LIB_SLOW := $(TOP_VIEWS)/ce_part_slow.lib
+CE_PART_LIB_FAST := $(TOP_VIEWS)/ce_part_fast.lib
 
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := $(sort $(wildcard constraints/ce_top/*.sdc))
@@ -19,42 +21,78 @@ TOP_TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_PART_STUB := $(TOP_WORK)/ce_part_stub.sv
+
+TOP_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ce_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=4 \
-  TOP_RTL="$(TOP_RTL)" TOP_FLOORPLAN=$(TOP_FLOORPLAN) \
+  TOP_RTL="$(TOP_RTL)" TOP_FLOORPLAN=$(TOP_FLOORPLAN) TOP_PART_STUB=$(TOP_PART_STUB)
+TOP_ORFS = $(TOP_ORFS_BASE) \
   CE_PART_LEF=$(CE_PART_LEF) CE_PART_LIB_SLOW=$(CE_PART_LIB_SLOW) CE_PART_LIB_FAST=$(CE_PART_LIB_FAST)
 # A stage restarts only when the content of its inputs changes.
-TOP_STAGE = python3 flow/common/stage.py --setting "$(TOP_TOOLS)" \
-  --input flow/ce_top/config.mk --input flow/ce_top/rules.mk --input flow/common/stage.py \
-  --setting "$(CE_PART_LEF) $(CE_PART_LIB_SLOW) $(CE_PART_LIB_FAST)"
+TOP_STAGE_BASE = python3 flow/common/stage.py --setting "$(TOP_TOOLS)" \
+  --input flow/ce_top/config.mk --input flow/ce_top/rules.mk --input flow/common/stage.py
+TOP_STAGE = $(TOP_STAGE_BASE) --setting "$(CE_PART_LEF) $(CE_PART_LIB_SLOW) $(CE_PART_LIB_FAST)"
 
 # The stages take the committed functional SDC afresh, so that a change of
 # constraints restarts the flow at the floorplan and not at synthesis.
 TOP_SDC_COPY = cp constraints/ce_top/func.sdc
 
-.PHONY: top-synth top-floorplan top-place top-early top-modes top-htree
+.PHONY: top-synth top-synth-early top-views top-floorplan top-place top-early top-modes top-htree \
+  top-cts top-clocks
 
+# Synthesis sees the partition as a black box with the ports of its RTL and
+# reads none of its views, so it runs from a clean checkout.
 top-synth:
-	$(TOP_STAGE) --stamp $(TOP_STAMPS)/synth \
-	  $(foreach f,$(TOP_RTL),--input $f) \
-	  --input flow/common/synth.tcl --input $(CE_PART_LEF) --input $(CE_PART_LIB_SLOW) \
-	  --output $(TOP_RESULTS)/1_synth.odb --output $(TOP_WORK)/synth.v \
-	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth && \
+	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/synth \
+	  $(foreach f,$(TOP_RTL),--input $f) --input rtl/part/ce_part.sv \
+	  --input flow/ce_top/part_stub.py --input flow/common/synth.tcl \
+	  --output $(TOP_RESULTS)/1_2_yosys.v --output $(TOP_WORK)/synth.v \
+	  -- sh -c 'mkdir -p $(TOP_WORK) && \
+	     python3 flow/ce_top/part_stub.py rtl/part/ce_part.sv ce_part $(TOP_PART_STUB) && \
+	     $(TOP_ORFS_BASE) CE_PART_LEF= CE_PART_LIB_SLOW= CE_PART_LIB_FAST= \
+	       DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys && \
 	     cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v'
 
+# sign-off's early checks on the synthesised netlist, without the partition's
+# views: the top's check in CI
+top-synth-early: top-synth
+	signoff run signoff/ce_top.toml -j $(SIGNOFF_CORES) --early $(TOP_WORK)/synth.v \
+	  --out build/signoff/ce_top.early_synth
+
+# The partition's views come from its placed database, whose clock pin still
+# carries the whole untreed clock net (about 1 pF and several ns), while its
+# arcs count from an ideal clock at the pin. Until they come from a block with
+# a tree, the top's copies put the budget in its place: 250 ps from the pin to
+# the flops at the slow corner (scaled to the others), included in the arcs
+# and stated as the clock tree path, and a root buffer's input on the pin.
+# The partition's own spread (40 ps) enters only the balance and the report.
+TOP_PART_LATENCY := 250
+TOP_PART_SPREAD := 40
+top-views:
+	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views \
+	  --input $(CE_PART_VIEWS) --input flow/ce_top/part_clock_view.py \
+	  --output $(CE_PART_LIB_SLOW) --output $(CE_PART_LIB_FAST) --output $(TOP_VIEWS)/ce_part_typ.lib \
+	  -- sh -c 'mkdir -p $(TOP_VIEWS) && for corner in slow typ fast; do \
+	       python3 flow/ce_top/part_clock_view.py $(CE_PART_VIEWS)/ce_part_$$corner.lib \
+	         $(CE_PART_VIEWS)/ce_part_slow.lib $(TOP_VIEWS)/ce_part_$$corner.lib \
+	         --latency $(TOP_PART_LATENCY) || exit 1; \
+	     done'
+
 # partitions, pins and grid from the synthesised netlist, then ORFS
-top-floorplan: top-synth
+top-floorplan: top-synth top-views
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/floorplan \
 	  --input $(TOP_STAMPS)/synth $(foreach f,$(TOP_SDC),--input $f) \
 	  --input flow/ce_top/floorplan.py --input flow/ce_top/pdn.tcl \
 	  --input $(CE_PART_LEF) --input $(CE_PART_LIB_SLOW) --input $(CE_PART_LIB_FAST) \
 	  --output $(TOP_WORK)/floorplan.odb \
-	  -- sh -c 'mkdir -p $(TOP_FLOORPLAN) && \
+	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-1_synth && \
+	     mkdir -p $(TOP_FLOORPLAN) && \
 	     openroad -python -exit flow/ce_top/floorplan.py $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN) \
 	       > $(TOP_FLOORPLAN)/floorplan.log && \
 	     $(TOP_SDC_COPY) $(TOP_RESULTS)/1_synth.sdc && \
 	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan && \
 	     cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb && \
+	     openroad -python -exit flow/ce_top/floorplan.py --check $(TOP_WORK)/floorplan.odb && \
 	     python3 flow/ce_top/floorplan.py --compare $(TOP_FLOORPLAN)/power_sources.toml signoff/ce_top.toml'
 
 # placement, with setup repair after detailed placement
@@ -73,8 +111,9 @@ top-early: top-place
 	  --input $(TOP_STAMPS)/place $(foreach f,$(TOP_SDC),--input $f) \
 	  --input signoff/ce_top.toml --input signoff/ce_top.limits.toml \
 	  --input designs/ce_top.json \
-	  --output build/signoff/ce_top.early/report.json \
-	  -- signoff run signoff/ce_top.toml --early $(TOP_WORK)/placed.odb
+	  --output build/signoff/ce_top.early_placed/report.json \
+	  -- signoff run signoff/ce_top.toml -j $(SIGNOFF_CORES) --early $(TOP_WORK)/placed.odb \
+	       --out build/signoff/ce_top.early_placed
 
 # slack of every mode at both corners on the placed database (build/ce_top/modes)
 TOP_MODES_DB ?= $(TOP_WORK)/placed.odb
@@ -89,3 +128,21 @@ top-modes:
 top-htree:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ce_top/htree_estimate.tcl RUN_LOG_NAME_STEM=htree \
 	  CE_TOP_DB=$(CURDIR)/$(TOP_WORK)/placed.odb CE_TOP_REPORTS=$(CURDIR)/$(TOP_WORK)/htree
+
+# clock tree: the trunk and H-tree (PRE_CTS_TCL), CTS below them, then the top's
+# flops balanced to the partitions' and timing repaired (POST_CTS_TCL)
+top-cts: top-place
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/cts \
+	  --input $(TOP_STAMPS)/place $(foreach f,$(TOP_SDC),--input $f) \
+	  --input flow/ce_top/htree.tcl --input flow/ce_top/post_cts.tcl \
+	  --output $(TOP_WORK)/cts.odb \
+	  -- sh -c '$(TOP_SDC_COPY) $(TOP_RESULTS)/3_place.sdc && \
+	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CE_TOP_PART_INSERTION=$(TOP_PART_LATENCY) \
+	       CE_TOP_PART_SPREAD=$(TOP_PART_SPREAD) do-cts && \
+	     cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb'
+
+# insertion and skew of core_clk on the built tree (build/ce_top/clocks)
+top-clocks: top-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ce_top/clock_report.tcl RUN_LOG_NAME_STEM=clocks \
+	  CE_TOP_DB=$(CURDIR)/$(TOP_WORK)/cts.odb CE_TOP_REPORTS=$(CURDIR)/$(TOP_WORK)/clocks \
+	  CE_TOP_PART_INSERTION=$(TOP_PART_LATENCY) CE_TOP_PART_SPREAD=$(TOP_PART_SPREAD)

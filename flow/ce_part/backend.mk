@@ -1,0 +1,32 @@
+# ORFS configuration of ce_part after placement: scan chains, clock tree, routing
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export LAYER_PARASITICS_FILE = $(PART_FLOW)/parasitics.tcl
+
+# clock tree
+# A BUFx12 tree in SLVT, with wires estimated on M5 where the router puts them.
+export MIN_CLK_ROUTING_LAYER = M5
+# The builder's own balance of gated against free branches put 160 ps of
+# delay buffers ahead of the free registers, 70 ps more than they needed, so
+# it is turned off and clock_balance.tcl evens the branches out afterwards.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 20 -buf_list BUFx12_ASAP7_75t_SL
+# gates with more flops than this are cloned by location (pre_cts.tcl)
+export CLOCK_GATE_SPLIT = 64
+export CLOCK_GATE_LEAF_CELL = ICGx3_ASAP7_75t_SL
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_SRAM_CELL = BUFx12_ASAP7_75t_SL
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
+export CLOCK_BALANCE_STEP = 22
+export PRE_CTS_TCL = $(PART_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
+# The port budgets count from the built tree, so the flow's own repair is
+# skipped and post_cts.tcl repairs after reading the SDC again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PART_FLOW_SDC = $(PROJECT_ROOT)/constraints/ce_part/flow.sdc
+# Setup repair after the tree waits for the re-pipelined RTL (post_cts.tcl).
+export CTS_REPAIR_ITERATIONS = 0
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 10
+# report_checks from a port that gates the clock (scan_en) does not end.
+export SKIP_REPORT_METRICS = 1
