@@ -36,6 +36,7 @@ flow=$!
 step lock signoff lock
 step part-function signoff run signoff/ce_part.toml -j "$cores" --only lock,design,bench --out build/ci/part_function
 step top-function signoff run signoff/ce_top.toml -j "$cores" --only lock,design,bench --out build/ci/top_function
+step top-early make top-synth-early
 step floorplan-bad-input sh tests/cases/check_floorplan_bad/run.sh
 step cells-bad-input sh tests/cases/check_cells_bad/run.sh
 step reset-sim-bad-input sh tests/cases/reset_sim_bad/run.sh
