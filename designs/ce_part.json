@@ -75,7 +75,8 @@
       "+test=learn",
       "+test=clamp",
       "+test=highsnr",
-      "+test=bist"
+      "+test=bist",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

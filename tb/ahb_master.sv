@@ -14,6 +14,7 @@ module ahb_master
   output logic [3:0]  hprot,
   output logic        hmastlock,
   output logic [31:0] hwdata,
+  output logic        hready,
   input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata
@@ -29,12 +30,18 @@ module ahb_master
     logic [2:0]  size;
     logic [1:0]  trans;
     logic [2:0]  burst;
+    int          other_waits;
   } request_t;
 
   request_t    request [MAX_SEQUENCE];
   logic [31:0] result_data [MAX_SEQUENCE];
   int          result_resp [MAX_SEQUENCE];
   int          result_cycles [MAX_SEQUENCE];
+
+  // A second slave on the bus: a request with other_waits >= 0 goes to it
+  // instead, and it holds HREADY low for that many cycles of its data phase.
+  bit other_phase;
+  int other_waits_left;
 
   bit locked;
   bit in_data_phase;
@@ -51,6 +58,8 @@ module ahb_master
   logic        sampled_resetn;
 
   initial begin
+    other_phase = 0;
+    other_waits_left = 0;
     locked = 0;
     in_data_phase = 0;
     pending = 0;
@@ -71,9 +80,15 @@ module ahb_master
     sampled_resetn = 0;
   end
 
+  assign hready = other_phase ? other_waits_left == 0 : hreadyout;
+
+  always @(posedge clk)
+    if (other_phase && other_waits_left > 0)
+      other_waits_left <= other_waits_left - 1;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    sampled_ready <= hreadyout;
+    sampled_ready <= hready;
     sampled_resp <= hresp;
     sampled_rdata <= hrdata;
     sampled_resetn <= hresetn;
@@ -86,7 +101,7 @@ module ahb_master
 
   always @(posedge clk) begin
     since_release <= hresetn ? since_release + 1 : 0;
-    if (checking && hresetn && !in_data_phase && since_release >= 4) begin
+    if (checking && hresetn && (!in_data_phase || other_phase) && since_release >= 4) begin
       if (!hreadyout)
         fail("ahb_hreadyout low with no transfer in its data phase");
       if (hresp)
@@ -114,7 +129,7 @@ module ahb_master
   endtask
 
   task automatic drive_address(request_t item);
-    hsel <= 1;
+    hsel <= item.other_waits < 0;
     haddr <= item.address;
     hwrite <= item.write;
     htrans <= item.trans;
@@ -155,6 +170,7 @@ module ahb_master
       if (!hresetn || !sampled_resetn) begin
         drive_idle();
         in_data_phase = 0;
+        other_phase = 0;
         return;
       end
 
@@ -181,6 +197,8 @@ module ahb_master
         data_item = address_item;
         first_error_cycle = 0;
         in_data_phase = data_item >= 0;
+        other_phase = data_item >= 0 && request[data_item].other_waits >= 0;
+        other_waits_left = other_phase ? request[data_item].other_waits : 0;
         if (data_item >= 0 && request[data_item].write)
           hwdata <= request[data_item].wdata;
         else
@@ -200,10 +218,12 @@ module ahb_master
                        request[data_item >= 0 ? data_item : 0].address));
         drive_idle();
         in_data_phase = 0;
+        other_phase = 0;
         return;
       end
     end
     in_data_phase = 0;
+    other_phase = 0;
   endtask
 
   // One process owns the engine, so callers stay small
@@ -227,13 +247,14 @@ module ahb_master
 
   task automatic set_request(int index, logic write, logic [31:0] address, logic [31:0] wdata,
                              logic [2:0] size = 3'd2, logic [1:0] trans = TRANS_NONSEQ,
-                             logic [2:0] burst = 3'd0);
+                             logic [2:0] burst = 3'd0, int other_waits = -1);
     request[index].write = write;
     request[index].address = address;
     request[index].wdata = wdata;
     request[index].size = size;
     request[index].trans = trans;
     request[index].burst = burst;
+    request[index].other_waits = other_waits;
   endtask
 
   task automatic write(input logic [31:0] address, input logic [31:0] data, output int resp,

@@ -58,9 +58,6 @@ module ce_top_tb;
   logic         tap_tdi;
   logic         tap_tdo;
 
-  // The only slave on this bus sees its own ready as HREADY
-  assign ahb_hready = ahb_hreadyout;
-
   ce_top dut (
     .core_clk      (core_clk),
     .fabric_clk    (fabric_clk),
@@ -145,6 +142,7 @@ module ce_top_tb;
     .hprot     (ahb_hprot),
     .hmastlock (ahb_hmastlock),
     .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp),
     .hrdata    (ahb_hrdata)
@@ -201,8 +199,12 @@ module ce_top_tb;
   always @(posedge rst_n)
     core_release_cycle = core_cycle;
 
-  assign core_checking = core_reset_acted && rst_n;
-  assign fabric_checking = fabric_reset_acted && ahb_hresetn;
+  // The port rules of functional mode do not hold in a scan session
+  bit scan_session;
+  initial scan_session = 0;
+
+  assign core_checking = core_reset_acted && rst_n && !scan_session;
+  assign fabric_checking = fabric_reset_acted && ahb_hresetn && !scan_session;
 
   // No pilot taken and no estimate offered in reset, and no estimate while the
   // covariances clear. The spine may take a few beats into its own stages
@@ -222,7 +224,7 @@ module ce_top_tb;
       core_reset_edges <= 0;
     end
 
-    if (core_reset_acted) begin
+    if (core_reset_acted && !scan_session) begin
       if (!rst_n && core_reset_edges >= 1) begin
         if (pil_tvalid && pil_tready)
           fail("pilot beat taken while rst_n is asserted");
@@ -252,7 +254,7 @@ module ce_top_tb;
       fabric_reset_edges <= 0;
     end
 
-    if (fabric_reset_acted && !ahb_hresetn && fabric_reset_edges >= 1) begin
+    if (fabric_reset_acted && !ahb_hresetn && fabric_reset_edges >= 1 && !scan_session) begin
       if (!ahb_hreadyout)
         fail("ahb_hreadyout low while ahb_hresetn is asserted");
       if (ahb_irq)
@@ -808,6 +810,7 @@ module ce_top_tb;
   // One case from the model: settings, pilots, completion, estimates, reads
 
   bit probe_commits;
+  bit group_zero_last;
   bit reset_mid_slot;
   bit figure_run;
   bit limit_run;
@@ -826,7 +829,44 @@ module ce_top_tb;
   task automatic send_slot(input int s);
     idle_known = 0;
     commit_clear_known = 0;
-    send_beats(slot_first[s], slot_first[s + 1] - slot_first[s]);
+    if (group_zero_last)
+      send_slot_group_zero_last(s);
+    else
+      send_beats(slot_first[s], slot_first[s + 1] - slot_first[s]);
+  endtask
+
+  // Group 0's beats go last, once partitions 1 to 7 have finished the slot,
+  // so SLOT_DONE and SLOT_COUNT must still wait for partition 0
+  task automatic send_slot_group_zero_last(input int s);
+    logic [273:0] others [$];
+    logic [273:0] zeros [$];
+    logic [31:0]  status;
+    int polls;
+
+    for (int i = slot_first[s]; i < slot_first[s + 1]; i++)
+      if (u_source.beat[i][258:256] == 3'd0)
+        zeros.push_back(u_source.beat[i]);
+      else
+        others.push_back(u_source.beat[i]);
+    foreach (others[i])
+      u_source.beat[slot_first[s] + i] = others[i];
+    foreach (zeros[i])
+      u_source.beat[slot_first[s] + others.size() + i] = zeros[i];
+
+    send_beats(slot_first[s], others.size());
+    for (polls = 0; polls < 400; polls++) begin
+      bus_read(ADDR_STATUS, status);
+      if (status[15:9] == 0)
+        break;
+      #300;
+    end
+    if (status[15:9] != 0)
+      fail($sformatf("STATUS 0x%08h: partitions 1 to 7 still busy long after their beats", status));
+    bus_check(ADDR_IRQ, 32'h0, 32'h1, "IRQ before partition 0 has had its slot");
+    bus_check(ADDR_SLOT_COUNT, 32'(s), 32'h0000_FFFF, "SLOT_COUNT before partition 0 has had its slot");
+    bus_check(window_address(0, CFG_STATUS), {8'(s), 16'd0}, 32'h00FF_0005, "partition 0 STATUS before its slot");
+    bus_check(window_address(7, CFG_STATUS), {8'(s + 1), 16'd0}, 32'h00FF_0005, "partition 7 STATUS after its slot");
+    send_beats(slot_first[s] + others.size(), zeros.size());
   endtask
 
   // Beats ahead of the first SOS beat are the tail of a slot that the design
@@ -893,7 +933,8 @@ module ce_top_tb;
     u_sink.report();
     if (u_sink.ignored > 0)
       note($sformatf("%0d estimate beats of the interrupted slot were not scored", u_sink.ignored));
-    note($sformatf("%0d estimate beats checked", u_sink.total_received));
+    note($sformatf("%0d estimate beats checked, one group at most %0d ahead of another", u_sink.total_received,
+                   u_sink.lead_seen));
 
     if (figure_slot >= 0 && figure_slot < slots && slots_done > figure_slot) begin
       longint end_cycle;
@@ -914,13 +955,30 @@ module ce_top_tb;
     end
   endtask
 
-  // Random backpressure and pilot gaps, redrawn every few thousand cycles
+  // Random backpressure and pilot gaps, redrawn every few thousand cycles,
+  // with one long spell of a slow sink early in the estimates. In that spell
+  // every partition waits for the collector, and round-robin must keep them
+  // in step (the sink's lead check).
+  localparam int SLOW_SINK_PERCENT = 5;
+  localparam int SLOW_SINK_CYCLES  = 4000;
+
+  bit slow_sink;
+  initial slow_sink = 0;
+
   task automatic vary_backpressure(input int low, input int high);
     fork
       forever begin
-        u_sink.ready_percent = $urandom_range(high, low);
+        u_sink.ready_percent = slow_sink ? SLOW_SINK_PERCENT : $urandom_range(high, low);
         u_source.gap_percent = $urandom_range(40);
         #(core_period * (500 + $urandom_range(3000)));
+      end
+      begin
+        wait (u_sink.total_received >= 32);
+        slow_sink = 1;
+        u_sink.ready_percent = SLOW_SINK_PERCENT;
+        wait_core(SLOW_SINK_CYCLES);
+        slow_sink = 0;
+        u_sink.ready_percent = high;
       end
     join_none
   endtask
@@ -1059,6 +1117,30 @@ module ce_top_tb;
       end
     end
 
+    // Another slave's wait states hold our address phase with HREADY low, and
+    // its write data is on the bus meanwhile, so a phase taken early writes that
+    u_ahb.lock();
+    u_ahb.set_request(0, 1, ADDR_CTRL, 32'h1);
+    u_ahb.set_request(1, 1, 32'h0000_0040, 32'hFFFF_FFFF, 3'd2, TRANS_NONSEQ, 3'd0, 3);
+    u_ahb.set_request(2, 1, ADDR_CTRL, 32'h0);
+    u_ahb.set_request(3, 1, 32'h0000_0040, 32'h0000_0BAD, 3'd2, TRANS_NONSEQ, 3'd0, 2);
+    u_ahb.set_request(4, 1, ADDR_SIGMA2, 32'h0000_2468);
+    u_ahb.set_request(5, 0, 32'h0000_0044, 0, 3'd2, TRANS_NONSEQ, 3'd0, 4);
+    u_ahb.set_request(6, 0, ADDR_SIGMA2, 0);
+    u_ahb.set_request(7, 0, 32'h0000_0048, 0, 3'd2, TRANS_NONSEQ, 3'd0, 1);
+    u_ahb.set_request(8, 0, ADDR_CTRL, 0);
+    u_ahb.run(9);
+    u_ahb.unlock();
+    for (int i = 0; i < 9; i++)
+      if (u_ahb.result_resp[i] != RESP_OKAY)
+        fail($sformatf("transfer %0d among another slave's wait states: %s response", i, resp_name(u_ahb.result_resp[i])));
+    if (u_ahb.result_data[6] !== 32'h0000_2468)
+      fail($sformatf("SIGMA2 written during another slave's wait states reads 0x%08h, expected 0x00002468",
+                     u_ahb.result_data[6]));
+    if (u_ahb.result_data[8][0] !== 1'b0)
+      fail($sformatf("CTRL written during another slave's wait states reads 0x%08h, expected IRQ_EN clear",
+                     u_ahb.result_data[8]));
+
     // Back to the reset state for the case
     fill_matrix(3, 4, 0);
     fill_matrix(6, 27, 0);
@@ -1081,10 +1163,14 @@ module ce_top_tb;
     address = window_address(3, matrix_address(0, 1));
     bus_write(address, 32'h0002_0001);
     bus_check(address, 32'h0002_0001, 32'hFFFF_FFFF, "covariance entry while idle");
+    bus_write(window_address(4, matrix_address(0, 1)), 32'h0004_0004);
+    bus_write(window_address(0, matrix_address(0, 1)), 32'h0000_0010);
     bus_write(ADDR_ERR_CLEAR, 32'h1);
     bus_write(ADDR_FACTOR, 32'h1);
     bus_read(address, value);
     bus_write(address, 32'h0BAD_0BAD);
+    bus_check(window_address(0, CFG_SHD_SEED), {16'd0, written_seed}, 32'hFFFF_FFFF, "partition 0 SHD_SEED");
+    bus_check(window_address(4, matrix_address(0, 1)), 32'h0, 32'hFFFF_FFFF, "partition 4 covariance read while busy");
     bus_read(window_address(3, CFG_STATUS), status);
     if (!status[0]) begin
       fail($sformatf("partition 3 STATUS 0x%08h: no longer BUSY a few transfers after FACTOR_START, so the busy accesses went unchecked", status));
@@ -1106,8 +1192,15 @@ module ce_top_tb;
     bus_check(address, 32'h0002_0001, 32'hFFFF_FFFF, "covariance entry after a write while busy");
     bus_check(ADDR_STATUS, 32'h0008_0000, 32'h0008_0000, "STATUS ERROR of partition 3");
 
-    // Only partition 3 saw an access while busy, and a broadcast read returns partition 0
+    // Only partitions 3 and 4 saw an access while busy, and a broadcast read
+    // returns partition 0. Partitions 0 and 4 share a column port, so their
+    // registers and entries are read alternately, each read with its own
+    // latency, and each must return its own partition's value.
     bus_check(window_address(3, CFG_STATUS), 32'h0000_0100, 32'h0000_0100, "partition 3 ERR_ACCESS");
+    bus_check(window_address(0, CFG_STATUS), 32'h0, 32'h0000_0100, "partition 0 ERR_ACCESS");
+    bus_check(window_address(4, CFG_STATUS), 32'h0000_0100, 32'h0000_0100, "partition 4 ERR_ACCESS");
+    bus_check(window_address(0, matrix_address(0, 1)), 32'h0000_0010, 32'hFFFF_FFFF, "partition 0 entry 1 of matrix 0");
+    bus_check(window_address(4, matrix_address(0, 1)), 32'h0004_0004, 32'hFFFF_FFFF, "partition 4 entry 1 of matrix 0");
     bus_check(window_address(0, CFG_STATUS), 32'h0, 32'h0000_0100, "partition 0 ERR_ACCESS");
     bus_check(broadcast_address(CFG_STATUS), 32'h0, 32'h0000_0100, "broadcast read of STATUS");
 
@@ -1236,6 +1329,24 @@ module ce_top_tb;
         bus_check(window_address(3, CFG_STATUS), 32'h1, 32'h1, "partition 3 BUSY during BIST");
         bus_check(ADDR_STATUS, 32'h0000_FF00, 32'h0000_FF00, "STATUS BUSY during BIST");
         bus_check(window_address(3, matrix_address(2, 7)), 32'h0, 32'hFFFF_FFFF, "covariance read during BIST");
+        bus_check(window_address(4, matrix_address(2, 7)), 32'h0, 32'hFFFF_FFFF, "covariance read during BIST");
+
+        // Partitions 0 and 4 share a column port. Read in turn through the
+        // rest of BIST and the clear that follows it, where an access waits
+        // for the clear to end, each must show its own ERR_ACCESS.
+        for (int polls = 0; polls < 400; polls++) begin
+          logic [31:0] lower;
+          logic [31:0] upper;
+          bus_read(window_address(0, CFG_STATUS), lower);
+          bus_read(window_address(4, CFG_STATUS), upper);
+          if (lower[8] || !upper[8]) begin
+            fail($sformatf("STATUS of partitions 0 and 4 read 0x%08h and 0x%08h during BIST, expected ERR_ACCESS in 4 alone",
+                           lower, upper));
+            break;
+          end
+          if (!lower[0] && !upper[0])
+            break;
+        end
         background_threads = 0;
       end
     join_none
@@ -1441,6 +1552,33 @@ module ce_top_tb;
     bus_write(ADDR_SIGMA2, 32'h0);
   endtask
 
+  // SOS beats wait in the spine while every partition factors, one for each
+  // column with the farthest first, and rst_n must drop them: after the
+  // clear no partition may have started a slot
+  task automatic resets_spine_flush();
+    logic [31:0] status;
+    int sent;
+
+    for (int k = 0; k < 4; k++)
+      u_source.beat[k] = {1'b0, filler_beat(3 - k) | (273'd1 << 259)};
+    bus_write(ADDR_FACTOR, 32'h1);
+    u_source.start(0, 4);
+    wait_core(60);
+    sent = u_source.next_beat;
+    if (sent < 4)
+      note($sformatf("%0d of 4 SOS beats taken into the spine while the partitions factor", sent));
+    @(negedge core_clk);
+    rst_n = 0;
+    u_source.abort();
+    wait_core(CORE_RESET_CYCLES);
+    rst_n = 1;
+    wait_core(CLEAR_CYCLES + 200);
+    for (int g = 0; g < 8; g++)
+      bus_check(window_address(g, CFG_STATUS), 32'h0, 32'h0000_0005,
+                $sformatf("partition %0d STATUS after rst_n with SOS beats in the spine", g));
+    bus_check(ADDR_STATUS, 32'h0, 32'h0000_FF00, "STATUS BUSY after rst_n with SOS beats in the spine");
+  endtask
+
   task automatic resets_tap();
     logic unused;
 
@@ -1574,6 +1712,7 @@ module ce_top_tb;
       end
     join
     u_source.hold_stop();
+    resets_spine_flush();
 
     // rst_n with ahb_hresetn and tap_trst_n in the middle of a slot
     load_case();
@@ -1612,6 +1751,125 @@ module ce_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Scan run
+
+  // What the ports show of the design's flops
+  function automatic logic [324:0] port_state();
+    return {est_tvalid, est_tlast, est_tuser, est_tdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq};
+  endfunction
+
+  task automatic check_frozen(input logic [324:0] frozen, input int cycles, input string when);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge core_clk);
+      if (port_state() !== frozen) begin
+        fail($sformatf("an output changed %s, with scan_en low and no capture", when));
+        return;
+      end
+    end
+  endtask
+
+  // We see scan mode only through the ports. With scan_en low no clock may
+  // reach the core or the AHB slave, and a shift followed by scan_en low ends
+  // in one capture, which applies the resets asserted in between. The shift
+  // itself is not judged, because the RTL has no chains and shifts its
+  // functional logic, while a netlist with chains scrambles every scanned flop.
+  task automatic run_scan();
+    logic [324:0] frozen;
+    logic [31:0]  value;
+    int           resp;
+
+    load_case();
+    u_sink.restart();
+    u_sink.scoring = 0;
+    u_sink.ready_percent = 0;
+    issue_writes(0, 0);
+    u_source.start(slot_first[0], slot_first[1] - slot_first[0]);
+    for (int i = 0; i < 60000 && est_tvalid !== 1'b1; i++)
+      @(negedge core_clk);
+    if (est_tvalid !== 1'b1)
+      fatal("no estimate beat offered before the scan session");
+
+    // A bridge transfer is in flight as scan mode begins
+    fork
+      begin
+        u_ahb.lock();
+        u_ahb.read(window_address(2, CFG_STATUS), value, resp);
+        u_ahb.unlock();
+      end
+    join_none
+    do
+      @(negedge fabric_clk);
+    while (ahb_hreadyout !== 1'b0);
+    @(negedge core_clk);
+    scan_session = 1;
+    scan_mode = 1;
+    u_source.abort();
+    wait_core(4);
+    frozen = port_state();
+    if (est_tvalid !== 1'b1 || ahb_hreadyout !== 1'b0)
+      fail("scan mode began without an estimate beat waiting and a bridge transfer in flight");
+    check_frozen(frozen, 500, "in scan mode");
+
+    // Resets act only through a clock edge of the design, so nothing moves
+    rst_n = 0;
+    ahb_hresetn = 0;
+    check_frozen(frozen, 100, "with rst_n and ahb_hresetn asserted in scan mode");
+    if (pil_tready !== 1'b0)
+      fail("pil_tready high with rst_n asserted in scan mode");
+    rst_n = 1;
+    ahb_hresetn = 1;
+    check_frozen(frozen, 100, "after rst_n and ahb_hresetn were released in scan mode");
+
+    // Shift, then the capture. The resets go low 30 ns after scan_en, once
+    // the controller has stopped the shift clocks and before the capture,
+    // which waits for its stop and disable steps (16 fabric cycles) first.
+    // Were they low for the last shift pulse, the RTL would reset there and
+    // the check below would no longer need the capture.
+    @(negedge test_clk);
+    scan_en = 1;
+    repeat (30)
+      @(negedge test_clk);
+    scan_en = 0;
+    #30;
+    rst_n = 0;
+    ahb_hresetn = 0;
+    #1000;
+    if (est_tvalid !== 1'b0 || pil_tready !== 1'b0)
+      fail($sformatf("after the capture with rst_n asserted: est_tvalid %b pil_tready %b, expected 0 and 0",
+                     est_tvalid, pil_tready));
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_irq !== 1'b0)
+      fail($sformatf("after the capture with ahb_hresetn asserted: ahb_hreadyout %b ahb_hresp %b ahb_irq %b, expected 1, 0 and 0",
+                     ahb_hreadyout, ahb_hresp, ahb_irq));
+    frozen = port_state();
+    check_frozen(frozen, 200, "after the capture");
+
+    // The capture's two pulses are shorter than the reset's minimum length,
+    // and the partitions pass rst_n through two registers before their units,
+    // so a scan session ends with a reset of the specified length.
+    rst_n = 1;
+    ahb_hresetn = 1;
+    check_frozen(frozen, 50, "after the resets were released in scan mode");
+    rst_n = 0;
+    ahb_hresetn = 0;
+    scan_mode = 0;
+    #100;
+    scan_session = 0;
+    power_on_reset();
+    wait_core(CLEAR_CYCLES + 100);
+    if (est_tvalid !== 1'b0)
+      fail("est_tvalid high after a scan session and a reset");
+    for (int g = 0; g < 8; g++)
+      bus_check(window_address(g, CFG_STATUS), 32'h0, 32'hFFFF_FFFF,
+                $sformatf("partition %0d STATUS after a scan session and a reset", g));
+    bus_check(ADDR_STATUS, 32'h0, 32'h00FF_FF03, "STATUS after a scan session and a reset");
+
+    // Back to functional mode for the case
+    u_sink.ready_percent = 85;
+    u_source.gap_percent = 10;
+    power_on_reset();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main sequence
 
   initial begin : main
@@ -1620,6 +1878,7 @@ module ce_top_tb;
     tap_trst_n = 0;
     errors = 0;
     probe_commits = 0;
+    group_zero_last = 0;
     reset_mid_slot = 0;
     figure_run = 0;
     limit_run = 0;
@@ -1642,7 +1901,12 @@ module ce_top_tb;
     u_sink.ready_percent = 100;
     u_source.gap_percent = 0;
 
-    if (test_name == "resets" || test_name == "bist")
+    // Every partition gets the same beats at the same time, so round-robin
+    // keeps them in step; regs, resync and resets start them apart
+    if (test_name != "regs" && test_name != "resync" && test_name != "resets")
+      u_sink.lead_limit = 8;
+
+    if (test_name == "resets" || test_name == "bist" || test_name == "scan")
       if (!$value$plusargs("case=%s", case_name))
         case_name = "clamp";
 
@@ -1660,7 +1924,11 @@ module ce_top_tb;
           probe_commits = 1;
           vary_backpressure(30, 100);
         end
+        "scan": begin
+          run_scan();
+        end
         "regs": begin
+          group_zero_last = 1;
           irq_polling = 1;
           irq_enable_check = 1;
           u_sink.ready_percent = 70;

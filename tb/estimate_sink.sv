@@ -28,6 +28,11 @@ module estimate_sink
   int  ready_percent;
   int  mismatches_shown;
 
+  // Round-robin share: how far one group may run ahead of another that still
+  // has beats to come, and the largest lead seen
+  int  lead_limit;
+  int  lead_seen;
+
   // Figure support: beats of one SLOT value
   int     watch_slot;
   int     watch_expected;
@@ -55,6 +60,8 @@ module estimate_sink
     scoring = 0;
     ready_percent = 100;
     mismatches_shown = 0;
+    lead_limit = 0;
+    lead_seen = 0;
     watch_slot = -1;
     watch_expected = 0;
     watch_received = 0;
@@ -173,11 +180,25 @@ module estimate_sink
     end
     received[g]++;
     total_received++;
+    check_lead(g, user);
     if (watch_slot >= 0 && int'(user[25:18]) == (watch_slot & 255)) begin
       watch_received++;
       if (watch_received == watch_expected)
         watch_last_cycle = cycle;
     end
+  endtask
+
+  task automatic check_lead(int g, logic [31:0] user);
+    int lowest;
+    lowest = received[g];
+    for (int h = 0; h < 8; h++)
+      if (received[h] < group_count[h] && received[h] < lowest)
+        lowest = received[h];
+    if (received[g] - lowest > lead_seen)
+      lead_seen = received[g] - lowest;
+    if (lead_limit > 0 && received[g] - lowest == lead_limit + 1)
+      fail($sformatf("group %0d is %0d estimate beats ahead of a group that still has beats to come (%s)",
+                     g, received[g] - lowest, describe(user)));
   endtask
 
   always @(posedge clk) begin

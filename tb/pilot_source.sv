@@ -29,6 +29,7 @@ module pilot_source
   int     stall_cycles;
   bit     stalled;
   logic   sampled_fire;
+  bit     dropping;
   event   finished;
 
   initial begin
@@ -45,6 +46,7 @@ module pilot_source
     stall_cycles = 100000;
     stalled = 0;
     sampled_fire = 0;
+    dropping = 0;
     tvalid = 0;
     tdata = 0;
     tuser = 0;
@@ -99,7 +101,8 @@ module pilot_source
       -> finished;
     end
 
-    if (!(tvalid && !sampled_fire)) begin
+    if (dropping || !(tvalid && !sampled_fire)) begin
+      dropping = 0;
       if (holding) begin
         presenting_hold = 1;
         value = hold_beat;
@@ -137,6 +140,16 @@ module pilot_source
     stall_cycles = 100000;
     stalled = 0;
     last_progress = cycle;
+  endtask
+
+  // Takes back a presented beat without its handshake, which AXI allows only
+  // in reset or, for the scan run, on the way into test mode
+  task automatic abort();
+    holding = 0;
+    end_beat = next_beat;
+    dropping = 1;
+    @(negedge clk);
+    @(negedge clk);
   endtask
 
   task automatic hold_start(input logic [272:0] value);
