@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks run on every landing. Each step is one test; the last line counts them.
-# The partition's flow runs in the background (4 threads) beside the function
-# checks, which share the rest of the cores.
+# The partition's flow (4 threads) and the partition's function and mutant
+# checks run in the background beside the top's, which share the other cores.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,7 +23,8 @@ step() {
   fi
 }
 
-cores=${CI_CORES:-8}
+part_cores=${CI_PART_CORES:-5}
+top_cores=${CI_TOP_CORES:-6}
 
 # partition flow through placement, its early sign-off and the floorplan check
 (
@@ -33,14 +34,23 @@ cores=${CI_CORES:-8}
 ) > build/ci/flow.log 2>&1 &
 flow=$!
 
+# partition testbench and mutants
+(
+  step part-function signoff run signoff/ce_part.toml -j "$part_cores" --only lock,design,bench,mutants \
+    --out build/ci/part_function
+) > build/ci/part_function.log 2>&1 &
+part=$!
+
 step lock signoff lock
-step part-function signoff run signoff/ce_part.toml -j "$cores" --only lock,design,bench --out build/ci/part_function
-step top-function signoff run signoff/ce_top.toml -j "$cores" --only lock,design,bench --out build/ci/top_function
+step top-function signoff run signoff/ce_top.toml -j "$top_cores" --only lock,design,bench,mutants \
+  --out build/ci/top_function
 step top-early make top-synth-early
 step floorplan-bad-input sh tests/cases/check_floorplan_bad/run.sh
 step cells-bad-input sh tests/cases/check_cells_bad/run.sh
 step reset-sim-bad-input sh tests/cases/reset_sim_bad/run.sh
 
+wait "$part"
+cat build/ci/part_function.log
 wait "$flow"
 cat build/ci/flow.log
 

@@ -3,3 +3,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,area_um2,cells,utilization_pct
 1,place_repair,-2171.2,-1046286.6,-6.9,0.0998,17337.1,137379,52.5
 2,detailed_place,-2206.2,-1422623.8,-10.6,0.0993,16289.9,128202,53.6
 2,place_repair,-2178.5,-1146947.3,-10.6,0.0993,16326.3,128448,53.7
+4,place_repair,21.2,0.0,-5.8,,18674,99335,49.9
