@@ -9,28 +9,41 @@ pilot input and estimate output, a TAP, memory BIST and staggered scan shift.
 It is written in SystemVerilog and implemented in the ASAP7 kit with
 OpenROAD-flow-scripts at 983.04 MHz.
 
-![Top placed on a provisional partition view](runs/ce_top/placed.png)
+![Partition placed after the timing rework (run 4)](runs/ce_part/placed_run4.png)
 
-The design is **not signed off**. It stands at its trial netlist: the whole RTL
-at full size passes the testbench at both levels, and both levels have been
-placed, the top on a provisional view of the partition. The specification is in
-`doc/` (start with `doc/specification.rst`).
+The design is **not signed off**. The whole RTL at full size passes the
+testbench at both levels. The partition is placed at +21.2 ps of setup slack
+at SS and has scan chains, a clock tree and a global route; the top is placed
+on the partition's real abstract and has a clock tree, with setup and clock
+budgets still missed. The specification is in `doc/` (start with
+`doc/specification.rst`).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,151 | `signoff --only bench`, ce_top, workload |
-| Slot time, N_RE 64 | 40,000 cycles | 32,151 | testbench run workload64 |
-| Testbench runs | all pass | 10 of 10 at both levels | `make function` |
+| Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
+| Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
+| Testbench runs | all pass | 11 of 11 at both levels | `make function` |
+| Mutants caught, all modules | 26 of 30 | 22 of 30 at ce_top, 24 of 30 at ce_part (missed) | `signoff --only mutants`, on the testbench before the last RTL merge |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
-| Partition cells | about 24,000 placed | 115,100 synthesized, 128,200 placed (missed) | CI placement, runs/README.rst |
-| Top cells | about 14,000 | 24,755 synthesized | runs/ce_top |
-| Partition setup WNS at placement, SS | -51 ps or better | -723.9 ps after a bounded repair (missed) | runs/ce_part/placement.rst, run 2 |
-| Partition utilization | 52% | 53.6% of a 214.7 x 179.3 um core | `scripts/check_floorplan.py` in CI |
-| Top setup WNS at placement, SS | -51 ps or better | -10.3 ps on the provisional partition view | runs/ce_top/placement.rst |
-| core_clk H-tree, port to partition pins | 310 ps | 301 ps (estimate on the placed top) | runs/ce_top/htree.txt |
-| Clock insertion, skew, IR drop, SLVT share, scan balance | see doc/specification.rst | not measured yet | |
+| Partition cells | about 24,000 placed | 102,365 synthesized, 99,335 placed, 113,392 after the clock tree and hold repair (missed) | runs/ce_part/timing_rework.rst, `scripts/check_cells.py` |
+| Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
+| Partition setup WNS after the clock tree, SS | -51 ps or better | -66.5 ps, no setup repair after the tree (missed) | runs/ce_part/cts.rst |
+| Partition hold after the clock tree, FF | 0 ps or better | +5.3 ps | runs/ce_part/cts.rst |
+| Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
+| Partition clock, pin to flop, SS | 250 ps (budget) | 341.5 ps latest, 27.6 ps skew | runs/ce_part/cts.rst |
+| SLVT share | 32% | 22.7% of the partition's cells after the tree | `scripts/check_cells.py` |
+| Scan chains, partition | 8, balanced within 5% | 8 of 1,935 to 1,936 flops | `make part-scan` |
+| Top setup WNS at placement, SS | -51 ps or better | -401.0 ps on the real partition view (missed) | runs/ce_top/real_partition.rst |
+| core_clk insertion to any flop, SS | 595 ps | 756 ps (missed) | runs/ce_top/clock_tree.rst |
+| core_clk skew over all flops | 100 ps | 266 ps (missed) | runs/ce_top/clock_tree.rst |
+| Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
+| IR drop, routing, DRC, LVS, scan shift simulation | see doc/specification.rst | not run yet | |
+
+Figures of the top's runs rest on partition views from a placed block without
+its clock tree, with the partition's 250 ps clock budget written into them
+(`flow/ce_top/part_clock_view.py`), so they are estimates.
 
 ## Test command
 
@@ -39,15 +52,18 @@ make ci
 ```
 
 It runs the checks of every landing: `signoff lock`, `signoff run --only
-lock,design,bench` at both levels, the partition's flow through global
-placement, `signoff run --early` on the placed partition and the floorplan
-check `scripts/check_floorplan.py`. `.ci/run` installs what these need and
-calls it.
+lock,design,bench,mutants` at both levels, the partition's flow through
+placement, `signoff run --early` on the placed partition and on the top's
+synthesized netlist, the floorplan check `scripts/check_floorplan.py`, and the
+bad inputs of the project's own checks (`tests/cases/*_bad`). `.ci/run`
+installs what these need and calls it.
 
 Other targets: `make function` (testbench at both levels), `make cases`
 (vectors from the model), `make model` (vectors and the accuracy study),
-`make part-place` and `make top-place` (flows through placement, restarting
-only stages whose inputs changed).
+`make part-place`, `make part-scan`, `make part-cts`, `make part-groute` and
+`make part-views` (partition stages), `make top-place`, `make top-cts` and
+`make top-clocks` (top stages). Every stage restarts only when the content of
+its inputs changed.
 
 ## Tools
 
@@ -74,7 +90,10 @@ KLayout and Python 3 with NumPy.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones are the
-partition's size (about five times the planned cell count), its placed timing,
-and the fixed-point accuracy above 25 dB, for which `doc/accuracy.rst` gives
-three rule changes. Scan stitching, clock trees, routing and sign-off of the
-layout have not been run.
+partition's size (about four times the planned cell count, which also makes
+the top 935 x 468 um instead of about 600 x 300 um and its clock trunk too long
+for the insertion budget), the top's placed timing, the clock insertion and
+skew, the mutant bar, and the fixed-point accuracy above 25 dB, for which
+`doc/accuracy.rst` gives three rule changes. Detailed routing, GDS, the scan
+shift simulation, flat timing, IR drop and a full sign-off run have not been
+done.
