@@ -100,7 +100,9 @@ First review
      - ``LANES`` sized on the placed estimate with the buffers, room in the
        alleys
      - placed-cell count after clock tree and hold repair against 24,000
-     - not built yet
+     - measured by ``scripts/check_cells.py``: 113,392 cells after the tree,
+       6,804 of them hold buffers (missed, the partition is four times the
+       plan)
    * - DR-11
      - With checkerboard bumps each VDD bump carries about 10.4 mA, which gives
        2.4 to 4.9% drop at the top against its 2.0% share.

@@ -24,6 +24,30 @@ set reports $::env(GROUTE_REPORTS)
 file mkdir $reports
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on global-route parasitics
+# Placement left weak drivers on some long nets (a RAM read register 110 um
+# from its loads read 742 ps on one inverter), which only the routed lengths
+# show. Slew and load first, then a bounded setup repair, then hold; each is
+# legalized and its nets routed again.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# The cap bounds the run: the flow's own repair on the first RTL ran far
+# past its iterations without progress.
+estimate_parasitics -global_routing
+repair_timing -setup -verbose -repair_tns $::env(TNS_END_PERCENT) \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 400
+repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
 write_guides $reports/route.guide
 write_db $::env(GROUTE_OUTPUT)
 
