@@ -17,6 +17,50 @@ under ``build/ce_part``) and runs again only when its inputs change. The
 settings after placement live in ``flow/ce_part/backend.mk``, which includes
 ``config.mk``, so that a change to the tree does not restart synthesis.
 
+Run 4, the reworked RTL
+-----------------------
+
+The same stages on the placed database of run 4 (+21.2 ps after placement,
+see the timing rework record) gave the figures below. Sections further down
+describe the stages on the first RTL (run c2).
+
+.. list-table:: Run 4 after the clock tree, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Scan flops, chains
+     - 15,484 in 8 chains of 1,935 to 1,936 (spread 0.05%)
+   * - Latest flop at SS, TT, FF (ps)
+     - 341.5, 267.9, 241.7
+   * - Skew of the flops at SS (ps)
+     - 27.6
+   * - Clock-pin slew at SS (ps)
+     - 55.1
+   * - Setup WNS at SS, func, capture, mbist (ps)
+     - -66.5 (TNS -2,280), no setup repair after the tree
+   * - Setup WNS at SS, shift (ps)
+     - +3,518.5
+   * - Hold WNS at FF, func and shift (ps)
+     - +5.3 and +7.1
+   * - Cells, of them hold buffers
+     - 113,392, 6,804
+   * - SLVT share
+     - 22.7%
+
+The global route of run 4 had no overflow on any layer (M2 41.5%, M3 36.6%,
+M4 24.3%, M5 9.0%, M6 12.7%), but timing on its parasitics fell to -439.9 ps
+at SS and -8.3 ps of hold at FF. The worst path is the one seen on the first
+RTL: a pilot RAM read register drives an INVx1 that placement repair left far
+from its loads, and the routed wire makes it 742 ps::
+
+     2   58.6  186.5   57.4  471.4 ^ u_pilot_ram0/u_collar/place12533/Y (BUFx3_ASAP7_75t_L)
+     6   11.8  387.4  742.5 1213.9 v u_pilot_ram0/u_collar/_394_/Y (INVx1_ASAP7_75t_R)
+
+So ``flow/common/groute.tcl`` now repairs on global-route parasitics (slew and
+load, then a setup repair capped at 400 iterations, then hold), with each
+round legalized and routed again, as run 5.
+
 Scan chains
 -----------
 
