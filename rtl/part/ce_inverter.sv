@@ -370,6 +370,15 @@ module ce_inverter
     end
   endfunction
 
+  // row and column of every stored entry, as constants for the loops over entries
+  function automatic logic [35:0][5:0] row_col_table();
+    for (int e = 0; e < 36; e++) begin
+      row_col_table[e] = entry_row_col(6'(e));
+    end
+  endfunction
+
+  localparam logic [35:0][5:0] ENTRY_ROW_COL = row_col_table();
+
   // factor files
   // Both files are kept as nine groups of four entries, the grouping of the
   // RAM word pairs, so that loading Qn and writing back the factors index a
@@ -454,7 +463,7 @@ module ce_inverter
     logic [31:0] value;
     value = '0;
     for (int e = 0; e < 36; e++) begin
-      if ((int'(entry_row_col(6'(e))) & 7) % LANES == lane && entry == 6'(e)) begin
+      if (int'(ENTRY_ROW_COL[e][2:0]) % LANES == lane && entry == 6'(e)) begin
         value = value | lfile[e / 4][e % 4];
       end
     end
@@ -834,30 +843,42 @@ module ce_inverter
 
   assign pilot_start = (state == ENTRY_DRAIN) && !reads_pending && !entry_done && !qn_valid;
 
-  always_ff @(posedge clk) begin
+  // The files are updated through a next state and loaded whole, so that
+  // simulation does not queue up to five writes for each of the 72 entries.
+  logic [31:0] lfile_next [9][4];
+  logic [31:0] ufile_next [9][4];
+
+  always_comb begin
+    lfile_next = lfile;
+    ufile_next = ufile;
     for (int e = 0; e < 36; e++) begin
       int lane;
       int lower;
       int upper;
-      upper = (int'(entry_row_col(6'(e))) & 7);
-      lower = (int'(entry_row_col(6'(e))) >> 3);
+      upper = int'(ENTRY_ROW_COL[e][2:0]);
+      lower = int'(ENTRY_ROW_COL[e][5:3]);
       lane  = upper % LANES;
       if (qn_valid && qn_pair == 4'(e / 4)) begin
-        lfile[e / 4][e % 4] <= qn[e % 4];
+        lfile_next[e / 4][e % 4] = qn[e % 4];
       end
       if (upper == lower + 1 && pivot_l_write && pivot_sub_entry == 6'(e)) begin
-        lfile[e / 4][e % 4] <= pivot_l;
+        lfile_next[e / 4][e % 4] = pivot_l;
       end
       if (upper != lower && factor_valid[lane] && factor_is_l[lane] && factor_entry[lane] == 6'(e)) begin
-        lfile[e / 4][e % 4] <= factor_value[lane];
+        lfile_next[e / 4][e % 4] = factor_value[lane];
       end
       if (upper == lower + 1 && pivot_u_write && pivot_sub_entry == 6'(e)) begin
-        ufile[e / 4][e % 4] <= pivot_u;
+        ufile_next[e / 4][e % 4] = pivot_u;
       end
       if (upper != lower && factor_valid[lane] && !factor_is_l[lane] && factor_entry[lane] == 6'(e)) begin
-        ufile[e / 4][e % 4] <= factor_value[lane];
+        ufile_next[e / 4][e % 4] = factor_value[lane];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lfile <= lfile_next;
+    ufile <= ufile_next;
   end
 
   logic [5:0] new_fits;

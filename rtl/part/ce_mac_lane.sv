@@ -22,136 +22,151 @@ module ce_mac_lane
 
   // The operand flops load every cycle, because an enable would hang op.valid
   // on every one of them behind the request multiplexer.
-  lane_op_t op_q;
+  logic               valid_q;
+  logic               first_q;
+  logic               last_q;
+  logic [5:0]         shift_q;
+  logic signed [16:0] a_re_q;
+  logic signed [16:0] a_im_q;
+  logic               negate_re_q;
+  logic               negate_im_q;
+  logic signed [19:0] b_re_q;
+  logic signed [19:0] b_im_q;
+  logic [11:0]        tag_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_q.valid <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
-      op_q.valid <= op.valid;
+      valid_q <= op.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_q.first     <= op.first;
-    op_q.last      <= op.last;
-    op_q.shift     <= op.shift;
-    op_q.a_re      <= op.a_re;
-    op_q.a_im      <= op.a_im;
-    op_q.negate_re <= op.negate_re;
-    op_q.negate_im <= op.negate_im;
-    op_q.b_re      <= op.b_re;
-    op_q.b_im      <= op.b_im;
-    op_q.tag       <= op.tag;
+    first_q     <= op.first;
+    last_q      <= op.last;
+    shift_q     <= op.shift;
+    a_re_q      <= op.a_re;
+    a_im_q      <= op.a_im;
+    negate_re_q <= op.negate_re;
+    negate_im_q <= op.negate_im;
+    b_re_q      <= op.b_re;
+    b_im_q      <= op.b_im;
+    tag_q       <= op.tag;
   end
-
-  // Radix-4 Booth rows of x * y (or -x * y), x as multiplier. A negative
-  // digit is written as the complement of its multiple, the missing ones
-  // being returned in the correction bits.
-  function automatic logic [8:0][39:0] booth_rows(input logic signed [16:0] x,
-                                                  input logic signed [19:0] y,
-                                                  input logic negate,
-                                                  output logic [8:0] negative);
-    logic [39:0] wide;
-    logic [18:0] bits;
-    logic        one;
-    logic        two;
-    logic [39:0] multiple;
-    wide = 40'(y);
-    bits = {x[16], x, 1'b0};
-    for (int digit = 0; digit < 9; digit++) begin
-      one = bits[2 * digit + 1] ^ bits[2 * digit];
-      two = (bits[2 * digit + 2] & ~bits[2 * digit + 1] & ~bits[2 * digit])
-          | (~bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
-      negative[digit] = bits[2 * digit + 2] ^ negate;
-      multiple = one ? wide : two ? (wide << 1) : 40'd0;
-      booth_rows[digit] = (negative[digit] ? ~multiple : multiple) << (2 * digit);
-    end
-  endfunction
-
-  function automatic logic [39:0] corrections(input logic [8:0] first, input logic [8:0] second);
-    corrections = '0;
-    for (int digit = 0; digit < 9; digit++) begin
-      corrections[2 * digit]     = first[digit] ^ second[digit];
-      corrections[2 * digit + 1] = first[digit] & second[digit];
-    end
-  endfunction
-
-  // carry-save reduction, three rows into two per level
-  function automatic logic [1:0][39:0] reduce(input logic [ROWS-1:0][39:0] rows);
-    logic [ROWS-1:0][39:0] level;
-    logic [ROWS-1:0][39:0] next;
-    int count;
-    int next_count;
-    level = rows;
-    count = ROWS;
-    for (int step = 0; step < 12; step++) begin
-      if (count > 2) begin
-        next       = '0;
-        next_count = 0;
-        for (int group = 0; group < ROWS / 3; group++) begin
-          if (3 * group + 2 < count) begin
-            next[next_count]     = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
-            next[next_count + 1] = ((level[3 * group] & level[3 * group + 1])
-                                  | (level[3 * group] & level[3 * group + 2])
-                                  | (level[3 * group + 1] & level[3 * group + 2])) << 1;
-            next_count += 2;
-          end
-        end
-        for (int rest = 0; rest < 2; rest++) begin
-          if (3 * (count / 3) + rest < count) begin
-            next[next_count] = level[3 * (count / 3) + rest];
-            next_count += 1;
-          end
-        end
-        level = next;
-        count = next_count;
-      end
-    end
-    reduce = {level[1], level[0]};
-  endfunction
 
   // stage 1: partial products in carry-save form
-  logic [ROWS-1:0][39:0] rows_re;
-  logic [ROWS-1:0][39:0] rows_im;
-
-  always_comb begin
-    logic [8:0] negative_rr;
-    logic [8:0] negative_ii;
-    logic [8:0] negative_ri;
-    logic [8:0] negative_ir;
-    rows_re[8:0]   = booth_rows(op_q.a_re, op_q.b_re, op_q.negate_re, negative_rr);
-    rows_re[17:9]  = booth_rows(op_q.a_im, op_q.b_im, !op_q.negate_im, negative_ii);
-    rows_re[18]    = corrections(negative_rr, negative_ii);
-    rows_im[8:0]   = booth_rows(op_q.a_re, op_q.b_im, op_q.negate_re, negative_ri);
-    rows_im[17:9]  = booth_rows(op_q.a_im, op_q.b_re, op_q.negate_im, negative_ir);
-    rows_im[18]    = corrections(negative_ri, negative_ir);
-  end
-
-  logic              s1_valid;
-  logic              s1_first;
-  logic              s1_last;
-  logic [5:0]        s1_shift;
-  logic [11:0]       s1_tag;
-  logic [1:0][39:0]  s1_re;
-  logic [1:0][39:0]  s1_im;
+  logic        s1_valid;
+  logic        s1_first;
+  logic        s1_last;
+  logic [5:0]  s1_shift;
+  logic [11:0] s1_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= op_q.valid;
+      s1_valid <= valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_q.valid) begin
-      s1_first <= op_q.first;
-      s1_last  <= op_q.last;
-      s1_shift <= op_q.shift;
-      s1_tag   <= op_q.tag;
-      s1_re    <= reduce(rows_re);
-      s1_im    <= reduce(rows_im);
+    if (valid_q) begin
+      s1_first <= first_q;
+      s1_last  <= last_q;
+      s1_shift <= shift_q;
+      s1_tag   <= tag_q;
+    end
+  end
+
+  // Part 0 sums a_re * b_re and -a_im * b_im, part 1 a_re * b_im and
+  // a_im * b_re. Each part has nine radix-4 Booth rows per product and one
+  // row of corrections, reduced three rows into two per level, 19-13-9-6-4-3-2.
+  // The rows are formed inside the stage register's enable, so that the
+  // simulation of an idle lane skips them.
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic signed [16:0] x [2];
+    logic signed [19:0] y [2];
+    logic               negate [2];
+    logic [39:0]        sum;
+    logic [39:0]        carry;
+
+    assign x[0]      = a_re_q;
+    assign x[1]      = a_im_q;
+    assign y[0]      = (part == 0) ? b_re_q : b_im_q;
+    assign y[1]      = (part == 0) ? b_im_q : b_re_q;
+    assign negate[0] = negate_re_q;
+    assign negate[1] = (part == 0) ? !negate_im_q : negate_im_q;
+
+    always_ff @(posedge clk) begin
+      logic [18:0] bits;
+      logic        one;
+      logic        two;
+      logic [39:0] wide;
+      logic [39:0] multiple;
+      logic [8:0]  negative [2];
+      logic [39:0] row [ROWS];
+      logic [39:0] level1 [13];
+      logic [39:0] level2 [9];
+      logic [39:0] level3 [6];
+      logic [39:0] level4 [4];
+      logic [39:0] level5 [3];
+      if (valid_q) begin
+        // Booth rows
+        // A negative digit is written as the complement of its multiple, the
+        // missing ones being returned in the correction row.
+        for (int product = 0; product < 2; product++) begin
+          bits = {x[product][16], x[product], 1'b0};
+          wide = 40'(y[product]);
+          for (int digit = 0; digit < 9; digit++) begin
+            one = bits[2 * digit + 1] ^ bits[2 * digit];
+            two = (bits[2 * digit + 2] & ~bits[2 * digit + 1] & ~bits[2 * digit])
+                | (~bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
+            negative[product][digit] = bits[2 * digit + 2] ^ negate[product];
+            multiple = one ? wide : two ? (wide << 1) : 40'd0;
+            row[9 * product + digit] = (negative[product][digit] ? ~multiple : multiple) << (2 * digit);
+          end
+        end
+        row[18] = '0;
+        for (int digit = 0; digit < 9; digit++) begin
+          row[18][2 * digit]     = negative[0][digit] ^ negative[1][digit];
+          row[18][2 * digit + 1] = negative[0][digit] & negative[1][digit];
+        end
+
+        // carry-save reduction
+        for (int group = 0; group < 6; group++) begin
+          level1[2 * group]     = row[3 * group] ^ row[3 * group + 1] ^ row[3 * group + 2];
+          level1[2 * group + 1] = ((row[3 * group] & row[3 * group + 1]) | (row[3 * group] & row[3 * group + 2])
+                                 | (row[3 * group + 1] & row[3 * group + 2])) << 1;
+        end
+        level1[12] = row[18];
+
+        for (int group = 0; group < 4; group++) begin
+          level2[2 * group]     = level1[3 * group] ^ level1[3 * group + 1] ^ level1[3 * group + 2];
+          level2[2 * group + 1] = ((level1[3 * group] & level1[3 * group + 1]) | (level1[3 * group] & level1[3 * group + 2])
+                                 | (level1[3 * group + 1] & level1[3 * group + 2])) << 1;
+        end
+        level2[8] = level1[12];
+
+        for (int group = 0; group < 3; group++) begin
+          level3[2 * group]     = level2[3 * group] ^ level2[3 * group + 1] ^ level2[3 * group + 2];
+          level3[2 * group + 1] = ((level2[3 * group] & level2[3 * group + 1]) | (level2[3 * group] & level2[3 * group + 2])
+                                 | (level2[3 * group + 1] & level2[3 * group + 2])) << 1;
+        end
+
+        for (int group = 0; group < 2; group++) begin
+          level4[2 * group]     = level3[3 * group] ^ level3[3 * group + 1] ^ level3[3 * group + 2];
+          level4[2 * group + 1] = ((level3[3 * group] & level3[3 * group + 1]) | (level3[3 * group] & level3[3 * group + 2])
+                                 | (level3[3 * group + 1] & level3[3 * group + 2])) << 1;
+        end
+
+        level5[0] = level4[0] ^ level4[1] ^ level4[2];
+        level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+        level5[2] = level4[3];
+
+        sum   <= level5[0] ^ level5[1] ^ level5[2];
+        carry <= ((level5[0] & level5[1]) | (level5[0] & level5[2]) | (level5[1] & level5[2])) << 1;
+      end
     end
   end
 
@@ -180,8 +195,8 @@ module ce_mac_lane
       s2_shift   <= s1_shift;
       s2_tag     <= s1_tag;
       s2_round   <= (s1_shift == 6'd0) ? 40'sd0 : (40'sd1 <<< (s1_shift - 6'd1));
-      product_re <= s1_re[0] + s1_re[1];
-      product_im <= s1_im[0] + s1_im[1];
+      product_re <= g_part[0].sum + g_part[0].carry;
+      product_im <= g_part[1].sum + g_part[1].carry;
     end
   end
 

@@ -239,61 +239,6 @@ module ce_pivot (
   localparam int WIDTH = 40;
   localparam int ROWS  = 19;
 
-  // Row i is b << i where bit i of a is set, and bit 16 of a weighs -2**16.
-  // A negative row is the complement of b shifted, and the ones it lacks are
-  // gathered in row 17.
-  function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(input logic signed [16:0] a,
-                                                              input logic signed [16:0] b,
-                                                              input logic negate,
-                                                              input logic signed [WIDTH-1:0] addend);
-    logic [WIDTH-1:0] wide;
-    wide = WIDTH'(b);
-    for (int i = 0; i < 17; i++) begin
-      if (!a[i]) begin
-        product_rows[i] = '0;
-      end else if ((i == 16) != negate) begin
-        product_rows[i] = ~wide << i;
-      end else begin
-        product_rows[i] = wide << i;
-      end
-    end
-    product_rows[17] = negate ? WIDTH'(a[15:0]) : WIDTH'({a[16], 16'd0});
-    product_rows[18] = addend;
-  endfunction
-
-  // three rows into two per level, six levels
-  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [ROWS-1:0][WIDTH-1:0] rows);
-    logic [ROWS-1:0][WIDTH-1:0] level;
-    logic [ROWS-1:0][WIDTH-1:0] next;
-    int count;
-    int next_count;
-    level = rows;
-    count = ROWS;
-    for (int depth = 0; depth < 8; depth++) begin
-      if (count > 2) begin
-        next       = '0;
-        next_count = 0;
-        for (int group = 0; group < ROWS / 3; group++) begin
-          if (3 * group + 2 < count) begin
-            next[next_count]     = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
-            next[next_count + 1] = ((level[3 * group] & level[3 * group + 1])
-                                  | (level[3 * group] & level[3 * group + 2])
-                                  | (level[3 * group + 1] & level[3 * group + 2])) << 1;
-            next_count += 2;
-          end
-        end
-        for (int rest = 3 * (count / 3); rest < count; rest++) begin
-          next[next_count] = level[rest];
-          next_count += 1;
-        end
-        level = next;
-        count = next_count;
-      end
-    end
-    return {level[1], level[0]};
-  endfunction
-
-  logic [1:0][WIDTH-1:0]   product_q [2];
   logic signed [16:0]      mul_a [2];
   logic signed [16:0]      mul_b [2];
   logic [1:0]              mul_negate;
@@ -340,15 +285,15 @@ module ce_pivot (
 
   logic signed [WIDTH-1:0] product [2];
 
-  assign product[0] = product_q[0][0] + product_q[0][1];
-  assign product[1] = product_q[1][0] + product_q[1][1];
+  assign product[0] = g_multiplier[0].sum + g_multiplier[0].carry;
+  assign product[1] = g_multiplier[1].sum + g_multiplier[1].carry;
 
   assign error_next = 25'(product[0]);
 
   // The min(65535, r) of the Newton-Raphson step is left out, because over
   // every mantissa the refined value stays between 32767 and 65532.
-  assign refined = 16'(((48'(product_q[1][0]) << 16) + (48'(product_q[1][1]) << 16)
-                       + 48'(product_q[0][0]) + 48'(product_q[0][1])) >> 31);
+  assign refined = 16'(((48'(g_multiplier[1].sum) << 16) + (48'(g_multiplier[1].carry) << 16)
+                       + 48'(g_multiplier[0].sum) + 48'(g_multiplier[0].carry)) >> 31);
 
   assign l_round_re = 42'(product[0] >>> 16);
   assign l_round_im = 42'(product[1] >>> 16);
@@ -357,7 +302,8 @@ module ce_pivot (
   assign u_round_re = 42'(product[0] >>> u_shift);
   assign u_round_im = 42'(product[1] >>> u_shift);
 
-  assign next_pivot = partial + product_q[0][0] + product_q[0][1] + product_q[1][0] + product_q[1][1];
+  assign next_pivot = partial + g_multiplier[0].sum + g_multiplier[0].carry
+                    + g_multiplier[1].sum + g_multiplier[1].carry;
 
   function automatic logic signed [15:0] clamp16(input logic signed [41:0] value);
     if (value > 42'sd32767) begin
@@ -408,10 +354,68 @@ module ce_pivot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_step) begin
-      for (int index = 0; index < 2; index++) begin
-        product_q[index] <= carry_save(product_rows(mul_a[index], mul_b[index], mul_negate[index], mul_k[index]));
+  // Row i is b << i where bit i of a is set, and bit 16 of a weighs -2**16.
+  // A negative row is the complement of b shifted, and the ones it lacks are
+  // gathered in row 17. Row 18 is the addend. The 19 rows are reduced three
+  // into two per level, 19-13-9-6-4-3-2, inside the register's enable.
+  for (genvar index = 0; index < 2; index++) begin : g_multiplier
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+
+    always_ff @(posedge clk) begin
+      logic [WIDTH-1:0] wide;
+      logic [WIDTH-1:0] row [ROWS];
+      logic [WIDTH-1:0] level1 [13];
+      logic [WIDTH-1:0] level2 [9];
+      logic [WIDTH-1:0] level3 [6];
+      logic [WIDTH-1:0] level4 [4];
+      logic [WIDTH-1:0] level5 [3];
+      if (product_step) begin
+        wide = WIDTH'(mul_b[index]);
+        for (int i = 0; i < 17; i++) begin
+          if (!mul_a[index][i]) begin
+            row[i] = '0;
+          end else if ((i == 16) != mul_negate[index]) begin
+            row[i] = ~wide << i;
+          end else begin
+            row[i] = wide << i;
+          end
+        end
+        row[17] = mul_negate[index] ? WIDTH'(mul_a[index][15:0]) : WIDTH'({mul_a[index][16], 16'd0});
+        row[18] = mul_k[index];
+
+        for (int group = 0; group < 6; group++) begin
+          level1[2 * group]     = row[3 * group] ^ row[3 * group + 1] ^ row[3 * group + 2];
+          level1[2 * group + 1] = ((row[3 * group] & row[3 * group + 1]) | (row[3 * group] & row[3 * group + 2])
+                                 | (row[3 * group + 1] & row[3 * group + 2])) << 1;
+        end
+        level1[12] = row[18];
+
+        for (int group = 0; group < 4; group++) begin
+          level2[2 * group]     = level1[3 * group] ^ level1[3 * group + 1] ^ level1[3 * group + 2];
+          level2[2 * group + 1] = ((level1[3 * group] & level1[3 * group + 1]) | (level1[3 * group] & level1[3 * group + 2])
+                                 | (level1[3 * group + 1] & level1[3 * group + 2])) << 1;
+        end
+        level2[8] = level1[12];
+
+        for (int group = 0; group < 3; group++) begin
+          level3[2 * group]     = level2[3 * group] ^ level2[3 * group + 1] ^ level2[3 * group + 2];
+          level3[2 * group + 1] = ((level2[3 * group] & level2[3 * group + 1]) | (level2[3 * group] & level2[3 * group + 2])
+                                 | (level2[3 * group + 1] & level2[3 * group + 2])) << 1;
+        end
+
+        for (int group = 0; group < 2; group++) begin
+          level4[2 * group]     = level3[3 * group] ^ level3[3 * group + 1] ^ level3[3 * group + 2];
+          level4[2 * group + 1] = ((level3[3 * group] & level3[3 * group + 1]) | (level3[3 * group] & level3[3 * group + 2])
+                                 | (level3[3 * group + 1] & level3[3 * group + 2])) << 1;
+        end
+
+        level5[0] = level4[0] ^ level4[1] ^ level4[2];
+        level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+        level5[2] = level4[3];
+
+        sum   <= level5[0] ^ level5[1] ^ level5[2];
+        carry <= ((level5[0] & level5[1]) | (level5[0] & level5[2]) | (level5[1] & level5[2])) << 1;
       end
     end
   end
