@@ -308,6 +308,10 @@ Partition
    Signals use M1 to M6, and power uses M1 and M2 rails with M5 and M6 straps
    and supply pins on M6.
 
+   As built, the partition is about four times the planned cell count, so the
+   floorplan generator sizes the die from the synthesized netlist at 52%: run 4
+   has a 211.2 x 177.1 um core in a die of about 215.6 x 181.4 um.
+
 Top
    The outline is 2:1, about 600 x 300 um, with the partitions in two rows of
    four, 12 um channels between them and the north row mirrored about X so
@@ -341,6 +345,13 @@ Top
    core_clk enters at the southwest corner. A trunk runs to the middle of the
    spine, and an H-tree along the spine reaches the eight partition clock pins
    with equal wire length (about 670 um).
+
+   As built on the partition of run 4, the die is 921.5 x 460.6 um. The
+   channels are 11.7 um between columns and 11.9 um for the spine, and the
+   margins are 12.1 um west and east, 12.4 um north and 73.4 um south, which
+   keeps the outline at 2:1. Each partition clock pin is then about 1,076 um of
+   wire from the southwest corner instead of 670 um, which is why the tree
+   misses the insertion budget (see the clock tree record).
 
 Budgets
 -------
