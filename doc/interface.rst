@@ -46,6 +46,13 @@ resets asynchronously. A partition registers its ``rst_n`` and hands each unit
 its own copy, so the partition's logic enters and leaves reset two cycles after
 the port.
 
+In the top, the synchronized core reset is registered once for the south strip
+and once for each column before it reaches any logic, and each column port
+registers it again for its two partitions. The top's core_clk logic therefore
+leaves reset three core_clk edges after ``rst_n`` rises, and ``pil_tready`` rises
+after the fourth edge. ``pil_tready`` and ``est_tvalid`` are low from the first
+core_clk edge after ``rst_n`` falls.
+
 .. list-table::
    :header-rows: 1
 

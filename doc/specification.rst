@@ -283,10 +283,11 @@ All flops use a synchronous reset except the reset synchronizers (two
 asynchronous-assert flops per domain) and the TAP with its test-control bits,
 which ``tap_trst_n`` resets asynchronously as IEEE 1149.1 requires, so they come
 up in functional mode even with test_clk stopped. ASAP7 scan flops have no reset
-pin, which is why everything else resets synchronously. The crossings are
-fabric to core (configuration handshake), test to core (BIST start, test
-control), core to test (BIST status), core to fabric (interrupt) and the
-resets.
+pin, which is why everything else resets synchronously. The synchronized core
+reset is registered once for the south strip and once per column, so no reset
+net has to cross the die in a single cycle. The crossings are fabric to core
+(configuration handshake), test to core (BIST start, test control), core to
+test (BIST status), core to fabric (interrupt) and the resets.
 
 Floorplan
 ---------

@@ -3,11 +3,13 @@
 // and the partitions' reset.
 //
 // A configuration access starts with a one-cycle pulse per partition while the
-// central bridge holds the command. The command is registered here, cfg_req is
-// raised for the started partitions and falls in the cycle after each one's
-// acknowledge, and a one-cycle done goes back with the read data. Only one read
-// result is kept: the lower partition's when both were started (a broadcast),
-// else the one that was.
+// central bridge holds the command. The pulse and then the command are
+// registered here, cfg_req is raised for the started partitions and falls in
+// the cycle after each one's acknowledge, and a one-cycle done goes back with
+// the read data. Only one read result is kept: the lower partition's when both
+// were started (a broadcast), else the one that was. The column's logic runs on
+// its own copy of the core reset, and the partitions' reset is registered once
+// more here.
 module ce_column_port (
   input  logic              clk,
   input  logic              rst_n,
@@ -64,35 +66,44 @@ module ce_column_port (
 );
 
   logic        lower_selected_q;
+  logic [1:0]  start_q;
   logic [1:0]  request_q;
   logic [1:0]  acknowledged;
   logic        take_upper;
 
-  // partition reset, one cycle behind the top
+  // partition reset, one cycle behind the column
+  // The registers that every column loads from the same central signal are
+  // kept, because synthesis would otherwise merge them across the four
+  // columns and drive all eight partitions from one flop.
+  (* keep *)
   always_ff @(posedge clk) begin
     part_rst_n <= rst_n;
   end
 
   // configuration requests
+  // The start pulse comes from the central decode across the die, so it is
+  // registered once before use. The register file holds the command until done.
   assign acknowledged = request_q & cfg_ack;
   assign take_upper   = acknowledged[1] & ~lower_selected_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lower_selected_q <= 1'b0;
+      start_q     <= 2'b00;
       request_q   <= 2'b00;
       access_done <= 2'b00;
     end else begin
-      if (|access_start) begin
-        lower_selected_q <= access_start[0];
+      if (|start_q) begin
+        lower_selected_q <= start_q[0];
       end
-      request_q   <= (request_q & ~cfg_ack) | access_start;
+      start_q     <= access_start;
+      request_q   <= (request_q & ~cfg_ack) | start_q;
       access_done <= acknowledged;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|access_start) begin
+    if (|start_q) begin
       cfg_we    <= access_write;
       cfg_addr  <= access_addr;
       cfg_wdata <= access_wdata;
@@ -107,6 +118,7 @@ module ce_column_port (
   assign cfg_req = request_q;
 
   // noise variance
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_nv_valid <= 1'b0;
@@ -115,11 +127,13 @@ module ce_column_port (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     part_nv_value <= nv_value;
   end
 
   // BIST control and fail flags
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_mbist_en    <= 1'b0;
@@ -138,6 +152,7 @@ module ce_column_port (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     part_mbist_addr <= mbist_addr;
     part_mbist_data <= mbist_data;

@@ -1,8 +1,10 @@
 // Estimate collector: a merge stage per column, west to east, then the
-// output register at the east port.
+// output register at the east port. Each stage takes its column's reset copy,
+// and the output register has its own copy at the port.
 module ce_estimate_collector (
   input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic [3:0]           rst_n,
+  input  logic                 output_rst_n,
 
   // partitions
   input  logic [7:0]           part_tvalid,
@@ -45,7 +47,7 @@ module ce_estimate_collector (
       .COLUMN(column)
     ) u_merge (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (rst_n[column]),
       .up_valid    (up_valid),
       .up_ready    (up_ready),
       .up_data     (up_data),
@@ -64,7 +66,7 @@ module ce_estimate_collector (
   // The grant to the last stage is registered like the stages' own grants,
   // so est_tready only reaches this register's valid and grant flops.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!output_rst_n) begin
       output_grant_q <= 1'b0;
       output_valid_q <= 1'b0;
     end else begin
@@ -85,7 +87,9 @@ module ce_estimate_collector (
 
   assign stage_ready[3] = output_grant_q;
 
-  assign est_tvalid = output_valid_q;
+  // The register clears one cycle after its reset copy falls, so the copy also
+  // gates the valid and est_tvalid drops at the first edge of a reset.
+  assign est_tvalid = output_valid_q & output_rst_n;
   assign est_tlast  = output_data_q[285];
   assign est_tuser  = {3'b000, output_data_q[284:256]};
   assign est_tdata  = output_data_q[255:0];

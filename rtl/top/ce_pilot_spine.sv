@@ -6,10 +6,11 @@
 // tready, which stalls the beats behind it, so each group keeps its order and
 // the top's pil_tready falls once the slices have filled. On the way from the
 // input slice into stage 0 the register file decides the TAKE bit of every
-// SOS beat, and the upper TUSER bits are cleared.
+// SOS beat, and the upper TUSER bits are cleared. Every column has its own copy
+// of the reset, and the input slice uses column 0's.
 module ce_pilot_spine (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic [3:0]            rst_n,
 
   // west port
   input  logic                  pil_tvalid,
@@ -54,17 +55,17 @@ module ce_pilot_spine (
   // The slice's own ready is high in reset, so the port is held off until the
   // cycle after reset ends.
   always_ff @(posedge clk) begin
-    accepting_q <= rst_n;
+    accepting_q <= rst_n[0];
   end
 
-  assign pil_tready = input_ready & accepting_q & rst_n;
+  assign pil_tready = input_ready & accepting_q & rst_n[0];
 
   // input slice
   ce_stream_stage #(
     .WIDTH(InWidth)
   ) u_input (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[0]),
     .in_valid  (pil_tvalid & accepting_q),
     .in_ready  (input_ready),
     .in_data   ({pil_tlast, pil_tuser[3:0], pil_tdata}),
@@ -87,12 +88,13 @@ module ce_pilot_spine (
   for (genvar column = 0; column < 4; column++) begin : g_column
     logic [2:0] group;
     logic       here;
+    logic       part_ready;
 
     ce_stream_stage #(
       .WIDTH(BeatWidth)
     ) u_stage (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (rst_n[column]),
       .in_valid  (stage_in_valid[column]),
       .in_ready  (stage_in_ready[column]),
       .in_data   (stage_in_data[column]),
@@ -104,6 +106,10 @@ module ce_pilot_spine (
     assign group = stage_out_data[column][258:256];
     assign here  = group[1:0] == 2'(column);
 
+    // A beat offered here is for partition COLUMN or COLUMN + 4, so only
+    // their two ready signals are selected.
+    assign part_ready = group[2] ? part_tready[column + 4] : part_tready[column];
+
     assign part_tvalid[column]     = stage_out_valid[column] & here & ~group[2];
     assign part_tvalid[column + 4] = stage_out_valid[column] & here & group[2];
 
@@ -114,9 +120,9 @@ module ce_pilot_spine (
     if (column < 3) begin : g_forward
       assign stage_in_valid[column + 1] = stage_out_valid[column] & ~here;
       assign stage_in_data[column + 1]  = stage_out_data[column];
-      assign stage_out_ready[column]    = here ? part_tready[group] : stage_in_ready[column + 1];
+      assign stage_out_ready[column]    = here ? part_ready : stage_in_ready[column + 1];
     end else begin : g_last
-      assign stage_out_ready[column]    = part_tready[group];
+      assign stage_out_ready[column]    = part_ready;
     end
   end
 

@@ -11,6 +11,7 @@
 module ce_register_file (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic [3:0]          column_rst_n,
 
   // fabric side of the bridge, held while request is high
   input  logic                request,
@@ -75,7 +76,8 @@ module ce_register_file (
   logic [15:0]   addr_q;
   logic [31:0]   wdata_q;
   logic [7:0]    pending_q;
-  logic [1:0]    read_column_q;
+  logic [3:0]    read_select_q;
+  logic [31:0]   selected_rdata;
   logic [4:0]    settle_q;
 
   logic          top_space;
@@ -96,6 +98,7 @@ module ce_register_file (
   logic          irq_clear;
   logic [7:0]    done_seen_q;
   logic [7:0]    done_seen_next;
+  logic          all_done;
   logic [15:0]   slot_count_q;
 
   ce_sync u_request_sync (
@@ -207,7 +210,7 @@ module ce_register_file (
   always_ff @(posedge clk) begin
     if (state_q == StateExecute) begin
       access_write  <= write_q;
-      read_column_q <= broadcast_space || top_space ? 2'd0 : window_group[1:0];
+      read_select_q <= 4'(1) << (broadcast_space || top_space ? 2'd0 : window_group[1:0]);
       if (top_space) begin
         access_addr  <= 12'h000;
         access_wdata <= addr_q[3:0] == RegFactor ? {31'b0, wdata_q[0]} : {30'b0, wdata_q[0], 1'b0};
@@ -219,6 +222,15 @@ module ce_register_file (
   end
 
   // response data
+  // The read column is one-hot, so each column's data meets its own select
+  // without a decoder in front of the 32 multiplexers.
+  always_comb begin
+    selected_rdata = 32'h0;
+    for (int column = 0; column < 4; column++) begin
+      selected_rdata |= column_rdata[column] & {32{read_select_q[column]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state_q == StateExecute) begin
       response_rdata <= 32'h0;
@@ -233,7 +245,7 @@ module ce_register_file (
         endcase
       end
     end else if (state_q == StateWait && !write_q) begin
-      response_rdata <= column_rdata[read_column_q];
+      response_rdata <= selected_rdata;
     end
   end
 
@@ -266,13 +278,14 @@ module ce_register_file (
   // commit and TAKE
   // A slot starts with the first SOS beat after all eight of the previous slot
   // have passed, or with a second SOS beat of one group, so a missing group
-  // cannot hold TAKE_IN_FLIGHT for good.
+  // cannot hold TAKE_IN_FLIGHT for good. This state sits at the spine entry and
+  // takes column 0's reset copy, which is released with the others.
   assign slot_start    = sos_seen_q == 8'h00 || sos_seen_q[sos_group];
   assign sos_seen_next = (slot_start ? 8'h00 : sos_seen_q) | (8'(1) << sos_group);
   assign take          = slot_start ? commit_pending_q : take_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!column_rst_n[0]) begin
       commit_pending_q <= 1'b0;
       take_q           <= 1'b0;
       take_in_flight_q <= 1'b0;
@@ -295,24 +308,30 @@ module ce_register_file (
   end
 
   // slot done and count
+  // Each partition's done flag is placed near its column, so it takes that
+  // column's reset copy.
   assign done_seen_next = done_seen_q | part_done;
+  assign all_done       = done_seen_next == 8'hFF;
+
+  for (genvar group = 0; group < 8; group++) begin : g_done_seen
+    always_ff @(posedge clk) begin
+      if (!column_rst_n[group % 4] || all_done) begin
+        done_seen_q[group] <= 1'b0;
+      end else begin
+        done_seen_q[group] <= done_seen_next[group];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_seen_q  <= 8'h00;
       slot_done    <= 1'b0;
       slot_count_q <= 16'h0000;
-    end else begin
-      if (done_seen_next == 8'hFF) begin
-        done_seen_q  <= 8'h00;
-        slot_done    <= 1'b1;
-        slot_count_q <= slot_count_q + 16'd1;
-      end else begin
-        done_seen_q  <= done_seen_next;
-        if (irq_clear) begin
-          slot_done <= 1'b0;
-        end
-      end
+    end else if (all_done) begin
+      slot_done    <= 1'b1;
+      slot_count_q <= slot_count_q + 16'd1;
+    end else if (irq_clear) begin
+      slot_done <= 1'b0;
     end
   end
 

@@ -1,4 +1,9 @@
 // Stream register slice: two entries, full throughput, registered ready.
+//
+// The entries are a two-deep queue with a read and a write pointer. A free
+// entry is written on every cycle with room, whether or not a beat comes, so
+// the data enables depend on registers only and out_ready reaches just the
+// read pointer and the two state flops.
 module ce_stream_stage #(
   parameter int WIDTH = 8
 ) (
@@ -14,37 +19,46 @@ module ce_stream_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             main_valid_q;
-  logic [WIDTH-1:0] main_data_q;
-  logic             skid_valid_q;
-  logic [WIDTH-1:0] skid_data_q;
-  logic             main_load;
+  logic [1:0][WIDTH-1:0] entry_q;
+  logic                  write_pointer_q;
+  logic                  read_pointer_q;
+  logic                  valid_q;
+  logic                  full_q;
+  logic                  push;
+  logic                  pop;
 
-  assign main_load = out_ready | ~main_valid_q;
+  assign push = in_valid & ~full_q;
+  assign pop  = valid_q & out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-    end else if (main_load) begin
-      main_valid_q <= skid_valid_q | in_valid;
-      skid_valid_q <= 1'b0;
-    end else if (in_valid) begin
-      skid_valid_q <= 1'b1;
+      write_pointer_q <= 1'b0;
+      read_pointer_q  <= 1'b0;
+      valid_q         <= 1'b0;
+      full_q          <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q ^ push;
+      read_pointer_q  <= read_pointer_q ^ pop;
+      if (push && !pop) begin
+        valid_q <= 1'b1;
+        full_q  <= valid_q;
+      end else if (pop && !push) begin
+        valid_q <= full_q;
+        full_q  <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_data_q <= skid_valid_q ? skid_data_q : in_data;
-    end
-    if (!main_load && !skid_valid_q) begin
-      skid_data_q <= in_data;
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (!full_q && write_pointer_q == 1'(index)) begin
+        entry_q[index] <= in_data;
+      end
     end
   end
 
-  assign in_ready  = ~skid_valid_q;
-  assign out_valid = main_valid_q;
-  assign out_data  = main_data_q;
+  assign in_ready  = ~full_q;
+  assign out_valid = valid_q;
+  assign out_data  = entry_q[read_pointer_q];
 
 endmodule

@@ -54,6 +54,9 @@ module ce_top (
   logic                  top_core_clk;
   logic                  top_fabric_clk;
   logic                  core_rst_n;
+  logic                  south_rst_n;
+  logic [3:0]            column_core_rst_n;
+  logic                  east_rst_n;
   logic                  fabric_rst_n;
   logic                  scan_enable;
 
@@ -113,7 +116,7 @@ module ce_top (
   logic [31:0]           mbist_fail;
 
   // column ports to the partitions
-  logic [3:0]            column_rst_n;
+  logic [3:0]            column_part_rst_n;
   logic [3:0][1:0]       column_cfg_req;
   logic [3:0]            column_cfg_we;
   logic [3:0][11:0]      column_cfg_addr;
@@ -154,6 +157,26 @@ module ce_top (
     .scan_enable    (scan_enable)
   );
 
+  // core reset copies, south strip, columns and estimate port
+  // Every copy is its own kept flop. Synthesis would otherwise merge them into
+  // one, and the reset would again cross the die in a single cycle.
+  (* keep *)
+  always_ff @(posedge top_core_clk) begin
+    south_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge top_core_clk) begin
+    east_rst_n <= core_rst_n;
+  end
+
+  for (genvar column = 0; column < 4; column++) begin : g_column_reset
+    (* keep *)
+    always_ff @(posedge top_core_clk) begin
+      column_core_rst_n[column] <= core_rst_n;
+    end
+  end
+
   ce_ahb_slave u_ahb_slave (
     .clk              (top_fabric_clk),
     .rst_n            (fabric_rst_n),
@@ -182,7 +205,8 @@ module ce_top (
 
   ce_register_file u_register_file (
     .clk            (top_core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (south_rst_n),
+    .column_rst_n   (column_core_rst_n),
     .request        (bridge_request),
     .command_write  (bridge_write),
     .command_addr   (bridge_addr),
@@ -211,7 +235,7 @@ module ce_top (
 
   ce_pilot_spine u_pilot_spine (
     .clk          (top_core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (column_core_rst_n),
     .pil_tvalid   (pil_tvalid),
     .pil_tready   (pil_tready),
     .pil_tdata    (pil_tdata),
@@ -228,18 +252,19 @@ module ce_top (
   );
 
   ce_estimate_collector u_estimate_collector (
-    .clk         (top_core_clk),
-    .rst_n       (core_rst_n),
-    .part_tvalid (part_est_tvalid),
-    .part_tready (part_est_tready),
-    .part_tdata  (part_est_tdata),
-    .part_tuser  (part_est_tuser),
-    .part_tlast  (part_est_tlast),
-    .est_tvalid  (est_tvalid),
-    .est_tready  (est_tready),
-    .est_tdata   (est_tdata),
-    .est_tuser   (est_tuser),
-    .est_tlast   (est_tlast)
+    .clk          (top_core_clk),
+    .rst_n        (column_core_rst_n),
+    .output_rst_n (east_rst_n),
+    .part_tvalid  (part_est_tvalid),
+    .part_tready  (part_est_tready),
+    .part_tdata   (part_est_tdata),
+    .part_tuser   (part_est_tuser),
+    .part_tlast   (part_est_tlast),
+    .est_tvalid   (est_tvalid),
+    .est_tready   (est_tready),
+    .est_tdata    (est_tdata),
+    .est_tuser    (est_tuser),
+    .est_tlast    (est_tlast)
   );
 
   ce_tap u_tap (
@@ -255,7 +280,7 @@ module ce_top (
 
   ce_bist_control u_bist_control (
     .clk         (top_core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (south_rst_n),
     .start       (bist_start),
     .mbist_en    (mbist_en),
     .mbist_ce    (mbist_ce),
@@ -273,7 +298,7 @@ module ce_top (
   for (genvar column = 0; column < 4; column++) begin : g_column
     ce_column_port u_column_port (
       .clk              (top_core_clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (column_core_rst_n[column]),
       .access_start     ({access_start[column + 4], access_start[column]}),
       .access_write     (access_write),
       .access_addr      (access_addr),
@@ -293,7 +318,7 @@ module ce_top (
       .status_busy      ({part_busy[column + 4], part_busy[column]}),
       .status_done      ({part_done[column + 4], part_done[column]}),
       .status_error     ({part_error[column + 4], part_error[column]}),
-      .part_rst_n       (column_rst_n[column]),
+      .part_rst_n       (column_part_rst_n[column]),
       .cfg_req          (column_cfg_req[column]),
       .cfg_we           (column_cfg_we[column]),
       .cfg_addr         (column_cfg_addr[column]),
@@ -319,7 +344,7 @@ module ce_top (
   // partitions
   ce_part u_part0 (
     .clk         (column_clk[0]),
-    .rst_n       (column_rst_n[0]),
+    .rst_n       (column_part_rst_n[0]),
     .pil_tvalid  (part_pil_tvalid[0]),
     .pil_tready  (part_pil_tready[0]),
     .pil_tdata   (column_pil_tdata[0]),
@@ -357,7 +382,7 @@ module ce_top (
 
   ce_part u_part1 (
     .clk         (column_clk[1]),
-    .rst_n       (column_rst_n[1]),
+    .rst_n       (column_part_rst_n[1]),
     .pil_tvalid  (part_pil_tvalid[1]),
     .pil_tready  (part_pil_tready[1]),
     .pil_tdata   (column_pil_tdata[1]),
@@ -395,7 +420,7 @@ module ce_top (
 
   ce_part u_part2 (
     .clk         (column_clk[2]),
-    .rst_n       (column_rst_n[2]),
+    .rst_n       (column_part_rst_n[2]),
     .pil_tvalid  (part_pil_tvalid[2]),
     .pil_tready  (part_pil_tready[2]),
     .pil_tdata   (column_pil_tdata[2]),
@@ -433,7 +458,7 @@ module ce_top (
 
   ce_part u_part3 (
     .clk         (column_clk[3]),
-    .rst_n       (column_rst_n[3]),
+    .rst_n       (column_part_rst_n[3]),
     .pil_tvalid  (part_pil_tvalid[3]),
     .pil_tready  (part_pil_tready[3]),
     .pil_tdata   (column_pil_tdata[3]),
@@ -471,7 +496,7 @@ module ce_top (
 
   ce_part u_part4 (
     .clk         (column_clk[0]),
-    .rst_n       (column_rst_n[0]),
+    .rst_n       (column_part_rst_n[0]),
     .pil_tvalid  (part_pil_tvalid[4]),
     .pil_tready  (part_pil_tready[4]),
     .pil_tdata   (column_pil_tdata[0]),
@@ -509,7 +534,7 @@ module ce_top (
 
   ce_part u_part5 (
     .clk         (column_clk[1]),
-    .rst_n       (column_rst_n[1]),
+    .rst_n       (column_part_rst_n[1]),
     .pil_tvalid  (part_pil_tvalid[5]),
     .pil_tready  (part_pil_tready[5]),
     .pil_tdata   (column_pil_tdata[1]),
@@ -547,7 +572,7 @@ module ce_top (
 
   ce_part u_part6 (
     .clk         (column_clk[2]),
-    .rst_n       (column_rst_n[2]),
+    .rst_n       (column_part_rst_n[2]),
     .pil_tvalid  (part_pil_tvalid[6]),
     .pil_tready  (part_pil_tready[6]),
     .pil_tdata   (column_pil_tdata[2]),
@@ -585,7 +610,7 @@ module ce_top (
 
   ce_part u_part7 (
     .clk         (column_clk[3]),
-    .rst_n       (column_rst_n[3]),
+    .rst_n       (column_part_rst_n[3]),
     .pil_tvalid  (part_pil_tvalid[7]),
     .pil_tready  (part_pil_tready[7]),
     .pil_tdata   (column_pil_tdata[3]),
