@@ -61,6 +61,42 @@ So ``flow/common/groute.tcl`` now repairs on global-route parasitics (slew and
 load, then a setup repair capped at 400 iterations, then hold), with each
 round legalized and routed again, as run 5.
 
+.. list-table:: Run 5, global route with repair, global-route parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Run 4, no repair
+     - Run 5
+   * - Overflow, every layer
+     - 0
+     - 0
+   * - Setup WNS at SS, func, capture, mbist (ps)
+     - -439.9
+     - -27.8 (TNS -146.1)
+   * - Setup WNS at SS, shift (ps)
+     - not read
+     - +3,616.5
+   * - Hold WNS at FF, func (ps)
+     - -8.3
+     - +7.9
+   * - Latest flop at SS, skew (ps)
+     - 358.1, 38.7
+     - 358.1, 38.7
+   * - Cells, of them hold buffers
+     - 113,392, 6,804
+     - 114,328, 7,321
+
+The repair inserted 64 buffers for slew and load, 214 for setup, resized 786
+cells and added 567 hold buffers; it stopped with setup misses left
+(``RSZ-0062``). The worst path left runs from a covariance RAM read register
+through the updater's add into its wide register::
+
+    Startpoint: u_cov_ram0/u_collar/rdata[36]$_DFFE_PP_
+    Endpoint: u_cov_update/wide_q[2][23]$_DFFE_PP_
+
+Run 5 used the RTL of the timing rework (run 4). Detailed routing was not
+started.
+
 Scan chains
 -----------
 

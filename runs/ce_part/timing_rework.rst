@@ -168,6 +168,33 @@ The repair of run 4 ended with 563 violations of the flow's own SDC
 -9.5 ps, on ``u_cov_update/seed_q`` scan inputs; sign-off's mode SDCs hold
 the scan enable by case analysis and see none of them.
 
+Run 6
+-----
+
+The lane, pivot and inverter were then rewritten for simulation speed with the
+same logic. Synthesis maps the unchanged filter engines a little differently
+after it (57 endpoints below +100 ps where there were 14, worst -9.8 ps), and
+the placement of that RTL, in the same flow, gave:
+
+.. list-table:: Run 6, placement with the bounded repair, SS
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF, ideal clocks (ps)
+   * - func, capture, mbist
+     - -41.7
+     - -2,215.3
+     - -7.8
+   * - shift
+     - +3,662.8
+     - 0
+     - -2.4
+
+The clock tree and global route of the record on the tree were run on the RTL
+of run 4 and not yet on this one.
+
 Not checked
 -----------
 
