@@ -64,6 +64,73 @@ pictures.
      -
      -
      - core 214.7 x 179.3 um, 18,257 um2 of logic at synthesis
+   * - ce_part r4
+     - ce_part
+     - placement with the bounded repair, reworked RTL
+     - +21.2
+     - 0
+     - -5.8
+     -
+     -
+     - core 211.2 x 177.1 um, 99,335 cells, 49.9%
+   * - ce_part r4 tree
+     - ce_part
+     - scan chains, clock tree, hold repair
+     - -66.5
+     - -2,280
+     - +5.3
+     -
+     -
+     - 113,392 cells, insertion 341.5 ps at SS
+   * - ce_part r5
+     - ce_part
+     - global route with repair
+     - -27.8
+     - -146
+     - +7.9
+     - 0
+     -
+     - 114,328 cells
+   * - ce_part r6
+     - ce_part
+     - placement, RTL rewritten for simulation speed
+     - -41.7
+     - -2,215
+     - -7.8
+     -
+     -
+     -
+   * - ce_top p5
+     - ce_top
+     - placement on the partition's placed abstract
+     - -401.0
+     - -30,517
+     - -9.2
+     -
+     -
+     - die 935.3 x 467.6 um, 30,906 cells
+   * - ce_top c6
+     - ce_top
+     - clock tree on the same views
+     - -416.5
+     - -49,293
+     - -50.7
+     -
+     -
+     - insertion 756 ps, skew 266 ps
+   * - ce_top p7
+     - ce_top
+     - placement, top RTL reworked, views after the partition's tree
+     - -248.3
+     - -1,558
+     - -43.4
+     -
+     -
+     - die 921.5 x 460.6 um, 33,873 cells
 
-The records: ``ce_top/placement.rst`` for p1 and p2, and
-``ce_part/placement.rst`` for r1 and r2.
+The records: ``ce_top/placement.rst`` for p1 and p2,
+``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
+and r6, ``ce_part/cts.rst`` for the partition's tree and route,
+``ce_top/real_partition.rst`` and ``ce_top/clock_tree.rst`` for p5 and c6, and
+``ce_top/top_rework.rst`` for p7. Top hold is with ideal clocks before the
+tree, at FF, and includes the fabric reset's removal check.
