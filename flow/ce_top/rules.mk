@@ -65,9 +65,12 @@ top-synth-early: top-synth
 # a tree, the top's copies put the budget in its place: 250 ps from the pin to
 # the flops at the slow corner (scaled to the others), included in the arcs
 # and stated as the clock tree path, and a root buffer's input on the pin.
-# The partition's own spread (40 ps) enters only the balance and the report.
-TOP_PART_LATENCY := 250
-TOP_PART_SPREAD := 40
+# The partition's own spread enters only the balance and the report. Views
+# from the partition's tree need neither: the top's tree is then balanced to
+# the insertion that the partition's clock report gives for its latest flop at
+# the slow corner and the spread of its flops (run 4: 341.5 and 70.1 ps).
+TOP_PART_LATENCY := 342
+TOP_PART_SPREAD := 70
 top-views:
 	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views \
 	  --input $(CE_PART_VIEWS) --input flow/ce_top/part_clock_view.py \
