@@ -25,7 +25,7 @@ budgets still missed. The specification is in `doc/` (start with
 | Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
 | Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
 | Testbench runs | all pass | 11 of 11 at both levels | `make function` |
-| Mutants caught, all modules | 26 of 30 | 22 of 30 at ce_top, 24 of 30 at ce_part (missed) | `signoff --only mutants`, on the testbench before the last RTL merge |
+| Mutants caught, all modules | 26 of 30 | 21 of 30 at ce_top, 25 of 30 at ce_part (missed) | `signoff --only mutants` in the CI run of this landing |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
 | Partition cells | about 24,000 placed | 102,365 synthesized, 99,335 placed, 113,392 after the clock tree and hold repair (missed) | runs/ce_part/timing_rework.rst, `scripts/check_cells.py` |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
