@@ -13,7 +13,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make part-place  partition flow through global placement"
 	@echo "make top-place   top flow through global placement"
-	@echo "make signoff     every level from a clean checkout, then the sign-off command"
+	@echo "make signoff     every level as far as the flows go, own checks, the sign-off command"
 
 -include flow/ce_part/rules.mk
 -include flow/ce_top/rules.mk
@@ -34,6 +34,9 @@ model: cases
 
 ci:
 	bash scripts/ci_checks.sh
+
+signoff:
+	bash scripts/signoff_all.sh
 
 # Partition through global and detailed placement, without timing repair, and
 # the early sign-off checks on it: the flow steps that CI runs on every landing.

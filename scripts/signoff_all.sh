@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Every level as far as the flows go (the partition through global route and
+# its views, the top through its clock tree), the project's own checks, and
+# the sign-off command at both levels. Detailed routing and GDS are not in the
+# flows yet, so sign-off's layout checks fail on the missing files.
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/signoff_all
+results=build/signoff_all/results.txt
+: > "$results"
+cores=${SIGNOFF_CORES:-8}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    echo "pass $name" >> "$results"
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    echo "fail $name" >> "$results"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# flows
+step part-flow make part-groute part-views
+step top-flow make top-clocks
+
+# own checks
+step part-floorplan python3 scripts/check_floorplan.py ce_part
+step part-cells python3 scripts/check_cells.py ce_part --odb build/ce_part/groute.odb
+step top-cells python3 scripts/check_cells.py ce_top --odb build/ce_top/cts.odb
+step reset-sim python3 scripts/reset_sim.py
+
+# sign-off
+step part-signoff signoff run signoff/ce_part.toml -j "$cores" --out build/signoff/ce_part
+step top-signoff signoff run signoff/ce_top.toml -j "$cores" --out build/signoff/ce_top
+
+grep '^fail ' "$results" | sed 's/^fail /failed: /'
+echo "$(grep -c '^pass ' "$results") passed, $(grep -c '^fail ' "$results") failed"
+! grep -q '^fail ' "$results"

@@ -63,7 +63,10 @@ Other targets: `make function` (testbench at both levels), `make cases`
 `make part-place`, `make part-scan`, `make part-cts`, `make part-groute` and
 `make part-views` (partition stages), `make top-place`, `make top-cts` and
 `make top-clocks` (top stages). Every stage restarts only when the content of
-its inputs changed.
+its inputs changed. `make signoff` runs every level as far as the flows go
+(the partition through global route, the top through its clock tree), the
+project's own checks and `signoff run` at both levels; detailed routing and
+GDS are not in the flows yet, so sign-off's layout checks fail there.
 
 ## Tools
 
