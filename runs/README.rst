@@ -127,10 +127,19 @@ pictures.
      -
      -
      - die 921.5 x 460.6 um, 33,873 cells
+   * - ce_top c8
+     - ce_top
+     - clock tree on p7, balanced to the partition's measured insertion
+     - -280.9
+     - -1,528
+     - -45.9
+     -
+     -
+     - insertion 858 ps, skew 324.5 ps, 8,220 hold buffers
 
 The records: ``ce_top/placement.rst`` for p1 and p2,
 ``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
 and r6, ``ce_part/cts.rst`` for the partition's tree and route,
 ``ce_top/real_partition.rst`` and ``ce_top/clock_tree.rst`` for p5 and c6, and
-``ce_top/top_rework.rst`` for p7. Top hold is with ideal clocks before the
+``ce_top/top_rework.rst`` for p7 and c8. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.

@@ -76,6 +76,48 @@ come from one session with both corners, which the clock tree record shows
 to mix the partition's latency between corners; they were not read one corner
 at a time for this run.
 
+Run c8, the tree on p7
+----------------------
+
+The tree was first built with the top's flops balanced to the 250 ps budget,
+and its hold repair stopped at the partitions' inputs (``u_part1/est_tready``
+at -118.6 ps at FF) after 11,060 buffers::
+
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The partition's clock report gives 341.5 ps to its latest flop at SS and 70.1
+ps between its earliest and latest, so ``TOP_PART_LATENCY`` and
+``TOP_PART_SPREAD`` now hold those values, and run c8 built the tree with them
+(``make top-cts top-clocks``; ``runs/ce_top/clocks_c8.txt``).
+
+.. list-table:: Run c8 at SS
+   :header-rows: 1
+
+   * - Figure
+     - Clock wires on M6 and M7 at double width
+     - Clock wires on M5
+   * - Partition pins, latest (ps)
+     - 384.8
+     - 456.5
+   * - Partition flops, latest (ps)
+     - 726.8
+     - 798.5
+   * - Top flops, mean and latest (ps)
+     - 757.2, 858.0
+     - 877.3, 1,048.5
+   * - Insertion to any flop (ps), limit 595
+     - 858.0
+     - 1,048.5
+   * - Skew over all flops (ps), limit 100
+     - 324.5
+     - 347.1
+
+After the tree the flow's repair left setup at -280.9 ps and hold at -45.9 ps
+(one session with both corners), with 8,220 hold buffers. The pins alone take
+385 ps at best against the budget of 310, because each lies about 1,076 um of
+wire from the southwest corner, and the top's 4,910 flops spread over 325 ps
+along the south strip and the spine.
+
 Not checked
 -----------
 

@@ -35,15 +35,15 @@ budgets still missed. The specification is in `doc/` (start with
 | Partition clock, pin to flop, SS | 250 ps (budget) | 341.5 ps latest, 27.6 ps skew | runs/ce_part/cts.rst |
 | SLVT share | 32% | 22.7% of the partition's cells after the tree | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,935 to 1,936 flops | `make part-scan` |
-| Top setup WNS at placement, SS | -51 ps or better | -401.0 ps on the real partition view (missed) | runs/ce_top/real_partition.rst |
-| core_clk insertion to any flop, SS | 595 ps | 756 ps (missed) | runs/ce_top/clock_tree.rst |
-| core_clk skew over all flops | 100 ps | 266 ps (missed) | runs/ce_top/clock_tree.rst |
+| Top setup WNS at placement, SS | -51 ps or better | -248.3 ps on the partition's post-tree views, ideal top clocks (missed) | runs/ce_top/top_rework.rst, run p7 |
+| core_clk insertion to any flop, SS | 595 ps | 858 ps (missed) | runs/ce_top/top_rework.rst, run c8 |
+| core_clk skew over all flops | 100 ps | 324.5 ps (missed) | runs/ce_top/top_rework.rst, run c8 |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, routing, DRC, LVS, scan shift simulation | see doc/specification.rst | not run yet | |
 
-Figures of the top's runs rest on partition views from a placed block without
-its clock tree, with the partition's 250 ps clock budget written into them
-(`flow/ce_top/part_clock_view.py`), so they are estimates.
+Figures of the top's runs rest on partition views written from the
+partition's database after its clock tree, with placement parasitics and the
+SRAMs' typical-only views, so they are estimates.
 
 ## Test command
 
