@@ -15,10 +15,14 @@ the AHB slave sit together in the middle of one chain's top share, and never
 at its start, because ``scan_in`` is timed from test_clk and the timer clocks
 that branch every 2.5 ns.
 
-A lockup latch (``DLLx1``, transparent while its clock is low) sits at every
-change of clock along a chain, clocked by the launching side: after each
-partition, on its column's shift clock, and on both sides of the fabric_clk
-flops. Latches hold no bit of their own, so they take no position in a chain.
+A lockup latch sits at every change of clock along a chain, clocked by the
+launching side: after each partition, on its column's shift clock, and on both
+sides of the fabric_clk flops. These are ``DLLx1``, transparent while their
+clock is low, except the last one of each chain. That one sits between
+column 3 and the retiming flop, which shifts 2.5 ns later on shift_clk0 at the
+start of the next period, so it is a ``DHLx1``, transparent while shift_clk3 is
+high. A ``DLLx1`` there would still hold the old bit at that edge and add a
+stage. Latches hold no bit of their own, so they take no position in a chain.
 The top's share and the first partition both shift on shift_clk0 and need
 none. ASAP7 scan flops have only ``QN``, so the data inverts at every flop.
 
@@ -93,8 +97,8 @@ that the launching phase is high, which leaves about 2.5 ns of hold margin
 at the next column. Note that the timer sees a hop without its latch as a
 2.5 ns setup path and passes it, so the latches are checked on the netlist
 and not by timing. The retiming flop sits beside the last latch and drives the
-long wire to the south edge, because in func and capture the latch opens only
-half a core_clk cycle before the flop samples it. Each hop's hold slack at the fast corner in shift mode
+long wire to the south edge, so that the core_clk path from column 3 in func
+and capture stays short. Each hop's hold slack at the fast corner in shift mode
 (``constraints/ce_top/shift.sdc``) goes to ``build/ce_top/scan/placed/hops.csv``
 after stitching, and to ``build/ce_top/scan/cts/hops.csv`` after the clock tree
 (``make top-scan-hold``). A hop must have positive slack, and a hop with no

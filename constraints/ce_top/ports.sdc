@@ -50,3 +50,15 @@ set_input_delay {*}$test -max 4000 [get_ports {scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$test -min 0 [get_ports {scan_mode scan_en scan_in[*]}]
 set_output_delay {*}$test -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$test -min 0 [get_ports scan_out[*]]
+
+# scan ports outside shift
+# With scan_mode low, or between the capture pulses, the test clock controller
+# holds every scan enable low, so nothing that scan_in reaches captures it and
+# the tester reads nothing on scan_out. Both are held to one test_clk period
+# as a crossing between the tester and core_clk.
+if {$ce_top_mode ne "shift"} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in[*]]
+  set_false_path -hold -from [get_ports scan_in[*]]
+  set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out[*]]
+  set_false_path -hold -to [get_ports scan_out[*]]
+}

@@ -12,7 +12,9 @@ import sys
 from openroad import Design, Tech, Timing
 
 SCAN_PREFIX = "SDFH"
-LATCH_PREFIX = "DLL"
+LATCH_PREFIX = ("DLL", "DHL")
+# open while the clock is high, for a hop into an earlier phase
+OPEN_HIGH = "DHL"
 FLOP_PREFIX = "DFF"
 SEQUENTIAL = re.compile(r"(DFF|DHL|DLL|ASYNC|SDF)")
 BUFFER = re.compile(r"(BUF|HB)")
@@ -25,6 +27,13 @@ PHASE = re.compile(r"u_clock_control\.u_shift_clock(\d)\.u_cell")
 # unscanned by the architecture (doc/specification.rst, Clocks and modes)
 KEEP = ("u_clock_control.*", "u_tap.*")
 UNCONSTRAINED = 1e20
+
+
+def earlier_phase(launch, capture):
+    """True where a shift phase hands its bit to an earlier one, at the next period."""
+    first = re.fullmatch(r"shift_clk(\d)", launch)
+    second = re.fullmatch(r"shift_clk(\d)", capture)
+    return bool(first and second and int(second.group(1)) < int(first.group(1)))
 
 
 def parse():
@@ -213,7 +222,7 @@ def main():
             if master.startswith(LATCH_PREFIX):
                 clock = shift_clock(inst.findITerm("CLK"))
                 hops.append((chain, "to lockup", hop_from, inst.getName(), hop_clock, clock, target))
-                pending.append((inst.getName(), clock))
+                pending.append((inst.getName(), clock, master))
                 latches.append((len(traced) - 1, inst.getName(), clock))
                 chain_latches.add(inst.getName())
                 net = inst.findITerm("Q").getNet()
@@ -244,10 +253,16 @@ def main():
                                   f"to {inst.getName()} ({capture})")
                 if len(pending) > 1:
                     errors.append(f"chain {chain}: {len(pending)} latches in a row after {launch[0]}")
-                for name, clock in pending:
+                for name, clock, cell in pending:
                     if clock != launch[1]:
                         errors.append(f"chain {chain}: latch {name} is clocked by {clock}, "
                                       f"but {launch[0]} launches on {launch[1]}")
+                    # Into an earlier phase the capture comes 2.5 ns after the
+                    # launch, while a latch open only while low still holds the
+                    # old bit, and the other way round.
+                    if cell.startswith(OPEN_HIGH) != earlier_phase(launch[1], capture):
+                        errors.append(f"chain {chain}: latch {name} ({cell}) from {launch[1]} to {capture} "
+                                      f"adds or loses a stage")
                     if launch[1] == capture:
                         errors.append(f"chain {chain}: latch {name} between cells both on {capture}")
             elif pending:

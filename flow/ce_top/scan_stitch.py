@@ -19,6 +19,7 @@ SEQUENTIAL = re.compile(r"(DFF|DHL|DLL|ASYNC|SDF)")
 BUFFER = re.compile(r"(BUF|HB|CKINV|INV)")
 NONINVERTING = re.compile(r"(BUF|HB)")
 LATCH = "DLLx1_ASAP7_75t_L"
+WRAP_LATCH = "DHLx1_ASAP7_75t_L"
 RETIME = "DFFHQNx1_ASAP7_75t_L"
 REPEATER = "BUFx4_ASAP7_75t_L"
 LATCH_CLOCK_BUFFER = "BUFx4f_ASAP7_75t_L"
@@ -297,7 +298,7 @@ def main():
     def buffer_at(name, cell, source_net, x, y):
         inst = place(name, cell, x, y)
         inst.findITerm("A").connect(source_net)
-        net = new_net(name)
+        net = new_net(f"{name}_y")
         inst.findITerm("Y").connect(net)
         return net
 
@@ -490,12 +491,12 @@ def main():
             parity ^= 1
             return output_net(inst, "QN", f"scan_chain_{chain}_{inst.getName()}"), location[inst]
 
-        def latch_step(name, clock, clock_name, net, source, x, y):
-            latch = place(name, LATCH, x, y)
+        def latch_step(name, clock, clock_name, net, source, x, y, cell=LATCH):
+            latch = place(name, cell, x, y)
             link(net, source, latch.findITerm("D"), centre(latch.getBBox()), name)
             latch.findITerm("CLK").connect(clock)
             latches.append((chain, position - 1, name, clock_name))
-            return output_net(latch, "Q", name), centre(latch.getBBox())
+            return output_net(latch, "Q", f"{name}_q"), centre(latch.getBBox())
 
         # top segment, with the fabric_clk flops between two latches
         first = position
@@ -536,9 +537,13 @@ def main():
             file_segments.append((chain, first, position - 1, part.getName(), f"shift_clk{column}",
                                   f"chain {part_chain}"))
 
-        # last latch, the retiming flop on the top's clock, and the scan_out buffer
+        # Last latch and the retiming flop on the top's clock
+        # The retiming flop shifts on shift_clk0, 2.5 ns after column 3, so a
+        # latch that is open while column 3 is low would still hold the old
+        # bit at that edge and add a stage. This one is open while it is high.
         net, source = latch_step(f"scan_lockup_{chain}_{COLUMNS - 1}", column_latch_clock(row, COLUMNS - 1),
-                                 f"shift_clk{COLUMNS - 1}", net, source, source[0] + clearance, source[1])
+                                 f"shift_clk{COLUMNS - 1}", net, source, source[0] + clearance, source[1],
+                                 WRAP_LATCH)
         # The port keeps the buffer that the flow gave it, now off its tie.
         out_net = scan_out.getNet()
         if out_net is None:
@@ -555,9 +560,9 @@ def main():
             sys.exit(f"scan stitch: {scan_out.getName()} is driven by {tail.getName()}")
         else:
             tie_off(tail.findITerm("A"))
-        # The retiming flop sits beside the latch: in func and capture the
-        # latch opens half a core_clk cycle before the flop samples it, too
-        # little for the wire to the south edge, which the flop drives instead.
+        # The retiming flop sits beside the latch, so that the core_clk path
+        # from column 3 in func and capture stays short, and the flop drives
+        # the long wire to the south edge instead.
         retime = place(f"scan_retime_{chain}", RETIME, source[0] + clearance, source[1])
         link(net, source, retime.findITerm("D"), centre(retime.getBBox()), f"scan_retime_{chain}")
         retime.findITerm("CLK").connect(top_clock)

@@ -53,6 +53,9 @@ def main():
         # the latch after partition 6 in chain 9 opens on column 1's clock
         latch = inst("scan_lockup_9_2")
         move(latch.findITerm("CLK"), inst("scan_lockup_clock_1_1").findITerm("Y").getNet())
+    elif fault == "last_latch_low":
+        # the latch ahead of chain 4's retiming flop opens while column 3 is low
+        inst("scan_lockup_4_3").swapMaster(block.getDb().findMaster("DLLx1_ASAP7_75t_L"))
     elif fault == "enable_on_port":
         # one scan flop's SE goes back to the scan_en port
         flop = next(i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH"))

@@ -60,6 +60,7 @@ bypass_latch no lockup latch from u_part1 (shift_clk1) to u_part2 (shift_clk2)
 swap_flops chain 5: traced 136 flops against 136 in the file, first difference at position 2
 wrong_latch_clock latch scan_lockup_9_2 is clocked by shift_clk1, but u_part6 launches on shift_clk2
 enable_on_port scan flops on the scan_en port
+last_latch_low latch scan_lockup_4_3 (DLLx1_ASAP7_75t_L) from shift_clk3 to shift_clk0 adds or loses a stage
 split_synchronizer not by its second stage
 LIST
 
