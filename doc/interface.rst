@@ -48,10 +48,13 @@ the port.
 
 In the top, the synchronized core reset is registered once for the south strip
 and once for each column before it reaches any logic, and each column port
-registers it again for its two partitions. The top's core_clk logic therefore
-leaves reset three core_clk edges after ``rst_n`` rises, and ``pil_tready`` rises
-after the fourth edge. ``pil_tready`` and ``est_tvalid`` are low from the first
-core_clk edge after ``rst_n`` falls.
+registers it again for its two partitions. The estimate output register takes
+its copy from column 3's, one edge later, because a single core_clk cycle is
+too short for the wire from the southwest corner to the east edge. The top's
+core_clk logic therefore leaves reset three core_clk edges after ``rst_n``
+rises (the estimate output register four), and ``pil_tready`` rises after the
+fourth edge. ``pil_tready`` is low from the first core_clk edge after ``rst_n``
+falls and ``est_tvalid`` from the second.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ step() {
 # flows
 # The views follow the newest database, which make sees only in a new run.
 step part-flow sh -c 'make part-route && make part-views'
-step top-flow make top-route top-clocks
+step top-flow make top-gds top-clocks
 step flat-timing make flat-timing
 
 # own checks

@@ -228,7 +228,8 @@ module ce_top_tb;
       if (!rst_n && core_reset_edges >= 1) begin
         if (pil_tvalid && pil_tready)
           fail("pilot beat taken while rst_n is asserted");
-        if (est_tvalid)
+        // The estimate output register's reset copy comes one edge later.
+        if (est_tvalid && core_reset_edges >= 2)
           fail("est_tvalid high while rst_n is asserted");
       end
       if (rst_n && core_cycle - core_release_cycle < CLEAR_CYCLES) begin

@@ -98,3 +98,17 @@ set_false_path -hold -from $core_reset_from -to [get_clocks {test_clk shift_clk*
 set scan_enable_from [get_cells u_clock_control.scan_enable*]
 set_max_delay 5000 -ignore_clock_latency -from $scan_enable_from
 set_false_path -hold -from $scan_enable_from
+
+# scan hops between fabric_clk and core_clk, outside shift
+# The chain with the AHB slave's flops passes a latch on each side of them.
+# Outside shift every scan enable is low, so these hops carry nothing, and
+# they are held to one test_clk period like the scan ports. The latches are
+# added when the chains are stitched, so a netlist without them has no such
+# hop.
+if {$ce_top_mode ne "shift"} {
+  set scan_hops [get_cells -quiet {scan_lockup_*_to_fabric scan_lockup_*_from_fabric}]
+  if {[llength $scan_hops]} {
+    set_max_delay 10000 -ignore_clock_latency -from $scan_hops
+    set_false_path -hold -from $scan_hops
+  }
+}

@@ -24,6 +24,9 @@ export SDC_FILE            = constraints/ce_top/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1017.25
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT SLVT RVT
+# No full adders: hold repair after the tree stopped on an FAx1 output
+# (ODB-1200, InsertBufferBeforeLoads: load pin SN is not connected).
+export ADDER_MAP_FILE      =
 export ADDITIONAL_LEFS     = $(CE_PART_LEF)
 export ADDITIONAL_LIBS     = $(CE_PART_LIB_SLOW)
 

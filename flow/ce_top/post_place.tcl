@@ -1,5 +1,6 @@
 # Setup repair on the placed netlist. The stock flow waits for the clock tree,
 # but the top is judged at placement, so we repair here and legalise again.
+source flow/ce_top/ideal_latency.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

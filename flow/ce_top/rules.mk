@@ -68,9 +68,9 @@ top-synth-early: top-synth
 # The partition's own spread enters only the balance and the report. Views
 # from the partition's tree need neither: the top's tree is then balanced to
 # the insertion that the partition's clock report gives for its latest flop at
-# the slow corner and the spread of its flops (run 4: 341.5 and 70.1 ps).
-TOP_PART_LATENCY := 342
-TOP_PART_SPREAD := 70
+# the slow corner and the spread of its flops (run 9: 345.7 and 72.2 ps).
+TOP_PART_LATENCY := 346
+TOP_PART_SPREAD := 72
 top-views:
 	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views \
 	  --input $(CE_PART_VIEWS) --input flow/ce_top/part_clock_view.py \
@@ -102,10 +102,12 @@ top-floorplan: top-synth top-views
 top-place: top-floorplan
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/place \
 	  --input $(TOP_STAMPS)/floorplan $(foreach f,$(TOP_SDC),--input $f) \
-	  --input flow/ce_top/post_place.tcl \
+	  --input flow/ce_top/post_place.tcl --input flow/ce_top/ideal_latency.tcl \
+	  --setting "$(TOP_PART_LATENCY) $(TOP_PART_SPREAD)" \
 	  --output $(TOP_WORK)/placed.odb \
 	  -- sh -c '$(TOP_SDC_COPY) $(TOP_RESULTS)/2_floorplan.sdc && \
-	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place && \
+	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CE_TOP_PART_INSERTION=$(TOP_PART_LATENCY) \
+	       CE_TOP_PART_SPREAD=$(TOP_PART_SPREAD) do-place && \
 	     cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb'
 
 # sign-off's early checks on the placed database
@@ -120,10 +122,16 @@ top-early: top-place
 
 # slack of every mode at both corners on the placed database (build/ce_top/modes)
 TOP_MODES_DB ?= $(TOP_WORK)/placed.odb
+# The mode's SDC is read with ideal_latency.tcl behind it (a wrapper in the
+# report folder), as at placement.
 top-modes:
+	mkdir -p $(TOP_WORK)/modes
 	for mode in func capture mbist shift; do \
+	  printf "source constraints/ce_top/%s.sdc\nsource flow/ce_top/ideal_latency.tcl\n" $$mode \
+	    > $(TOP_WORK)/modes/$$mode.ideal.sdc && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_timing.tcl RUN_LOG_NAME_STEM=modes_$$mode \
-	    TIMING_MODE=$$mode TIMING_ODB=$(CURDIR)/$(TOP_MODES_DB) TIMING_SDC=constraints/ce_top/$$mode.sdc \
+	    CE_TOP_PART_INSERTION=$(TOP_PART_LATENCY) CE_TOP_PART_SPREAD=$(TOP_PART_SPREAD) \
+	    TIMING_MODE=$$mode TIMING_ODB=$(CURDIR)/$(TOP_MODES_DB) TIMING_SDC=$(TOP_WORK)/modes/$$mode.ideal.sdc \
 	    TIMING_REPORTS=$(CURDIR)/$(TOP_WORK)/modes || exit 1; \
 	done
 
@@ -196,7 +204,7 @@ TOP_GROUTE_REPORTS := $(TOP_WORK)/reports/groute
 CE_PART_GDS ?= build/ce_part/results/asap7/ce_part/base/6_final.gds
 TOP_FINAL := $(TOP_RESULTS)/6_final.odb
 
-.PHONY: top-groute top-route
+.PHONY: top-groute top-route top-gds
 top-groute: top-cts
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/groute \
 	  --input $(TOP_STAMPS)/cts --input flow/common/groute.tcl \
@@ -208,15 +216,21 @@ top-groute: top-cts
 	       GROUTE_REPORTS=$(CURDIR)/$(TOP_GROUTE_REPORTS) >/dev/null'
 
 top-route: top-groute
-	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route \
-	  --input $(TOP_STAMPS)/groute --input $(CE_PART_GDS) \
-	  --output $(TOP_WORK)/final.odb --output $(TOP_WORK)/final.gds \
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --input $(TOP_STAMPS)/groute \
+	  --output $(TOP_WORK)/final.odb \
 	  -- sh -c 'cp $(TOP_GROUTED) $(TOP_RESULTS)/5_1_grt.odb && \
 	     cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
-	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" ADDITIONAL_GDS=$(CURDIR)/$(CE_PART_GDS) \
+	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	       do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds >/dev/null && \
-	     cp $(TOP_FINAL) $(TOP_WORK)/final.odb && cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds'
+	       do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report >/dev/null && \
+	     cp $(TOP_FINAL) $(TOP_WORK)/final.odb'
+
+# The GDS takes in the routed partition's, so it waits for that alone.
+top-gds: top-route
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/gds --input $(TOP_STAMPS)/route --input $(CE_PART_GDS) \
+	  --output $(TOP_WORK)/final.gds \
+	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" ADDITIONAL_GDS=$(CURDIR)/$(CE_PART_GDS) \
+	       do-gds >/dev/null && cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds'
 
 # Flat timing of the routed top with the eight routed partitions, each netlist
 # with its own SPEF, every mode at SS and FF, and core_clk insertion and skew

@@ -132,21 +132,25 @@ def snake(flops, west_to_east, location):
 
 def keep_synchronizers(order):
     """Each synchronizer's first stage just ahead of its second, and neither first."""
-    second = {}
+    first_stage = {}
     for flop in order:
         base = flop.getName().split("$")[0]
-        if "_sync.q" in base:
-            second[base.replace("_sync.q", "_sync.stage1_q")] = flop
-    result, taken = [], set()
+        if "_sync.stage1_q" in base:
+            first_stage[base.replace("_sync.stage1_q", "_sync.q")] = flop
+    second = {}
     for flop in order:
-        if flop in taken:
+        partner = first_stage.get(flop.getName().split("$")[0])
+        if partner is not None:
+            second[partner] = flop
+    # A second stage waits for its first, wherever the walk met it.
+    seconds = set(second.values())
+    result = []
+    for flop in order:
+        if flop in seconds:
             continue
         result.append(flop)
-        taken.add(flop)
-        partner = second.get(flop.getName().split("$")[0])
-        if partner is not None and partner not in taken:
-            result.append(partner)
-            taken.add(partner)
+        if flop in second:
+            result.append(second[flop])
     first = next((k for k, f in enumerate(result) if "_sync." not in f.getName()), None)
     if first:
         result.insert(0, result.pop(first))

@@ -165,16 +165,19 @@ module ce_top (
     south_rst_n <= core_rst_n;
   end
 
-  (* keep *)
-  always_ff @(posedge top_core_clk) begin
-    east_rst_n <= core_rst_n;
-  end
-
   for (genvar column = 0; column < 4; column++) begin : g_column_reset
     (* keep *)
     always_ff @(posedge top_core_clk) begin
       column_core_rst_n[column] <= core_rst_n;
     end
+  end
+
+  // The estimate port's copy follows column 3's one cycle later, because one
+  // core_clk cycle is too short for the wire from the southwest corner to the
+  // east edge. The collector is idle for the covariance clear after reset.
+  (* keep *)
+  always_ff @(posedge top_core_clk) begin
+    east_rst_n <= column_core_rst_n[3];
   end
 
   ce_ahb_slave u_ahb_slave (
