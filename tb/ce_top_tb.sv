@@ -1824,6 +1824,27 @@ module ce_top_tb;
     return {est_tvalid, est_tlast, est_tuser, est_tdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq};
   endfunction
 
+  // The capture's pulses are core_clk's own, to the columns and the top in the
+  // same cycles, so the top's core_clk outputs may move only at a rising edge
+  // of core_clk. A change at a falling edge means a top capture clock out of
+  // phase with the columns.
+  bit capture_window;
+  int capture_moves;
+
+  initial begin
+    capture_window = 0;
+    capture_moves = 0;
+  end
+
+  always @(est_tvalid or est_tlast or est_tuser or est_tdata or pil_tready) begin
+    if (capture_window) begin
+      capture_moves++;
+      if (core_clk !== 1'b1)
+        fail($sformatf("est or pil port moved at %0.3f ns in the capture, away from a rising edge of core_clk",
+                       $realtime));
+    end
+  end
+
   task automatic check_frozen(input logic [324:0] frozen, input int cycles, input string when);
     for (int i = 0; i < cycles; i++) begin
       @(negedge core_clk);
@@ -1899,7 +1920,11 @@ module ce_top_tb;
     #30;
     rst_n = 0;
     ahb_hresetn = 0;
+    capture_window = 1;
     #1000;
+    capture_window = 0;
+    if (capture_moves == 0)
+      fail("no est or pil port moved in the capture, so its clock edges went unchecked");
     if (est_tvalid !== 1'b0 || pil_tready !== 1'b0)
       fail($sformatf("after the capture with rst_n asserted: est_tvalid %b pil_tready %b, expected 0 and 0",
                      est_tvalid, pil_tready));
