@@ -2,6 +2,7 @@
 """Scan shift simulation of a netlist: every chain loaded, captured and unloaded."""
 
 import argparse
+import glob
 import os
 import random
 import re
@@ -11,7 +12,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from reset_sim import ROOT, models  # noqa: E402
+from reset_sim import KIT, ROOT, models  # noqa: E402
 
 DEFAULTS = {
     "ce_part": {"netlist": "build/ce_part/cts.odb", "chains": "build/ce_part/scan/ce_part_chains.txt"},
@@ -26,6 +27,8 @@ CLOCK_ROOTS = {
                f"{CONTROL}.u_top_mux.u_mux": ("Y", "ideal_core"),
                f"{CONTROL}.u_fabric_gate.u_icg": ("GCLK", "ideal_fabric")},
 }
+# modules that flatten() leaves whole at the top
+KEPT = {"ce_part"}
 TOP_CLOCKS = {"top_core_clock": f"{CONTROL}.u_top_mux.u_mux", "top_fabric_clock": f"{CONTROL}.u_fabric_gate.u_icg"}
 SCAN_CELL = re.compile(r"SDF[HL]x\w+_ASAP7_75t_\w+$")
 # flops with the same inside as a scan flop, which a chain may also pass (a retiming flop)
@@ -95,13 +98,17 @@ def instances(path):
     return modules
 
 
-def design_cells(level, paths, wanted=()):
+def design_cells(level, paths, wanted=(), flat=False):
     """Flops, SRAMs and the wanted cells of the design, with testbench paths.
 
     At the top, a partition's cells are named through its instance
     (u_part0/u_pilot_ram0/...), which is how the top's chain file must name
     them. Wanted cells are named with dots whether the netlist keeps the
     hierarchy or flattened it (u_clock_control.u_top_mux.u_mux).
+
+    With flat, the paths are those of the netlist that flatten() writes. A
+    flop's path is then its state register, and every name below a kept
+    module joins with dots into one escaped identifier, as Yosys names it.
     """
     modules = {}
     for path in paths:
@@ -109,28 +116,73 @@ def design_cells(level, paths, wanted=()):
     if level not in modules:
         raise RuntimeError(f"no module {level} in {', '.join(paths)}")
     flops, others, macros = [], [], []
-    found = {}
+    found, kinds = {}, {}
 
-    def walk(module, prefix, path):
+    def place(path, trail, name):
+        return f"{path}.{verilog_name('.'.join(trail + [name]) if flat else name)}"
+
+    def state(path, trail, name):
+        return f"{path}.{verilog_name('.'.join(trail + [name, 'int_fwire_IQN']))}" if flat else place(path, trail, name)
+
+    def walk(module, prefix, path, trail):
         for cell, name in modules[module]:
             dotted = prefix.replace("/", ".") + name
             if dotted in wanted:
-                found[dotted] = f"{path}.{verilog_name(name)}"
+                found[dotted] = place(path, trail, name)
+                kinds[dotted] = cell
             if SCAN_CELL.match(cell):
-                flops.append((prefix + name, f"{path}.{verilog_name(name)}"))
+                flops.append((prefix + name, state(path, trail, name)))
             elif PLAIN_FLOP.match(cell):
-                others.append((prefix + name, f"{path}.{verilog_name(name)}"))
+                others.append((prefix + name, state(path, trail, name)))
             elif cell.startswith("fakeram_"):
                 width = int(cell.split("x")[-1])
-                macros.append((f"{path}.{verilog_name(name)}", width))
+                macros.append((place(path, trail, name), width))
+            elif cell in modules and flat and cell not in KEPT:
+                walk(cell, f"{prefix}{name}/", path, trail + [name])
             elif cell in modules:
-                walk(cell, f"{prefix}{name}/", f"{path}.{verilog_name(name)}")
+                walk(cell, f"{prefix}{name}/", place(path, trail, name), [])
 
-    walk(level, "", "dut")
+    walk(level, "", "dut", [])
     missing = [name for name in wanted if name not in found]
     if missing:
         raise RuntimeError(f"no cell {missing[0]} in the {level} netlist")
-    return flops, others, macros, found
+    return flops, others, macros, found, sorted(set(kinds.values()))
+
+
+FLATTEN = """read_verilog -sv {cells}
+read_verilog -lib {macros}
+read_verilog {netlists}
+hierarchy -top {level}
+proc
+{keep}flatten
+setattr -set keep 1 w:*.int_fwire_IQN
+opt_clean -purge
+write_verilog -noattr {target}
+"""
+
+
+def flatten(level, paths, cells, kept, work):
+    """The netlist with the cell models inlined by Yosys, for Verilator.
+
+    Verilator then reads plain assignments and always blocks instead of
+    115,000 cell instances a partition. The partitions stay modules at the
+    top, so that Yosys holds one partition and not eight, and Verilator
+    emits their code once.
+    """
+    target = os.path.join(work, f"{level}_flat.v")
+    script = os.path.join(work, "flatten.ys")
+    with open(script, "w") as handle:
+        handle.write(FLATTEN.format(cells=" ".join(path for path in cells if "fakeram" not in path),
+                                    macros=" ".join(path for path in cells if "fakeram" in path),
+                                    netlists=" ".join(paths), level=level, target=target,
+                                    keep=f"setattr -mod -set keep_hierarchy 1 {' '.join(kept)}\n" if kept else ""))
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "flatten.log"), "-s", script],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            env={**os.environ, "TMPDIR": "/tmp"})
+    if result.returncode or not os.path.isfile(target):
+        print(result.stdout[-2000:])
+        raise RuntimeError("yosys wrote no flat netlist")
+    return target
 
 
 def read_chains(path):
@@ -172,7 +224,15 @@ def stimulus(count, chains, patterns, seed):
     return states
 
 
-def write_include(work, level, flops, macros, roots, chains, length, patterns, pulses, hold):
+# Verilator compiles each process as one C++ function and inlines tasks, so
+# a task that wrote every flop of the top by name left 124,000 statements per
+# call in a single 177 MB file. The flat netlist's state is therefore written
+# by processes of this many flops each and read through continuous
+# assignments.
+STATE_PART = 2000
+
+
+def write_include(work, level, flops, macros, roots, chains, length, patterns, pulses, hold, flat):
     """Defines and the tasks that touch every flop by name, for the testbench."""
     with open(os.path.join(work, "scan_defines.vh"), "w") as handle:
         handle.write("// generated by scripts/scan_sim.py\n"
@@ -189,14 +249,31 @@ def write_include(work, level, flops, macros, roots, chains, length, patterns, p
         "  begin",
     ]
     lines += [f"    force {path}.rd_out = {{{width}{{1'b{hold}}}}};" for path, width in macros]
-    lines += ["  end", "endtask", "", "task force_state;", "  begin"]
-    # the flop stores its mux output inverted, and QN shows it unchanged
-    lines += [f"    force {path}.int_fwire_d = ~forced_state[{index}];" for index, (_, path) in enumerate(flops)]
-    lines += ["  end", "endtask", "", "task release_state;", "  begin"]
-    lines += [f"    release {path}.int_fwire_d;" for _, path in flops]
-    lines += ["  end", "endtask", "", "task read_state;", "  begin"]
-    lines += [f"    observed_state[{index}] = ~{path}.QN;" for index, (_, path) in enumerate(flops)]
     lines += ["  end", "endtask", ""]
+
+    # The flop stores its mux output inverted, and QN shows it unchanged.
+    # In the flat netlist the state is written after the edge instead of
+    # forcing the mux, which spares Verilator a force enable and value for
+    # every flop.
+    if flat:
+        lines += ["event write_state;", "wire [0:`SCAN_FLOPS-1] live_state;", ""]
+        lines += [f"assign live_state[{index}] = ~{path};" for index, (_, path) in enumerate(flops)]
+        for start in range(0, len(flops), STATE_PART):
+            lines += ["", "always @(write_state) begin"]
+            lines += [f"  {path} <= ~forced_state[{index}];"
+                      for index, (_, path) in enumerate(flops[start:start + STATE_PART], start)]
+            lines += ["end"]
+        lines += ["", "task force_state;", "  begin", "  end", "endtask", "",
+                  "task release_state;", "  -> write_state;", "endtask", "",
+                  "task read_state;", "  observed_state = live_state;", "endtask", ""]
+    else:
+        lines += ["task force_state;", "  begin"]
+        lines += [f"    force {path}.int_fwire_d = ~forced_state[{index}];" for index, (_, path) in enumerate(flops)]
+        lines += ["  end", "endtask", "", "task release_state;", "  begin"]
+        lines += [f"    release {path}.int_fwire_d;" for _, path in flops]
+        lines += ["  end", "endtask", "", "task read_state;", "  begin"]
+        lines += [f"    observed_state[{index}] = ~{path}.QN;" for index, (_, path) in enumerate(flops)]
+        lines += ["  end", "endtask", ""]
     if level == "ce_top":
         for wire, cell in TOP_CLOCKS.items():
             lines.append(f"wire {wire} = {roots[cell]}.{CLOCK_ROOTS[level][cell][0]};")
@@ -226,6 +303,80 @@ def write_stimulus(work, states, chains, indices, inverted, length):
                     else:
                         word.append(str(state[indices[entries[position][0]]] ^ entries[position][1]))
                 handle.write("".join(word) + "\n")
+
+
+# Two-state storage for Verilator, one line per UDP of the kit. The _err
+# UDPs only turn a clock going unknown into an unknown state, so they go.
+STORAGE = {
+    "altos_dff": lambda q, v, clk, d, xcr: f"always @(posedge {clk}) {q} <= {d};",
+    "altos_dff_sr_0": lambda q, v, clk, d, s, r, xcr:
+        f"always @(posedge {clk} or posedge {s} or posedge {r}) "
+        f"if ({r}) {q} <= 1'b0; else if ({s}) {q} <= 1'b1; else {q} <= {d};",
+    "altos_latch": lambda q, v, clk, d: f"always_latch if ({clk}) {q} = {d};",
+}
+
+
+def lean_models(work):
+    """Function-only copies of the kit's cell models, for Verilator.
+
+    Each cell keeps the gates of its function section. The timing section,
+    the notifier and the delayed copies of the inputs go, and the storage
+    UDPs become always blocks, so a flop's state is a reg
+    (int_fwire_IQN) that the testbench can write by name.
+    """
+    folder = os.path.join(work, "lean_models")
+    os.makedirs(folder, exist_ok=True)
+    files = []
+    for path in sorted(glob.glob(os.path.join(KIT, "stdcell", "asap7sc7p5t_*_RVT_*.v"))):
+        cells = []
+        for module in re.finditer(r"^module\s+(\w+).*?^endmodule", open(path).read(), flags=re.M | re.S):
+            text = module.group(0)
+            function = text.split("// Timing")[0] if "// Timing" in text else \
+                re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S).replace("endmodule", "")
+            ports = set(re.findall(r"\w+", re.search(r"\((.*?)\)", function).group(1)))
+
+            def declaration(match):
+                names = [name.strip() for name in match.group(1).split(",")]
+                return "" if all(name.removeprefix("delayed_") in ports for name in names) else match.group(0)
+
+            function = re.sub(r"^\s*reg\s+notifier;\n", "", function, flags=re.M)
+            function = re.sub(r"^\s*wire\s+(delayed_[^;]*);\n", declaration, function, flags=re.M)
+            function = re.sub(r"\bdelayed_(\w+)", r"\1", function)
+            stored = []
+
+            def storage(match):
+                udp, pins = match.group(1), [pin.strip() for pin in match.group(2).split(",")]
+                if udp.endswith("_err"):
+                    return ""
+                if udp not in STORAGE:
+                    raise RuntimeError(f"no two-state model for {udp} in {module.group(1)}")
+                stored.append(pins[0])
+                return "\t" + STORAGE[udp](*pins)
+
+            function = re.sub(r"^\s*(altos_\w+)\s*\(([^)]*)\);", storage, function, flags=re.M)
+            for name in stored:
+                function = re.sub(rf"(^\s*wire\b[^;]*?)\b{name}\b,?\s*", r"\1", function, flags=re.M)
+                function = function.replace("// Function", f"// Function\n\treg {name};", 1)
+            function = re.sub(r"^\s*wire\s*;\n", "", function, flags=re.M)
+            function = re.sub(r",\s*;", ";", function)
+            cells.append(function.rstrip() + "\nendmodule\n")
+        if not cells:
+            raise FileNotFoundError(f"no cells in {path}")
+        text = "\n".join(cells)
+        for flavor, suffix in (("RVT", "R"), ("LVT", "L"), ("SLVT", "SL")):
+            target = os.path.join(folder, os.path.basename(path).replace("RVT", flavor))
+            with open(target, "w") as handle:
+                handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text))
+            files.append(target)
+    if not files:
+        raise FileNotFoundError(f"no cell models under {KIT}/stdcell")
+    for macro in ("fakeram_256x64", "fakeram_256x128"):
+        text = open(os.path.join(KIT, f"{macro}.v")).read()
+        target = os.path.join(folder, f"{macro}.v")
+        with open(target, "w") as handle:
+            handle.write(re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S))
+        files.append(target)
+    return files
 
 
 def simulate(run, work, mode, timeout):
@@ -325,6 +476,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, choices=(1, 2), help="simulations run side by side")
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus",
                         help="verilator is two-state and holds the SRAM outputs at 0")
+    parser.add_argument("--build-jobs", type=int, default=2, choices=(1, 2, 3, 4),
+                        help="compiler processes of the Verilator build")
     parser.add_argument("--timeout", type=int, help="seconds a simulation, default 3 hours at ce_part, 48 at ce_top")
     parser.add_argument("--work", help="default: build/scan_sim/LEVEL")
     parser.add_argument("--compile-only", action="store_true", help="stop after the build, with exit 2")
@@ -351,7 +504,8 @@ def main():
             return fail(f"no file {path}")
     try:
         paths = [netlist(path, work, design) for path, design in zip(paths, [level, "ce_part"])]
-        flops, others, macros, roots = design_cells(level, paths, CLOCK_ROOTS[level])
+        flops, others, macros, roots, root_cells = design_cells(level, paths, CLOCK_ROOTS[level],
+                                                                flat=simulator == "verilator")
         chains, inverted = read_chains(chain_file)
     except (OSError, RuntimeError, ValueError) as error:
         return fail(str(error))
@@ -378,49 +532,62 @@ def main():
     # stimulus, testbench include, cell models
     states = stimulus(len(flops), by_index, patterns, args.seed)
     write_include(work, level, flops, macros, roots, chains, length, patterns, args.pulses,
-                  "x" if simulator == "icarus" else "0")
+                  "x" if simulator == "icarus" else "0", simulator == "verilator")
     write_stimulus(work, states, chains, indices, inverted, length)
     try:
-        cells = models(work)
-    except OSError as error:
+        cells = models(work) if simulator == "icarus" else lean_models(work)
+    except (OSError, RuntimeError) as error:
         return fail(f"no cell models ({error})")
 
-    # Storage cells get 10 ps on their outputs. The tree's buffers stay at
-    # zero delay, so every flop samples before any output moves, however deep
-    # its leaf is.
+    # Icarus gives storage cells 10 ps on their outputs. The tree's buffers
+    # stay at zero delay, so every flop samples before any output moves,
+    # however deep its leaf is. Verilator's flops update in the NBA region,
+    # which has the same effect without a delay.
     delayed = 0
-    for path in cells:
+    for path in cells if simulator == "icarus" else []:
         if "_SEQ_" not in path:
             continue
         text, count = re.subn(r"\bbuf\s*\((QN?), (int_fwire_IQN?)\)", r"buf #0.01 (\1, \2)", open(path).read())
         delayed += count
         with open(path, "w") as handle:
             handle.write(text)
-    if not delayed:
+    if simulator == "icarus" and not delayed:
         return fail("no storage cell outputs found to delay in the cell models")
+
+    if simulator == "verilator":
+        kept = root_cells + (sorted(KEPT) if level == "ce_top" else [])
+        try:
+            sources = [flatten(level, paths, cells, kept, work)] + [path for path in cells if "fakeram" in path]
+        except RuntimeError as error:
+            return fail(str(error))
+        print(f"scan_sim {level}: flattened in {time.time() - start:.0f} s")
 
     # one image, two runs
     bench = os.path.join(ROOT, "tests", "scan", f"{level}_scan_tb.v")
     top = f"{level}_scan_tb"
     if simulator == "icarus":
         image = os.path.join(work, f"{level}_scan.vvp")
-        compile_command = ["iverilog", "-g2005-sv", "-I", work, "-o", image, "-s", top, bench] + paths + cells
+        steps = [["iverilog", "-g2005-sv", "-I", work, "-o", image, "-s", top, bench] + paths + cells]
         run = ["vvp", "-n", image]
     else:
+        # Verilator ends before the C++ build, so that its memory is free for the compiler.
         objects = os.path.join(work, "verilator")
-        compile_command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", top,
-                           "-Mdir", objects, "-I" + work, "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                           "-Wno-SPECIFYIGN", "--x-initial", "unique", "--x-assign", "unique",
-                           "-CFLAGS", "-O1", bench] + paths + cells
+        steps = [["verilator", "--cc", "--exe", "--main", "--timing", "--top-module", top,
+                  "-Mdir", objects, "-I" + work, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                  "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1", bench] + sources,
+                 ["make", "-s", "-C", objects, "-f", f"V{top}.mk", "-j", str(args.build_jobs)]]
         run = [os.path.join(objects, f"V{top}"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    result = subprocess.run(compile_command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    with open(os.path.join(work, "compile.log"), "w") as handle:
-        handle.write(result.stdout)
-    errors = [line for line in result.stdout.splitlines()
-              if re.search(r"\berror\b|%Error|undefined", line, flags=re.I)]
-    if result.returncode or errors:
-        print("\n".join(errors[:10]) or result.stdout[-2000:])
-        return fail(f"{compile_command[0]} stopped")
+    for number, command in enumerate(steps):
+        begun = time.time()
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        with open(os.path.join(work, f"compile{number}.log"), "w") as handle:
+            handle.write(result.stdout)
+        errors = [line for line in result.stdout.splitlines()
+                  if re.search(r"\berror\b|%Error|undefined", line, flags=re.I)]
+        if result.returncode or errors:
+            print("\n".join(errors[:10]) or result.stdout[-2000:])
+            return fail(f"{command[0]} stopped")
+        print(f"scan_sim {level}: {command[0]} took {time.time() - begun:.0f} s")
     compiled = time.time() - start
     if args.compile_only:
         print(f"scan_sim {level}: built in {compiled:.0f} s, not simulated")

@@ -2,6 +2,7 @@
 # scan_sim.py at the top, on the small stitched ce_top of ce_top_vehicle.py: the
 # good variant must pass, column 2 on a free-running capture clock and a last
 # latch that holds column 3's bit for an extra shift must fail.
+# Arguments name the simulators to try (default: icarus verilator).
 cd "$(dirname "$0")/../../.." || exit 1
 status=0
 
@@ -10,30 +11,34 @@ run() {
   folder=build/scan_sim_top_$variant
   python3 tests/cases/scan_sim_bad/ce_top_vehicle.py "$folder" --variant "$variant" || return 2
   python3 scripts/scan_sim.py ce_top --netlist "$folder/ce_top.v" --part "$folder/ce_part.v" \
-    --chains "$folder/ce_top_chains.txt" --patterns 2 --jobs 1 --work "$folder/sim"
+    --chains "$folder/ce_top_chains.txt" --patterns 2 --jobs 1 --simulator "$simulator" \
+    --work "$folder/$simulator"
 }
 
-report=$(run good)
-code=$?
-echo "$report"
-if [ "$code" -ne 0 ] || ! echo "$report" | grep -q "^SCAN PASS ce_top"; then
-  echo "scan_sim_top: the good vehicle did not pass (exit $code)"
-  status=1
-fi
+for simulator in ${*:-icarus verilator}; do
+  fault() { echo "scan_sim_top ($simulator): $1"; status=1; }
 
-report=$(run capture)
-code=$?
-echo "$report"
-[ "$code" -eq 1 ] || { echo "scan_sim_top: capture variant, expected exit 1, got $code"; status=1; }
-echo "$report" | grep -q "scan_sim: clock 2 took [0-9]* capture pulses" \
-  || { echo "scan_sim_top: column 2's extra capture pulses not reported"; status=1; }
+  report=$(run good)
+  code=$?
+  echo "$report"
+  if [ "$code" -ne 0 ] || ! echo "$report" | grep -q "^SCAN PASS ce_top"; then
+    fault "the good vehicle did not pass (exit $code)"
+  fi
 
-report=$(run latch)
-code=$?
-echo "$report"
-[ "$code" -eq 1 ] || { echo "scan_sim_top: latch variant, expected exit 1, got $code"; status=1; }
-echo "$report" | grep -q "pattern 0 unload: .* first chain 0 shift 2 (u_part3/a_0)" \
-  || { echo "scan_sim_top: the extra stage behind the last latch not reported"; status=1; }
+  report=$(run capture)
+  code=$?
+  echo "$report"
+  [ "$code" -eq 1 ] || fault "capture variant, expected exit 1, got $code"
+  echo "$report" | grep -q "scan_sim: clock 2 took [0-9]* capture pulses" \
+    || fault "column 2's extra capture pulses not reported"
+
+  report=$(run latch)
+  code=$?
+  echo "$report"
+  [ "$code" -eq 1 ] || fault "latch variant, expected exit 1, got $code"
+  echo "$report" | grep -q "pattern 0 unload: .* first chain 0 shift 2 (u_part3/a_0)" \
+    || fault "the extra stage behind the last latch not reported"
+done
 
 [ "$status" -eq 0 ] && echo "scan_sim_top: PASS"
 exit "$status"
