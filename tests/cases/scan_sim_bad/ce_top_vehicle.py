@@ -10,6 +10,10 @@ selectors are the real ones. Around it stand eight partitions of 16 scan flops
 chain 3 between their latches, the lockup latches between columns and the
 retiming flops, wired the way the top's stitching wires them. The folder gets
 ce_top.v (with the clock control), ce_part.v and ce_top_chains.txt.
+
+With --part-chains, the partitions are a real ce_part netlist stitched by the
+flow, whose chain file gives the flops that each top chain passes, so the top
+comes out at about full size for trials of the simulator.
 """
 
 import argparse
@@ -102,8 +106,10 @@ def partition(folder):
 
 
 class Top:
-    def __init__(self, last_latch):
+    def __init__(self, last_latch, part_chains=None):
+        self.part_chains = part_chains
         self.lines = []
+        self.inverted = {}
         self.rows = []
         self.segments = []
         self.latches = []
@@ -188,9 +194,14 @@ class Top:
                 self.latch(chain, f"scan_lockup_{chain}_{column - 1}", f"column_clk[{column - 1}]")
             self.cell(f"wire chain{chain}_part{number}_in = {self.net};")
             first = self.position
-            for position, flop in enumerate("ab"):
-                self.rows.append((chain, self.position, self.parity ^ position, f"u_part{number}/{flop}_{inner}"))
+            if self.part_chains:
+                entries, inverted = self.part_chains[0][inner], self.part_chains[1][inner]
+            else:
+                entries, inverted = [(f"{flop}_{inner}", position) for position, flop in enumerate("ab")], 0
+            for name, parity in entries:
+                self.rows.append((chain, self.position, self.parity ^ parity, f"u_part{number}/{name}"))
                 self.position += 1
+            self.parity ^= inverted
             self.net = f"part{number}_scan_out[{inner}]"
             self.segments.append((chain, first, self.position - 1, f"u_part{number}"))
 
@@ -204,6 +215,7 @@ class Top:
         self.cell(f"DFFHQNx1_ASAP7_75t_R scan_retime_{chain} (.D({self.net}), .CLK({self.top_clock}), "
                   f".QN(retime{chain}_qn));")
         self.rows.append((chain, self.position, self.parity, f"scan_retime_{chain}"))
+        self.inverted[chain] = self.parity ^ 1
         self.position += 1
         self.cell(f"BUFx4_ASAP7_75t_R scan_out_buffer_{chain} (.A(retime{chain}_qn), .Y(scan_out[{chain}]));")
 
@@ -234,7 +246,7 @@ class Top:
             for chain in range(16):
                 count = sum(1 for latch in self.latches if latch[0] == chain)
                 handle.write(f"# chain {chain}: scan_in[{chain}] to scan_out[{chain}], {lengths[chain]} flops, "
-                             f"{count} lockup latches, scan_out inverted {lengths[chain] % 2}\n")
+                             f"{count} lockup latches, scan_out inverted {self.inverted[chain]}\n")
             handle.write("# segment chain first last cells\n")
             for chain, first, last, cells in self.segments:
                 handle.write(f"# segment {chain} {first} {last} {cells}\n")
@@ -251,6 +263,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--variant", choices=("good", "capture", "latch"), default="good",
                         help="capture: column 2 captures on free core_clk; latch: the last latch open while low")
+    parser.add_argument("--part-chains", help="chain file of a real ce_part netlist, which then stands for the partitions")
     args = parser.parse_args()
     args.folder = os.path.abspath(args.folder)
     os.makedirs(args.folder, exist_ok=True)
@@ -263,8 +276,14 @@ def main():
             sys.exit("ce_top_vehicle: no capture input on column 2's selector")
         with open(netlist, "w") as handle:
             handle.write(changed)
-    partition(args.folder)
-    top = Top("low" if args.variant == "latch" else "high")
+    part_chains = None
+    if args.part_chains:
+        sys.path.insert(0, os.path.join(ROOT, "scripts"))
+        from scan_sim import read_chains
+        part_chains = read_chains(args.part_chains)
+    else:
+        partition(args.folder)
+    top = Top("low" if args.variant == "latch" else "high", part_chains)
     top.build()
     top.write(args.folder, netlist)
     return 0
