@@ -7,8 +7,16 @@ module ce_part_scan_tb;
   reg scan_en = 1'b1;
   reg [7:0] scan_in = 8'd0;
 
-  // functional inputs, fixed and the same in both runs
-  integer seed = 7;
+  // Functional inputs, fixed and the same in both runs. They come from a
+  // plain LCG because Icarus and Verilator give different $random(seed).
+  reg [31:0] seed = 32'd7;
+  function [31:0] random_word;
+    input dummy;
+    begin
+      seed = seed * 32'd1664525 + 32'd1013904223;
+      random_word = seed;
+    end
+  endfunction
   reg [255:0] pil_tdata;
   reg [15:0]  pil_tuser;
   reg [31:0]  cfg_wdata;
@@ -18,13 +26,13 @@ module ce_part_scan_tb;
   reg [11:0]  controls;
   integer word;
   initial begin
-    for (word = 0; word < 8; word = word + 1) pil_tdata[32*word +: 32] = $random(seed);
-    pil_tuser = $random(seed);
-    cfg_wdata = $random(seed);
-    cfg_addr = $random(seed);
-    nv_value = $random(seed);
-    mbist_addr = $random(seed);
-    controls = $random(seed);
+    for (word = 0; word < 8; word = word + 1) pil_tdata[32*word +: 32] = random_word(1'b0);
+    pil_tuser = random_word(1'b0);
+    cfg_wdata = random_word(1'b0);
+    cfg_addr = random_word(1'b0);
+    nv_value = random_word(1'b0);
+    mbist_addr = random_word(1'b0);
+    controls = random_word(1'b0);
   end
 
   wire         pil_tready;

@@ -17,8 +17,16 @@ module ce_top_scan_tb;
   reg scan_en = 1'b0;
   reg [15:0] scan_in = 16'd0;
 
-  // functional inputs, fixed and the same in both runs
-  integer seed = 7;
+  // Functional inputs, fixed and the same in both runs. They come from a
+  // plain LCG because Icarus and Verilator give different $random(seed).
+  reg [31:0] seed = 32'd7;
+  function [31:0] random_word;
+    input dummy;
+    begin
+      seed = seed * 32'd1664525 + 32'd1013904223;
+      random_word = seed;
+    end
+  endfunction
   reg [255:0] pil_tdata;
   reg [15:0]  pil_tuser;
   reg [31:0]  ahb_haddr;
@@ -26,11 +34,11 @@ module ce_top_scan_tb;
   reg [15:0]  controls;
   integer word;
   initial begin
-    for (word = 0; word < 8; word = word + 1) pil_tdata[32*word +: 32] = $random(seed);
-    pil_tuser = $random(seed);
-    ahb_haddr = $random(seed);
-    ahb_hwdata = $random(seed);
-    controls = $random(seed);
+    for (word = 0; word < 8; word = word + 1) pil_tdata[32*word +: 32] = random_word(1'b0);
+    pil_tuser = random_word(1'b0);
+    ahb_haddr = random_word(1'b0);
+    ahb_hwdata = random_word(1'b0);
+    controls = random_word(1'b0);
   end
 
   wire         pil_tready;
