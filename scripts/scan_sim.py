@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import hashlib
 import os
 import random
 import re
@@ -480,6 +481,8 @@ def main():
                         help="compiler processes of the Verilator build")
     parser.add_argument("--timeout", type=int, help="seconds a simulation, default 3 hours at ce_part, 48 at ce_top")
     parser.add_argument("--work", help="default: build/scan_sim/LEVEL")
+    parser.add_argument("--reuse", action="store_true",
+                        help="Verilator: run the image of an earlier build if it came from the same inputs")
     parser.add_argument("--compile-only", action="store_true", help="stop after the build, with exit 2")
     args = parser.parse_args()
 
@@ -554,7 +557,24 @@ def main():
     if simulator == "icarus" and not delayed:
         return fail("no storage cell outputs found to delay in the cell models")
 
-    if simulator == "verilator":
+    # The Verilator image depends on the chain file only through the
+    # includes, so an image built from the same includes, bench and netlists
+    # can take another chain file of the same lengths or another seed.
+    bench = os.path.join(ROOT, "tests", "scan", f"{level}_scan_tb.v")
+    top = f"{level}_scan_tb"
+    objects = os.path.join(work, "verilator")
+    digest = hashlib.sha256()
+    for path in [bench, os.path.abspath(__file__)] + paths + [os.path.join(work, name)
+                                                              for name in ("scan_defines.vh", "scan_flops.vh")]:
+        digest.update(open(path, "rb").read())
+    key = os.path.join(objects, "image.key")
+    image = os.path.join(objects, f"V{top}")
+    reused = (simulator == "verilator" and args.reuse and os.path.isfile(image) and os.path.isfile(key)
+              and open(key).read() == digest.hexdigest())
+    if args.reuse and not reused:
+        print(f"scan_sim {level}: no image built from these inputs, building one")
+
+    if simulator == "verilator" and not reused:
         kept = root_cells + (sorted(KEPT) if level == "ce_top" else [])
         try:
             sources = [flatten(level, paths, cells, kept, work)] + [path for path in cells if "fakeram" in path]
@@ -563,20 +583,17 @@ def main():
         print(f"scan_sim {level}: flattened in {time.time() - start:.0f} s")
 
     # one image, two runs
-    bench = os.path.join(ROOT, "tests", "scan", f"{level}_scan_tb.v")
-    top = f"{level}_scan_tb"
     if simulator == "icarus":
         image = os.path.join(work, f"{level}_scan.vvp")
         steps = [["iverilog", "-g2005-sv", "-I", work, "-o", image, "-s", top, bench] + paths + cells]
         run = ["vvp", "-n", image]
     else:
         # Verilator ends before the C++ build, so that its memory is free for the compiler.
-        objects = os.path.join(work, "verilator")
-        steps = [["verilator", "--cc", "--exe", "--main", "--timing", "--top-module", top,
+        steps = [] if reused else [["verilator", "--cc", "--exe", "--main", "--timing", "--top-module", top,
                   "-Mdir", objects, "-I" + work, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                   "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1", bench] + sources,
                  ["make", "-s", "-C", objects, "-f", f"V{top}.mk", "-j", str(args.build_jobs)]]
-        run = [os.path.join(objects, f"V{top}"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+        run = [image, "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
     for number, command in enumerate(steps):
         begun = time.time()
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -588,6 +605,11 @@ def main():
             print("\n".join(errors[:10]) or result.stdout[-2000:])
             return fail(f"{command[0]} stopped")
         print(f"scan_sim {level}: {command[0]} took {time.time() - begun:.0f} s")
+    if simulator == "verilator" and not reused:
+        with open(key, "w") as handle:
+            handle.write(digest.hexdigest())
+    if reused:
+        print(f"scan_sim {level}: image reused, built from the same includes, bench and netlists")
     compiled = time.time() - start
     if args.compile_only:
         print(f"scan_sim {level}: built in {compiled:.0f} s, not simulated")

@@ -25,6 +25,23 @@ for simulator in ${*:-icarus verilator}; do
     fault "the good vehicle did not pass (exit $code)"
   fi
 
+  # Verilator only: the image of the good run takes a chain file with two
+  # flops swapped, and the swap must show.
+  if [ "$simulator" = verilator ]; then
+    folder=build/scan_sim_top_good
+    sed -e 's|^0 1 1 u_part0/a_0$|0 1 1 u_part0/b_0|' -e 't' -e 's|^0 2 0 u_part0/b_0$|0 2 0 u_part0/a_0|' \
+      "$folder/ce_top_chains.txt" > "$folder/swapped_chains.txt"
+    report=$(python3 scripts/scan_sim.py ce_top --netlist "$folder/ce_top.v" --part "$folder/ce_part.v" \
+      --chains "$folder/swapped_chains.txt" --patterns 2 --jobs 1 --simulator verilator --reuse \
+      --work "$folder/verilator")
+    code=$?
+    echo "$report"
+    [ "$code" -eq 1 ] || fault "swapped chain file, expected exit 1, got $code"
+    echo "$report" | grep -q "image reused" || fault "the good run's image not reused"
+    echo "$report" | grep -q "pattern 0 load: 2 flops differ from the pattern, first u_part0/a_0 (chain 0 position 2)" \
+      || fault "the swapped flops of chain 0 not reported"
+  fi
+
   report=$(run capture)
   code=$?
   echo "$report"
