@@ -391,12 +391,11 @@ foreach iterm [$htree_top_net getITerms] {
   puts "H-tree: the top's flops on [dict size $groups] taps from [dict size $lines] lines"
 }
 
-# The trunk and H-tree route at five times the width and three times the
-# spacing. On M6 and M7 that is 0.16 um, the first wide entry of their width
-# table, and 0.096 um, above the 0.072 um that a wide wire needs. The flow's
-# estimate divides the resistance of these nets by the width and keeps the
-# single width's capacitance per um. The wider spacing is meant to hold the
-# coupling near that figure, which only extraction can confirm.
+# The trunk and H-tree route at twice the width and twice the spacing
+# (CE_TOP_HTREE_NDR_WIDTH and _SPACING). The flow's estimate divides the
+# resistance of these nets by the width and keeps the single width's
+# capacitance per um. The wider spacing is meant to hold the coupling near
+# that figure, which only extraction can confirm.
 create_ndr -name htree_wide -width $::env(CE_TOP_HTREE_NDR_WIDTH) -spacing $::env(CE_TOP_HTREE_NDR_SPACING)
 foreach net [$htree_block getNets] {
   if {[string match htree_net* [$net getName]]} { assign_ndr -ndr htree_wide -net [$net getName] }

@@ -4,8 +4,8 @@ source flow/common/clock_balance.tcl
 
 # Clock wires are timed as M6 across and M7 up and down, where the trunk's
 # rule takes them; the rule's width divides their resistance.
-set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.76146E-01 \
-  -v_resistance 1.25311E-02 -v_capacitance 1.47030E-01
+set_wire_rc -clock -h_resistance 2.96548E-02 -h_capacitance 1.76146E-01 \
+  -v_resistance 3.13278E-02 -v_capacitance 1.47030E-01
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
