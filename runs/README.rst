@@ -163,10 +163,47 @@ pictures.
      -
      -
      - insertion 858 ps, skew 324.5 ps, 8,220 hold buffers
+   * - ce_part r10
+     - ce_part
+     - detailed route, fill, GDS, on the extracted SPEF (run 9 rebuilt)
+     - -16.6
+     - -38.2
+     - +0.6 (shift -2.8)
+     - 0
+     - 0
+     - 115,685 cells, 22.9% SLVT, insertion 360.3 ps, skew 65.6 ps
+   * - ce_top p8
+     - ce_top
+     - placement, ideal clocks at the tree's latency, views of r10's tree
+     - -68.9
+     - -201.3
+     -
+     -
+     -
+     - 33,332 cells
+   * - ce_top c12
+     - ce_top
+     - clock tree on p8, H-tree at five times the width
+     - -139.9
+     - -571.0
+     - +9.0
+     - stopped (GRT-0228)
+     -
+     - insertion 688.4 ps, skew 236.9 ps, 2,186 hold buffers
+   * - ce_top c13
+     - ce_top
+     - clock tree on p8, H-tree at twice the width, then global route
+     - -203.6
+     - -1,357.7
+     - -178.2
+     - not converged in 40 minutes
+     -
+     - insertion 758.5 ps, skew 261.1 ps, 5,459 hold buffers
 
 The records: ``ce_top/placement.rst`` for p1 and p2,
 ``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
 and r6, ``ce_part/cts.rst`` for the partition's tree and route, ``ce_part/route.rst`` for r7 and r9,
 ``ce_top/real_partition.rst`` and ``ce_top/clock_tree.rst`` for p5 and c6, and
-``ce_top/top_rework.rst`` for p7 and c8. Top hold is with ideal clocks before the
+``ce_top/top_rework.rst`` for p7 and c8, ``ce_part/route.rst`` for r10 and
+``ce_top/top_route.rst`` for p8, c12 and c13. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.

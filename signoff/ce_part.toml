@@ -47,3 +47,19 @@ reason = "scan flops, clock gate test enables and chains are added after synthes
 
 # ce_part has one clock, on clk, and the top retimes every port on it (rst_n
 # included), so the partition has no crossing to list.
+
+# ports that the interface leaves unused at the partition (doc/interface.rst)
+[[allow]]
+what = "unread_input"
+names = ["pil_tuser[0]", "pil_tuser[1]", "pil_tuser[2]", "pil_tuser[5]", "pil_tuser[6]", "pil_tuser[7]", "pil_tuser[8]", "pil_tuser[9]", "pil_tuser[10]", "pil_tuser[11]", "pil_tuser[12]", "pil_tuser[13]", "pil_tuser[14]", "pil_tuser[15]"]
+reason = "pil_tuser GROUP (2:0) is decoded by the top's spine, which sends a partition only its own beats, and bits 15:5 are zero at the partition port"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the column clock selection that scan_mode controls sits in the top; inside the partition the clock gates take scan_en as their test enable"
+
+[[allow]]
+what = "constant_output"
+names = ["est_tuser[26]", "est_tuser[27]", "est_tuser[28]", "est_tuser[29]", "est_tuser[30]", "est_tuser[31]"]
+reason = "est_tuser GROUP (28:26) is zero at the partition port and set by the top, and bits 31:29 are zero"

@@ -142,3 +142,54 @@ Run 5 was therefore most likely stopped by the other jobs' memory, not by the
 router alone, and the partition routes within this machine if the router runs
 with few other jobs beside it. The route had not ended when this record was written, so the
 routed timing, DRC count and GDS are still to come.
+
+Run 10, detailed route to GDS
+-----------------------------
+
+Run 10 rebuilt the partition from the committed files on a new machine
+(``make part-groute``, then ``make part-route``). Every figure up to global
+route equals run 9's (placed +0.3 ps, tree +1.1 ps and +4.5 ps of hold,
+global route +10.1 ps and +8.0 ps), so the stages repeat exactly at their
+pinned thread counts. Detailed routing ran with eight threads and nothing
+else large beside it. It took 2 hours 51 minutes and peaked at 35.9 GB, and
+ended clean::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.    Completing 100% with 3342 violations.
+    [INFO DRT-0195] Start 3rd optimization iteration.    Completing 100% with 133 violations.
+    [INFO DRT-0195] Start 4th optimization iteration.    Completing 100% with 6 violations.
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.  Completing 100% with 0 violations.
+    [INFO DRT-0267] cpu time = 20:05:24, elapsed time = 02:50:35, memory = 27558.14 (MB), peak = 35856.89 (MB)
+
+The first iteration ended at 38,826 violations after 42 minutes (run 9:
+26,125 after 86 minutes with other jobs beside it), so the router's result is
+not the same from run to run at eight threads. Fill, the final database, its
+SPEF and the GDS followed, with no antenna violation reported.
+
+.. list-table:: Run 10 after detailed route, timed on the extracted SPEF
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS at SS (ps)
+     - Setup TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Hold TNS at FF (ps)
+   * - func, capture, mbist
+     - -16.6
+     - -38.2
+     - +0.6
+     - 0
+   * - shift
+     - +3,620.7
+     - 0
+     - -2.8
+     - -13.2
+
+Setup came out 27 ps worse than at global route, and the shift hold misses by
+2.8 ps, against the 20 to 45 ps gain seen on smaller ASAP7 blocks. The clock
+tree on extracted wires gives 360.3 ps to the latest flop at SS, 250.0 ps to
+the earliest and 65.6 ps of skew (249.6 ps latest at FF). The partition keeps
+115,685 cells, 8,434 of them hold buffers, and 22.9% SLVT.
+
+Not run for run 10: an ECO for the last setup and hold misses, and the
+partition's flat timing inside the top.
+

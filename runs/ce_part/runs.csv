@@ -7,3 +7,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,area_um2,cells,utilization_pct
 4,cts,-66.5,-2280.4,5.3,,,113392,
 5,groute_repair,-27.8,-146.1,7.9,0,,114328,
 6,place_repair,-41.7,-2215.3,-7.8,,,,
+10,groute_repair,10.1,0.0,8.0,0,,115685,
+10,detailed_route,-16.6,-38.2,0.6,0,,115685,

@@ -113,7 +113,7 @@ middle of the spine::
 A usage of 65,472 is a counter below zero, which matches FastRoute's known
 trouble with nets whose rule takes several tracks. The rule is now twice the
 width and spacing (run c13 above), and g2 got past that point but then ran
-overflow iterations for 40 minutes without an end and was stopped.
+17 of its 30 extra overflow iterations in about 40 minutes and was stopped.
 
 The congestion report of g1 shows the cause. Of 20,000 listed edges, the
 vertical ones over the south row of partitions carry 61,214 units of overflow
@@ -123,6 +123,31 @@ the estimates of both rows run south over the south-row partition on M7,
 the only layer the top has there, so about 582 wires meet some 447 M7 tracks
 less the M7 straps. No horizontal layer is free over a partition to spread
 them. The pins must be spread along the spine edge.
+
+Run g3 tried that on a copy of the partition's abstract with the estimate
+pins six M5 tracks apart (0.288 um, 108.1 to 191.7 um of the edge) and the
+east group after them, the same Liberty views, and the same top flow in a
+folder of its own. It placed at -35.9 ps, and its global route reached extra
+iteration 16 of 30 in about 38 minutes, no faster than g2, before its time
+limit. So spreading the estimate pins alone is not shown to be enough, and
+the spine channel's horizontal overflow (19,126 units in g1) needs its own
+look, with the congestion map of a run that is let finish.
+
+Scan simulation on run c13
+--------------------------
+
+The stitched top of c13 and the partition's tree netlist (both written with
+``write_verilog``) went through ``scripts/scan_sim.py`` with the Verilator
+path, one pattern, two compiler jobs::
+
+    python3 scripts/scan_sim.py ce_top --netlist ce_top.v --part ce_part.v \
+      --chains build/ce_top/scan/ce_top_chains.txt --simulator verilator --build-jobs 2 --jobs 1
+    scan_sim ce_top: compile and setup 3569 s, reference run 2 s, scan run 215 s, total 3786 s
+    SCAN PASS ce_top: 1 patterns through 16 chains of 128846 flops, 128846 unloaded bits equal to the reference capture, 0 unknown behind SRAMs left out
+
+Every chain loaded, took one launch and capture through the staggered
+phases and unloaded without a mismatch. The Verilator path is two-state and
+holds the SRAM outputs at 0.
 
 Not run
 -------

@@ -9,14 +9,16 @@ pilot input and estimate output, a TAP, memory BIST and staggered scan shift.
 It is written in SystemVerilog and implemented in the ASAP7 kit with
 OpenROAD-flow-scripts at 983.04 MHz.
 
-![Partition placed, run 9 (SRAMs in blue along the south edge)](runs/ce_part/placed_run9.png)
+![Partition routed, run 10: cell density with the SRAMs in blue along the south edge](runs/ce_part/routed_run10.png)
 
 The design is **not signed off**. The whole RTL at full size passes the
-testbench at both levels. The partition meets setup and hold through its clock
-tree and global route (+10.1 ps at SS, +8.0 ps of hold at FF, run 9) and was
-in detailed routing when this landed; the top has scan chains through the
-partitions and a reworked clock tree, with setup and clock budgets still
-missed, and is not routed. The specification is in `doc/` (start with
+testbench at both levels. The partition is routed to GDS with no routing
+violation (run 10), and misses setup by 16.6 ps at SS and shift hold by
+2.8 ps at FF on its extracted parasitics. The top is placed on the
+partition's tree views, has its scan chains and clock tree, and does not
+complete global route: the partitions' estimate pins are too close together
+for the M7 tracks that carry them across the south row
+(runs/ce_top/top_route.rst). The specification is in `doc/` (start with
 `doc/specification.rst`).
 
 ## Targets and measured results
@@ -26,25 +28,26 @@ missed, and is not routed. The specification is in `doc/` (start with
 | Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
 | Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
 | Testbench runs | all pass | 11 of 11 at both levels | `make function` |
-| Mutants caught, all modules | 26 of 30 | 22 of 30 at ce_top (missed), 26 of 30 at ce_part (one more proved equivalent) | `signoff --only mutants` in the CI run of this landing |
+| Mutants caught, all modules | 26 of 30 | 23 of 30 at ce_top (missed; the seven survivors are explained in tests/cases/README.rst), 26 of 30 at ce_part (one more proved equivalent) | `signoff --only mutants` in the CI run of this landing |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
-| Partition cells | about 24,000 placed | 115,685 after the clock tree, hold repair and global route, 8,434 of them hold buffers (missed) | runs/ce_part/route.rst, run 9, `scripts/check_cells.py` |
+| Partition cells | about 24,000 placed | 115,685 after the clock tree, hold repair and routing, 8,434 of them hold buffers (missed) | runs/ce_part/route.rst, run 10, `scripts/check_cells.py` |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
 | Partition setup WNS after the clock tree, SS | -51 ps or better | +1.1 ps after the tree, +10.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 9 |
 | Partition hold after the clock tree, FF | 0 ps or better | +4.5 ps after the tree, +8.0 ps after global route | runs/ce_part/route.rst, run 9 |
+| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | setup -16.6 ps (TNS -38.2 ps, func, capture, mbist), hold +0.6 ps, shift hold -2.8 ps (missed); 0 routing violations | runs/ce_part/route.rst, run 10 |
 | Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
-| Partition clock, pin to flop, SS | 250 ps (budget) | 345.7 ps latest, 28.7 ps skew | runs/ce_part/route.rst, run 9 |
-| SLVT share | 32% | 22.9% of the partition's cells after global route | `scripts/check_cells.py`, run 9 |
+| Partition clock, pin to flop, SS | 250 ps (budget) | 345.7 ps latest and 28.7 ps skew after the tree, 360.3 ps and 65.6 ps routed | runs/ce_part/route.rst, runs 9 and 10 |
+| SLVT share | 32% | 22.9% of the partition's cells routed, 4.0% of the top's after its tree | `scripts/check_cells.py`, runs 10 and c13 |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
-| Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches, on a stand-in top placement; the last latch of each chain adds a stage that the chain file does not list (open) | doc/scan.rst, `make top-scan` |
-| Scan shift simulation | every chain loaded, captured, unloaded | partition: 15,478 flops, no mismatch on the tree's database; top: not run (the Icarus build ran out of memory) | `scripts/scan_sim.py` |
-| Top setup WNS at placement, SS | -51 ps or better | -248.3 ps on the partition's post-tree views, ideal top clocks (missed) | runs/ce_top/top_rework.rst, run p7 |
-| core_clk insertion to any flop, SS | 595 ps | 661 ps on a stand-in top placement (run c10; 858 ps in c8) (missed) | runs/ce_top/clock_tree_2.rst |
-| core_clk skew over all flops | 100 ps | 210.9 ps (run c10; 324.5 ps in c8) (missed) | runs/ce_top/clock_tree_2.rst |
+| Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
+| Scan shift simulation | every chain loaded, captured, unloaded | partition: 15,478 flops, no mismatch on the tree's database; top: 16 chains of 128,846 flops, one pattern, no mismatch, on the post-tree netlists of run c13 (Verilator, 63 minutes); routed netlists not simulated | `scripts/scan_sim.py`, tests/scan/README.rst |
+| Top setup WNS at placement, SS | -51 ps or better | -68.9 ps on the partition's tree views, ideal clocks at the tree's latency (missed) | runs/ce_top/top_route.rst, run p8 |
+| core_clk insertion to any flop, SS | 595 ps | 758.5 ps after the top's tree (run c13; 688.4 ps in c12) (missed) | runs/ce_top/top_route.rst |
+| core_clk skew over all flops | 100 ps | 261.1 ps (run c13; 236.9 ps in c12) (missed) | runs/ce_top/top_route.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5% | 0.5% per rail | func 6.60% VDD, 7.21% VSS; shift 4.05%, 3.99%, on the placed partition (missed); top not run | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
-| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition in detailed route at the end of this landing, top not routed | runs/ce_part/route.rst |
+| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 10), its full sign-off run below; top not routed (global route does not converge) | runs/ce_part/route.rst, runs/ce_top/top_route.rst |
 
 Figures of the top's runs rest on partition views written from the
 partition's database after its clock tree, with placement parasitics and the
@@ -70,10 +73,11 @@ Other targets: `make function` (testbench at both levels), `make cases`
 `make top-clocks` (top stages). Every stage restarts only when the content of
 its inputs changed. `make part-route` and `make top-route` add detailed
 routing, fill and GDS, and `make flat-timing` times the routed hierarchy flat.
-`make signoff` runs every level through these, the project's own checks and
-`signoff run` at both levels. The partition's detailed route needs more than
-the machine's 47 GB of memory in its first iteration (runs/ce_part/route.rst),
-and neither `make top-route` nor `make flat-timing` has run yet.
+`make top-gds` adds the GDS with the routed partition's, and `make signoff`
+runs every level through these, the project's own checks and `signoff run` at
+both levels. The partition's detailed route takes about three hours on eight
+threads and peaks at 35.9 GB (run 10), so it needs a machine with little else
+running. Neither `make top-route` nor `make flat-timing` has run yet.
 
 ## Tools
 
@@ -104,6 +108,7 @@ partition's size (about four times the planned cell count, which also makes
 the top 935 x 468 um instead of about 600 x 300 um and its clock trunk too long
 for the insertion budget), the top's placed timing, the clock insertion and
 skew, the mutant bar, and the fixed-point accuracy above 25 dB, for which
-`doc/accuracy.rst` gives three rule changes. Detailed routing, GDS, the scan
-shift simulation, flat timing, IR drop and a full sign-off run have not been
-done.
+`doc/accuracy.rst` gives three rule changes. The partition is routed; the
+top's global route needs the partition's estimate pins spread along its spine
+edge first, so the top has no detailed route, GDS, flat timing, IR runs or
+full sign-off run yet.
