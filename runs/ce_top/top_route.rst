@@ -128,8 +128,7 @@ Run g3 tried that on a copy of the partition's abstract with the estimate
 pins six M5 tracks apart (0.288 um, 108.1 to 191.7 um of the edge) and the
 east group after them, the same Liberty views, and the same top flow in a
 folder of its own. It placed at -35.9 ps, and its global route reached extra
-iteration 16 of 30 in about 38 minutes, no faster than g2, before its time
-limit. So spreading the estimate pins alone is not shown to be enough, and
+iteration 19 of 30 when its 50-minute limit stopped it, about g2's pace. So spreading the estimate pins alone is not shown to be enough, and
 the spine channel's horizontal overflow (19,126 units in g1) needs its own
 look, with the congestion map of a run that is let finish.
 
