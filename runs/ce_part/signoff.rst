@@ -7,10 +7,10 @@ through the whole sign-off command for the first time::
     signoff run signoff/ce_part.toml -j 6 --out build/signoff/ce_part
 
 The run was started at 22:03 UTC and had not ended when this record was
-written (at 22:50, with the routing, gate-level simulation and activity
+written (at 22:42, with the routing, gate-level simulation and activity
 checks still going). The groups it had reported by then:
 
-.. list-table:: Run 10, groups reported by 22:50
+.. list-table:: Run 10, groups reported by 22:42
    :header-rows: 1
 
    * - Group
