@@ -6,34 +6,43 @@ through the whole sign-off command for the first time::
 
     signoff run signoff/ce_part.toml -j 6 --out build/signoff/ce_part
 
-The run was started at 22:03 UTC and had not ended when this record was
-written (at 22:42, with the routing, gate-level simulation and activity
-checks still going). The groups it had reported by then:
+The run started at 22:03 UTC and ended after 65 minutes with::
 
-.. list-table:: Run 10, groups reported by 22:42
+    SIGNOFF FAIL ce_part (not signed off): 21 passed; failed: rtl, structure, ir, slack, clocks, electrical, record; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Run 10, full sign-off run
    :header-rows: 1
 
    * - Group
      - Verdict
-     - Items
-   * - lock, design, placement, crossings, equiv, grid, parasitics, corners, macros, coverage
+     - Figure
+   * - lock, design, bench, coverage, mutants, gatesim, equiv, crossings, placement, macros, grid, routing, drc, lvs, power, parasitics, corners, sdc, constrained, exceptions, goals
      - pass
-     - all
-   * - lvs
-     - pass
-     - 7 of 7
+     - DRC and LVS clean, gate-level runs 22 of 22
    * - size
-     - open (listed in ``signoff/pending``)
-     - 1 of 2
-   * - structure
-     - fail
-     - 4 of 6
-   * - electrical
-     - fail
-     - 17 of 25
+     - open (listed)
+     - 94,021 cells, buffers and ties aside, against 72,000
    * - slack
      - fail
-     - 57 of 72
+     - setup -16.6 ps at SS, hold -7.1 ps at FF
+   * - electrical
+     - fail
+     - 9 pins at SS and 18 at FF over the 320 ps slew limit
+   * - clocks
+     - fail
+     - clock slew 67.9 ps at TT against 60, 10 of 15,478 flop clock pins
+   * - ir
+     - fail
+     - VDD 0.75% against 0.5% (4.75 mV), VSS within
+   * - rtl
+     - fail
+     - 2,620 of 14,297 registers' next states differ from the RTL (the despreader's sample registers), 1,812 RTL registers without a partner, while equiv passes
+   * - structure
+     - fail
+     - the interface's unused TUSER bits and scan_mode
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for ce_part (the run was not made with ``--record``)
 
 ``structure`` names the interface's unused bits: ``pil_tuser`` GROUP and
 bits 15:5, which the partition never reads, ``scan_mode``, and ``est_tuser``

@@ -47,7 +47,7 @@ for the M7 tracks that carry them across the south row
 | core_clk skew over all flops | 100 ps | 261.1 ps (run c13; 236.9 ps in c12) (missed) | runs/ce_top/top_route.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5% | 0.5% per rail | func 6.60% VDD, 7.21% VSS; shift 4.05%, 3.99%, on the placed partition (missed); top not run | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
-| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 10); its first full sign-off run passed LVS, equivalence, crossings, grid and coverage and failed slack (-16.6 ps), slew and structure, with DRC and the simulations still running at this landing; top not routed (global route does not converge) | runs/ce_part/route.rst, runs/ce_part/signoff.rst, runs/ce_top/top_route.rst |
+| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 10); its first full sign-off run gave SIGNOFF FAIL: 21 groups pass, DRC, LVS and the gate-level runs among them, and slack (-16.6 ps), slew, clock slew, IR (0.75% VDD), rtl, structure and the run record fail; top not routed (global route does not converge) | runs/ce_part/route.rst, runs/ce_part/signoff.rst, runs/ce_top/top_route.rst |
 
 Figures of the top's runs rest on partition views written from the
 partition's database after its clock tree, with placement parasitics and the
