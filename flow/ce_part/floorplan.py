@@ -41,6 +41,11 @@ SIDE_LAYER = "M4"
 PIN_LENGTH = 0.24
 SPINE_SLOTS = 2
 GROUP_GAP_SLOTS = 8
+# Estimate pins stand six M5 tracks (0.288 um) apart: the estimates of both
+# rows run south over the south-row partition on M7, the top's only layer
+# there, and at two tracks apart the 582 wires of a column met about 400 free
+# M7 tracks (top global route runs g1 and g2, runs/ce_top/top_route.rst).
+ESTIMATE_SLOTS = 6
 SCAN_BAND = (0.80, 0.97)
 
 
@@ -207,8 +212,8 @@ def main():
     middle_x = (die.xMin() + die.xMax()) // 2
     middle = min(range(len(spine_tracks)), key=lambda i: abs(spine_tracks[i] - middle_x))
 
-    def spine_row(groups, start, step):
-        """Pins outward from track start; returns the next free track."""
+    def spine_row(groups, start, step, slots=SPINE_SLOTS):
+        """Pins outward from track start, slots tracks apart; returns the next free track."""
         index = start
         for group in groups:
             for bterm in group:
@@ -216,7 +221,7 @@ def main():
                     sys.exit(f"floorplan: the spine edge has no room for {bterm.getName()}")
                 x = spine_tracks[index]
                 place(bterm, spine_layer, x - half, die.yMax() - length, x + half, die.yMax())
-                index += step * SPINE_SLOTS
+                index += step * slots
             index += step * GROUP_GAP_SLOTS
         return index
 
@@ -224,7 +229,7 @@ def main():
     spine_row([clock[:1]], middle, 1)
     after_pilot = spine_row(list(reversed([list(reversed(g)) for g in pilot])), middle - gap, -1)
     spine_row(list(reversed([list(reversed(g)) for g in west])), after_pilot, -1)
-    after_estimate = spine_row(estimate, middle + gap, 1)
+    after_estimate = spine_row(estimate, middle + gap, 1, ESTIMATE_SLOTS)
     spine_row(east, after_estimate, 1)
 
     # scan chains run west to east in bands above the SRAM row

@@ -30,15 +30,21 @@ proc must_arrive {pin corner side} {
   return $time
 }
 
-# the top's core_clk flops, without the partitions
-proc top_flops {} {
+# the top's core_clk flops, without the partitions; with early set, only the
+# test clock controller's registers that htree.tcl clocks ahead of the H-tree
+# taps (net htree_capture), which the others leave out and which are
+# reported on a line of their own
+proc top_flops {{early 0}} {
   set found {}
   foreach pin [sta::all_registers -clock_pins] {
     set master [[$pin instance] cell]
     if {[$master name] in [::clock_arrival::macros]} { continue }
     if {[arrival $pin slow max] eq ""} { continue }
+    set on_early [expr {[[[sta::sta_to_db_pin $pin] getNet] getName] eq "htree_capture"}]
+    if {$on_early != $early} { continue }
     lappend found $pin
   }
+  if {$early} { return $found }
   if {![llength $found]} { error "clock report: no top flop on core_clk" }
   return $found
 }
@@ -88,6 +94,12 @@ foreach {label rc} {
     set count [expr {$name eq "slow late" ? " ([llength $flops])" : ""}]
     puts $out [format "top flops%s %s: min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
       $count $name $least $mean $most [expr {$most - $least}]]
+  }
+  set early_flops [top_flops 1]
+  if {[llength $early_flops]} {
+    lassign [summary [lmap pin $early_flops {must_arrive $pin slow max}]] least mean most
+    puts $out [format "test clock controller registers ahead of the taps (%d) slow late: %.1f to %.1f ps, left out below" \
+      [llength $early_flops] $least $most]
   }
   foreach corner {slow fast} {
     set late [dict get $pin_times "$corner max"]

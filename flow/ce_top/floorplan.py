@@ -7,6 +7,7 @@ Check:  python3 floorplan.py --compare OUT_DIR/power_sources.toml signoff/ce_top
 """
 
 import fnmatch
+import json
 import math
 import os
 import re
@@ -38,6 +39,26 @@ TRACKS = {"M3": (0.009, 0.036), "M4": (0.012, 0.048), "M5": (0.012, 0.048),
 HORIZONTAL = ("M4", "M6")
 VERTICAL = ("M3", "M5", "M7")
 PIN_DEPTH = 0.5
+
+# The estimate collector's merge stages stand in the south strip, each under
+# its column, in a band along the south row: the estimates of both rows cross
+# the south-row partition on M7 and enter the chain there, and the chain runs
+# east in the strip, clear of the pilot bus in the spine channel (without the
+# band, placement pulled the stages into the spine channel, whose horizontal
+# tracks then overflowed, runs/ce_top/top_route.rst). The output register
+# joins the last column's band, which reaches the east edge.
+COLLECTOR_BAND = 20.0
+COLLECTOR_FLOPS = r"u_estimate_collector\.g_column\[{column}\]\..*"
+COLLECTOR_OUTPUT = r"u_estimate_collector\.output_.*"
+
+# The core_clk side of the test clock controller (the capture request's
+# synchronizer and the pulse registers) stands at the middle of the spine,
+# where flow/ce_top/htree.tcl clocks it from the top's branch ahead of the
+# H-tree taps, so that the pulse reaches the capture gates at the taps in
+# less than a period. On the ungated branch in the south-west corner it was
+# clocked 627 ps after those gates (runs/ce_top/top_route.rst, run c12).
+CAPTURE_CONTROL = r"u_clock_control\.(capture_(pulse|second|done)_q|u_capture_request_sync\.).*"
+CAPTURE_CONTROL_HALF_WIDTH = 20.0
 
 
 def up(value, grid):
@@ -301,6 +322,28 @@ def main():
         for net, points in sources.items():
             text = ", ".join(f'["M9", {x}, {y}]' for x, y in points)
             f.write(f"{net} = [{text}]\n")
+
+    # placement regions of the collector's merge stages (flow/ce_top/regions.py)
+    regions = []
+    band_top = y_south - 1.08 - 0.54
+    for column in range(COLUMNS):
+        east = xs[column] + width if column < COLUMNS - 1 else die_w - CORE_INSET - 1.08
+        patterns = [COLLECTOR_FLOPS.format(column=column)] + ([COLLECTOR_OUTPUT] if column == COLUMNS - 1 else [])
+        regions.append({"name": f"collector_{column}",
+                        "box_um": [round(xs[column], 3), round(band_top - COLLECTOR_BAND, 3),
+                                   round(east, 3), round(band_top, 3)],
+                        "flops": patterns})
+        log.append(f"region collector_{column}: x {xs[column]:.3f} to {east:.3f}, "
+                   f"y {band_top - COLLECTOR_BAND:.3f} to {band_top:.3f} um")
+    middle = die_w / 2
+    regions.append({"name": "capture_control",
+                    "box_um": [round(middle - CAPTURE_CONTROL_HALF_WIDTH, 3), round(spine_lo + 1.08, 3),
+                               round(middle + CAPTURE_CONTROL_HALF_WIDTH, 3), round(spine_hi - 1.08, 3)],
+                    "flops": [CAPTURE_CONTROL]})
+    log.append(f"region capture_control: x {middle - CAPTURE_CONTROL_HALF_WIDTH:.3f} to "
+               f"{middle + CAPTURE_CONTROL_HALF_WIDTH:.3f}, y {spine_lo + 1.08:.3f} to {spine_hi - 1.08:.3f} um")
+    with open(os.path.join(out, "regions.json"), "w") as f:
+        json.dump({"generator": "flow/ce_top/floorplan.py", "regions": regions}, f, indent=1)
 
     log.append(f"{len(pins)} pins placed, {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS source points")
     print("\n".join(log))

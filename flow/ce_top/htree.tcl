@@ -266,8 +266,32 @@ foreach iterm [$htree_top_net getITerms] {
   htree_place [[htree_driver [[$inst findITerm A2] getNet]] getInst] [expr {$htree_mid - 3.0}] [expr {$htree_spine + 2.0}]
 }
 
-# What remains on the port net (the core reset synchronizer and the capture
-# handshake) hangs on the top's branch too. A branch of its own from the
+# The core_clk side of the test clock controller stands at the middle of the
+# spine (its placement region, flow/ce_top/floorplan.py) and hangs on a buffer
+# of the top's branch there, unbalanced: it then launches the capture pulse
+# before the H-tree taps see the edge, and the gates at the taps take it
+# within the period. Balanced to the partitions' flops like the rest of the
+# ungated sinks, it launched 627 ps after those gates (run c12).
+set htree_capture_pattern {^u_clock_control\.(capture_(pulse|second|done)_q|u_capture_request_sync\.)}
+set htree_capture_sinks {}
+foreach iterm $htree_local_sinks {
+  if {[$iterm getNet] ne $htree_root} { continue }
+  if {[regexp $htree_capture_pattern [string map {\\ {}} [[$iterm getInst] getName]]]} {
+    lappend htree_capture_sinks $iterm
+  }
+}
+if {[llength $htree_capture_sinks] < 5} {
+  utl::error FLW 903 "H-tree: expected the five core_clk registers of the test clock controller, found [llength $htree_capture_sinks]"
+}
+set htree_capture [htree_buffer_at $htree_top_net $htree_mid [expr {$htree_spine + 1.0}]]
+$htree_capture rename htree_capture
+foreach iterm $htree_capture_sinks {
+  htree_move $iterm $htree_capture
+}
+puts "H-tree: [llength $htree_capture_sinks] test clock controller registers on htree_capture at the middle of the spine"
+
+# What remains on the port net (the core reset synchronizer) hangs on the
+# top's branch too. A branch of its own from the
 # corner would clock them some 400 ps before every other flop, which turns
 # the reset's removal check into a long hold repair. These flops sit in the
 # south strip, so a repeated line runs back down to them from the middle of

@@ -116,6 +116,8 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} { continue }
   if {![dict exists [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {core_clk slow rise}]} { continue }
   set name "[[sta::sta_to_db_inst [$pin instance]] getName]/[get_property $pin lib_pin_name]"
+  # the test clock controller's registers stay ahead of the taps (htree.tcl)
+  if {[[[sta::sta_to_db_pin $pin] getNet] getName] eq "htree_capture"} { continue }
   if {$name in $::htree_local_pins} {
     lappend balance_local $pin
   } else {
