@@ -301,7 +301,8 @@ Partition
    second alley, and pilot RAM 1 (pins west). The stream, configuration and
    clock pins sit at the middle of the spine edge on M5, the vertical layer,
    because a pin must cross the edge on a layer that runs across it. The 567
-   stream and clock pins take about 55 um of the edge at 0.096 um. Scan pins
+   stream and clock pins take about 55 um of the edge at 0.096 um (as built,
+   the 291 estimate pins stand 0.288 um apart, see the top below). Scan pins
    sit on the side edges on M4, in chain order from west to east. The MAC
    lanes and the inverter sit above the covariance RAMs, the despreader near
    the stream pins, and the SRAM registers, collars and their hold buffers
@@ -353,6 +354,30 @@ Top
    keeps the outline at 2:1. Each partition clock pin is then about 1,076 um of
    wire from the southwest corner instead of 670 um, which is why the tree
    misses the insertion budget (see the clock tree record).
+
+   The estimates of a column are 582 wires that cross the south-row partition
+   on M7, the top's only layer over a partition. Three measures keep them on
+   straight vertical tracks (flow/ce_top/floorplan.py, regions.py and
+   pin_buffers.py):
+
+   * the partition's estimate pins stand six M5 tracks (0.288 um) apart, over
+     about 84 um of its spine edge, so that each column's two sets of
+     estimates find M7 tracks right above their pins;
+   * each estimate pin has a BUFx6f next to it in the spine channel, fixed
+     before placement, which drives the 230 um to the south strip within the
+     slew and load limits, so that no repair buffer lands over a partition;
+   * the collector's merge stages, with the logic that serves them alone,
+     stand in placement regions 20 um high along the south row, one under
+     each column, and the output register in the last one, which reaches the
+     east edge.
+
+   The core_clk side of the test clock controller (the capture request's
+   synchronizer and the capture pulse registers) stands in a region at the
+   middle of the spine channel and takes its clock from the top's branch
+   there, ahead of the H-tree taps, so that the column capture gates at the
+   taps take the pulse within one period. These five registers are left out
+   of the balance of the top's flops and are reported apart from the skew
+   figure.
 
 Budgets
 -------

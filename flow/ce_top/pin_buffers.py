@@ -26,6 +26,8 @@ BUFFER = "BUFx6f_ASAP7_75t_L"
 PARTITION = "ce_part"
 PINS = re.compile(r"est_(tdata|tuser|tvalid|tlast)(\[\d+\])?")
 REACH_UM = 30.0
+# rows of the spine channel next to each row of partitions that take buffers
+ROWS = 6
 
 
 def main():
@@ -76,16 +78,32 @@ def main():
             return False
         return all(x + width <= a or x >= b for a, b in taken[row.getName()])
 
-    def spot(rows_in_order, x_pin):
+    def nearest_in_row(row, x_pin):
         reach = int(REACH_UM * dbu)
+        origin = row.getBBox().xMin()
+        start = origin + round((x_pin - width / 2 - origin) / site_w) * site_w
+        for step in range(0, reach // site_w + 1):
+            for x in ((start + step * site_w, start - step * site_w) if step else (start,)):
+                if free(row, x):
+                    return x
+        return None
+
+    def spot(rows_in_order, x_pin, y_pin):
+        """The free site nearest the pin, by wire length, in the first ROWS rows."""
+        best = (None, None, None)
+        heights = []
         for row in rows_in_order:
-            origin = row.getBBox().xMin()
-            start = origin + round((x_pin - width / 2 - origin) / site_w) * site_w
-            for step in range(0, reach // site_w + 1):
-                for x in ((start + step * site_w, start - step * site_w) if step else (start,)):
-                    if free(row, x):
-                        return row, x
-        return None, None
+            if row.getBBox().yMin() not in heights:
+                heights.append(row.getBBox().yMin())
+        for row in (r for r in rows_in_order if r.getBBox().yMin() in heights[:ROWS]):
+            x = nearest_in_row(row, x_pin)
+            if x is None:
+                continue
+            y = row.getBBox().yMin() + row.getBBox().dy() // 2
+            cost = abs(x + width // 2 - x_pin) + abs(y - y_pin)
+            if best[0] is None or cost < best[0]:
+                best = (cost, row, x)
+        return best[1], best[2]
 
     count = 0
     for part in sorted(parts, key=lambda i: i.getName()):
@@ -98,7 +116,7 @@ def main():
             sys.exit(f"pin buffers: {part.getName()} has {len(iterms)} connected estimate outputs")
         for iterm in sorted(iterms, key=lambda t: t.getBBox().xMin()):
             box = iterm.getBBox()
-            row, x = spot(order, (box.xMin() + box.xMax()) // 2)
+            row, x = spot(order, (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
             if row is None:
                 sys.exit(f"pin buffers: no free site within {REACH_UM} um of {part.getName()}/{iterm.getMTerm().getName()}")
             net = iterm.getNet()

@@ -33,6 +33,13 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     insts = list(block.getInsts())
+    rows = list(block.getRows())
+    if not rows:
+        sys.exit("regions: the database has no rows")
+    site_w = rows[0].getSite().getWidth()
+    row_h = rows[0].getSite().getHeight()
+    x_origin = min(r.getBBox().xMin() for r in rows)
+    y_origin = min(r.getBBox().yMin() for r in rows)
     total = 0
     for spec in regions:
         patterns = [re.compile(p) for p in spec["flops"]]
@@ -66,7 +73,13 @@ def main():
                 break
             members |= grown
             frontier = grown
+        # The box shrinks to whole sites and rows, so that no cell on a site
+        # inside it can stick out of it (DPL-0008 in detailed placement).
         x1, y1, x2, y2 = (int(round(v * dbu)) for v in spec["box_um"])
+        x1 = x_origin + -(-(x1 - x_origin) // site_w) * site_w
+        x2 = x_origin + (x2 - x_origin) // site_w * site_w
+        y1 = y_origin + -(-(y1 - y_origin) // row_h) * row_h
+        y2 = y_origin + (y2 - y_origin) // row_h * row_h
         region = odb.dbRegion_create(block, spec["name"])
         if region is None:
             sys.exit(f"regions: region {spec['name']} exists already")
@@ -76,8 +89,8 @@ def main():
         for name in sorted(members):
             group.addInst(block.findInst(name))
         total += len(members)
-        print(f"regions: {spec['name']} ({spec['box_um'][0]:.1f}, {spec['box_um'][1]:.1f}) to "
-              f"({spec['box_um'][2]:.1f}, {spec['box_um'][3]:.1f}) um: {flops} registers and "
+        print(f"regions: {spec['name']} ({x1 / dbu:.3f}, {y1 / dbu:.3f}) to "
+              f"({x2 / dbu:.3f}, {y2 / dbu:.3f}) um: {flops} registers and "
               f"{len(members) - flops} cells of their input logic, type {region.getRegionType()}")
     odb.write_db(db, path)
     print(f"regions: {len(regions)} regions, {total} cells")

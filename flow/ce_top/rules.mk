@@ -212,9 +212,9 @@ TOP_FINAL := $(TOP_RESULTS)/6_final.odb
 .PHONY: top-groute top-route top-gds
 top-groute: top-cts
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/groute \
-	  --input $(TOP_STAMPS)/cts --input flow/common/groute.tcl \
+	  --input $(TOP_STAMPS)/cts --input flow/common/groute.tcl --input flow/ce_top/fastroute.tcl \
 	  --output $(TOP_GROUTED) \
-	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FASTROUTE_TCL=$(CURDIR)/flow/ce_top/fastroute.tcl run \
 	       RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl RUN_LOG_NAME_STEM=5_1_groute \
 	       GROUTE_INPUT=$(CURDIR)/$(TOP_WORK)/cts.odb GROUTE_OUTPUT=$(CURDIR)/$(TOP_GROUTED) \
 	       GROUTE_SDC=$(CURDIR)/constraints/ce_top/func.sdc \
