@@ -23,7 +23,17 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
 set reports $::env(GROUTE_REPORTS)
 file mkdir $reports
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+# GROUTE_ALLOW_CONGESTION = 1 lets the route end with overflow after
+# GROUTE_ITERATIONS rounds (the top: its router holds back part of M7 over
+# the partitions, which detailed routing has, runs/ce_top/groute_structure.rst);
+# the overflow is then in the log and the congestion report.
+set groute_iterations [expr {[env_var_exists_and_non_empty GROUTE_ITERATIONS] ? $::env(GROUTE_ITERATIONS) : 30}]
+set groute_allow {}
+if { [env_var_exists_and_non_empty GROUTE_ALLOW_CONGESTION] && $::env(GROUTE_ALLOW_CONGESTION) } {
+  set groute_allow -allow_congestion
+}
+global_route -congestion_iterations $groute_iterations -congestion_report_file $reports/congestion.rpt \
+  -verbose {*}$groute_allow
 
 # repair on global-route parasitics
 # Placement left weak drivers on some long nets (a RAM read register 110 um
