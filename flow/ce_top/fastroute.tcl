@@ -21,3 +21,16 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
+
+# The trunk and H-tree nets lose their double width and spacing here, and the
+# tree builder's root nets their double spacing. With
+# overflow left after its rounds, the router takes the rule off a few of them
+# (GRT-0273) and starts its rounds again, five nets at a time, which ran the
+# top's global route into a third set of rounds. Taken off at once, the
+# router starts once; the tree's wires then have the single width's
+# resistance, which the timing after global route reads from the routes.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}

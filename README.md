@@ -42,9 +42,9 @@ for the M7 tracks that carry them across the south row
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
 | Scan shift simulation | every chain loaded, captured, unloaded | partition: 15,478 flops, no mismatch on the tree's database; top: 16 chains of 128,846 flops, one pattern, no mismatch, on the post-tree netlists of run c13 (Verilator, 63 minutes); routed netlists not simulated | `scripts/scan_sim.py`, tests/scan/README.rst |
-| Top setup WNS at placement, SS | -51 ps or better | -68.9 ps on the partition's tree views, ideal clocks at the tree's latency (missed) | runs/ce_top/top_route.rst, run p8 |
-| core_clk insertion to any flop, SS | 595 ps | 758.5 ps after the top's tree (run c13; 688.4 ps in c12) (missed) | runs/ce_top/top_route.rst |
-| core_clk skew over all flops | 100 ps | 261.1 ps (run c13; 236.9 ps in c12) (missed) | runs/ce_top/top_route.rst |
+| Top setup WNS at placement, SS | -51 ps or better | +0.4 ps in func, capture and mbist, +515.7 ps in shift, on the partition's tree views with ideal clocks at the tree's latency | `make top-modes`, run p9 (runs/ce_top/groute_structure.rst) |
+| core_clk insertion to any flop, SS | 595 ps | 728.1 ps after the top's tree, clock wires estimated on M6 and M7 (run c14; 758.5 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
+| core_clk skew over all flops | 100 ps | 229.1 ps over every flop but the test clock controller's five core_clk registers, which are clocked 108 ps ahead of the partition pins on purpose; 468.3 ps with them (run c14; 261.1 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5% | 0.5% per rail | func 6.60% VDD, 7.21% VSS; shift 4.05%, 3.99%, on the placed partition (missed); top not run | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
 | Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 10); its first full sign-off run gave SIGNOFF FAIL: 21 groups pass, DRC, LVS and the gate-level runs among them, and slack (-16.6 ps), slew, clock slew, IR (0.75% VDD), rtl, structure and the run record fail; top not routed (global route does not converge) | runs/ce_part/route.rst, runs/ce_part/signoff.rst, runs/ce_top/top_route.rst |
