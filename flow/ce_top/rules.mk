@@ -220,13 +220,13 @@ top-groute: top-cts
 	  --setting "$(TOP_GROUTE_ITERATIONS)" \
 	  --output $(TOP_GROUTED) \
 	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FASTROUTE_TCL=$(CURDIR)/flow/ce_top/fastroute.tcl \
-	       GROUTE_ITERATIONS=$(TOP_GROUTE_ITERATIONS) GROUTE_ALLOW_CONGESTION=1 run \
+	       GROUTE_ITERATIONS=$(TOP_GROUTE_ITERATIONS) GROUTE_ALLOW_CONGESTION=1 GROUTE_SKIP_REPAIR=1 run \
 	       RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl RUN_LOG_NAME_STEM=5_1_groute \
 	       GROUTE_INPUT=$(CURDIR)/$(TOP_WORK)/cts.odb GROUTE_OUTPUT=$(CURDIR)/$(TOP_GROUTED) \
 	       GROUTE_SDC=$(CURDIR)/constraints/ce_top/func.sdc \
 	       GROUTE_REPORTS=$(CURDIR)/$(TOP_GROUTE_REPORTS) >/dev/null'
 
-# Detailed route on six threads, ending after at most TOP_DROUTE_ITERATIONS
+# Detailed route on ten threads, ending after at most TOP_DROUTE_ITERATIONS
 # rounds with what is left, so that a run that does not converge still gives
 # a database, its violations and a GDS to judge.
 TOP_DROUTE_ITERATIONS := 20
@@ -236,7 +236,7 @@ top-route: top-groute
 	  --output $(TOP_WORK)/final.odb \
 	  -- sh -c 'cp $(TOP_GROUTED) $(TOP_RESULTS)/5_1_grt.odb && \
 	     cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
-	     $(subst NUM_CORES=4,NUM_CORES=6,$(TOP_ORFS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	     $(subst NUM_CORES=4,NUM_CORES=10,$(TOP_ORFS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	       DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	       do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report >/dev/null && \

@@ -35,28 +35,35 @@ if { [env_var_exists_and_non_empty GROUTE_ALLOW_CONGESTION] && $::env(GROUTE_ALL
 global_route -congestion_iterations $groute_iterations -congestion_report_file $reports/congestion.rpt \
   -verbose {*}$groute_allow
 
+# GROUTE_SKIP_REPAIR = 1 leaves the repairs below to the routed database (the
+# top: repair_design on its global-route parasitics had done 23,000 of its
+# 44,000 nets after 25 minutes).
+set groute_repair [expr {![env_var_exists_and_non_empty GROUTE_SKIP_REPAIR] || !$::env(GROUTE_SKIP_REPAIR)}]
+
 # repair on global-route parasitics
 # Placement left weak drivers on some long nets (a RAM read register 110 um
 # from its loads read 742 ps on one inverter), which only the routed lengths
 # show. Slew and load first, then a bounded setup repair, then hold; each is
 # legalized and its nets routed again.
-set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -global_routing
-repair_design -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+if { $groute_repair } {
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -global_routing
+  repair_design -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# The cap bounds the run: the flow's own repair on the first RTL ran far
-# past its iterations without progress.
-estimate_parasitics -global_routing
-repair_timing -setup -verbose -repair_tns $::env(TNS_END_PERCENT) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 400
-repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
-check_placement -verbose
+  # The cap bounds the run: the flow's own repair on the first RTL ran far
+  # past its iterations without progress.
+  estimate_parasitics -global_routing
+  repair_timing -setup -verbose -repair_tns $::env(TNS_END_PERCENT) \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 400
+  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+  check_placement -verbose
+}
 
 write_guides $reports/route.guide
 write_db $::env(GROUTE_OUTPUT)

@@ -193,3 +193,52 @@ the earliest and 65.6 ps of skew (249.6 ps latest at FF). The partition keeps
 Not run for run 10: an ECO for the last setup and hold misses, and the
 partition's flat timing inside the top.
 
+
+Run 11: the estimate pins spread, rebuilt to GDS
+------------------------------------------------
+
+The machine was new, so the partition was built again from its RTL, this
+time with its 291 estimate pins six M5 tracks (0.288 um) apart along the
+spine edge, from 108.2 to 192.4 um, where they had stood two tracks apart in
+28.6 um (flow/ce_part/floorplan.py, ``ESTIMATE_SLOTS``; the reason is the
+top's global route, runs/ce_top/groute_structure.rst). Nothing else changed.
+``scripts/check_floorplan.py`` passes on the placed database (pin groups
+contiguous, clk 0.012 um from the middle of the edge).
+
+.. list-table:: Run 11, flow's own timing; setup at SS, hold at FF (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (func, capture, mbist)
+     - Hold WNS
+     - Run 9 or 10
+   * - placement
+     - -3.3 (TNS -25.4)
+     - -6.7 (before the tree)
+     - +0.3
+   * - tree
+     - +4.9
+     - +5.8
+     - +1.1, +4.5
+   * - global route
+     - +13.1
+     - +8.6
+     - +10.1, +8.0
+   * - detailed route, extracted
+     - +9.7
+     - -15.8 (TNS -42.9); shift -3.4
+     - -16.6, +0.6; shift -2.8
+
+Detailed route took 2 h 18 min on eight threads (peak 38.4 GB) and ended
+with no violation after six rounds (37,105, 4,966, 3,556, 123, 7, 0). The
+setup misses of run 10 are gone. The hold misses are the same class that
+sign-off found on run 10, now also in the flow's own timing: ``scan_in[2]``
+to ``u_despread/word[90]`` (-15.8 ps), ``scan_in[3]`` and ``scan_in[1]`` to
+the first flops of their chains (-9.3 ps each) in func, capture and mbist at
+FF, and in shift at FF a BIST address register into ``u_pilot_ram0``
+(-3.4 ps). The clock reaches the flops at 343.2 ps latest at SS with 52.2 ps
+of skew (run 10: 360.3 and 65.6). ``scripts/check_cells.py`` counts 115,098
+cells with 7,680 hold buffers and 23.1% SLVT. The views for the top were
+written from this database (``make part-views
+PART_VIEWS=build/ce_part/views_final``, one corner a session); no ECO has
+been run on it.
