@@ -199,11 +199,57 @@ pictures.
      - not converged in 40 minutes
      -
      - insertion 758.5 ps, skew 261.1 ps, 5,459 hold buffers
+   * - ce_part r11
+     - ce_part
+     - detailed route, fill, GDS, on the extracted SPEF, estimate pins 0.288 um apart
+     - +9.7
+     - 0
+     - -15.8 (shift -3.4)
+     - 0
+     - 0
+     - 115,098 cells, 23.1% SLVT, insertion 343.2 ps, skew 52.2 ps
+   * - ce_top t1
+     - ce_top
+     - placement trial, collector in south-strip regions, views of r11's placement
+     -
+     -
+     -
+     -
+     -
+     - 10,855 repair buffers, 1,857 of them legalized into the column channels
+   * - ce_top p9
+     - ce_top
+     - placement, estimate pin buffers fixed in the spine channel, views of r11's tree
+     - +0.4
+     - 0
+     -
+     -
+     -
+     - 3,618 repair buffers; shift +515.7
+   * - ce_top c14
+     - ce_top
+     - clock tree on p9, test clock controller ahead of the taps
+     - -43.6
+     - -68.0
+     - -17.0
+     -
+     -
+     - insertion 728.1 ps, skew 229.1 ps, 4,133 hold buffers
+   * - ce_top g4
+     - ce_top
+     - global route of c14, M7 free over the partitions, 10 rounds
+     -
+     -
+     -
+     - 107,598 (M6 88,957)
+     -
+     - ended with overflow; its repairs stopped after 25 minutes
 
 The records: ``ce_top/placement.rst`` for p1 and p2,
 ``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
 and r6, ``ce_part/cts.rst`` for the partition's tree and route, ``ce_part/route.rst`` for r7 and r9,
 ``ce_top/real_partition.rst`` and ``ce_top/clock_tree.rst`` for p5 and c6, and
 ``ce_top/top_rework.rst`` for p7 and c8, ``ce_part/route.rst`` for r10 and
-``ce_top/top_route.rst`` for p8, c12 and c13. Top hold is with ideal clocks before the
+``ce_top/top_route.rst`` for p8, c12 and c13, ``ce_part/route.rst`` for r11 and
+``ce_top/groute_structure.rst`` for t1, p9, c14 and g4. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.

@@ -80,3 +80,57 @@ partitions' spine edges, where the short nets from the estimate pins to
 their buffers ran up to 30 um along the edge (the first version of the
 buffer placement filled the nearest row first). That placement now takes the
 nearest free site over six rows.
+
+Placement p9 and tree c14
+-------------------------
+
+With the pin buffers, the collector regions and the test clock controller's
+region at the middle of the spine, placement's repair ended at +0.2 ps, and
+``make top-modes`` read +0.4 ps setup at SS in func, capture and mbist and
++515.7 ps in shift. The partition views are those of run 11's tree.
+
+The tree step (``make top-cts``) hung the capture request's synchronizer and
+the capture pulse registers on ``htree_capture``, a buffer of the top's branch
+at the middle of the spine, and the core reset synchronizer alone stayed on
+the ungated line. Its repair inserted 4,133 hold buffers and ended at
+-33.8 ps setup and -48.7 ps hold; ``make top-clocks`` then read, with clock
+wires estimated on M6 and M7::
+
+    partition pins slow late: 367.3 to 367.7 ps, skew 0.4 ps
+    top flops (4986) slow late: min 499.0 mean 659.8 max 728.1 ps, spread 229.1 ps
+    test clock controller registers ahead of the taps (5) slow late: 259.8 to 259.9 ps, left out below
+    all flops slow: insertion at most 728.1 ps, skew 229.1 ps, early to late 307.5 ps
+    timing slow: setup WNS -43.6 ps, TNS -68.0 ps, hold WNS -17.6 ps
+    timing fast: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -17.0 ps
+
+against -203.6 ps setup and -178.2 ps hold in c13: the path from the capture
+pulse register to the column capture gates, c13's worst, is gone. The five
+registers on ``htree_capture`` sit 108 ps ahead of the partition pins on
+purpose, and the skew figure leaves them out (with them it would be
+468.3 ps); both limits are missed either way.
+
+Global route g4 and g5
+----------------------
+
+Run g4 took the tree's database through 10 rounds of overflow repair. After
+nine rounds the router took the double-width rule off five H-tree nets
+(GRT-0273) and started its rounds again, and again after the next ten; the
+rules are now taken off every net before routing (flow/ce_top/fastroute.tcl).
+Its route ended with::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2       3176969   725504    22.84%        5 /  0 /  10034
+    M3       3983511   567054    14.24%        2 /  2 /     22
+    M4       3048538   417465    13.69%        5 /  0 /   8484
+    M5       2948299   246200     8.35%        1 /  1 /     21
+    M6       1907506   277653    14.56%        6 /  0 /  88957
+    M7       5954233   525145     8.82%        1 /  1 /     80
+    Total   21019056  2759021    13.13%       20 /  4 / 107598
+
+The vertical overflow is gone; what is left runs horizontally on M6, in the
+gcells along the partitions' spine edges (10,700 units over the partitions'
+edges, 2,142 in the spine channel in the congestion report), where the
+estimate, pilot and buffer nets reach their pins. g4's repair_design on
+global-route parasitics had done 23,000 of 44,000 nets after 25 minutes and
+was stopped; g5 repeats the route without the repairs (``GROUTE_SKIP_REPAIR``),
+which are left to the routed database.

@@ -9,17 +9,18 @@ pilot input and estimate output, a TAP, memory BIST and staggered scan shift.
 It is written in SystemVerilog and implemented in the ASAP7 kit with
 OpenROAD-flow-scripts at 983.04 MHz.
 
-![Partition routed, run 10: cell density with the SRAMs in blue along the south edge](runs/ce_part/routed_run10.png)
+![Partition routed, run 11: cell density with the SRAMs in blue along the south edge](runs/ce_part/routed_run11.png)
 
 The design is **not signed off**. The whole RTL at full size passes the
 testbench at both levels. The partition is routed to GDS with no routing
-violation (run 10), and misses setup by 16.6 ps at SS and shift hold by
-2.8 ps at FF on its extracted parasitics. The top is placed on the
-partition's tree views, has its scan chains and clock tree, and does not
-complete global route: the partitions' estimate pins are too close together
-for the M7 tracks that carry them across the south row
-(runs/ce_top/top_route.rst). The specification is in `doc/` (start with
-`doc/specification.rst`).
+violation (run 11), meets setup at SS on its extracted parasitics (+9.7 ps)
+and misses hold at FF by 15.8 ps on the scan inputs' first hops. The top is
+placed on the partition's tree views with setup met in every mode (run p9),
+has its scan chains and clock tree (run c14: -43.6 ps setup, -17.6 ps hold
+at SS, insertion 728.1 ps), and its global route ends with overflow along
+the partitions' spine edges (run g4), because the router holds back about
+half of M7 over a partition (runs/ce_top/groute_structure.rst). TOP_ROUTE_STATUS
+The specification is in `doc/` (start with `doc/specification.rst`).
 
 ## Targets and measured results
 
@@ -31,14 +32,14 @@ for the M7 tracks that carry them across the south row
 | Mutants caught, all modules | 26 of 30 | 23 of 30 at ce_top (missed; the seven survivors are explained in tests/cases/README.rst), 26 of 30 at ce_part (one more proved equivalent) | `signoff --only mutants` in the CI run of this landing |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
-| Partition cells | about 24,000 placed | 115,685 after the clock tree, hold repair and routing, 8,434 of them hold buffers (missed) | runs/ce_part/route.rst, run 10, `scripts/check_cells.py` |
+| Partition cells | about 24,000 placed | 115,098 routed, 7,680 of them hold buffers (run 11; 115,685 in run 10) (missed) | runs/ce_part/route.rst, run 11, `scripts/check_cells.py` |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
-| Partition setup WNS after the clock tree, SS | -51 ps or better | +1.1 ps after the tree, +10.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 9 |
-| Partition hold after the clock tree, FF | 0 ps or better | +4.5 ps after the tree, +8.0 ps after global route | runs/ce_part/route.rst, run 9 |
-| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | setup -16.6 ps (TNS -38.2 ps, func, capture, mbist), hold +0.6 ps, shift hold -2.8 ps (missed); 0 routing violations | runs/ce_part/route.rst, run 10 |
+| Partition setup WNS after the clock tree, SS | -51 ps or better | +4.9 ps after the tree, +13.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 11 |
+| Partition hold after the clock tree, FF | 0 ps or better | +5.8 ps after the tree, +8.6 ps after global route | runs/ce_part/route.rst, run 11 |
+| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | setup +9.7 ps; hold -15.8 ps on scan_in hops into the chains' first flops (TNS -42.9 ps), shift hold -3.4 ps (missed, no ECO run); 0 routing violations | runs/ce_part/route.rst, run 11 |
 | Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
-| Partition clock, pin to flop, SS | 250 ps (budget) | 345.7 ps latest and 28.7 ps skew after the tree, 360.3 ps and 65.6 ps routed | runs/ce_part/route.rst, runs 9 and 10 |
-| SLVT share | 32% | 22.9% of the partition's cells routed, 4.0% of the top's after its tree | `scripts/check_cells.py`, runs 10 and c13 |
+| Partition clock, pin to flop, SS | 250 ps (budget) | 343.2 ps latest and 52.2 ps skew routed (run 11; 360.3 and 65.6 ps in run 10) (missed) | runs/ce_part/route.rst, run 11 |
+| SLVT share | 32% | 23.1% of the partition's cells routed (run 11) | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
 | Scan shift simulation | every chain loaded, captured, unloaded | partition: 15,478 flops, no mismatch on the tree's database; top: 16 chains of 128,846 flops, one pattern, no mismatch, on the post-tree netlists of run c13 (Verilator, 63 minutes); routed netlists not simulated | `scripts/scan_sim.py`, tests/scan/README.rst |
@@ -105,10 +106,8 @@ KLayout and Python 3 with NumPy.
 
 Every miss stands in `signoff/pending` with its figure. The main ones are the
 partition's size (about four times the planned cell count, which also makes
-the top 935 x 468 um instead of about 600 x 300 um and its clock trunk too long
-for the insertion budget), the top's placed timing, the clock insertion and
-skew, the mutant bar, and the fixed-point accuracy above 25 dB, for which
-`doc/accuracy.rst` gives three rule changes. The partition is routed; the
-top's global route needs the partition's estimate pins spread along its spine
-edge first, so the top has no detailed route, GDS, flat timing, IR runs or
-full sign-off run yet.
+the top 921 x 461 um instead of about 600 x 300 um and its clock trunk too long
+for the insertion budget), the partition's hold on its scan inputs (no ECO
+has been run), the top's clock insertion and skew, the top's global-route
+overflow, the mutant bar, and the fixed-point accuracy above 25 dB, for which
+`doc/accuracy.rst` gives three rule changes. TOP_OPEN_STATUS
