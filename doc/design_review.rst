@@ -179,3 +179,32 @@ Second review
        pulses to one clock domain at a time
      - scan simulation with a capture in each domain
      - not built yet
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-18
+     - Each column's 582 estimate wires cross the south-row partition on
+       M7, the top's only layer there. With the estimate pins 0.096 um apart
+       in 28.6 um of the spine edge they met about 400 free M7 tracks, the
+       merge stages, placed by wire length, stood in the spine channel beside
+       the pilot bus, and repair buffers on the estimate nets were moved into
+       the column channels. The top's global route did not converge.
+     - serious
+     - estimate pins 0.288 um apart; a fixed BUFx6f at each estimate pin in
+       the spine channel; the merge stages in placement regions along the
+       south row; M8 in the global router's range at no capacity, so that it
+       counts M7 as free over a partition
+     - top global route and detailed route (runs/ce_top/groute_structure.rst)
+     - vertical overflow gone at global route; 107,598 units of horizontal
+       overflow left on M6 along the spine edges (run g4)

@@ -66,6 +66,13 @@ if { $groute_repair } {
 }
 
 write_guides $reports/route.guide
+# Detailed routing takes its layer range from the database, so the level's own
+# range goes back in before it is written: FASTROUTE_TCL may widen it for the
+# global router alone (the top's M8, flow/ce_top/fastroute.tcl), and with M8
+# left in range the top's detailed route put signal wires on M8 beside its
+# power mesh (runs/ce_top/groute_structure.rst).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 write_db $::env(GROUTE_OUTPUT)
 
 # one SPEF a corner, named after it; estimate_parasitics appends the corner

@@ -134,3 +134,25 @@ estimate, pilot and buffer nets reach their pins. g4's repair_design on
 global-route parasitics had done 23,000 of 44,000 nets after 25 minutes and
 was stopped; g5 repeats the route without the repairs (``GROUTE_SKIP_REPAIR``),
 which are left to the routed database.
+
+Detailed route d1: M8 left in the range
+---------------------------------------
+
+g5 gave the same route as g4 (18 minutes, the same overflow to the unit),
+and ``make top-route`` started the detailed route on ten threads, capped at
+20 rounds. Its first pass took 42 minutes and ended with 177,411
+violations, a good part of them on M8::
+
+    Viol/Layer       M2     M3     M4     M5     M6     V6     M7     V7     M8
+    Metal Spacing   776   1074    651     95    475      0   9004      0  27092
+    Min Step          0      0      0      0      0      0      0      0  14062
+    Short          3503   1448   2240   1616  13770   3556  14677   2618   4044
+    eolKeepOut     5527   1301   2590    750   1260      0  17017      0      0
+
+The detailed router takes its layer range from the database, and the global
+route had written M8 into it (``set_routing_layers -signal M2-M8`` in
+flow/ce_top/fastroute.tcl), so signal wires went onto M8 beside the power
+mesh, against the plan and the limits' top layer M7. The run was stopped.
+flow/common/groute.tcl now puts the level's own range back before it writes
+the database. The shorts on M6 and M7 and their vias lie where the global
+route left its overflow.

@@ -19,7 +19,11 @@ placed on the partition's tree views with setup met in every mode (run p9),
 has its scan chains and clock tree (run c14: -43.6 ps setup, -17.6 ps hold
 at SS, insertion 728.1 ps), and its global route ends with overflow along
 the partitions' spine edges (run g4), because the router holds back about
-half of M7 over a partition (runs/ce_top/groute_structure.rst). TOP_ROUTE_STATUS
+half of M7 over a partition (runs/ce_top/groute_structure.rst). Its first
+detailed route was stopped after one pass (177,411 violations, many of them
+signal wires on M8, which the global route had left in the layer range); a
+second one with the range set back to M2 to M7 was running at this landing,
+so the top has no GDS, flat timing, IR runs or full sign-off run yet.
 The specification is in `doc/` (start with `doc/specification.rst`).
 
 ## Targets and measured results
@@ -110,4 +114,7 @@ the top 921 x 461 um instead of about 600 x 300 um and its clock trunk too long
 for the insertion budget), the partition's hold on its scan inputs (no ECO
 has been run), the top's clock insertion and skew, the top's global-route
 overflow, the mutant bar, and the fixed-point accuracy above 25 dB, for which
-`doc/accuracy.rst` gives three rule changes. TOP_OPEN_STATUS
+`doc/accuracy.rst` gives three rule changes. The partition's first
+full sign-off run of this landing (run 11) passes DRC, LVS and the
+gate-level checks and is open on slack, slew, IR and size
+(runs/ce_part/signoff.rst). The top is not yet through detailed route.
