@@ -61,3 +61,49 @@ and 7.1 ps at FF. ``electrical`` finds 9 pins at SS and 18 at FF up to
 8 ps over the 320 ps slew limit, in the filter engines and the inverter.
 All three are small enough for an ECO on the routed database, which has not
 been written yet.
+
+Run 11, full sign-off run with its record
+-----------------------------------------
+
+The routed partition of run 11 went through the whole command again, this
+time with ``--record``::
+
+    signoff run signoff/ce_part.toml -j 4 --record --out build/signoff/ce_part
+
+It took 96 minutes (5,763 s to the last group) and ended with::
+
+    SIGNOFF FAIL ce_part (not signed off): 22 passed; failed: clocks; open: size, rtl, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Run 11, full sign-off run
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+     - Figure
+   * - lock, placement, structure, design, equiv, crossings, grid, lvs, coverage, parasitics, corners, bench, macros, power, exceptions, constrained, sdc, gatesim, routing, drc, mutants, goals
+     - pass
+     - DRC and LVS clean, gate-level runs 22 of 22; structure now passes with the interface's unused bits under ``[[allow]]``
+   * - clocks
+     - fail
+     - every clock item passes (clock slew within 60 ps at TT); the pending row ``ce_part:clocks`` had nothing left under it, and the run fails such a row. The row is now removed
+   * - slack
+     - open
+     - setup +9.7 ps; hold -11.4 ps at FF and -9.8 ps at SS, ``scan_in[2]`` to ``u_despread/word[90]``, 8 of 31,720 endpoints, every mode
+   * - electrical
+     - open
+     - 36 pins at SS, 23 at TT and 46 at FF over the 320 ps slew limit, up to 344 ps (clock gate enables in lane 0, inverter inputs)
+   * - ir
+     - open
+     - VDD 0.565% (3.56 mV at a clock balance buffer), VSS 0.518%, against 0.5%
+   * - rtl
+     - open
+     - 5 of 6 items; the register comparison still differs while equiv passes (not diagnosed)
+   * - size
+     - open
+     - 94,021 cells, buffers and ties aside, against 72,000
+   * - record
+     - written
+     - 13 figures in ``runs/signoff.csv`` (setup 0.009738 ns, hold -0.011384 ns, 50.262 mW, 661,885 um of wire)
+
+No ECO has been run on this database; the hold misses on the scan inputs and
+the slew misses are its next step.

@@ -52,7 +52,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | core_clk skew over all flops | 100 ps | 229.1 ps over every flop but the test clock controller's five core_clk registers, which are clocked 108 ps ahead of the partition pins on purpose; 468.3 ps with them (run c14; 261.1 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5% | 0.5% per rail | func 6.60% VDD, 7.21% VSS; shift 4.05%, 3.99%, on the placed partition (missed); top not run | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
-| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 10); its first full sign-off run gave SIGNOFF FAIL: 21 groups pass, DRC, LVS and the gate-level runs among them, and slack (-16.6 ps), slew, clock slew, IR (0.75% VDD), rtl, structure and the run record fail; top not routed (global route does not converge) | runs/ce_part/route.rst, runs/ce_part/signoff.rst, runs/ce_top/top_route.rst |
+| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 11); its full sign-off run gave SIGNOFF FAIL: 22 groups pass, DRC, LVS, gate-level runs and mutants among them, slack (hold -11.4 ps), slew, IR (0.565% VDD), rtl and size open, clocks failed only on a stale pending row (now removed); top: global route ends with overflow, detailed route not finished | runs/ce_part/signoff.rst, runs/ce_top/groute_structure.rst, runs/signoff.csv |
 
 Figures of the top's runs rest on partition views written from the
 partition's database after its clock tree, with placement parasitics and the
@@ -116,5 +116,5 @@ has been run), the top's clock insertion and skew, the top's global-route
 overflow, the mutant bar, and the fixed-point accuracy above 25 dB, for which
 `doc/accuracy.rst` gives three rule changes. The partition's first
 full sign-off run of this landing (run 11) passes DRC, LVS and the
-gate-level checks and is open on slack, slew, IR and size
-(runs/ce_part/signoff.rst). The top is not yet through detailed route.
+gate-level checks and mutants, and is open on slack, slew, IR, rtl and size
+(runs/ce_part/signoff.rst, figures in runs/signoff.csv). The top is not yet through detailed route.
