@@ -156,3 +156,18 @@ mesh, against the plan and the limits' top layer M7. The run was stopped.
 flow/common/groute.tcl now puts the level's own range back before it writes
 the database. The shorts on M6 and M7 and their vias lie where the global
 route left its overflow.
+
+Detailed route d2: M2 to M7
+---------------------------
+
+The same global-route database, with the layer range set back to M2 to M7
+by a short script (the step that flow/common/groute.tcl now takes), went
+into the flow's detailed route directly, outside the stage, on ten threads.
+Its first pass read "Completing 80% with 220465 violations." at this landing, after 34 minutes, against
+d1's 105,637 at 80%: without M8 the overflow left along the spine edges has
+nowhere else to go. It was still running, so the top has no routed database,
+GDS or sign-off run yet. The spine channel and the gcells along the
+partitions' spine edges need less horizontal demand before detailed routing
+can close: fewer pilot-stage registers and hold buffers in the channel, or
+the estimate pin buffers moved off the rows that the pilot pins reach
+through.

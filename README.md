@@ -82,7 +82,7 @@ routing, fill and GDS, and `make flat-timing` times the routed hierarchy flat.
 runs every level through these, the project's own checks and `signoff run` at
 both levels. The partition's detailed route takes about three hours on eight
 threads and peaks at 35.9 GB (run 10), so it needs a machine with little else
-running. Neither `make top-route` nor `make flat-timing` has run yet.
+running. `make top-route` has reached the top's detailed route but not its end, and `make flat-timing` has not run yet.
 
 ## Tools
 
