@@ -245,11 +245,30 @@ pictures.
      -
      - ended with overflow; its repairs stopped after 25 minutes
 
+   * - ce_top d1
+     - ce_top
+     - detailed route of g5, M8 left in the layer range, stopped after the first pass
+     -
+     -
+     -
+     -
+     - 177,411
+     - signal wires on M8 beside the power mesh
+   * - ce_top d2
+     - ce_top
+     - detailed route of g5 with the range M2 to M7, first pass running at this landing
+     -
+     -
+     -
+     -
+     - 220,465 at 80% of the first pass
+     -
+
 The records: ``ce_top/placement.rst`` for p1 and p2,
 ``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
 and r6, ``ce_part/cts.rst`` for the partition's tree and route, ``ce_part/route.rst`` for r7 and r9,
 ``ce_top/real_partition.rst`` and ``ce_top/clock_tree.rst`` for p5 and c6, and
 ``ce_top/top_rework.rst`` for p7 and c8, ``ce_part/route.rst`` for r10 and
 ``ce_top/top_route.rst`` for p8, c12 and c13, ``ce_part/route.rst`` for r11 and
-``ce_top/groute_structure.rst`` for t1, p9, c14 and g4. Top hold is with ideal clocks before the
+``ce_top/groute_structure.rst`` for t1, p9, c14, g4, g5, d1 and d2. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.

@@ -163,7 +163,7 @@ Detailed route d2: M2 to M7
 The same global-route database, with the layer range set back to M2 to M7
 by a short script (the step that flow/common/groute.tcl now takes), went
 into the flow's detailed route directly, outside the stage, on ten threads.
-Its first pass read "Completing 80% with 220465 violations." at this landing, after 34 minutes, against
+Its first pass read "Completing 80% with 220465 violations." about 30 minutes in, against
 d1's 105,637 at 80%: without M8 the overflow left along the spine edges has
 nowhere else to go. It was still running, so the top has no routed database,
 GDS or sign-off run yet. The spine channel and the gcells along the
