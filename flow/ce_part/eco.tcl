@@ -274,43 +274,18 @@ foreach inst $changed_cells {
 report_figures edited
 
 # wires to route again
-# Besides the nets of the edited cells, the signal nets of every cell beside
-# one lose their wires. An ECO's detailed route can otherwise stop with
-# DRT-1231 (a pin without access point) on such an untouched net; those nets
-# then route again from their guides. Clock nets keep their wires, so the
-# tree stays as sign-off measured it.
-proc unroute_around { cells halo kept_types } {
-  global block
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set halo [ord::microns_to_dbu $halo]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] $inst]
-  }
+# Only the nets of the edited cells lose their wires; clock nets keep theirs,
+# so the tree stays as sign-off measured it. The first run also took the
+# signal nets of every cell beside an edit (1 um and a row each way): its
+# first detailed-route pass rose from 0 to 2,587 violations, and on DRT-1231
+# a second band of 5 um gave 2,222 and the same error again.
+proc unroute_cells { cells } {
   set nets {}
   foreach inst $cells {
-    set box [$inst getBBox]
-    set bottom [expr { [$box yMin] - $row_height }]
-    set top [expr { [$box yMax] + $row_height }]
-    set left [expr { [$box xMin] - $halo }]
-    set right [expr { [$box xMax] + $halo }]
-    foreach y [array names row_cells] {
-      if { $y < $bottom || $y >= $top } {
-        continue
-      }
-      foreach entry $row_cells($y) {
-        lassign $entry xmin xmax neighbour
-        if { $xmax > $left && $xmin < $right } {
-          foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
-              continue
-            }
-            if { [info exists ::changed([$neighbour getName])] || [$net getSigType] ni $kept_types } {
-              lappend nets $net
-            }
-          }
-        }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        lappend nets $net
       }
     }
   }
@@ -325,7 +300,7 @@ proc unroute_around { cells halo kept_types } {
   return $count
 }
 
-set unrouted [unroute_around $changed_cells 1.0 CLOCK]
+set unrouted [unroute_cells $changed_cells]
 puts $report "route   wires removed from $unrouted nets"
 flush $report
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
@@ -341,14 +316,14 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# On DRT-1231 the nets of the pins it names lose their wires, and so does
-# every net in a wider band around the edits, clock nets included. The
-# router then runs again, at most twice. The pins are read from this run's
-# log, since the error itself carries only its number.
+# On DRT-1231 (a pin without access point, on nets that were not touched)
+# the nets of the pins it names lose their wires, and the router runs again,
+# at most three times. The pins are read from this run's log, since the error
+# itself carries only its number.
 set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set route_attempts 0
 while { [catch { detailed_route {*}$route_args } message] } {
-  if { ![string match *DRT-1231* $message] || [incr route_attempts] > 2 } {
+  if { ![string match *DRT-1231* $message] || [incr route_attempts] > 3 } {
     error $message
   }
   set stream [open $route_log]
@@ -366,8 +341,7 @@ while { [catch { detailed_route {*}$route_args } message] } {
       lappend pins $pin
     }
   }
-  set unrouted [unroute_around $changed_cells 5.0 {}]
-  puts $report "route   DRT-1231 on [llength [lsort -unique $pins]] pins, wires removed from $unrouted more nets"
+  puts $report "route   DRT-1231 on [llength [lsort -unique $pins]] pins, their nets' wires removed"
   flush $report
 }
 

@@ -12,28 +12,44 @@
 # carries power only. Detailed routing keeps MAX_ROUTING_LAYER = M7.
 set_routing_layers -signal M2-M8
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-# M7 keeps its whole capacity: it carries the estimates across the south row,
-# has no cell pins, and over a partition the router already holds back about
-# half of its tracks (5 of 9 a gcell over u_part0 with no adjustment, against
-# none in the south strip). At the platform's 0.25 only 3 of 9 were left,
-# below the four to five estimate wires a gcell that cross there; the probe's
-# first pass had 5,069 units of M7 overflow at 0.25 and 2,088 at 0.
-set_global_routing_layer_adjustment M2-M6 0.25
+# M7 keeps its whole capacity: it carries the estimates across the south row
+# and has no cell pins. At the platform's 0.25, the probe on the placed top
+# had 5,069 units of M7 overflow in its first pass, and 2,088 at 0.
+# M4 and M6 give up only a tenth: the spine channel, 11.9 um wide, holds
+# nearly all the top's horizontal wiring on M2, M4 and M6 (the partitions
+# block M1 to M6), its demand stood a few percent above its tracks in g6
+# (mean 502 horizontal tracks, runs/ce_top/groute_capacity.rst), and the
+# overflow spilled over the partitions next to it, where detailed routing
+# shorted it to them. Its M4 and M6 wires run straight along the channel
+# with few cell pins to reach, so they need little of the margin that the
+# platform's 0.25 keeps for pin access; M2, M3 and M5, which reach the pins,
+# keep it.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
-# The trunk and H-tree nets lose their double width and spacing here, and the
-# tree builder's root nets their double spacing. With
+# The trunk and H-tree nets lose their double width and spacing for the
+# global route, and the tree builder's root nets their double spacing. With
 # overflow left after its rounds, the router takes the rule off a few of them
 # (GRT-0273) and starts its rounds again, five nets at a time, which ran the
 # top's global route into a third set of rounds. Taken off at once, the
-# router starts once; the tree's wires then have the single width's
-# resistance, which the timing after global route reads from the routes.
+# router starts once. Every rule goes back as soon as global_route returns
+# (::restore_after_global_route below), so that detailed routing lays the
+# tree at the width it was built and timed for: route d3, whose database
+# kept the nets without it, had its tree at single width and the mean
+# core_clk arrival at the port registers at 1,032 ps at SS.
+set ::saved_ndr {}
 foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    lappend ::saved_ndr $net $rule
     $net setNonDefaultRule NULL
   }
 }
+puts "fastroute: [expr {[llength $::saved_ndr] / 2}] nets routed globally without their non-default rule"
 
 # The router holds back part of the layer above a block's obstructions.
 # Over a partition that takes 57% of M7: a probe
@@ -42,10 +58,15 @@ foreach net [[ord::get_db_block] getNets] {
 # out, while the abstract blocks only M1 to M6 and M7 has no partition pin.
 # So the partition is a plain cell while global_route runs, which still
 # blocks M1 to M6 by its obstructions, and a block again as soon as it
-# returns, before anything else reads or writes the database.
-proc ::restore_partition_block {args} {
+# returns, before anything else reads or writes the database; the nets get
+# their non-default rules back at the same point.
+proc ::restore_after_global_route {args} {
   [[ord::get_db] findMaster ce_part] setType BLOCK
-  trace remove execution global_route leave ::restore_partition_block
+  foreach {net rule} $::saved_ndr {
+    $net setNonDefaultRule $rule
+  }
+  puts "fastroute: ce_part is a block again; [expr {[llength $::saved_ndr] / 2}] non-default rules restored"
+  trace remove execution global_route leave ::restore_after_global_route
 }
 [[ord::get_db] findMaster ce_part] setType CORE
-trace add execution global_route leave ::restore_partition_block
+trace add execution global_route leave ::restore_after_global_route
