@@ -232,10 +232,12 @@ top-groute: top-cts
 TOP_DROUTE_ITERATIONS := 8
 top-route: top-groute
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --input $(TOP_STAMPS)/groute \
-	  --setting "$(TOP_DROUTE_ITERATIONS)" \
+	  --setting "$(TOP_DROUTE_ITERATIONS)" --input flow/ce_top/restore_ndr.tcl \
 	  --output $(TOP_WORK)/final.odb \
 	  -- sh -c 'cp $(TOP_GROUTED) $(TOP_RESULTS)/5_1_grt.odb && \
 	     cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
+	     NDR_ODB=$(TOP_RESULTS)/5_1_grt.odb openroad -exit -no_init flow/ce_top/restore_ndr.tcl \
+	       > $(TOP_WORK)/restore_ndr.log && grep restore_ndr $(TOP_WORK)/restore_ndr.log && \
 	     $(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	       DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
