@@ -1351,8 +1351,56 @@ module ce_top_tb;
     if (u_tap.capturing)
       tap_capture_cycle <= core_cycle;
 
+  // Update-DR edge of the last data register scan, with its distance from the
+  // core_clk edge before it
+  longint  tap_update_cycle;
+  realtime tap_update_phase;
+  realtime core_rise_time;
+
+  initial begin
+    tap_update_cycle = 0;
+    tap_update_phase = 0.0;
+    core_rise_time = 0.0;
+  end
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
+  always @(posedge test_clk)
+    if (u_tap.updating) begin
+      tap_update_cycle <= core_cycle;
+      tap_update_phase = $realtime - core_rise_time;
+    end
+
   //--------------------------------------------------------------------------
   // BIST run
+
+  // BIST_START update to the first filler beat after the clear, column 0
+  localparam int BIST_READY_CYCLES = 2844;
+
+  function automatic longint first_accept_after(longint cycle);
+    foreach (hold_accept_log[i])
+      if (hold_accept_log[i] > cycle)
+        return hold_accept_log[i];
+    return -1;
+  endfunction
+
+  // An Update-DR edge in the same time step as a core_clk edge races with the
+  // start synchronizer's first flop. The count is then undecided, so the run
+  // fails and the TAP clock's phase must be moved.
+  task automatic check_bist_ready(input int group, input longint start, input realtime phase);
+    longint first;
+    int expected;
+    expected = BIST_READY_CYCLES + group % 4;
+    first = first_accept_after(start + BIST_READY_CYCLES / 2);
+    if (phase < 0.0005 || phase > core_period - 0.0005)
+      fail("BIST_START updated on a core_clk edge, so the cycles to the end of the clear cannot be judged");
+    else if (first < 0)
+      fail($sformatf("no filler beat of group %0d taken after BIST", group));
+    else if (first - start != expected)
+      fail($sformatf("first filler beat of group %0d after BIST taken %0d cycles after BIST_START, expected %0d",
+                     group, first - start, expected));
+  endtask
 
   task automatic run_bist();
     logic [33:0] status;
@@ -1360,6 +1408,8 @@ module ce_top_tb;
     longint start_cycle;
     longint last_running_cycle;
     longint accepted_before;
+    longint update_cycle;
+    realtime update_phase;
     int polls;
 
     u_tap.enter_idle();
@@ -1386,6 +1436,8 @@ module ce_top_tb;
       u_tap.shift_dr(4, 64'h1, out);
     end
     start_cycle = core_cycle;
+    update_cycle = tap_update_cycle;
+    update_phase = tap_update_phase;
     note("BIST_START set");
 
     // Register access while BIST owns the RAMs
@@ -1450,11 +1502,35 @@ module ce_top_tb;
 
     // The partitions clear their covariances and then take beats again
     u_source.hold_stop(20000);
+    check_bist_ready(2, update_cycle, update_phase);
     wait (background_threads == 0);
     bus_write(ADDR_ERR_CLEAR, 32'h1);
     for (int g = 0; g < 8; g++)
       bus_check(window_address(g, CFG_STATUS), 32'h0, 32'hFFFF_FFFF, $sformatf("partition %0d STATUS after BIST", g));
     bus_check(ADDR_STATUS, 32'h0, 32'h00FF_FF03, "STATUS after BIST");
+
+    // A second run with the TAP as the only traffic, timed on partition 4
+    u_source.hold_start(filler_beat(4));
+    wait_core(100);
+    tap_instruction(4'b0010);
+    begin
+      logic [63:0] out;
+      u_tap.shift_dr(4, 64'h1, out);
+    end
+    update_cycle = tap_update_cycle;
+    update_phase = tap_update_phase;
+    wait_core(BIST_READY_CYCLES + 8);
+    tap_instruction(4'b0011);
+    tap_bist_status(status);
+    if (status !== 34'h1)
+      fail($sformatf("BIST_STATUS 0x%09h after the second run, expected DONE alone", status));
+    tap_instruction(4'b0010);
+    begin
+      logic [63:0] out;
+      u_tap.shift_dr(4, 64'h0, out);
+    end
+    u_source.hold_stop(20000);
+    check_bist_ready(4, update_cycle, update_phase);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1619,6 +1695,41 @@ module ce_top_tb;
     bus_write(ADDR_SIGMA2, 32'h0);
   endtask
 
+  // A read taken in the first cycle after ahb_hresetn rises leaves the bridge
+  // after the slave's reset synchronizer (two fabric cycles) and its settle
+  // count (three). We assert rst_n so that the core's ready flag falls about
+  // two fabric cycles after the address phase, before the bridge can see it
+  // idle, and the read must then wait for the clear and end OKAY.
+  task automatic resets_fabric_settle();
+    logic [31:0] value;
+    int resp;
+
+    for (int trial = 0; trial < 3; trial++) begin
+      while (!rst_n || core_cycle < core_release_cycle + CLEAR_CYCLES + 20)
+        @(posedge core_clk);
+      @(posedge fabric_clk);
+      #0.3;
+      ahb_hresetn = 0;
+      #(FABRIC_PERIOD * FABRIC_RESET_CYCLES);
+      ahb_hresetn = 1;
+      u_ahb.lock();
+      fork
+        u_ahb.read(ADDR_ID, value, resp);
+        begin
+          wait_address_phase();
+          #(2 * FABRIC_PERIOD - 1.5 * core_period);
+          pulse_core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      u_ahb.unlock();
+      if (resp != RESP_OKAY || value !== ID_VALUE)
+        fail($sformatf("ID read from the first cycle after ahb_hresetn, with rst_n asserted before the bridge settled: %s 0x%08h, expected OKAY 0x%08h",
+                       resp_name(resp), value, ID_VALUE));
+      else if (core_cycle < core_release_cycle + CLEAR_CYCLES)
+        fail("ID read from the first cycle after ahb_hresetn ended before the covariance clear after rst_n");
+    end
+  endtask
+
   // SOS beats wait in the spine while every partition factors, one for each
   // column with the farthest first, and rst_n must drop them: after the
   // clear no partition may have started a slot
@@ -1769,6 +1880,7 @@ module ce_top_tb;
 
     resets_core_during_transfers();
     resets_fabric_during_transfers();
+    resets_fabric_settle();
     fork
       resets_tap();
       begin

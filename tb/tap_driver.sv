@@ -13,6 +13,7 @@ module tap_driver
   logic sampled_tdo;
   bit   locked;
   bit   capturing;
+  bit   updating;
   realtime step_end;
 
   initial begin
@@ -21,6 +22,7 @@ module tap_driver
     sampled_tdo = 0;
     locked = 0;
     capturing = 0;
+    updating = 0;
     step_end = -1.0;
   end
 
@@ -94,7 +96,9 @@ module tap_driver
       captured[i] = bit_out;
     end
     step_quiet(1);
+    updating = !instruction;
     step_quiet(0);
+    updating = 0;
   endtask
 
   bit                pending;

@@ -34,7 +34,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
 | Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
 | Testbench runs | all pass | 11 of 11 at both levels | `make function` |
-| Mutants caught, all modules | 26 of 30 | 23 of 30 at ce_top (missed; the seven survivors are explained in tests/cases/README.rst), 26 of 30 at ce_part (one more proved equivalent) | `signoff --only mutants` in the CI run of this landing |
+| Mutants caught, all modules | 26 of 30 | 25 of 30 at ce_top (missed; the five survivors are explained in tests/cases/README.rst), 26 of 30 at ce_part (one more proved equivalent) | `signoff --only mutants` in the CI run of this landing |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
 | Partition cells | about 24,000 placed | 115,098 routed, 7,680 of them hold buffers (run 11; 115,685 in run 10) (missed) | runs/ce_part/route.rst, run 11, `scripts/check_cells.py` |
