@@ -31,31 +31,26 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
-# The tree builder's root nets lose their double spacing for the global
-# route. With overflow left after its rounds, the router takes the rule off a
-# few nets at a time (GRT-0273) and starts its rounds again, which ran the
-# top's global route into a third set of rounds. Taken off at once, the
-# router starts once. The trunk and H-tree (rule htree_wide) keep their
-# double width and spacing, so that the router reserves their tracks in the
-# spine channel, and every rule taken off goes back as soon as global_route
-# returns (::restore_after_global_route below). Route d3 had every rule off
-# for good: its tree was laid at single width, and the mean core_clk arrival
-# at the port registers read 1,032 ps at SS.
+# Every net loses its non-default rule for the global route: the trunk and
+# H-tree their double width and spacing (htree_wide), the tree builder's root
+# nets their double spacing. With overflow left after its rounds, the router
+# takes the rule off a few nets (GRT-0273) and starts its rounds again. Run
+# g7 kept htree_wide and went into a fourth set of rounds, three or four
+# H-tree nets at a time, before it was stopped; with every rule off the
+# router starts once. The rules go back as soon as global_route returns
+# (::restore_after_global_route below), and the route stage puts htree_wide
+# back once more before detailed routing (restore_ndr.tcl). Route d3 had
+# every rule off for good: its tree was laid at single width, and the mean
+# core_clk arrival at the port registers read 1,032 ps at SS.
 set ::saved_ndr {}
-set kept_ndr 0
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule eq "NULL" } {
-    continue
+  if { $rule ne "NULL" } {
+    lappend ::saved_ndr $net $rule
+    $net setNonDefaultRule NULL
   }
-  if { [$rule getName] eq "htree_wide" } {
-    incr kept_ndr
-    continue
-  }
-  lappend ::saved_ndr $net $rule
-  $net setNonDefaultRule NULL
 }
-puts "fastroute: $kept_ndr nets keep htree_wide, [expr {[llength $::saved_ndr] / 2}] lose their rule for the global route"
+puts "fastroute: [expr {[llength $::saved_ndr] / 2}] nets lose their rule for the global route"
 
 # The router holds back part of the layer above a block's obstructions.
 # Over a partition that takes 57% of M7: a probe
