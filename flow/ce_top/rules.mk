@@ -228,8 +228,9 @@ top-groute: top-cts
 
 # Detailed route on eight threads, ending after at most TOP_DROUTE_ITERATIONS
 # rounds with what is left, so that a run that does not converge still gives
-# a database, its violations and a GDS to judge within a working day.
-TOP_DROUTE_ITERATIONS := 8
+# a database, its violations and a GDS to judge within a working day. Route
+# d3 fell from 9,627 to 8,060 violations over its last five rounds.
+TOP_DROUTE_ITERATIONS := 5
 top-route: top-groute
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --input $(TOP_STAMPS)/groute \
 	  --setting "$(TOP_DROUTE_ITERATIONS)" --input flow/ce_top/restore_ndr.tcl \
