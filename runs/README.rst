@@ -290,6 +290,24 @@ pictures.
      -
      - 8,060
      -
+   * - ce_top g7
+     - ce_top
+     - global route with the H-tree's rule kept, stopped in its fourth set of rounds
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ce_top g8
+     - ce_top
+     - global route, rules restored after it, M4 and M6 at 0.10
+     -
+     -
+     -
+     - 4,341
+     -
+     - die 924.9 x 462.2 um
 
 The records: ``ce_top/placement.rst`` for p1 and p2,
 ``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
@@ -298,5 +316,5 @@ and r6, ``ce_part/cts.rst`` for the partition's tree and route, ``ce_part/route.
 ``ce_top/top_rework.rst`` for p7 and c8, ``ce_part/route.rst`` for r10 and
 ``ce_top/top_route.rst`` for p8, c12 and c13, ``ce_part/route.rst`` for r11 and
 ``ce_top/groute_structure.rst`` for t1, p9, c14, g4, g5, d1 and d2, and
-``ce_top/groute_capacity.rst`` for r12, g6 and d3. Top hold is with ideal clocks before the
+``ce_top/groute_capacity.rst`` for r12, g6 and d3, ``ce_top/groute_g8.rst`` for g7 and g8. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.

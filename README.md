@@ -33,7 +33,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 |---|---|---|---|
 | Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
 | Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
-| Testbench runs | all pass | 11 of 11 at both levels | `make function` |
+| Testbench runs | all pass, under 40 s together | 11 of 11 at both levels, 48 s together at ce_top (over the bound) | `make function` |
 | Mutants caught, all modules | 26 of 30 | 25 of 30 at ce_top (missed; the five survivors are explained in tests/cases/README.rst), 26 of 30 at ce_part (one more proved equivalent) | `signoff --only mutants` in the CI run of this landing |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
@@ -53,7 +53,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | core_clk skew over all flops | 100 ps | 229.1 ps over every flop but the test clock controller's five core_clk registers, which are clocked 108 ps ahead of the partition pins on purpose; 468.3 ps with them (run c14; 261.1 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5% | 0.5% per rail | func 6.60% VDD, 7.21% VSS; shift 4.05%, 3.99%, on the placed partition (missed); top not run | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
-| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 11); its full sign-off run gave SIGNOFF FAIL: 22 groups pass, DRC, LVS, gate-level runs and mutants among them, slack (hold -11.4 ps), slew, IR (0.565% VDD), rtl and size open, clocks failed only on a stale pending row (now removed); top: global route ends with 27,301 units of overflow (run g6), detailed route d3 ended with 8,060 violations (M6 shorts with the partitions near the channel), GDS written; a partial sign-off run (slack, clocks) on it read setup -447.6 ps and hold -1,525.6 ps, with the H-tree routed at single width | runs/ce_part/signoff.rst, runs/ce_top/groute_capacity.rst, runs/signoff.csv |
+| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 11); its full sign-off run gave SIGNOFF FAIL: 22 groups pass, DRC, LVS, gate-level runs and mutants among them, slack (hold -11.4 ps), slew, IR (0.565% VDD), rtl and size open, clocks failed only on a stale pending row (now removed); top: global route ends with 4,341 units of overflow (run g8; 27,301 in g6), detailed route d3 on g6 ended with 8,060 violations (M6 shorts with the partitions near the channel), GDS written; a partial sign-off run (slack, clocks) on it read setup -447.6 ps and hold -1,525.6 ps, with the H-tree routed at single width | runs/ce_part/signoff.rst, runs/ce_top/groute_capacity.rst, runs/signoff.csv |
 
 Figures of the top's runs rest on partition views written from the
 partition's database after its clock tree, with placement parasitics and the
