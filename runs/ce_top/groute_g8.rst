@@ -88,3 +88,24 @@ the channel itself. The channel carries on average what it has, so what is
 left is the peak in the middle columns, where the H-tree's splits, the
 column stages and the scan hops between columns meet. It was not removed
 before detailed routing.
+
+Clock tree c15
+--------------
+
+The tree under g8 was built again on the new partition's views (``make
+top-cts``, then ``make top-clocks``, runs/ce_top/clocks_c15.txt). With clock
+wires estimated on M6 and M7 at SS::
+
+    partition pins slow late: 367.9 to 368.8 ps, skew 0.9 ps
+    partition flops slow late: 641.9 to 714.8 ps (pin plus 346 - 72 to 346 ps)
+    all flops slow: insertion at most 746.7 ps, skew 245.8 ps, early to late 325.4 ps
+    timing slow: setup WNS -43.3 ps, TNS -721.3 ps, hold WNS -6.1 ps
+
+A dump of every top register's arrival from the same estimate (a scratch
+script, not kept) splits the top's figure in two. The 65 lockup latches of
+the scan chains arrive from 501.0 to 604.1 ps, and the 4,921 flops from 598.5
+to 746.7 ps. The latest flops are 324 pilot spine registers of column 2, each
+behind a balance buffer of its own at 746.5 ps, and the earliest are the
+estimate collector's merge stages in the south strip at 598.5 to 604.8 ps.
+Against the 595 ps limit and 100 ps of skew, both the partition pins (368 ps
+plus the partition's 346 ps) and the top's spread are too late.
