@@ -109,3 +109,33 @@ behind a balance buffer of its own at 746.5 ps, and the earliest are the
 estimate collector's merge stages in the south strip at 598.5 to 604.8 ps.
 Against the 595 ps limit and 100 ps of skew, both the partition pins (368 ps
 plus the partition's 346 ps) and the top's spread are too late.
+
+Nets over the partitions
+------------------------
+
+Three of the nets named above, read from g8's database (the spine channel
+lies between y = 254.9 and 266.8 um, the first column channel between
+x = 228.5 and 240.2 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Load
+   * - ``scan_chain_7_31_repeater1_y``
+     - repeater at (238.5, 164.3), column channel, south row
+     - pilot stage flop ``g_column[1].u_stage.entry_q[247]`` at (330.0, 256.9)
+   * - ``scan_chain_9_u_part4_in_repeater1_y``
+     - repeater at (347.7, 264.7), spine channel
+     - repeater at (235.2, 298.8), column channel, north row
+   * - ``htree_net41``
+     - H-tree buffer at (463.3, 266.6)
+     - H-tree buffer and balance buffer at (234.4, 261.2)
+
+Each needs a horizontal leg along the spine channel of 90 to 230 um, and
+where the channel was full the router laid the leg over a partition instead.
+The scan hops between the pilot spine's flops in the channel and the
+repeaters in the column channels add such legs to the channel's middle
+columns; an order of the chains that keeps those hops short in x was not
+tried.
