@@ -117,3 +117,36 @@ power from the partition run, column ``k`` holding partitions ``k`` and
 post-tree or routed database either, and the sign-off command's own ir check
 was not run. Signal parasitics are placement estimates at every stage, global
 route included.
+
+Run on partition run 13 and top tree c15
+----------------------------------------
+
+``python3 scripts/ir_scenarios.py all`` on run 13's partition after global
+route (``build/ce_part/groute.odb``) and the top after tree c15
+(``build/ce_top/cts.odb``)::
+
+    ce_part  func      VDD      169.0    39.88   6.331      0.5
+    ce_part  func      VSS      169.0    42.16   6.693      0.5
+    ce_part  shift     VDD      107.7    23.99   3.809      0.5
+    ce_part  shift     VSS      107.7    24.98   3.966      0.5
+
+The worst functional node is a cell of ``g_lane[0].u_lane`` at (64.9, 32.7)
+um, next to the SRAMs, as on the placed partition.
+
+The top part of the script ran for the first time and stopped in every
+scenario. Two faults of the script came out and were fixed:
+``set_power_activity`` divides by the shortest clock period, which a
+generated clock only has once timing is updated, so func read infinite
+switching power and shift stopped on a division of zero by zero (the session
+now updates timing first); and ``tomllib`` needs the configuration opened in
+binary mode. The third stop is a real fault of the floorplan::
+
+    RuntimeError: VDD: 688 of 688 source points off the M9 straps, first [(10.894, 25.12), (10.894, 29.12), (10.894, 33.12)]
+
+``flow/ce_top/floorplan.py`` writes the bump source points and the M9 strap
+offset that pdngen receives (``grid_m9_offset 2.7635``, counted from the
+core's corner at 1.08 um), expecting the first VDD strap from 3.84 to 5.44 um.
+pdngen laid it from 6.169 to 7.769 um, with the next at 12.419 um, so every
+source point sits 2.33 um off its strap. The sign-off command's IR group
+reads the same points. The cause in pdngen's offset rule was not found, and
+the top's IR has no figure yet.

@@ -495,6 +495,11 @@ def session_top(tcl, block, scenario, out, options):
     tcl("set_propagated_clock [all_clocks]")
     tcl("estimate_parasitics -placement")
 
+    # set_power_activity divides by the shortest clock period, and a generated clock has none
+    # until timing is updated: before that, func read infinite switching power and shift stopped
+    # on a division of zero by zero.
+    tcl("sta::worst_slack_cmd max")
+
     # The trace covers one partition only. In func the top's registers take the partition's mean
     # register activity of the busiest window, and in shift every scan flop toggles every other
     # cycle in every window, which overstates the top's share of windows 1 to 3.
@@ -548,7 +553,7 @@ def source_files(block, out):
     """psm source files from the sign-off configuration, a small square on each point. psm moves a
     point that misses its net's top metal to the nearest node without a word, so every point must lie
     on one of that net's M9 straps."""
-    sources = tomllib.load(open(root_path("signoff", "ce_top.toml")))["power"]["sources"]
+    sources = tomllib.load(open(root_path("signoff", "ce_top.toml"), "rb"))["power"]["sources"]
     dbu = block.getDbUnitsPerMicron()
     files = {}
     for net in RAILS:

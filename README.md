@@ -52,7 +52,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | core_clk insertion to any flop, SS | 595 ps | 728.1 ps after the top's tree, clock wires estimated on M6 and M7 (run c14; 758.5 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
 | core_clk skew over all flops | 100 ps | 229.1 ps over every flop but the test clock controller's five core_clk registers, which are clocked 108 ps ahead of the partition pins on purpose; 468.3 ps with them (run c14; 261.1 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
-| IR drop, partition share 0.5% | 0.5% per rail | func 6.60% VDD, 7.21% VSS; shift 4.05%, 3.99%, on the placed partition (missed); top not run | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
+| IR drop, partition share 0.5% | 0.5% per rail | func 6.33% VDD, 6.69% VSS; shift 3.81%, 3.97%, on run 13's partition after global route (missed); top stopped: its bump source points lie off the M9 straps | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
 | Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 11); its full sign-off run gave SIGNOFF FAIL: 22 groups pass, DRC, LVS, gate-level runs and mutants among them, slack (hold -11.4 ps), slew, IR (0.565% VDD), rtl and size open, clocks failed only on a stale pending row (now removed); top: global route ends with 4,341 units of overflow (run g8; 27,301 in g6), detailed route d3 on g6 ended with 8,060 violations (M6 shorts with the partitions near the channel), GDS written; a partial sign-off run (slack, clocks) on it read setup -447.6 ps and hold -1,525.6 ps, with the H-tree routed at single width | runs/ce_part/signoff.rst, runs/ce_top/groute_capacity.rst, runs/signoff.csv |
 
 Figures of the top's runs rest on partition views written from the
