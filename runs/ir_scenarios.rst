@@ -148,5 +148,13 @@ offset that pdngen receives (``grid_m9_offset 2.7635``, counted from the
 core's corner at 1.08 um), expecting the first VDD strap from 3.84 to 5.44 um.
 pdngen laid it from 6.169 to 7.769 um, with the next at 12.419 um, so every
 source point sits 2.33 um off its strap. The sign-off command's IR group
-reads the same points. The cause in pdngen's offset rule was not found, and
-the top's IR has no figure yet.
+reads the same points. The straps of both nets on M8 and M9 show pdngen's
+rule: the offset runs from the core's corner to the centre of the first
+strap, and the first strap is VSS (VSS centres at 1.08 + 2.7635 + k x 6.25
+um, VDD 3.125 um further). floorplan.py now writes the offset on that rule
+(0.4385 um on M9 and 0.3525 um on M8 for this die), and its ``--check``
+holds every source point of ``signoff/ce_top.toml`` to its own net's M9
+straps. On tree c15's floorplan that check failed on both nets (0 of 688 and
+0 of 680 points on their straps); on the floorplan rebuilt with the new
+offset it passed (688 of 688, 680 of 680). The top's IR has not been run on
+a database with the new grid, which needs the top placed and treed again.

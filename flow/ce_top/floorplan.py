@@ -3,7 +3,7 @@
 
 Run as: openroad -python -exit floorplan.py 1_synth.odb OUT_DIR
 Check:  python3 floorplan.py --compare OUT_DIR/power_sources.toml signoff/ce_top.toml
-        openroad -python -exit floorplan.py --check floorplan.odb
+        openroad -python -exit floorplan.py --check floorplan.odb [signoff/ce_top.toml]
 """
 
 import fnmatch
@@ -292,15 +292,16 @@ def main():
 
     # M9 (vertical) and M8 (horizontal) straps: under every bump column or row
     # lie straps of both nets, VDD a quarter pitch below the bump centre.
-    # pdngen counts strap offsets from the core's corner.
+    # pdngen counts a strap offset from the core's corner to the centre of the
+    # first strap, and the first strap is VSS.
     m9_vdd = (bx0 - M9_PITCH / 4) % M9_PITCH
     m8_vdd = (by0 - M8_PITCH / 4) % M8_PITCH
     with open(os.path.join(out, "grid.tcl"), "w") as f:
         f.write("# written by flow/ce_top/floorplan.py\n")
         f.write(f"set grid_m9_pitch {M9_PITCH}\nset grid_m9_width {M9_WIDTH}\n")
-        f.write(f"set grid_m9_offset {(m9_vdd - M9_WIDTH / 2 - CORE_INSET) % M9_PITCH:.4f}\n")
+        f.write(f"set grid_m9_offset {(m9_vdd + M9_PITCH / 2 - CORE_INSET) % M9_PITCH:.4f}\n")
         f.write(f"set grid_m8_pitch {M8_PITCH}\nset grid_m8_width {M8_WIDTH}\n")
-        f.write(f"set grid_m8_offset {(m8_vdd - M8_WIDTH / 2 - CORE_INSET) % M8_PITCH:.4f}\n")
+        f.write(f"set grid_m8_offset {(m8_vdd + M8_PITCH / 2 - CORE_INSET) % M8_PITCH:.4f}\n")
 
     # sign-off sources: points on the M9 straps of the bump's net that lie
     # wholly under its pad
@@ -349,7 +350,7 @@ def main():
     print("\n".join(log))
 
 
-def check(path):
+def check(path, configuration="signoff/ce_top.toml"):
     """Hold a floorplanned or placed top to the plan. Every line says PASS or FAIL."""
     import odb
 
@@ -439,6 +440,20 @@ def check(path):
     report("grid", not high and all({"M7", "M8", "M9"} <= set(v) for v in grid.values()) and len(grid) == 2,
            "; ".join(f"{k} on {' '.join(v)}" for k, v in sorted(grid.items())))
 
+    # sign-off's source points on their own net's M9 straps
+    import tomllib
+    with open(configuration, "rb") as f:
+        sources = tomllib.load(f)["power"]["sources"]
+    for net in ("VDD", "VSS"):
+        straps = [(w.xMin(), w.yMin(), w.xMax(), w.yMax()) for sw in block.findNet(net).getSWires()
+                  for w in sw.getWires() if not w.isVia() and w.getTechLayer().getName() == "M9"]
+        off = [(x, y) for layer, x, y in sources.get(net, [])
+               if layer != "M9" or not any(x0 <= round(x * dbu) <= x1 and y0 <= round(y * dbu) <= y1
+                                           for x0, y0, x1, y1 in straps)]
+        report(f"sources {net}", bool(sources.get(net)) and not off,
+               f"{len(sources.get(net, [])) - len(off)} of {len(sources.get(net, []))} points of {configuration} "
+               f"on {net}'s M9 straps" + (f"; off: {off[:3]}" if off else ""))
+
     print(f"check_floorplan ce_top: {'FAIL' if failures else 'PASS'}"
           + (f" ({', '.join(failures)})" if failures else ""))
     return 1 if failures else 0
@@ -453,5 +468,5 @@ if __name__ == "__main__":
     if sys.argv[1] == "--compare":
         sys.exit(compare(sys.argv[2], sys.argv[3]))
     if sys.argv[1] == "--check":
-        sys.exit(check(sys.argv[2]))
+        sys.exit(check(*sys.argv[2:4]))
     main()
