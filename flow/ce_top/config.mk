@@ -1,4 +1,5 @@
 # ORFS configuration of the top, ce_top
+TOP_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export DESIGN_NAME     = ce_top
 export DESIGN_NICKNAME = ce_top
 export PLATFORM        = asap7
@@ -66,21 +67,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/ce_top/post_cts.tcl
 export CE_TOP_SDC             = $(SDC_FILE)
 
-# trunk and H-tree
-# SLVT BUFx16f repeaters at most 360 um apart, on a wire twice as wide with
-# twice the spacing. Five times the width and three times the spacing stopped
-# global routing (GRT-0228, an edge usage of 65,472 where the trunk meets the
-# spine), which drops such nets' rule only when it gets that far. The shift
-# phases keep repeaters every 120 um.
-export CE_TOP_HTREE_BUFFER      = BUFx16f_ASAP7_75t_SL
-export CE_TOP_HTREE_PITCH_UM    = 360
-export CE_TOP_HTREE_REPEAT_UM   = 120
-export CE_TOP_HTREE_NDR_WIDTH   = *2
-export CE_TOP_HTREE_NDR_SPACING = *2
-
-# delay buffers that even out the top's taps (about 22 ps each at SS)
-export CLOCK_BALANCE_BUFFER     = BUFx4_ASAP7_75t_SL
-export CLOCK_BALANCE_STEP       = 22
+# trunk, H-tree and balance settings, read by the tree stage alone
+include $(TOP_FLOW_DIR)clock.mk
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the flow's own drop
