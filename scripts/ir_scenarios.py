@@ -422,7 +422,7 @@ def worst_pins(voltage_file, net, count=3):
             rows.append((drop, fields[0], float(fields[3]), float(fields[4])))
     rows.sort(reverse=True)
     worst = [{"drop_mv": round(d * 1000, 4), "instance": i, "x": x, "y": y} for d, i, x, y in rows[:count]]
-    blocks = [d for d, i, _, _ in rows if i.startswith("u_part")]
+    blocks = [d for d, i, _, _ in rows if PARTITION.match(i)]
     return worst, (round(max(blocks) * 1000, 4) if blocks else None)
 
 

@@ -31,6 +31,11 @@ add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions: their M6 supply pins to the M7 straps
+# The halo keeps the core grid's straps off the partitions. At the rows' own
+# keep-out of 1.08 um it also cut the M5 straps short of the outermost rails
+# of every channel, whose cells then drew their VSS along 100 um or more of M1
+# (295 mV at the spine channel's top row in shift). A halo of 0.54 um lets
+# the straps reach those rails.
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {ce_part} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.34 0.08}
