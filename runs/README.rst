@@ -308,6 +308,33 @@ pictures.
      - 4,341
      -
      - die 924.9 x 462.2 um
+   * - ce_top g9
+     - ce_top
+     - global route on c15's settings, rebuilt on a new machine
+     -
+     -
+     -
+     - 4,341
+     -
+     - die 924.9 x 462.2 um
+   * - ce_top c16
+     - ce_top
+     - clock tree, H-tree at four times the width, partition halo 0.54 um
+     - -19.7
+     - -41.3
+     - -2.1
+     -
+     -
+     - die 924.9 x 462.2 um
+   * - ce_top g10
+     - ce_top
+     - global route on c16
+     -
+     -
+     -
+     - 5,553
+     -
+     - die 924.9 x 462.2 um
 
 The records: ``ce_top/placement.rst`` for p1 and p2,
 ``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
@@ -316,5 +343,5 @@ and r6, ``ce_part/cts.rst`` for the partition's tree and route, ``ce_part/route.
 ``ce_top/top_rework.rst`` for p7 and c8, ``ce_part/route.rst`` for r10 and
 ``ce_top/top_route.rst`` for p8, c12 and c13, ``ce_part/route.rst`` for r11 and
 ``ce_top/groute_structure.rst`` for t1, p9, c14, g4, g5, d1 and d2, and
-``ce_top/groute_capacity.rst`` for r12, g6 and d3, ``ce_top/groute_g8.rst`` for g7 and g8. Top hold is with ideal clocks before the
+``ce_top/groute_capacity.rst`` for r12, g6 and d3, ``ce_top/groute_g8.rst`` for g7 and g8, ``ce_top/tree_grid_c16.rst`` for g9, c16 and g10. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.
