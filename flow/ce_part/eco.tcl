@@ -233,6 +233,18 @@ foreach inst [slew_drivers $slew_margin] {
 }
 flush $report
 
+# setup on the few paths that miss
+# Sizes and Vt swaps only, so that every net keeps its extracted wire.
+repair_timing -setup -setup_margin 5 -sequence sizeup,swap,vt_swap -max_iterations 200 \
+  -skip_last_gasp -verbose
+report_figures setup
+
+# hold at the other endpoints
+# The routed run 13 missed hold at FF by 0.6 ps on an SRAM data input, which
+# the flow's repair before routing had left at +8.7 ps.
+repair_timing -hold -hold_margin 4 -max_buffer_percent 1 -verbose
+report_figures hold
+
 # edits
 set new_cells {}
 set resized_cells {}
@@ -264,7 +276,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-puts $report "cells   added [llength $new_cells] ($hold_count for hold, $split_count for slew), resized [llength $resized_cells]"
+puts $report "cells   added [llength $new_cells] ($hold_count on scan-in hops, $split_count for slew,\
+  [expr { [llength $new_cells] - $hold_count - $split_count }] by hold repair), resized [llength $resized_cells]"
 foreach inst $changed_cells {
   set name [$inst getName]
   set was [expr { [info exists routed_master($name)] ? "$routed_master($name) -> " : "" }]

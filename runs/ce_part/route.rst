@@ -242,3 +242,34 @@ cells with 7,680 hold buffers and 23.1% SLVT. The views for the top were
 written from this database (``make part-views
 PART_VIEWS=build/ce_part/views_final``, one corner a session); no ECO has
 been run on it.
+
+Run 13, routed
+--------------
+
+Run 13 is the synthesis that keeps the RTL's register names (word by word
+arrays, ``-nofsm``). It was rebuilt from committed files on a new machine,
+and its tree and global route repeated the earlier figures exactly. Detailed
+route took 2 h 29 min on eight threads (peak 37.0 GB) and ended with no
+violation after six rounds (39,036, 5,545, 3,967, 150, 11, 0, the same
+counts as the run that was stopped in the last build).
+
+.. list-table:: Flow's own timing, extracted SPEF (``make part-route``)
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS, SS
+     - Hold WNS, FF
+   * - func, capture, mbist
+     - -13.0 ps (TNS -23.2 ps)
+     - -0.6 ps
+   * - shift
+     - +3,656.0 ps
+     - -1.1 ps (TNS -2.3 ps)
+
+The setup misses are four endpoints of ``u_inverter/lane_op`` (from
+``pending_entry[0][0]``), and the hold miss is ``u_sequencer/pilot_wdata_n[20]``
+into ``u_pilot_ram0`` (-0.6 ps). The scan-in hops that missed hold in run 11
+now pass. The clock reaches the flops at 356.6 ps latest and 257.7 ps
+earliest at SS (55.2 ps of skew around the mean), 245.3 ps latest at FF.
+``scripts/check_cells.py`` counts 116,096 cells, 8,065 of them hold buffers,
+and 22.1% SLVT. The layout is runs/ce_part/routed_run13.png.

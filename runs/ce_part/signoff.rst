@@ -107,3 +107,50 @@ It took 96 minutes (5,763 s to the last group) and ended with::
 
 No ECO has been run on this database; the hold misses on the scan inputs and
 the slew misses are its next step.
+
+Run 13, routed
+--------------
+
+The routed run 13 (the synthesis that keeps the RTL's register names) went
+through the whole sign-off run on a new machine::
+
+    signoff run signoff/ce_part.toml -j 8 --record --out build/signoff/ce_part
+
+It took 50 minutes (2,980 s to the last group) and ended with::
+
+    SIGNOFF FAIL ce_part (not signed off): 22 passed; failed: clocks; open: size, rtl, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Run 13, full sign-off run
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+     - Figure
+   * - lock, placement, structure, design, equiv, grid, crossings, bench, coverage, lvs, parasitics, corners, macros, exceptions, constrained, sdc, power, routing, drc, gatesim, mutants, goals
+     - pass
+     - DRC and LVS clean, gate-level runs 22 of 22
+   * - clocks
+     - fail
+     - clock-pin slew 71.5 ps at TT against 60 ps on 19 of 15,455 pins, at ``g_lane[0].u_lane`` flops; no pending row covered it
+   * - slack
+     - open
+     - setup -13.0 ps at SS on 4 endpoints (``u_inverter/pending_entry[0][0]`` to ``lane_op[166]``); hold -0.6 ps at FF on 1 endpoint (``u_sequencer/pilot_wdata_n[20]`` to ``u_pilot_ram0``), every mode; the scan-in hops pass
+   * - electrical
+     - open
+     - 33 pins at SS, 25 at TT and 62 at FF over the 320 ps slew limit, up to 366 ps, at ``u_est_out`` and ``u_inverter``
+   * - ir
+     - open
+     - VSS 0.759% (4.78 mV) and VDD 0.691% (4.35 mV), both at clock balance buffers near (127, 45) um, against 0.5%
+   * - rtl
+     - open
+     - 1,511 of 15,844 registers' next states differ (2,620 on run 11), the first at ``g_lane[0].u_lane.a_im_q[15]`` and ``b_im_q[15]`` to ``[19]``; 259 RTL registers have no partner in the netlist (``u_filter`` engines' ``beat_pilot`` and ``arrive`` among them)
+   * - size
+     - open
+     - 95,711 cells, buffers and ties aside, against 72,000
+   * - record
+     - written
+     - 13 figures in ``runs/signoff.csv`` (setup -0.013039 ns, hold -0.000629 ns, 48.439 mW, 690,712 um of wire)
+
+The lanes' registers that differ lie next to bits that hold the same value
+(the sign bits of ``b_im_q``), which suggests that synthesis merged equal
+flops and kept one name. This was not checked.

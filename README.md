@@ -9,22 +9,18 @@ pilot input and estimate output, a TAP, memory BIST and staggered scan shift.
 It is written in SystemVerilog and implemented in the ASAP7 kit with
 OpenROAD-flow-scripts at 983.04 MHz.
 
-![Partition routed, run 11: cell density with the SRAMs in blue along the south edge](runs/ce_part/routed_run11.png)
+![Partition routed, run 13: cell density with the SRAMs in blue along the south edge](runs/ce_part/routed_run13.png)
 
 The design is **not signed off**. The whole RTL at full size passes the
 testbench at both levels. The partition is routed to GDS with no routing
-violation (run 11), meets setup at SS on its extracted parasitics (+9.7 ps)
-and misses hold at FF by 15.8 ps on the scan inputs' first hops. The top is
-placed on the partition's tree views with setup met in every mode (run p9),
-has its scan chains and clock tree (run c14: -43.6 ps setup, -17.6 ps hold
-at SS, insertion 728.1 ps). The global router held back 57% of M7 over a
-partition until the top's route made the partition a plain cell for it; the
-route then ends with 27,301 units of overflow where the spine channel spills
-over (run g6, against 107,598 in g4; runs/ce_top/groute_capacity.rst). Its
-detailed route d3 ended with 8,060 violations after eight rounds, mostly M6
-shorts with the partitions where top wires cross them near the channel. The
-top's database and GDS exist, but no flat timing, IR run or full sign-off
-run has been made on them yet.
+violation (run 13), and its full sign-off run passes DRC, LVS and the
+gate-level runs but misses setup by 13.0 ps on four endpoints and hold by
+0.6 ps on one, slew on 33 pins, clock-pin slew on 19, its IR share and the
+RTL comparison on 1,511 registers. The top is placed on the partition's tree
+views, has its scan chains and clock tree (run c16: 649.5 ps insertion,
+227.9 ps skew, estimates) and its global route (run g10, 5,553 units of
+overflow where the spine channel spills over). The top has no detailed route
+on its present grid, no flat timing and no sign-off run.
 The specification is in `doc/` (start with `doc/specification.rst`).
 
 ## Targets and measured results
@@ -33,27 +29,27 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 |---|---|---|---|
 | Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
 | Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
-| Testbench runs | all pass, under 40 s together | 11 of 11 at both levels, 48 s together at ce_top (over the bound) | `make function` |
+| Testbench runs | all pass, under 40 s together | 11 of 11 at both levels; the CI run of this landing gave no note of runs over 40 s at ce_top, and the partition's sign-off run of run 13, on a loaded machine, read 41 s (over the bound) | `make function`, `signoff run` |
 | Mutants caught, all modules | 26 of 30 | 25 of 30 at ce_top (missed; the five survivors are explained in tests/cases/README.rst), 26 of 30 at ce_part (one more proved equivalent) | `signoff --only mutants` in the CI run of this landing |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
-| Partition cells | about 24,000 placed | 115,098 routed, 7,680 of them hold buffers (run 11; 115,685 in run 10) (missed) | runs/ce_part/route.rst, run 11, `scripts/check_cells.py` |
+| Partition cells | about 24,000 placed | 116,096 routed, 8,065 of them hold buffers (run 13; 115,098 in run 11) (missed) | runs/ce_part/route.rst, run 13, `scripts/check_cells.py` |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
 | Partition setup WNS after the clock tree, SS | -51 ps or better | +4.9 ps after the tree, +13.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 11 |
 | Partition hold after the clock tree, FF | 0 ps or better | +5.8 ps after the tree, +8.6 ps after global route | runs/ce_part/route.rst, run 11 |
-| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | setup +9.7 ps; hold -15.8 ps on scan_in hops into the chains' first flops (TNS -42.9 ps), shift hold -3.4 ps (missed, no ECO run); 0 routing violations | runs/ce_part/route.rst, run 11 |
+| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | sign-off: setup -13.0 ps on 4 endpoints, hold -0.6 ps on 1 endpoint (an SRAM data input) in every mode (missed); 0 routing violations; the ECO (`make part-eco`) read +5.6 ps and +4.1 ps after its edits, its route not finished at this landing | runs/ce_part/signoff.rst, run 13 |
 | Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
-| Partition clock, pin to flop, SS | 250 ps (budget) | 343.2 ps latest and 52.2 ps skew routed (run 11; 360.3 and 65.6 ps in run 10) (missed) | runs/ce_part/route.rst, run 11 |
-| SLVT share | 32% | 23.1% of the partition's cells routed (run 11) | `scripts/check_cells.py` |
+| Partition clock, pin to flop, SS | 250 ps (budget) | 356.6 ps latest and 55.2 ps skew routed (run 13; 343.2 and 52.2 ps in run 11) (missed) | runs/ce_part/route.rst, run 13 |
+| SLVT share | 32% | 22.1% of the partition's cells routed (run 13) | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
 | Scan shift simulation | every chain loaded, captured, unloaded | partition: 15,478 flops, no mismatch on the tree's database; top: 16 chains of 128,846 flops, one pattern, no mismatch, on the post-tree netlists of run c13 (Verilator, 63 minutes); routed netlists not simulated | `scripts/scan_sim.py`, tests/scan/README.rst |
 | Top setup WNS at placement, SS | -51 ps or better | +0.4 ps in func, capture and mbist, +515.7 ps in shift, on the partition's tree views with ideal clocks at the tree's latency | `make top-modes`, run p9 (runs/ce_top/groute_structure.rst) |
-| core_clk insertion to any flop, SS | 595 ps | 728.1 ps after the top's tree, clock wires estimated on M6 and M7 (run c14; 758.5 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
-| core_clk skew over all flops | 100 ps | 229.1 ps over every flop but the test clock controller's five core_clk registers, which are clocked 108 ps ahead of the partition pins on purpose; 468.3 ps with them (run c14; 261.1 ps in c13) (missed) | `make top-clocks`, runs/ce_top/groute_structure.rst |
+| core_clk insertion to any flop, SS | 595 ps | 649.5 ps after the top's tree, clock wires estimated on M6 and M7, with the H-tree at four times the width (run c16; 746.7 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
+| core_clk skew over all flops | 100 ps | 227.9 ps over every flop but the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (run c16; 245.8 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
-| IR drop, partition share 0.5% | 0.5% per rail | func 6.33% VDD, 6.69% VSS; shift 3.81%, 3.97%, on run 13's partition after global route (missed); top stopped: its bump source points lie off the M9 straps | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
-| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 11); its full sign-off run gave SIGNOFF FAIL: 22 groups pass, DRC, LVS, gate-level runs and mutants among them, slack (hold -11.4 ps), slew, IR (0.565% VDD), rtl and size open, clocks failed only on a stale pending row (now removed); top: global route ends with 4,341 units of overflow (run g8; 27,301 in g6), detailed route d3 on g6 ended with 8,060 violations (M6 shorts with the partitions near the channel), GDS written; a partial sign-off run (slack, clocks) on it read setup -447.6 ps and hold -1,525.6 ps, with the H-tree routed at single width | runs/ce_part/signoff.rst, runs/ce_top/groute_capacity.rst, runs/signoff.csv |
+| IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail | partition: func 6.33% VDD, 6.69% VSS; shift 3.81%, 3.97%, on run 13's partition after global route; top (tree c16): func 9.13% VDD, 7.24% VSS at the partitions' pin terminals, 2.91% and 2.97% at the top's own cells; shift up to 5.82% VDD and 4.37% VSS (missed) | runs/ir_scenarios.rst, runs/ce_top/tree_grid_c16.rst, `scripts/ir_scenarios.py` |
+| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (run 13); its full sign-off run gave SIGNOFF FAIL: 22 groups pass, DRC, LVS, gate-level runs and mutants among them; clocks fail (clock-pin slew 71.5 ps at TT on 19 pins), slack, slew (33 pins at SS), IR (0.759% VSS), rtl (1,511 registers) and size open; top: global route ends with 5,553 units of overflow (run g10; 4,341 in g8), no detailed route on the new grid, no top sign-off run | runs/ce_part/signoff.rst, runs/ce_top/tree_grid_c16.rst, runs/signoff.csv |
 
 Figures of the top's runs rest on partition views written from the
 partition's database after its clock tree, with placement parasitics and the
