@@ -273,3 +273,13 @@ now pass. The clock reaches the flops at 356.6 ps latest and 257.7 ps
 earliest at SS (55.2 ps of skew around the mean), 245.3 ps latest at FF.
 ``scripts/check_cells.py`` counts 116,096 cells, 8,065 of them hold buffers,
 and 22.1% SLVT. The layout is runs/ce_part/routed_run13.png.
+
+``make part-eco`` on this database (``flow/ce_part/eco.tcl``, now with a
+setup pass of sizes and Vt swaps only and a hold repair) sized 10 cells and
+added 21 (8 slew splits, 13 hold buffers at ``u_pilot_ram0``'s collar and
+the sequencer). Its own timing on the routed SPEF then read setup +5.6 ps at
+SS, hold +4.1 ps at FF and 4 slew misses at SS (``build/ce_part/eco/eco.rpt``).
+Its detailed route of the 34 nets whose wires it removed ran as a full pass
+over the block (1,484 violations at 60% after 16 minutes, 38 GB) and was
+stopped to leave the machine to the sign-off run and CI, so there is no ECO
+database.
