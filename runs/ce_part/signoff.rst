@@ -151,6 +151,10 @@ It took 50 minutes (2,980 s to the last group) and ended with::
      - written
      - 13 figures in ``runs/signoff.csv`` (setup -0.013039 ns, hold -0.000629 ns, 48.439 mW, 690,712 um of wire)
 
-The lanes' registers that differ lie next to bits that hold the same value
-(the sign bits of ``b_im_q``), which suggests that synthesis merged equal
-flops and kept one name. This was not checked.
+The lanes' registers that differ are all in the netlist under their own
+names (``b_im_q[0]`` to ``[19]`` of every lane), and the run says that every
+difference comes through the 259 registers without a partner. Those read so
+far are flops that Yosys named after a wire assigned from the register: the
+filter engines' ``arrive`` is ``pipe[RAM_LATENCY-1]``, and its flops are
+``arrive[15]`` and so on, so ``pipe``'s last stage has no partner. The other
+unpartnered names were not read.
