@@ -445,3 +445,7 @@ driven low. In scan mode ``fabric_clk`` must run at 400 MHz locked to
 ``test_clk``, the shift clocks are aligned to a sampled rising edge of
 ``test_clk``, and ``scan_out`` is retimed in the top on shift_clk0, so that the
 tester can time ``scan_in`` and ``scan_out`` from ``test_clk`` with the 4 ns budget.
+The registers hold no defined state between the rise of ``scan_mode`` and the
+first chain load. The column selectors switch over as ``scan_mode`` rises, with
+no handshake, so a column whose shift-clock gate latch powered up open can take
+one clock edge then.

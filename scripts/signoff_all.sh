@@ -31,10 +31,15 @@ step top-flow make top-gds top-clocks
 step flat-timing make flat-timing
 
 # own checks
+part_final=build/ce_part/results/asap7/ce_part/base/6_final.odb
 step part-floorplan python3 scripts/check_floorplan.py ce_part
-step part-cells python3 scripts/check_cells.py ce_part --odb build/ce_part/results/asap7/ce_part/base/6_final.odb
+step part-cells python3 scripts/check_cells.py ce_part --odb "$part_final"
 step top-cells python3 scripts/check_cells.py ce_top --odb build/ce_top/final.odb
 step reset-sim python3 scripts/reset_sim.py
+step part-scan-sim python3 scripts/scan_sim.py ce_part --netlist "$part_final" --simulator verilator
+step top-scan-sim python3 scripts/scan_sim.py ce_top --netlist build/ce_top/final.odb --part "$part_final" \
+  --simulator verilator
+step ir python3 scripts/ir_scenarios.py all --part-odb "$part_final" --top-odb build/ce_top/final.odb
 
 # sign-off
 step part-signoff signoff run signoff/ce_part.toml -j "$cores" --out build/signoff/ce_part

@@ -68,9 +68,9 @@ top-synth-early: top-synth
 # The partition's own spread enters only the balance and the report. Views
 # from the partition's tree need neither: the top's tree is then balanced to
 # the insertion that the partition's clock report gives for its latest flop at
-# the slow corner and the spread of its flops (run 9: 345.7 and 72.2 ps).
-TOP_PART_LATENCY := 346
-TOP_PART_SPREAD := 72
+# the slow corner and the spread of its flops (routed run 13: 356.6 and 98.9 ps).
+TOP_PART_LATENCY := 357
+TOP_PART_SPREAD := 99
 top-views:
 	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views \
 	  --input $(CE_PART_VIEWS) --input flow/ce_top/part_clock_view.py \

@@ -158,3 +158,17 @@ far are flops that Yosys named after a wire assigned from the register: the
 filter engines' ``arrive`` is ``pipe[RAM_LATENCY-1]``, and its flops are
 ``arrive[15]`` and so on, so ``pipe``'s last stage has no partner. The other
 unpartnered names were not read.
+
+Scan simulation of the routed netlist
+-------------------------------------
+
+The routed run 13 database went through ``scripts/scan_sim.py`` with the
+Verilator path (two-state, SRAM outputs held at 0), three patterns::
+
+    python3 scripts/scan_sim.py ce_part --netlist build/ce_part/results/asap7/ce_part/base/6_final.odb \
+      --simulator verilator --build-jobs 2 --jobs 1
+    scan_sim ce_part: compile and setup 385 s, reference run 0 s, scan run 3 s, total 388 s
+    SCAN PASS ce_part: 3 patterns through 8 chains of 15455 flops, 46365 unloaded bits equal to the reference capture, 0 unknown behind SRAMs left out
+
+Every chain of the routed partition loaded, captured and unloaded without a
+mismatch. The four-state Icarus path was not run on the routed netlist.
