@@ -4,16 +4,22 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export LAYER_PARASITICS_FILE = $(PART_FLOW)/parasitics.tcl
 
 # clock tree
-# A BUFx12 tree in SLVT, with wires estimated on M5 where the router puts them.
+# A BUFx12f tree in SLVT, with wires estimated on M5 where the router puts them.
 export MIN_CLK_ROUTING_LAYER = M5
 # The builder's own balance of gated against free branches put 160 ps of
 # delay buffers ahead of the free registers, 70 ps more than they needed, so
 # it is turned off and clock_balance.tcl evens the branches out afterwards.
+# Its sinks are the gates and group buffers of pre_cts.tcl, about 2.2 fF each.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 20 -buf_list BUFx12_ASAP7_75t_SL
-# gates with more flops than this are cloned by location (pre_cts.tcl)
-export CLOCK_GATE_SPLIT = 64
-export CLOCK_GATE_LEAF_CELL = ICGx3_ASAP7_75t_SL
+  -sink_clustering_size 12 -sink_clustering_max_diameter 30 -buf_list BUFx12f_ASAP7_75t_SL
+# Gates with more flops than this, or with flops further apart (um), are
+# cloned by location, and the free flops are grouped to the same size
+# (pre_cts.tcl). The span keeps the gated nets short: some gates of 32 flops
+# reach across 130 um, which gave 136 ps of clock-pin slew.
+export CLOCK_GATE_SPLIT = 32
+export CLOCK_GATE_SPAN = 20
+export CLOCK_GATE_LEAF_CELL = ICGx5_ASAP7_75t_SL
+export CLOCK_GROUP_CELL = BUFx8_ASAP7_75t_SL
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_SRAM_CELL = BUFx12_ASAP7_75t_SL
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL

@@ -20,11 +20,11 @@ foreach iterm [[$clock_port getNet] getITerms] {
 }
 
 # SRAM clock pins
-# Each SRAM clock pin gets its own buffer at the pin, fed from the net one
-# level above the nearest leaf of the ungated register tree. It then sees the
-# clock a stage ahead of the flops, and the balance below adds what it lacks.
-# Only buffers reached from clk through buffers qualify, so that no clock
-# gate can stop an SRAM.
+# Each SRAM clock pin gets its own buffer at the pin, fed from the same net as
+# the nearest group buffer of free flops, so that it stands where a group
+# buffer would, and the balance below adds what it lacks. Only buffers
+# reached from clk through buffers qualify, so that no clock gate can stop
+# an SRAM.
 set leaves {}
 set pending [list [$clock_port getNet]]
 while { [llength $pending] } {
@@ -70,10 +70,6 @@ foreach entry $sram_clock_pins {
     error "post cts: no ungated leaf for $inst_name/$pin_name"
   }
   set feed [[$best findITerm A] getNet]
-  set parent [$feed getFirstOutput]
-  if { $parent != "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]] } {
-    set feed [[[$parent getInst] findITerm A] getNet]
-  }
   set copy [odb::dbInst_create $block $sram_buffer sram_clock_buf_$count]
   set net [odb::dbNet_create $block sram_clock_net_$count]
   $net setSigType CLOCK

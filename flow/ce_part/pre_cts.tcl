@@ -19,7 +19,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre cts: [llength $sram_clock_pins] SRAM clock pins off the tree: $sram_clock_pins"
 
-# large clock gates split by location, then legal sites for the copies
+# gates split and free flops grouped by location
 source $::env(COMMON_FLOW)/clock_gate_split.tcl
-split_clock_gates ICG* GCLK $::env(CLOCK_GATE_SPLIT) $::env(CLOCK_GATE_LEAF_CELL)
+set clock_port [[ord::get_db_block] findBTerm clk]
+set leaf_nets [split_clock_gates ICG* GCLK $::env(CLOCK_GATE_SPLIT) $::env(CLOCK_GATE_SPAN) \
+  $::env(CLOCK_GATE_LEAF_CELL)]
+lappend leaf_nets {*}[group_free_registers [$clock_port getNet] $::env(CLOCK_GATE_SPLIT) \
+  $::env(CLOCK_GATE_SPAN) $::env(CLOCK_GROUP_CELL)]
+
+# Gates and group buffers drive their flops directly, so the builder must not
+# put a tree of its own under them, which it would do for every net behind a
+# cell and which cost the gated flops two more stages (run 13).
+suppress_message CTS 44
+foreach net $leaf_nets {
+  cts::set_skip_clock_nets $net
+}
 detailed_placement
