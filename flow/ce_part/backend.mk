@@ -15,15 +15,24 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # Gates with more flops than this, or with flops further apart (um), are
 # cloned by location, and the free flops are grouped to the same size
 # (pre_cts.tcl). The span keeps the gated nets short: some gates of 32 flops
-# reach across 130 um, which gave 136 ps of clock-pin slew.
-export CLOCK_GATE_SPLIT = 32
+# reach across 130 um, which gave 136 ps of clock-pin slew. With 32 flops an
+# ICGx5 took up to 55 ps (run t2), with 16 it stays near 35.
+export CLOCK_GATE_SPLIT = 16
 export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_LEAF_CELL = ICGx5_ASAP7_75t_SL
 export CLOCK_GROUP_CELL = BUFx8_ASAP7_75t_SL
+# After the tree, group buffers take the next size up at each of these loads
+# (fF), which keeps them at 27 to 33 ps at SS like the gates (post_cts.tcl).
+# Gates stay ICGx5: the larger ones have 5.9 fF inputs, which slowed the
+# leaves more than they gained (run t3).
+export CLOCK_GATE_SIZES = ICGx5_ASAP7_75t_SL
+export CLOCK_GROUP_SIZES = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_SIZE_LOADS = 12 24
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_SRAM_CELL = BUFx12_ASAP7_75t_SL
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
-export CLOCK_BALANCE_STEP = 22
+# A BUFx4 in front of a gate took 22 to 33 ps in run t2, 28 on average.
+export CLOCK_BALANCE_STEP = 27
 export PRE_CTS_TCL = $(PART_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
 # The port budgets count from the built tree, so the flow's own repair is

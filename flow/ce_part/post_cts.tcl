@@ -84,11 +84,44 @@ foreach entry $sram_clock_pins {
 }
 global_connect
 
-# balance at the slow corner, SRAM clock pins included
+# timing of the tree at the slow corner
 source /opt/signoff/sdc.tcl
-source $::env(COMMON_FLOW)/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set scene [sta::find_scene slow]
+
+# gates and group buffers sized to their load
+set loads [lmap load $::env(CLOCK_SIZE_LOADS) { expr {$load * 1e-15} }]
+set resized 0
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set sizes $::env(CLOCK_GATE_SIZES)
+    set output GCLK
+  } elseif { [string match clock_group_* [$inst getName]] } {
+    set sizes $::env(CLOCK_GROUP_SIZES)
+    set output Y
+  } else {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/$output"]
+  set load [[$pin net] capacitance $scene max]
+  set size 0
+  while { $size < [llength $sizes] - 1 && $load > [lindex $loads $size] } {
+    incr size
+  }
+  set master [[ord::get_db] findMaster [lindex $sizes $size]]
+  if { $master != [$inst getMaster] } {
+    if { ![$inst swapMaster $master] } {
+      error "post cts: [$inst getName] cannot become [$master getName]"
+    }
+    incr resized
+  }
+}
+puts "post cts: $resized gates and group buffers resized"
+estimate_parasitics -placement
+
+# balance at the slow corner, SRAM clock pins included
+source $::env(COMMON_FLOW)/clock_balance.tcl
 clock_balance [$clock_port getNet] slow $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_STEP) 8
 
 # port budgets from the built tree

@@ -87,6 +87,19 @@ proc clock_balance_insert { iterm master } {
   $buffer setPlacementStatus PLACED
 }
 
+# A net that drives registers only is the tree's last stage. Its registers
+# differ by their wires alone, and a buffer at one of them behind a slow
+# edge cost 35 ps where 22 were meant (run t2), so the stage is balanced as
+# a whole in front of its driver.
+proc clock_balance_last_stage { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [clock_balance_output [$iterm getInst]] != "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc clock_balance_visit { net target step buffer } {
   global clock_balance_latencies
   set inserted 0
@@ -116,7 +129,7 @@ proc clock_balance_visit { net target step buffer } {
         clock_balance_insert $iterm $buffer
       }
       incr inserted $count
-    } elseif { $output != "NULL" } {
+    } elseif { $output != "NULL" && ![clock_balance_last_stage $output] } {
       incr inserted [clock_balance_visit $output $target $step $buffer]
     }
   }
