@@ -128,6 +128,7 @@ part-cts: part-scan
 	$(PART_STAGE) --stamp $(PART_STAMPS)/cts --input $(PART_STAMPS)/scan \
 	  --input flow/ce_part/backend.mk --input flow/ce_part/parasitics.tcl \
 	  --input flow/ce_part/pre_cts.tcl --input flow/ce_part/post_cts.tcl \
+  --input flow/common/clock_gate_split.tcl --input flow/common/clock_balance.tcl \
 	  --input flow/common/tree_timing.tcl --input flow/common/clock_report.tcl \
 	  --output $(PART_CTS) \
 	  -- sh -c 'set -o pipefail; cp $(PART_SCANNED) $(PART_RESULTS)/3_place.odb && \
