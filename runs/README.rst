@@ -352,5 +352,5 @@ and r6, ``ce_part/cts.rst`` for the partition's tree and route, ``ce_part/route.
 ``ce_top/top_rework.rst`` for p7 and c8, ``ce_part/route.rst`` for r10 and
 ``ce_top/top_route.rst`` for p8, c12 and c13, ``ce_part/route.rst`` for r11 and
 ``ce_top/groute_structure.rst`` for t1, p9, c14, g4, g5, d1 and d2, and
-``ce_top/groute_capacity.rst`` for r12, g6 and d3, ``ce_top/groute_g8.rst`` for g7 and g8, ``ce_top/tree_grid_c16.rst`` for g9, c16 and g10, ``ce_part/route.rst`` and ``ce_part/signoff.rst`` for r13. Top hold is with ideal clocks before the
+``ce_top/groute_capacity.rst`` for r12, g6 and d3, ``ce_top/groute_g8.rst`` for g7 and g8, ``ce_top/tree_grid_c16.rst`` for g9, c16 and g10, ``ce_part/route.rst`` and ``ce_part/signoff.rst`` for r13, ``ce_part/register_names.rst`` for the rtl check of r13, ``ce_part/tree_rework.rst`` for the tree runs t1 to t4. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.

@@ -1,5 +1,8 @@
 include = "signoff/ce_part.limits.toml"
 design = "designs/ce_part.json"
+# The rtl group pairs merged flops by behaviour, which in a full run of every
+# group at once did not finish in its time (runs/ce_part/register_names.rst).
+patience = 3
 
 [files]
 synth = "build/ce_part/results/asap7/ce_part/base/1_2_yosys.v"

@@ -153,11 +153,11 @@ It took 50 minutes (2,980 s to the last group) and ended with::
 
 The lanes' registers that differ are all in the netlist under their own
 names (``b_im_q[0]`` to ``[19]`` of every lane), and the run says that every
-difference comes through the 259 registers without a partner. Those read so
-far are flops that Yosys named after a wire assigned from the register: the
-filter engines' ``arrive`` is ``pipe[RAM_LATENCY-1]``, and its flops are
-``arrive[15]`` and so on, so ``pipe``'s last stage has no partner. The other
-unpartnered names were not read.
+difference comes through the 259 registers without a partner. These are
+merged flops, not misnamed ones: the rtl group alone on the same database
+pairs them and passes (runs/ce_part/register_names.rst). An earlier reading
+here, that Yosys had named flops after wires assigned from their registers,
+was wrong.
 
 Scan simulation of the routed netlist
 -------------------------------------
