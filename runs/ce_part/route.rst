@@ -283,3 +283,50 @@ Its detailed route of the 34 nets whose wires it removed ran as a full pass
 over the block (1,484 violations at 60% after 16 minutes, 38 GB) and was
 stopped to leave the machine to the sign-off run and CI, so there is no ECO
 database.
+
+Run 14: the reworked tree, to global route
+------------------------------------------
+
+Run 14 is run 13's placed and stitched partition with the tree of
+runs/ce_part/tree_rework.rst (clock gates and groups of free flops as the
+tree's last stage, split at 16 flops or 20 um). ``make part-groute`` gave,
+with placement estimates after the tree and the global route's parasitics
+after it::
+
+    slow,flops 15455,272.2,205.5,237.2,28.2,49.4
+    typ,flops 15455,220.3,164.3,191.1,25.6,38.6
+    func,slow,14.4,0.0,26.1,0.0
+    func,fast,163.9,0.0,7.1,0.0
+    Total          4585340       1160204           25.30%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route
+     - Run 13
+     - Run 14
+   * - setup WNS at SS, func, ps
+     - +14.0
+     - +14.4
+   * - hold WNS at FF, func, ps
+     - +8.7
+     - +7.1
+   * - latest and earliest flop at SS, ps
+     - 351.6 and 278.9 (after the tree)
+     - 272.2 and 205.5
+   * - worst clock-pin slew at TT, ps
+     - 61.5 (after the tree)
+     - 38.6
+   * - hold buffers
+     - 7,708 (after the tree)
+     - 5,001
+   * - cells
+     - 116,096 (routed)
+     - 108,397
+   * - overflow
+     - 0
+     - 0
+
+The tree's latest flop is still 22 ps over the 250 ps budget. Detailed
+routing of run 14 waits for the machine's memory (the top's route holds
+16 GB, the partition's needs up to 37 GB).

@@ -39,7 +39,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | Partition hold after the clock tree, FF | 0 ps or better | +5.8 ps after the tree, +8.6 ps after global route | runs/ce_part/route.rst, run 11 |
 | Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | sign-off: setup -13.0 ps on 4 endpoints, hold -0.6 ps on 1 endpoint (an SRAM data input) in every mode (missed); 0 routing violations; the ECO (`make part-eco`) read +5.6 ps and +4.1 ps after its edits, its route not finished at this landing | runs/ce_part/signoff.rst, run 13 |
 | Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
-| Partition clock, pin to flop, SS | 250 ps (budget) | 356.6 ps latest and 55.2 ps skew routed (run 13; 343.2 and 52.2 ps in run 11) (missed) | runs/ce_part/route.rst, run 13 |
+| Partition clock, pin to flop, SS | 250 ps (budget) | 356.6 ps latest and 55.2 ps skew routed (run 13); 272.2 ps latest, 205.5 ps earliest after global route with the reworked tree (run 14, not routed) (missed) | runs/ce_part/route.rst, runs 13 and 14 |
 | SLVT share | 32% | 22.1% of the partition's cells routed (run 13) | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
@@ -103,15 +103,23 @@ KLayout and Python 3 with NumPy.
 | `doc` | specification, interface, arithmetic, accuracy, design review |
 | `runs` | run records, report excerpts and layout pictures |
 
+## RTL freeze
+
+The RTL is frozen at commit e5898e7 (`rtl/` and `designs/` have not changed
+since). From here an RTL change needs a reason from a report, a review or a
+failing test, and its run record names it. The partition's die is
+216.432 x 181.440 um (39,269 um2) and the top's 924.912 x 462.240 um
+(427,531 um2).
+
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones are the
 partition's size (about four times the planned cell count, which also makes
-the top 921 x 461 um instead of about 600 x 300 um and its clock trunk too long
-for the insertion budget), the partition's hold on its scan inputs (no ECO
-has been run), the top's clock insertion and skew, the top's global-route
-overflow, the mutant bar, and the fixed-point accuracy above 25 dB, for which
-`doc/accuracy.rst` gives three rule changes. The partition's first
-full sign-off run of this landing (run 11) passes DRC, LVS and the
-gate-level checks and mutants, and is open on slack, slew, IR, rtl and size
-(runs/ce_part/signoff.rst, figures in runs/signoff.csv). The top is not yet through detailed route.
+the top about 925 x 462 um instead of about 600 x 300 um and its clock trunk
+long for the insertion budget), the top's clock insertion and skew, the
+spine channel's horizontal overflow at the top (which the top's detailed
+route turns into shorts with the partitions), the IR shares at both levels,
+the mutant bar at the top, and the fixed-point accuracy above 25 dB, for
+which `doc/accuracy.rst` gives three rule changes. The partition's tree was
+reworked after run 13 (runs/ce_part/tree_rework.rst): run 14 reaches 272.2 ps
+and 38.6 ps of clock-pin slew at global route, and is not yet routed.
