@@ -344,6 +344,51 @@ pictures.
      - 5,553
      -
      - die 924.9 x 462.2 um
+   * - ce_part t4
+     - ce_part
+     - clock tree on run 13's stitched placement, gates and free-flop groups as the last stage
+     - +8.6
+     -
+     - +6.6
+     -
+     -
+     - 107,802 cells, latest flop 266.9 ps, spread 63.1 ps (estimates)
+   * - ce_top c17
+     - ce_top
+     - clock tree on the routed partition's views (run 13), balanced to 357 ps and 99 ps of spread
+     - -16.4
+     - -16.4
+     - -5.4
+     -
+     -
+     - insertion 645.4 ps, skew 225.1 ps (estimates)
+   * - ce_top g11
+     - ce_top
+     - global route on c17
+     -
+     -
+     -
+     - 5,097
+     -
+     - die 924.9 x 462.2 um
+   * - ce_top d4
+     - ce_top
+     - detailed route on g11, six rounds, fill, GDS
+     -
+     -
+     -
+     -
+     - 5,809
+     - die 924.9 x 462.2 um
+   * - ce_part r14
+     - ce_part
+     - tree of t4 on run 13's placement, global and detailed route, GDS, on the extracted SPEF
+     - -16.7
+     - -16.7
+     - +3.4 (shift +3.4)
+     - 0
+     - 0
+     - 108,397 cells, 19.7% SLVT, latest flop 253.9 ps, earliest 185.9 ps
 
 The records: ``ce_top/placement.rst`` for p1 and p2,
 ``ce_part/placement.rst`` for r1 and r2, ``ce_part/timing_rework.rst`` for r4
@@ -352,5 +397,5 @@ and r6, ``ce_part/cts.rst`` for the partition's tree and route, ``ce_part/route.
 ``ce_top/top_rework.rst`` for p7 and c8, ``ce_part/route.rst`` for r10 and
 ``ce_top/top_route.rst`` for p8, c12 and c13, ``ce_part/route.rst`` for r11 and
 ``ce_top/groute_structure.rst`` for t1, p9, c14, g4, g5, d1 and d2, and
-``ce_top/groute_capacity.rst`` for r12, g6 and d3, ``ce_top/groute_g8.rst`` for g7 and g8, ``ce_top/tree_grid_c16.rst`` for g9, c16 and g10, ``ce_part/route.rst`` and ``ce_part/signoff.rst`` for r13, ``ce_part/register_names.rst`` for the rtl check of r13, ``ce_part/tree_rework.rst`` for the tree runs t1 to t4. Top hold is with ideal clocks before the
+``ce_top/groute_capacity.rst`` for r12, g6 and d3, ``ce_top/groute_g8.rst`` for g7 and g8, ``ce_top/tree_grid_c16.rst`` for g9, c16 and g10, ``ce_part/route.rst`` and ``ce_part/signoff.rst`` for r13, ``ce_part/register_names.rst`` for the rtl check of r13, ``ce_part/tree_rework.rst`` for the tree runs t1 to t4, ``ce_top/route_d4.rst`` for c17, g11 and d4, ``ce_part/route.rst`` for r14. Top hold is with ideal clocks before the
 tree, at FF, and includes the fabric reset's removal check.

@@ -1,16 +1,19 @@
-# Flat timing of ce_top and its eight partitions at one corner and mode
-source $::env(SCRIPTS_DIR)/util.tcl
+# Flat timing of ce_top and its eight partitions at one corner and mode (OpenSTA)
 source /opt/signoff/sdc.tcl
 
 # One corner a session, so that no clock latency mixes corners.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
-foreach library [dict get $libraries $corner] {
+foreach library $::env(FLAT_LIBS) {
   if { [string match *ce_part* [file tail $library]] } {
     continue
   }
   read_liberty $library
+}
+
+# The partitions' SRAMs have one typical view, as in the partition's flow.
+foreach sram {fakeram_256x128 fakeram_256x64} {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$sram.lib
 }
 
 # netlists and one SPEF per instance

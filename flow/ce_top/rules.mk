@@ -263,12 +263,22 @@ FLAT_PART := build/ce_part/results/asap7/ce_part/base/6_final
 FLAT_TOP := $(TOP_RESULTS)/6_final
 
 .PHONY: flat-timing
+# OpenSTA links the hierarchy from the netlists alone, with the flow's own
+# library lists of each corner.
+FLAT_LIBS_slow = $(shell $(TOP_ORFS) print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
+FLAT_LIBS_fast = $(shell $(TOP_ORFS) print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAST_LIB_FILES: //p')
 flat-timing:
+	mkdir -p $(FLAT_REPORTS)
 	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	  if [ $$corner = slow ]; then libs="$(FLAT_LIBS_slow)"; else libs="$(FLAT_LIBS_fast)"; fi; \
+	  [ -n "$$libs" ] || { echo "flat timing: no libraries for $$corner"; exit 1; }; \
+	  rm -f $(FLAT_REPORTS)/$${mode}_$$corner.csv; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    FLAT_PART_NETLIST=$(CURDIR)/$(FLAT_PART).v FLAT_PART_SPEF=$(CURDIR)/$(FLAT_PART).spef \
 	    FLAT_TOP_NETLIST=$(CURDIR)/$(FLAT_TOP).v FLAT_TOP_SPEF=$(CURDIR)/$(FLAT_TOP).spef \
-	    FLAT_REPORTS=$(CURDIR)/$(FLAT_REPORTS) || exit 1; \
+	    FLAT_REPORTS=$(CURDIR)/$(FLAT_REPORTS) \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_REPORTS)/flat_$${mode}_$$corner.log 2>&1; \
+	  grep "flat timing" $(FLAT_REPORTS)/flat_$${mode}_$$corner.log; \
+	  [ -s $(FLAT_REPORTS)/$${mode}_$$corner.csv ] || exit 1; \
 	done; done
 	cat $(FLAT_REPORTS)/*.csv $(FLAT_REPORTS)/clock_*.txt

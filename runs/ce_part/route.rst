@@ -327,6 +327,56 @@ after it::
      - 0
      - 0
 
-The tree's latest flop is still 22 ps over the 250 ps budget. Detailed
-routing of run 14 waits for the machine's memory (the top's route holds
-16 GB, the partition's needs up to 37 GB).
+The tree's latest flop was still 22 ps over the 250 ps budget at this stage.
+
+Run 14 routed
+-------------
+
+``make part-route`` ran beside the top's detailed route, so the partition's
+router was held to 27 GB of memory (a cgroup limit; the rest went to swap)
+and shared the cores. It still finished in 1 h 28 min on eight threads, with
+no violation left::
+
+    [INFO DRT-0199]   Number of violations = 36695.
+    [INFO DRT-0199]   Number of violations = 5023.
+    [INFO DRT-0199]   Number of violations = 3666.
+    [INFO DRT-0199]   Number of violations = 161.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's own timing on the extracted SPEF::
+
+    func,slow,-16.7,-16.7,26.3,0.0
+    func,fast,166.3,0.0,3.4,0.0
+    shift,fast,3764.4,0.0,3.4,0.0
+    slow,flops 15455,253.9,185.9,218.0,32.7,51.1
+    typ,flops 15455,204.4,148.4,175.1,27.6,38.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, extracted
+     - Run 13
+     - Run 14
+   * - setup WNS at SS, func, ps
+     - -13.0 (4 endpoints)
+     - -16.7 (1 endpoint)
+   * - hold WNS at FF, func and shift, ps
+     - -0.6 and -1.1
+     - +3.4 and +3.4
+   * - latest and earliest flop at SS, ps
+     - 356.6 and 257.7
+     - 253.9 and 185.9
+   * - worst clock-pin slew at TT, ps
+     - 71.5 (sign-off)
+     - 38.2
+   * - cells, hold buffers, SLVT share
+     - 116,096, 8,065, 22.1%
+     - 108,397, 5,013, 19.7%
+
+The one setup miss runs from ``u_filter/g_engine[0].u_engine/queue_read[1]``
+to ``g_lane[0].u_lane/a_im_q[8]``. The latest flop is 3.9 ps over the
+partition's 250 ps budget. ``scripts/check_cells.py`` gave the cell figures.
+
+.. image:: routed_run14.png
+   :width: 60%
