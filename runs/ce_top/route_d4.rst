@@ -133,3 +133,65 @@ columns 1 and 2 within about 80 um of it, where g11's overflow was. The
 estimate wires cross the south row on M7 in one band a column. The shorts
 and spacing faults inside the channel itself now outnumber those with the
 partitions, so the channel's own horizontal demand is what is left to fix.
+
+First full sign-off run (not finished)
+--------------------------------------
+
+``signoff run signoff/ce_top.toml -j 8 --record`` was started on d4's
+database and GDS at 13:50, with the routed partition's views and run 13's
+partition sign-off run beside it. At this landing, after 35 minutes, these
+groups had ended (routing, drc, lvs, levels, goals, faults and record had
+not)::
+
+    PASS  size, design, placement, grid, coverage, bench, macros, parasitics,
+          corners, power, constrained, exceptions, sdc
+    FAIL  structure    5 of 7 items passed, 42 s
+    FAIL  crossings    11 of 20 items passed, 120 s
+    FAIL  equiv        4 of 6 items passed, 374 s
+    FAIL  gatesim      12 of 22 items passed, 448 s
+    FAIL  electrical   1 of 25 items passed, 859 s
+    FAIL  slack        52 of 84 items passed, 863 s
+    FAIL  rtl          4 of 6 items passed, 1197 s
+    FAIL  clocks       31 of 44 items passed, 1431 s
+    OPEN  mutants      1 of 2 items passed, 1459 s
+    FAIL  ir           1 of 2 items passed, 1810 s
+
+Their first lines::
+
+    fail constant_output: 3 constant outputs not listed under [[allow]] what = "constant_output": est_tuser[29], est_tuser[30], est_tuser[31]
+    fail unread_input: 35 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[18], ...
+    fail unlisted/func: 4945 crossings with no [[crossing]] entry: scan_in[5] (asynchronous) to u_register_file.wdata_q[9] (core_clk), ...
+    fail synchroniser/u_register_file.acknowledge: in mode capture, ... logic between stage 1 ... takes u_clock_control.scan_enable
+    fail registers: 5006 of 5170 registers' next states differ from the synthesised netlist: column_core_rst_n[0], ...
+    fail final/test=workload: fails from ones: BENCH FAIL at 2.586 ns: est_tvalid high while rst_n is asserted
+    fail slew/func/SS: 1256 pins over; worst u_clock_control.u_column_mux3.u_mux/B2 13.29 ns (at most 0.32)
+    fail setup/func/SS: -0.47122 ns (at least 0), u_pilot_spine.g_column[3].u_stage.entry_q[297]$_DFFE_PP_/QN to u_part4/scan_in[5]; 287 of 18030 endpoints miss
+    fail hold/func/SS: -0.14635 ns (at least 0), g_column[1].u_column_port.part_mbist_addr[6]$_DFF_P_/QN to u_part5/mbist_addr[6]; 992 of 12954 endpoints miss
+    fail registers: 56 of 5114 registers' next states differ from the RTL: u_ahb_slave.ahb_hrdata[0], ...
+    fail macros: 64 of 2928 macro inputs differ from the RTL: u_part4/scan_in[0], ...
+    fail port_skew/func/SS/core_clk: 0.1614 ns (at most 0.050863), u_pilot_spine.u_input.entry_q[406]$_DFFE_PP_/CLK at 1.154, mean 0.9924; 527 of 816 port registers over
+    fail slew/func/TT: 784.7 ps (at most 60), u_clock_control.test_state_q[4]$_DFF_P_/CLK; 117 of 5251 pins over
+    fail drop/VDD: 2.7292 % (at most 2.5), 17.2 mV at u_part5 (348.408, 358.743)
+
+We read most of the functional failures as one cause, which no run has yet
+confirmed. The top's scan flops take
+their scan enable from the test clock controller's register
+``scan_enable_q``, which is cleared on a fabric_clk edge while ``scan_mode``
+is low, but which no case analysis reaches and which any start state can
+hold at 1. Until the first fabric_clk edge the flops then shift, so the
+gate-level runs that start from ones see ``est_tvalid`` high in reset; the
+equivalence and rtl checks, which hold only ``scan_mode`` and ``scan_en``,
+find the registers' next states changed and the partitions' ``scan_in``
+pins driven; and the crossing search, with no constant on the enable,
+follows every scan path from one domain into another in the functional
+modes, and times them (the setup miss into ``u_part4/scan_in[5]``). Gating
+the enable with ``scan_mode`` in ``rtl/top/ce_clock_control.sv`` is the
+change that this run calls for; it was not made at this landing, because
+the run was still reading the RTL. The structure items need ``[[allow]]``
+entries with reasons (``est_tuser`` bits 31:29 are zero at the top, and the
+AHB address bits above the register map are unread). The hold misses sit
+on the column ports' outputs into the partitions, the slew misses at the
+column clock selectors and the test clock controller, and the IR drop at
+2.73% VDD against 2.5% is the first top figure from the command itself (our
+own script reads 9.13% on the tree's database, with the partitions'
+current joined at their pins).
