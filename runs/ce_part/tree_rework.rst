@@ -150,8 +150,10 @@ levels would only show after routing, since the estimates put every clock
 net on M5. Smaller regions at the last H-tree level are the next thing to
 try.
 
-Not run: global and detailed routing of t4, extraction and the routed clock
-figures, sign-off, and a check that the netlist with 1,123 gate copies and
-290 group buffers equals the synthesised one. ``clock_gate_split.tcl`` and
-``clock_balance.tcl`` are not among the stage's inputs in ``rules.mk``, so a
-change to them alone does not rerun ``make part-cts``.
+Not run on t4 itself: global and detailed routing, extraction and the
+routed clock figures, sign-off, and a check that the netlist with 1,123 gate
+copies and 290 group buffers equals the synthesised one. Run 14 then took
+this tree through routing (runs/ce_part/route.rst), and its sign-off run's
+equiv group passed. ``clock_gate_split.tcl`` and ``clock_balance.tcl`` were
+not among the tree stage's inputs in ``rules.mk`` during these runs; they
+are now, at both levels.
