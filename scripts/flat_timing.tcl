@@ -4,6 +4,7 @@ source /opt/signoff/sdc.tcl
 # One corner a session, so that no clock latency mixes corners.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+define_corners $corner
 foreach library $::env(FLAT_LIBS) {
   if { [string match *ce_part* [file tail $library]] } {
     continue

@@ -380,3 +380,17 @@ partition's 250 ps budget. ``scripts/check_cells.py`` gave the cell figures.
 
 .. image:: routed_run14.png
    :width: 60%
+
+Run 14's full sign-off run (``signoff run signoff/ce_part.toml -j 6
+--record --out build/signoff/ce_part_r14``) had not ended at this landing.
+The groups that had: lock, placement, structure, design, crossings, grid,
+equiv, lvs, coverage, macros, parasitics, corners and bench pass, size stays
+open, and::
+
+    fail setup/func/SS: -0.016726 ns (at least 0), u_filter/g_engine[0].u_engine/queue_read[1]$_SDFFE_PP0P_/QN to g_lane[0].u_lane/a_im_q[8]$_DFF_P_/D; 1 of 32674 endpoints miss
+    fail slew/func/SS: 71 pins over; worst u_cov_update/_09416_/A1 0.3785 ns (at most 0.32)
+    fail slew/func/TT: 22 pins over; worst u_inverter/_38772_/A 0.344 ns (at most 0.32)
+
+Hold passes in every mode at both corners (69 of 72 slack items, the three
+misses being the one setup path in func, capture and mbist). The clocks, ir,
+drc, rtl, gatesim and mutants groups had not ended.

@@ -195,3 +195,18 @@ column clock selectors and the test clock controller, and the IR drop at
 2.73% VDD against 2.5% is the first top figure from the command itself (our
 own script reads 9.13% on the tree's database, with the partitions'
 current joined at their pins).
+
+Flat timing (one corner and mode)
+---------------------------------
+
+``make flat-timing FLAT_PART=build/ce_part/run13/6_final`` (OpenSTA, d4's
+netlist and SPEF with run 13's routed partition netlist and its SPEF on each
+of the eight instances) finished func at SS before this landing::
+
+    flat timing: func slow setup -596.0 tns -26173.2 hold -184.9 hold tns -87970.8
+
+Its clock figures then stopped with ``no flop sees core_clk``: the script
+looked the arrivals up under the corner name, which OpenSTA calls
+``default`` unless corners are defined, so it now defines its corner first.
+The other modes and the fast corner were not run, and the path reports of
+this one were not read before the landing.
