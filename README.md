@@ -48,6 +48,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | Top setup WNS at placement, SS | -51 ps or better | +0.4 ps in func, capture and mbist, +515.7 ps in shift, on the partition's tree views with ideal clocks at the tree's latency | `make top-modes`, run p9 (runs/ce_top/groute_structure.rst) |
 | core_clk insertion to any flop, SS | 595 ps | 649.5 ps after the top's tree, clock wires estimated on M6 and M7, with the H-tree at four times the width (run c16; 746.7 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
 | core_clk skew over all flops | 100 ps | 227.9 ps over every flop but the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (run c16; 245.8 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
+| Flat timing across the hierarchy, SS and FF, every mode | 0 ps setup and hold | func at SS only: setup -596.0 ps, hold -184.9 ps on the routed top d4 with run 13's partitions (missed); other modes and FF not run | `make flat-timing`, runs/ce_top/route_d4.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail | partition: func 6.33% VDD, 6.69% VSS; shift 3.81%, 3.97%, on run 13's partition after global route; top (tree c16): func 9.13% VDD, 7.24% VSS at the partitions' pin terminals, 2.91% and 2.97% at the top's own cells; shift up to 5.82% VDD and 4.37% VSS (missed) | runs/ir_scenarios.rst, runs/ce_top/tree_grid_c16.rst, `scripts/ir_scenarios.py` |
 | Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition routed to GDS with 0 routing violations (runs 13 and 14); run 13's full sign-off run gave SIGNOFF FAIL: 22 groups pass, DRC, LVS, gate-level runs and mutants among them; clocks fail (clock-pin slew 71.5 ps at TT on 19 pins), slack, slew (33 pins at SS), IR (0.759% VSS), rtl (see signoff/pending) and size open; top: detailed route d4 ends with 5,809 violations (run g11's overflow 5,097), its full sign-off run had not ended at this landing | runs/ce_part/signoff.rst, runs/ce_top/route_d4.rst, runs/signoff.csv |
