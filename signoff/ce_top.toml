@@ -148,6 +148,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the chains through the partitions with their lockup latches and scan_out retiming flops, and the scan enable tree are added after placement"
 
+# ports that the interface leaves unused or constant (doc/interface.rst)
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "only ahb_haddr[17:0] is decoded; the interconnect's address map selects the slave by ahb_hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hmastlock", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers, so HBURST, HMASTLOCK, HPROT and the NONSEQ/SEQ distinction in HTRANS[0] change nothing; HTRANS[1] marks a transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["pil_tuser[4]", "pil_tuser[5]", "pil_tuser[6]", "pil_tuser[7]", "pil_tuser[8]", "pil_tuser[9]", "pil_tuser[10]", "pil_tuser[11]", "pil_tuser[12]", "pil_tuser[13]", "pil_tuser[14]", "pil_tuser[15]"]
+reason = "pil_tuser bits 15:4 are ignored at the top port (doc/interface.rst, pil_tuser table); the spine forwards bits 3:0"
+
+[[allow]]
+what = "constant_output"
+names = ["est_tuser[29]", "est_tuser[30]", "est_tuser[31]"]
+reason = "est_tuser bits 31:29 are zero"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -231,7 +231,10 @@ module ce_clock_control (
     end
   end
 
-  assign scan_enable = scan_enable_q;
+  // Gated by scan_mode so that the enable is low whenever scan_mode is low,
+  // from any start state: the register alone is cleared only on a fabric_clk
+  // edge, and until then could hold the scan path selected in functional use.
+  assign scan_enable = scan_mode & scan_enable_q;
 
   // The AHB slave shifts on one fabric_clk pulse per shift cycle, the edge on
   // which shift_clk0 rises, so it stays in step with the top's core_clk flops.
