@@ -30,7 +30,7 @@ TOP_ORFS = $(TOP_ORFS_BASE) \
   CE_PART_LEF=$(CE_PART_LEF) CE_PART_LIB_SLOW=$(CE_PART_LIB_SLOW) CE_PART_LIB_FAST=$(CE_PART_LIB_FAST)
 # A stage restarts only when the content of its inputs changes.
 TOP_STAGE_BASE = python3 flow/common/stage.py --setting "$(TOP_TOOLS)" \
-  --input flow/ce_top/config.mk --input flow/common/stage.py
+  --input flow/ce_top/config.mk --input flow/ce_top/parasitics.tcl --input flow/common/stage.py
 TOP_STAGE = $(TOP_STAGE_BASE) --setting "$(CE_PART_LEF) $(CE_PART_LIB_SLOW) $(CE_PART_LIB_FAST)"
 
 # The stages take the committed functional SDC afresh, so that a change of
@@ -68,9 +68,10 @@ top-synth-early: top-synth
 # The partition's own spread enters only the balance and the report. Views
 # from the partition's tree need neither: the top's tree is then balanced to
 # the insertion that the partition's clock report gives for its latest flop at
-# the slow corner and the spread of its flops (routed run 13: 356.6 and 98.9 ps).
-TOP_PART_LATENCY := 357
-TOP_PART_SPREAD := 99
+# the slow corner and the spread of its flops (routed run 14: 253.9 and 68.0 ps,
+# build/ce_part/reports/route/clock_slow.csv; run 13: 356.6 and 98.9 ps).
+TOP_PART_LATENCY := 254
+TOP_PART_SPREAD := 68
 top-views:
 	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views \
 	  --input $(CE_PART_VIEWS) --input flow/ce_top/part_clock_view.py \
