@@ -10,10 +10,12 @@
 # nets. M9 stays in the router's range with no capacity, so that the highest
 # signal layer is not counted as blocked over a macro (a probe on an earlier
 # placed top read M7 at 9 of 9 tracks used over u_part0 with M7 as the
-# highest layer, and 6 of 9 with M8 in the range). The clock stays on M4 to
-# M7, where the tree's wire estimates (M5) were made.
+# highest layer, and 6 of 9 with M8 in the range). The clock may use M8 as
+# well: in d4's first sign-off run the trunk and H-tree stages read 190 to
+# 270 ps at SS, against about 105 ps in the tree's estimate on M5, and M8's
+# resistance is 0.44 times M5's.
 set_routing_layers -signal M2-M9
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 # M7 keeps its whole capacity: it carries the estimates across the south row
 # and has no cell pins. At the platform's 0.25, the probe on the placed top
 # had 5,069 units of M7 overflow in its first pass, and 2,088 at 0.
