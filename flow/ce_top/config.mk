@@ -46,12 +46,10 @@ export PDN_TCL             = flow/ce_top/pdn.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 
-# routing layers: M9 carries power only; M8 carries power straps and, between
-# them, the signals that cross a partition eastward or westward (fastroute.tcl)
+# routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M8
+export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)parasitics.tcl
 
 # placement
 # Timing-driven global placement aborts in OpenSTA (RequiredCmp::requiredsSave,

@@ -1,20 +1,16 @@
 # Global-route layers of the top (FASTROUTE_TCL of the top's global route)
 #
-# Top signals use M2 to M8. Over a partition, whose abstract blocks M1 to M6,
-# only M7 (vertical) and M8 (horizontal) are free, and M8 also carries the
-# power straps (1.6 um at 3.125 um, so about half its tracks stay free). Up to
-# route d4, M8 carried power only: every top net that crossed a partition
-# eastward or westward then had to stay in the spine channel, and g11 laid
-# 3,822 units of M6 over partitions with no capacity there, which detailed
-# routing shorted to them (runs/ce_top/route_d4.rst). M8 now takes those
-# nets. M9 stays in the router's range with no capacity, so that the highest
-# signal layer is not counted as blocked over a macro (a probe on an earlier
-# placed top read M7 at 9 of 9 tracks used over u_part0 with M7 as the
-# highest layer, and 6 of 9 with M8 in the range). The clock may use M8 as
-# well: in d4's first sign-off run the trunk and H-tree stages read 190 to
-# 270 ps at SS, against about 105 ps in the tree's estimate on M5, and M8's
-# resistance is 0.44 times M5's.
-set_routing_layers -signal M2-M9
+# Top signals use M2 to M7, and M7 is the only one of them over a partition,
+# whose abstract blocks M1 to M6. With M7 as the highest routing layer, the
+# global router counts a layer that lies between a macro's obstructions below
+# and the end of the routing range above as blocked over the macro, so it gave
+# M7 no capacity over any partition: every estimate wire then overflowed
+# there (a probe on the placed top of this landing read M7 at 9 of 9 tracks
+# used over u_part0 with M7 as the highest layer, and 6 of 9 with M8 in the
+# range). M8 therefore stays in the router's range with no capacity at all,
+# so that M7 counts as free over the partitions while no guide uses M8, which
+# carries power only. Detailed routing keeps MAX_ROUTING_LAYER = M7.
+set_routing_layers -signal M2-M8
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 # M7 keeps its whole capacity: it carries the estimates across the south row
 # and has no cell pins. At the platform's 0.25, the probe on the placed top
@@ -33,10 +29,7 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.0
-# M8: the straps' own obstructions already take their tracks; a quarter more
-# is kept for the vias down through the M7 straps.
-set_global_routing_layer_adjustment M8 0.25
-set_global_routing_layer_adjustment M9 1.0
+set_global_routing_layer_adjustment M8 1.0
 
 # Every net loses its non-default rule for the global route: the trunk and
 # H-tree their double width and spacing (htree_wide), the tree builder's root

@@ -30,7 +30,7 @@ TOP_ORFS = $(TOP_ORFS_BASE) \
   CE_PART_LEF=$(CE_PART_LEF) CE_PART_LIB_SLOW=$(CE_PART_LIB_SLOW) CE_PART_LIB_FAST=$(CE_PART_LIB_FAST)
 # A stage restarts only when the content of its inputs changes.
 TOP_STAGE_BASE = python3 flow/common/stage.py --setting "$(TOP_TOOLS)" \
-  --input flow/ce_top/config.mk --input flow/ce_top/parasitics.tcl --input flow/common/stage.py
+  --input flow/ce_top/config.mk --input flow/common/stage.py
 TOP_STAGE = $(TOP_STAGE_BASE) --setting "$(CE_PART_LEF) $(CE_PART_LIB_SLOW) $(CE_PART_LIB_FAST)"
 
 # The stages take the committed functional SDC afresh, so that a change of
