@@ -1,0 +1,42 @@
+Partition run 14: full sign-off run
+===================================
+
+``signoff run signoff/ce_part.toml -j 6 --record`` on the routed run 14
+(the reworked clock tree on run 13's placement, runs/ce_part/tree_rework.rst
+and runs/ce_part/route.rst), with the top's first full run beside it on the
+same machine; 5,297 s to its last group::
+
+    SIGNOFF FAIL ce_part (not signed off): 22 passed; failed: ir, clocks;
+      open: size, rtl, slack, electrical; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+    PASS  lock, placement, structure, design, equiv, grid, lvs, bench,
+          crossings, coverage, macros, parasitics, corners, exceptions,
+          constrained, sdc, power, routing, drc, gatesim, mutants, goals
+    OPEN  size         1 of 2 items passed
+    OPEN  electrical   13 of 25 items passed
+    OPEN  slack        69 of 72 items passed
+    FAIL  clocks       20 of 21 items passed
+    FAIL  ir           2 of 3 items passed
+    OPEN  rtl          5 of 6 items passed
+
+clocks and ir fail only on their pending rows, which no item fails any more
+("nothing fails under the pending row ce_part:clocks: remove the row", and
+the same for ce_part:ir): run 13's clock-pin slew (71.5 ps at TT on 19 pins)
+and static drop (0.759% VSS) are gone with the reworked tree, and both rows
+are removed. The figures that stay open:
+
+- slack: setup -16.7 ps at SS in func, capture and mbist on one endpoint,
+  ``u_filter/g_engine[0].u_engine/queue_read[1]`` to
+  ``g_lane[0].u_lane/a_im_q[8]``; hold passes in every mode at every corner
+  (``hold_slack_ns`` 0.003363);
+- electrical: slew over 320 ps on 71 pins at SS (up to 378.5 ps at
+  ``u_cov_update/_09416_/A1``), 22 at TT and 26 at FF (up to 344 and
+  359.6 ps at ``u_inverter/_38772_/A``), the same in every mode;
+- size: 95,711 cells, buffers and ties aside, against 72,000;
+- rtl: 1,511 of 15,844 registers' next states differ and 259 RTL registers
+  have no partner, as in run 13's full run (row ce_part:rtl, 'tool:').
+
+Mutants: 2 of 2 items pass (survivors listed in the run's notes). The
+figures went to runs/signoff.csv: cell area 15,439 um2, power 41.6 mW,
+wire length 680,963 um, 132,013 timed endpoints.
