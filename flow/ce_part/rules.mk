@@ -81,9 +81,14 @@ PART_VIEWS := $(PART_WORK)/views
 PART_VIEW_CORNERS := slow typ fast
 PART_FINAL := $(PART_RESULTS)/6_final.odb
 PART_FINAL_SPEF := $(PART_RESULTS)/6_final.spef
-PART_VIEWS_ODB = $(or $(wildcard $(PART_FINAL)),$(wildcard $(PART_CTS)),$(PART_PLACED))
+# The ECO's routed database (part-eco), once it exists, is the partition's
+# final one; make signoff runs part-eco after part-route, and the ECO stage
+# restarts whenever the routed database changes.
+PART_ECO_FINAL = $(PART_WORK)/eco/6_final
+PART_VIEWS_ODB = $(or $(wildcard $(PART_ECO_FINAL).odb),$(wildcard $(PART_FINAL)),$(wildcard $(PART_CTS)),$(PART_PLACED))
 PART_VIEWS_CLOCKS = $(if $(wildcard $(PART_CTS)),propagated,ideal)
-PART_VIEWS_SPEF = $(if $(wildcard $(PART_FINAL)),$(PART_FINAL_SPEF))
+PART_VIEWS_SPEF = $(if $(wildcard $(PART_ECO_FINAL).odb),$(PART_ECO_FINAL).spef,$(if $(wildcard $(PART_FINAL)),$(PART_FINAL_SPEF)))
+PART_VIEWS_GDS = $(if $(wildcard $(PART_ECO_FINAL).odb),$(PART_ECO_FINAL).gds,$(PART_RESULTS)/6_final.gds)
 
 .PHONY: part-views
 part-views: part-place
@@ -99,7 +104,7 @@ part-views: part-place
 	         VIEWS_ODB=$(PART_ROOT)/$(PART_VIEWS_ODB) VIEWS_CLOCKS=$(PART_VIEWS_CLOCKS) \
 	         VIEWS_SDC=$(PART_VIEWS_SDC) VIEWS_DIR=$(PART_ROOT)/$(PART_VIEWS) \
 	         VIEWS_SPEF=$(if $(PART_VIEWS_SPEF),$(PART_ROOT)/$(PART_VIEWS_SPEF)) >/dev/null || exit 1; \
-	     done $(if $(PART_VIEWS_SPEF),&& cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/ce_part.gds)'
+	     done $(if $(PART_VIEWS_SPEF),&& cp $(PART_VIEWS_GDS) $(PART_VIEWS)/ce_part.gds)'
 
 # Scan chains, stitched by location after placement. The chain file goes to
 # the top with the views.

@@ -24,7 +24,10 @@ clocks and ir fail only on their pending rows, which no item fails any more
 ("nothing fails under the pending row ce_part:clocks: remove the row", and
 the same for ce_part:ir): run 13's clock-pin slew (71.5 ps at TT on 19 pins)
 and static drop (0.759% VSS) are gone with the reworked tree, and both rows
-are removed. The figures that stay open:
+are removed. Run 14 reads clock-pin slew 38.2 ps at TT (at most 60), a mean
+core_clk arrival of 218.0 ps at SS with 32.7 ps of skew, port skew 11.8 ps
+(at most 50.9), and static drop 0.457% VSS and 0.454% VDD (at most 0.5%),
+both at clock tree buffers. The figures that stay open:
 
 - slack: setup -16.7 ps at SS in func, capture and mbist on one endpoint,
   ``u_filter/g_engine[0].u_engine/queue_read[1]`` to
