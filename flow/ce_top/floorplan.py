@@ -72,7 +72,11 @@ CAPTURE_CONTROL_HALF_WIDTH = 20.0
 # overflow lay.
 SPINE_STAGE = r"u_pilot_spine\.g_column\[{column}\]\..*"
 SPINE_STAGE_PINS = r"pil_.*"
-SPINE_STAGE_MARGIN = 15.0
+SPINE_STAGE_MARGIN = 30.0
+# The region keeps the channel's outer rows free: the detailed placer puts no
+# other cell inside a region, and with the region over the channel's whole
+# height, 368 gates and buffers beside it could not be legalized (DPL-0036).
+SPINE_STAGE_INSET = 2.16
 
 
 def up(value, grid):
@@ -369,11 +373,11 @@ def main():
         west = xs[column] + min(pil_x) - SPINE_STAGE_MARGIN
         east = xs[column] + max(pil_x) + SPINE_STAGE_MARGIN
         regions.append({"name": f"spine_stage_{column}",
-                        "box_um": [round(west, 3), round(spine_lo + 1.08, 3),
-                                   round(east, 3), round(spine_hi - 1.08, 3)],
+                        "box_um": [round(west, 3), round(spine_lo + 1.08 + SPINE_STAGE_INSET, 3),
+                                   round(east, 3), round(spine_hi - 1.08 - SPINE_STAGE_INSET, 3)],
                         "flops": [SPINE_STAGE.format(column=column)]})
         log.append(f"region spine_stage_{column}: x {west:.3f} to {east:.3f}, "
-                   f"y {spine_lo + 1.08:.3f} to {spine_hi - 1.08:.3f} um")
+                   f"y {spine_lo + 1.08 + SPINE_STAGE_INSET:.3f} to {spine_hi - 1.08 - SPINE_STAGE_INSET:.3f} um")
     middle = die_w / 2
     regions.append({"name": "capture_control",
                     "box_um": [round(middle - CAPTURE_CONTROL_HALF_WIDTH, 3), round(spine_lo + 1.08, 3),
