@@ -67,6 +67,7 @@ set early {}
 set ahead {}
 set count 0
 set worst_pin ""
+set worst_arrival 0.0
 foreach pin [sta::all_registers -clock_pins] {
   if { [[[$pin instance] cell] name] in {fakeram_256x64 fakeram_256x128} } {
     continue
@@ -88,8 +89,11 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend ahead $arrival
     continue
   }
-  if { $worst_pin eq "" || $arrival > [tcl::mathfunc::max {*}$late] } {
+  # a running maximum: the list's own maximum on every pin took the run
+  # quadratic in the flop count (132,000 flops)
+  if { $worst_pin eq "" || $arrival > $worst_arrival } {
     set worst_pin [get_full_name $pin]
+    set worst_arrival $arrival
   }
   lappend late $arrival
   lappend early [sta::time_sta_ui [dict get $early_times $key]]

@@ -238,8 +238,14 @@ def main():
         nets = {i.getMTerm().getName(): i.getNet() for i in inst.getITerms() if i.getNet() is not None}
         x, y = inst.getLocation()
         orient = inst.getOrient()
+        # the twin stays in the flop's placement region (flow/ce_top/regions.py):
+        # out of it, the detailed placer moves it out of the region's box, and
+        # the spine stages' flops then failed legalization (DPL-0036)
+        group = inst.getGroup()
         odb.dbInst_destroy(inst)
         inst = odb.dbInst_create(block, twin, name)
+        if group is not None:
+            group.addInst(inst)
         inst.setOrient(orient)
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
