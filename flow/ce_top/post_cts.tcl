@@ -162,6 +162,16 @@ foreach inst [$balance_block getInsts] {
   }
 }
 
+# Clock gates are left alone too: the setup repair's gate cloning copied the
+# fabric clock gate (clone_1_u_clock_control.u_fabric_gate.u_icg) without
+# connecting its CLK pin, which left the AHB slave's flops behind it with no
+# clock (caught by the scan check after the tree).
+foreach inst [$balance_block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # The tree step moved the selectors and their gates onto the spine, which
 # stretched their enable and select nets; repair those before timing.
 repair_design_helper
