@@ -162,16 +162,6 @@ foreach inst [$balance_block getInsts] {
   }
 }
 
-# Clock gates are left alone too: the setup repair's gate cloning copied the
-# fabric clock gate (clone_1_u_clock_control.u_fabric_gate.u_icg) without
-# connecting its CLK pin, which left the AHB slave's flops behind it with no
-# clock (caught by the scan check after the tree).
-foreach inst [$balance_block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
-
 # The tree step moved the selectors and their gates onto the spine, which
 # stretched their enable and select nets; repair those before timing.
 repair_design_helper
@@ -181,6 +171,12 @@ repair_design_helper
 # only the RTL can shorten, and an open-ended pass ran on for many minutes.
 set ::clock_tree_built 1
 source $::env(CE_TOP_SDC)
+# Without gate cloning: it copied the fabric clock gate
+# (clone_1_u_clock_control.u_fabric_gate.u_icg) without connecting its CLK
+# pin, which left the AHB slave's flops behind it with no clock (caught by the
+# scan check after the tree). A dont_touch on the clock gates instead stopped
+# repair_design from buffering their enables (RSZ-3006).
+set ::env(SKIP_GATE_CLONING) 1
 repair_timing_helper -max_iterations 2000
 detailed_placement
 check_placement -verbose
