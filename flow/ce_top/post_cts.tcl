@@ -21,6 +21,23 @@ global balance_block balance_buffer
 set balance_block [ord::get_db_block]
 set balance_buffer [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 
+# The tree builder copied the fabric clock gate towards part of its flops
+# (clone_1_u_clock_control.u_fabric_gate.u_icg) and left the copy's CLK pin
+# unconnected, so the AHB slave's flops behind it had no clock (caught by the
+# scan check after the tree). A copy named clone_N_GATE takes the clock net
+# of GATE's own CLK pin; a copy whose gate is not found stops the stage.
+foreach inst [$balance_block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName]] -> original]} { continue }
+  set clk [$inst findITerm CLK]
+  if {$clk eq "NULL" || [$clk getNet] ne "NULL"} { continue }
+  set source [$balance_block findInst $original]
+  if {$source eq "NULL" || [[$source findITerm CLK] getNet] eq "NULL"} {
+    error "post_cts: [$inst getName] has no CLK net and no gate $original to take it from"
+  }
+  $clk connect [[$source findITerm CLK] getNet]
+  puts "post_cts: [$inst getName]/CLK joined to [[[$source findITerm CLK] getNet] getName]"
+}
+
 proc balance_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   return [sta::time_sta_ui [dict get [::clock_arrival::edges $vertex rise max] {core_clk slow rise}]]
