@@ -29,13 +29,17 @@ set balance_buffer [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 foreach inst [$balance_block getInsts] {
   if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName]] -> original]} { continue }
   set clk [$inst findITerm CLK]
-  if {$clk eq "NULL" || [$clk getNet] ne "NULL"} { continue }
+  if {$clk in {"" NULL}} { continue }
+  set net [$clk getNet]
+  if {$net ni {"" NULL}} { continue }
   set source [$balance_block findInst $original]
-  if {$source eq "NULL" || [[$source findITerm CLK] getNet] eq "NULL"} {
+  set source_net ""
+  if {$source ni {"" NULL}} { set source_net [[$source findITerm CLK] getNet] }
+  if {$source_net in {"" NULL}} {
     error "post_cts: [$inst getName] has no CLK net and no gate $original to take it from"
   }
-  $clk connect [[$source findITerm CLK] getNet]
-  puts "post_cts: [$inst getName]/CLK joined to [[[$source findITerm CLK] getNet] getName]"
+  $clk connect $source_net
+  puts "post_cts: [$inst getName]/CLK joined to [$source_net getName]"
 }
 
 proc balance_arrival {pin} {
