@@ -27,7 +27,7 @@ set balance_buffer [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 # scan check after the tree). A copy named clone_N_GATE takes the clock net
 # of GATE's own CLK pin; a copy whose gate is not found stops the stage.
 foreach inst [$balance_block getInsts] {
-  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName]] -> original]} { continue }
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original]} { continue }
   set clk [$inst findITerm CLK]
   if {$clk in {"" NULL}} { continue }
   set net [$clk getNet]
