@@ -60,24 +60,6 @@ COLLECTOR_OUTPUT = r"u_estimate_collector\.output_.*"
 CAPTURE_CONTROL = r"u_clock_control\.(capture_(pulse|second|done)_q|u_capture_request_sync\.).*"
 CAPTURE_CONTROL_HALF_WIDTH = 20.0
 
-# Each column's stage of the pilot spine stands in the spine channel over the
-# span of its partitions' pil_* pins. Its input net (the previous stage's
-# output) then ends at those pins, and its output net starts there, so each
-# pilot bit takes one horizontal track along the spine. Placed freely, the
-# stages sat at the west end of their columns (column 1's at x = 230 to
-# 345 um, its pins at 323 to 348 um), so that between a stage and its
-# column's pins both the incoming and the outgoing bus ran side by side: in
-# g11 the cut at x = 300 um carried 544 nets in the channel, 318 of them
-# pilot bits (scripts/spine_cut.py, runs/ce_top/spine_cut.rst), where g11's
-# overflow lay.
-SPINE_STAGE = r"u_pilot_spine\.g_column\[{column}\]\..*"
-SPINE_STAGE_PINS = r"pil_.*"
-SPINE_STAGE_MARGIN = 30.0
-# The region keeps the channel's outer rows free: the detailed placer puts no
-# other cell inside a region, and with the region over the channel's whole
-# height, 368 gates and buffers beside it could not be legalized (DPL-0036).
-SPINE_STAGE_INSET = 2.16
-
 
 def up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
@@ -107,18 +89,6 @@ def signal_pins(master, dbu):
                     continue
                 found.append((layer.getName(), (box.xMin() + box.xMax()) / 2 / dbu,
                               (box.yMin() + box.yMax()) / 2 / dbu))
-    return found
-
-
-def pin_x_by_name(master, dbu):
-    """(pin name, x centre in um) of each of the master's signal pin shapes."""
-    found = []
-    for mterm in master.getMTerms():
-        if mterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        for mpin in mterm.getMPins():
-            for box in mpin.getGeometry():
-                found.append((mterm.getName(), (box.xMin() + box.xMax()) / 2 / dbu))
     return found
 
 
@@ -366,18 +336,6 @@ def main():
                         "flops": patterns})
         log.append(f"region collector_{column}: x {xs[column]:.3f} to {east:.3f}, "
                    f"y {band_top - COLLECTOR_BAND:.3f} to {band_top:.3f} um")
-    pil_x = [x for name, x in pin_x_by_name(master, dbu) if re.fullmatch(SPINE_STAGE_PINS, name)]
-    if not pil_x:
-        raise SystemExit("no pil_* pin on the partition")
-    for column in range(COLUMNS):
-        west = xs[column] + min(pil_x) - SPINE_STAGE_MARGIN
-        east = xs[column] + max(pil_x) + SPINE_STAGE_MARGIN
-        regions.append({"name": f"spine_stage_{column}",
-                        "box_um": [round(west, 3), round(spine_lo + 1.08 + SPINE_STAGE_INSET, 3),
-                                   round(east, 3), round(spine_hi - 1.08 - SPINE_STAGE_INSET, 3)],
-                        "flops": [SPINE_STAGE.format(column=column)]})
-        log.append(f"region spine_stage_{column}: x {west:.3f} to {east:.3f}, "
-                   f"y {spine_lo + 1.08 + SPINE_STAGE_INSET:.3f} to {spine_hi - 1.08 - SPINE_STAGE_INSET:.3f} um")
     middle = die_w / 2
     regions.append({"name": "capture_control",
                     "box_um": [round(middle - CAPTURE_CONTROL_HALF_WIDTH, 3), round(spine_lo + 1.08, 3),

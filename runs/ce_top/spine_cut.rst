@@ -37,6 +37,36 @@ between x = 250 and 350 um). The spine also holds 8,273 plain gates,
 3,271 wire repair buffers, 593 slew buffers and 2,320 estimate pin buffers
 (same scratch count).
 
-The top's floorplan now puts each column's stage into a placement region
-over its partitions' pil_* pins (``SPINE_STAGE`` in flow/ce_top/floorplan.py),
-so that each pilot bit needs one track along the spine.
+Run g12: stage regions over the pins (withdrawn)
+-----------------------------------------------
+
+The top was built again (RTL of commit f59647b, routed run 14 partition's
+views) with each column's stage in a placement region over its partitions'
+pil_* pins: first over the channel's whole usable height, 57 um wide, where
+368 cells beside the regions could not be legalized (DPL-0036: the detailed
+placer puts no other cell inside a region), then 87 um wide and 5.4 um tall
+in the channel's middle. The scan swap also had to keep each swapped flop in
+its region's group (flow/ce_top/scan_stitch.py), since out of it the stages'
+flops failed legalization in the tree stage. Global route g12 then read::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2       3202875   528436   16.50%        4 /  0 /  2956
+    M4       3470766   436932   12.59%        3 /  0 /  2235
+    M6       2467168   244521    9.91%        3 /  0 / 36924
+    M7      10386748   877413    8.45%        1 /  0 /   283
+    Total   26493496  2412640    9.11%       13 /  0 / 42414
+
+    [INFO GRT-0303] Global routing runtime = 00:11:11
+
+eight times g11's overflow. The same cut script on g12 reads 540 to 557
+nets in the spine at x = 100, 200, 300 and 420 um (the pilot bus now once at
+each cut, about 300 nets), and the first 10,000 overflowed gcells of its
+congestion report lie mostly over the partitions beside the channel at
+x = 100 to 150 um (3,612 units), around column 0's stage region: packing a
+stage (528 flops and 1,717 gates of input logic for column 0) into 470 um2
+made its own wiring too dense for the channel, and the channel stays at
+about 550 horizontal nets over its whole length against some 560 tracks.
+The regions are withdrawn; the scan swap keeps the group fix. What is left is
+the channel's own load: the pilot bus (about 300 nets), the column ports,
+the register bus and the wire repair buffers' chains share one 11.9 um
+channel along the whole die.
