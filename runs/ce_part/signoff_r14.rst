@@ -43,3 +43,31 @@ both at clock tree buffers. The figures that stay open:
 Mutants: 2 of 2 items pass (survivors listed in the run's notes). The
 figures went to runs/signoff.csv: cell area 15,439 um2, power 41.6 mW,
 wire length 680,963 um, 132,013 timed endpoints.
+
+Run 14 after the ECO: full sign-off run
+---------------------------------------
+
+``make part-eco`` on run 14 (flow/ce_part/eco.tcl; build/ce_part/eco/eco.rpt):
+12 drivers sized and two nets split for slew (7 buffers), 4 hold buffers,
+13 cells resized, the wires of 43 nets removed and routed again (0
+violations, no antenna repair), 39.7 minutes and 35.6 GB on eight threads.
+The flow then read setup +8.3 ps at SS, hold +4.8 ps at FF and 8 slew pins
+at SS. That database is now the partition's final one (signoff/ce_part.toml,
+the views, flat timing and the top's GDS).
+
+``signoff run signoff/ce_part.toml -j 5 --record`` on it, 4,615 s::
+
+    SIGNOFF FAIL ce_part (not signed off): 24 passed; failed: slack;
+      open: size, rtl, electrical; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+slack fails only on its pending row, which no item fails any more: setup
++8.3 ps at SS and hold +4.8 ps (``setup_slack_ns`` 0.008312,
+``hold_slack_ns`` 0.004752), and the row is removed. clocks, ir, routing,
+drc, lvs, gatesim and mutants pass. Left open:
+
+- electrical: 8 pins over the 320 ps slew limit at SS, up to 339.2 ps, all
+  on the enable net of ``g_lane[0].u_lane/_18267_`` and its clock gate
+  copies; TT and FF pass;
+- size: 95,711 cells against 72,000;
+- rtl: as before (row ce_part:rtl, 'tool:').
