@@ -62,19 +62,21 @@ list maximum on every clock pin made the clock part quadratic in the
      - FF setup / hold (ps)
    * - func
      - -596.0 / -184.9
-     - not ended
+     - -171.0 / -265.5
    * - capture
      - -595.6 / -197.1
-     - not ended
+     - -174.2 / -263.2
    * - mbist
      - -596.0 / -184.9
-     - not ended
+     - -171.0 / -265.5
    * - shift
      - -93.7 / -1,619.2
-     - not ended
+     - 0.0 / -1,283.3
 
 core_clk over 128,577 flops at SS (func): insertion 1,251.8 ps to the
 latest flop (u_pilot_spine.g_column[0].u_stage.entry_q[193]), skew
 430.0 ps, 576.3 ps from the earliest early arrival to the latest late one;
 the five capture-control registers at 475.2 to 475.5 ps ahead of the taps.
-The FF corner was still running at this commit.
+At FF (func): insertion 1,051.4 ps (latest flop
+u_estimate_collector.g_column[0].u_merge.out_data[110]), skew 357.7 ps,
+462.8 ps from the earliest early arrival to the latest late one.
