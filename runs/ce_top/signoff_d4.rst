@@ -80,3 +80,13 @@ the five capture-control registers at 475.2 to 475.5 ps ahead of the taps.
 At FF (func): insertion 1,051.4 ps (latest flop
 u_estimate_collector.g_column[0].u_merge.out_data[110]), skew 357.7 ps,
 462.8 ps from the earliest early arrival to the latest late one.
+
+Scan shift simulation of d4
+---------------------------
+
+``python3 scripts/scan_sim.py ce_top --netlist build/ce_top/final.odb --part
+build/ce_part/run13/6_final.odb --simulator verilator --build-jobs 2``::
+
+    scan_sim: 0 clocking errors
+    scan_sim ce_top: compile and setup 2536 s, reference run 3 s, scan run 149 s, total 2685 s
+    SCAN PASS ce_top: 1 patterns through 16 chains of 128662 flops, 128662 unloaded bits equal to the reference capture, 0 unknown behind SRAMs left out
