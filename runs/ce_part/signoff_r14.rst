@@ -71,3 +71,10 @@ drc, lvs, gatesim and mutants pass. Left open:
   copies; TT and FF pass;
 - size: 95,711 cells against 72,000;
 - rtl: as before (row ce_part:rtl, 'tool:').
+
+Scan shift simulation of the final database: ``python3 scripts/scan_sim.py
+ce_part --netlist build/ce_part/eco/6_final.odb --simulator verilator
+--build-jobs 4``::
+
+    scan_sim ce_part: compile and setup 268 s, reference run 0 s, scan run 3 s, total 271 s
+    SCAN PASS ce_part: 3 patterns through 8 chains of 15455 flops, 46365 unloaded bits equal to the reference capture, 0 unknown behind SRAMs left out

@@ -45,7 +45,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | SLVT share | 32% | 19.7% of the partition's cells routed (run 14; 22.1% in run 13) | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
-| Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,455 flops, no mismatch, on the routed run 13 (Verilator, 388 s); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s) | `scripts/scan_sim.py`, tests/scan/README.rst |
+| Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,455 flops, no mismatch, on run 14 after the ECO (Verilator, 271 s; run 13 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s) | `scripts/scan_sim.py`, tests/scan/README.rst |
 | Top setup WNS at placement, SS | -51 ps or better | +0.4 ps in func, capture and mbist, +515.7 ps in shift, on the partition's tree views with ideal clocks at the tree's latency | `make top-modes`, run p9 (runs/ce_top/groute_structure.rst) |
 | core_clk insertion to any flop, SS | 595 ps | 649.5 ps after the top's tree, clock wires estimated on M6 and M7, with the H-tree at four times the width (run c16; 746.7 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
 | core_clk skew over all flops | 100 ps | 227.9 ps over every flop but the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (run c16; 245.8 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
