@@ -78,3 +78,13 @@ ce_part --netlist build/ce_part/eco/6_final.odb --simulator verilator
 
     scan_sim ce_part: compile and setup 268 s, reference run 0 s, scan run 3 s, total 271 s
     SCAN PASS ce_part: 3 patterns through 8 chains of 15455 flops, 46365 unloaded bits equal to the reference capture, 0 unknown behind SRAMs left out
+
+IR scenarios of the final database (``python3 scripts/ir_scenarios.py part
+--part-odb build/ce_part/eco/6_final.odb``)::
+
+    level    scenario  rail  power_mW  drop_mV  drop_%  limit_%
+    ce_part  func      VDD      158.0    39.15   6.214      0.5
+    ce_part  func      VSS      158.0    37.50   5.952      0.5
+    ce_part  shift     VDD      103.7    23.73   3.767      0.5
+    ce_part  shift     VSS      103.7    25.90   4.112      0.5
+    IR FAIL: 4 failed (ce_part func VDD, ce_part func VSS, ce_part shift VDD, ce_part shift VSS)

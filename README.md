@@ -51,7 +51,7 @@ The specification is in `doc/` (start with `doc/specification.rst`).
 | core_clk skew over all flops | 100 ps | 227.9 ps over every flop but the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (run c16; 245.8 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
 | Flat timing across the hierarchy, SS and FF, every mode | 0 ps setup and hold | routed top d4 with run 13's partitions, SS: setup -596.0 ps (func, mbist), -595.6 ps (capture), -93.7 ps (shift); hold -184.9, -197.1 and -1,619.2 ps (shift); FF: setup -171.0 ps (func, mbist), -174.2 ps (capture), 0.0 ps (shift), hold -265.5, -263.2 and -1,283.3 ps (shift) (missed); core_clk over 128,577 flops at SS: insertion 1,251.8 ps, skew 430.0 ps | `make flat-timing`, runs/ce_top/signoff_d4.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
-| IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail | sign-off's static drop: partition 0.457% VSS and 0.454% VDD (run 14 after the ECO, passes), top d4 2.73% VDD (VSS passes); own scenarios: partition func 6.33% VDD, 6.69% VSS; shift 3.81%, 3.97%, on run 13's partition after global route; top (tree c16): func 9.13% VDD, 7.24% VSS at the partitions' pin terminals, 2.91% and 2.97% at the top's own cells; shift up to 5.82% VDD and 4.37% VSS (missed) | runs/ir_scenarios.rst, runs/ce_top/tree_grid_c16.rst, `scripts/ir_scenarios.py` |
+| IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail | sign-off's static drop: partition 0.457% VSS and 0.454% VDD (run 14 after the ECO, passes), top d4 2.73% VDD (VSS passes); own scenarios: partition func 6.21% VDD, 5.95% VSS (158.0 mW); shift 3.77%, 4.11% (103.7 mW), on run 14 after the ECO; top (tree c16): func 9.13% VDD, 7.24% VSS at the partitions' pin terminals, 2.91% and 2.97% at the top's own cells; shift up to 5.82% VDD and 4.37% VSS (missed) | runs/ir_scenarios.rst, runs/ce_top/tree_grid_c16.rst, `scripts/ir_scenarios.py` |
 | Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition, run 14 after the ECO: SIGNOFF FAIL with 24 groups passing (DRC, LVS, routing, clocks, IR 0.457%, slack, gate-level runs, mutants among them), size, rtl and electrical (8 slew pins at SS) open, slack failing only on its stale row (removed); top d4: SIGNOFF FAIL, 15 groups pass, routing (7,325 markers), DRC (1,981), LVS (167 shorts) and levels fail, ten groups open under their rows | runs/ce_part/signoff_r14.rst, runs/ce_top/signoff_d4.rst, runs/signoff.csv |
 
 Figures of the top's runs rest on partition views written from the
