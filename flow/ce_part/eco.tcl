@@ -318,6 +318,21 @@ puts $report "route   wires removed from $unrouted nets"
 flush $report
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
+# On run 15 the route of the edited nets alone stopped at 1,290 violations
+# after 60 passes, spread over the whole partition. So every signal wire
+# goes, and the router works from the global route's guides, which the
+# database keeps for every net. The clock nets keep their wires and the
+# tree stays as measured.
+set signal_wires 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr signal_wires
+  }
+}
+puts $report "route   wires removed from all $signal_wires signal nets"
+flush $report
+
 # detailed route
 set route_args [list -output_drc $eco_dir/route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
