@@ -59,6 +59,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export GPL_TIMING_DRIVEN      = 0
 export PLACE_DENSITY          = 0.45
 export TNS_END_PERCENT        = 100
+# Each pilot stage becomes a row with every bit at its own pil_ pins once
+# global placement has spread the rest, so that repair buffers the hops and
+# the enable trees from the rows' places.
+export POST_GLOBAL_PLACE_TCL  = flow/ce_top/pilot_rows.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/ce_top/region_adopt.tcl
 export POST_DETAIL_PLACE_TCL  = flow/ce_top/post_place.tcl
 export SKIP_REPORT_METRICS    = 1

@@ -111,6 +111,7 @@ top-place: top-floorplan
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/place \
 	  --input $(TOP_STAMPS)/floorplan $(foreach f,$(TOP_SDC),--input $f) \
 	  --input flow/ce_top/post_place.tcl --input flow/ce_top/ideal_latency.tcl --input flow/ce_top/region_adopt.tcl \
+	  --input flow/ce_top/pilot_rows.tcl \
 	  --setting "$(TOP_PART_LATENCY) $(TOP_PART_SPREAD) $(TOP_DPL_ARGS)" \
 	  --output $(TOP_WORK)/placed.odb \
 	  -- sh -c '$(TOP_SDC_COPY) $(TOP_RESULTS)/2_floorplan.sdc && \
