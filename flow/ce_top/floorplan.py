@@ -67,6 +67,11 @@ CAPTURE_CONTROL_HALF_WIDTH = 20.0
 PILOT_STAGE = r"u_pilot_spine\.g_column\[{column}\]\..*"
 PILOT_PINS = r"pil_.*"
 PILOT_STAGE_MARGIN = 2.0
+# Three rows at each edge of the channel stay out of the stage regions. The
+# scan stitch puts its enable buffers and chain repeaters at the middle of
+# the flops they serve, and the detailed placer may not leave them in a
+# region, so they need free rows within its reach (DPL-0036 in top run p1).
+PILOT_STAGE_CLEAR = 0.81
 
 
 
@@ -358,11 +363,12 @@ def main():
     for column in range(COLUMNS):
         x1 = xs[column] + pilot_low - PILOT_STAGE_MARGIN
         x2 = xs[column] + pilot_high + PILOT_STAGE_MARGIN
+        y1 = spine_lo + 1.08 + PILOT_STAGE_CLEAR
+        y2 = spine_hi - 1.08 - PILOT_STAGE_CLEAR
         regions.append({"name": f"pilot_stage_{column}",
-                        "box_um": [round(x1, 3), round(spine_lo + 1.08, 3), round(x2, 3), round(spine_hi - 1.08, 3)],
+                        "box_um": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
                         "flops": [PILOT_STAGE.format(column=column)]})
-        log.append(f"region pilot_stage_{column}: x {x1:.3f} to {x2:.3f}, y {spine_lo + 1.08:.3f} to "
-                   f"{spine_hi - 1.08:.3f} um")
+        log.append(f"region pilot_stage_{column}: x {x1:.3f} to {x2:.3f}, y {y1:.3f} to {y2:.3f} um")
     middle = die_w / 2
     regions.append({"name": "capture_control",
                     "box_um": [round(middle - CAPTURE_CONTROL_HALF_WIDTH, 3), round(spine_lo + 1.08, 3),

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Nets of more loads are the stage's shared controls, not a bit's own.
 set bit_fanout 4
 # share of the bit rows that the bits' cells fill
-set bit_fill 0.65
+set bit_fill 0.7
 # free sites after every cell, for repair's upsizing
 set cell_gap 1
 
@@ -98,6 +98,20 @@ proc tree_root { net } {
 
 # Cells packed into rows, each as near its wanted x as the row fronts allow.
 # The rows are taken nearest the region's middle first.
+# The scan stitch swaps every DFFHQN flop for its SDFH twin in place after
+# placement, so a flop's place is as wide as the twin.
+proc room { inst } {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  if { [regsub {^DFFHQN} [$master getName] SDFH twin] } {
+    set scan [[ord::get_db] findMaster $twin]
+    if { $scan != "NULL" } {
+      set width [expr {max($width, [$scan getWidth])}]
+    }
+  }
+  return $width
+}
+
 proc pack { cells rows low high gap site } {
   set front [dict create]
   foreach row $rows {
@@ -106,7 +120,7 @@ proc pack { cells rows low high gap site } {
   set worst 0
   foreach entry [lsort -integer -index 1 $cells] {
     lassign $entry inst wanted
-    set width [[$inst getMaster] getWidth]
+    set width [room $inst]
     set best ""
     foreach row $rows {
       lassign $row y orient
@@ -226,9 +240,9 @@ foreach column [lsort -integer [dict keys $entries]] {
   foreach entry $bits {
     lassign $entry x members
     foreach inst $members {
-      set cell_width [[$inst getMaster] getWidth]
+      set cell_width [room $inst]
       incr area [expr {$cell_width + $cell_gap * $site}]
-      lappend cells [list $inst [expr {$x - $cell_width / 2}]]
+      lappend cells [list $inst [expr {$x - [[$inst getMaster] getWidth] / 2}]]
     }
   }
   set bit_rows [expr {int(ceil($area / ($bit_fill * ([$box xMax] - [$box xMin]))))}]
