@@ -67,11 +67,11 @@ CAPTURE_CONTROL_HALF_WIDTH = 20.0
 PILOT_STAGE = r"u_pilot_spine\.g_column\[{column}\]\..*"
 PILOT_PINS = r"pil_.*"
 PILOT_STAGE_MARGIN = 2.0
-# Three rows at each edge of the channel stay out of the stage regions. The
+# One row at each edge of the channel stays out of the stage regions. The
 # scan stitch puts its enable buffers and chain repeaters at the middle of
 # the flops they serve, and the detailed placer may not leave them in a
 # region, so they need free rows within its reach (DPL-0036 in top run p1).
-PILOT_STAGE_CLEAR = 0.81
+PILOT_STAGE_CLEAR = 0.27
 
 
 

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Nets of more loads are the stage's shared controls, not a bit's own.
 set bit_fanout 4
 # share of the bit rows that the bits' cells fill
-set bit_fill 0.7
+set bit_fill 0.75
 # free sites after every cell, for repair's upsizing
 set cell_gap 1
 
