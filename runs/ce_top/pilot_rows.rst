@@ -50,9 +50,9 @@ For each column the script does the following:
   bits, and adds all these cells to the region's group.
 
 The rewiring only moves loads between nets of the same root and polarity.
-The script checks every load it may move against its root and polarity from
-before and stops with FLW-0907 otherwise. Run with the polarity test inverted (a
-scratch copy of the script), it stopped at column 1::
+The script checks every load it may move against its root and polarity
+from before and stops with FLW-0907 otherwise. Run with the polarity test
+inverted (a scratch copy of the script), it stopped at column 1::
 
     [ERROR FLW-0907] pilot rows: _26214_/A now hangs from _00493_ 1, not _00493_ 0
 
