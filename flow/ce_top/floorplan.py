@@ -70,7 +70,7 @@ PILOT_STAGE_MARGIN = 2.0
 # One row at each edge of the channel stays out of the stage regions. The
 # scan stitch puts its enable buffers and chain repeaters at the middle of
 # the flops they serve, and the detailed placer may not leave them in a
-# region, so they need free rows within its reach (DPL-0036 in top run p1).
+# region, so they need free rows within its reach (DPL-0036 in top run s1).
 PILOT_STAGE_CLEAR = 0.27
 
 

@@ -1,4 +1,4 @@
-Pilot stages as rows: top runs p1 to p3
+Pilot stages as rows: top runs s1 to s3
 =======================================
 
 After the floorplan rework (runs/ce_top/floorplan_rework.rst, run f7) the
@@ -12,11 +12,11 @@ east end.
 In these runs each column's stage is placed bit by bit, the entry flops and
 read multiplexer of every bit at the x of its own pins, and the write-enable
 and read-select trees are rewired to follow the bit order. All three cuts
-that failed now pass, with the worst at 356 nets (62.5%) in p3. The runs
+that failed now pass, with the worst at 356 nets (62.5%) in s3. The runs
 started from f7's synthesized netlist and inputs (run 15's placed partition
 views) in a separate build folder with ``make top-place`` and stop at
-placement. Each run's flow is that of the commit that records it: p1
-b7339af, p2 41fb704 and p3 8d691c6.
+placement. Each run's flow is that of the commit that records it: s1
+b7339af, s2 41fb704 and s3 8d691c6.
 
 How the rows are built
 ----------------------
@@ -57,9 +57,9 @@ inverted (a scratch copy of the script), it stopped at column 1::
     [ERROR FLW-0907] pilot rows: _26214_/A now hangs from _00493_ 1, not _00493_ 0
 
 A scratch comparison (not kept) of f7's globally placed netlist against
-those of p1, p2 and p3 after the hook traced every one of the 55,428 gate
+those of s1, s2 and s3 after the hook traced every one of the 55,428 gate
 inputs through buffers and inverters to its source. All had the same source
-and polarity. On a copy of p1 with one read-select load moved to the other
+and polarity. On a copy of s1 with one read-select load moved to the other
 polarity, the same comparison reported that input.
 
 Runs
@@ -71,26 +71,26 @@ Runs
    * - Run
      - Change
      - Result
-   * - p1
+   * - s1
      - rows in f7's regions (all 36 rows of the channel), bit rows at 65%
        of their length
      - every cut passes, worst 314 nets; setup -436.2 ps; the stage cells
        stay within 3.6 um of their rows; the scan stitch on a copy of this
        database failed to legalize (see below)
-   * - p2
+   * - s2
      - three rows at each channel edge left out of the regions, each flop's
        place as wide as its SDFH scan twin, bit rows at 70%
      - the scan stitch legalizes; every cut passes, but column 0 rises to
        401 nets, since legalization pushed stage 0's and stage 2's cells up
        to 15.4 and 30.8 um along their rows for lack of room; setup
        -361.9 ps
-   * - p3
+   * - s3
      - one row at each channel edge left out of the regions, bit rows at
        75%
      - every cut passes, worst 356 nets; the stage cells stay within 2.2 um
        of their rows; the scan stitch legalizes; setup -452.6 ps
 
-The hook's own lines on p3 (placement log ``3_3_place_gp.log``)::
+The hook's own lines on s3 (placement log ``3_3_place_gp.log``)::
 
     pilot rows: column 0, 262 bits in 23 rows of pilot_stage_0, 2501 cells (141 buffers) within 0.051 um of their place, 1205 loads of 6 trees rewired
     pilot rows: column 1, 262 bits in 22 rows of pilot_stage_1, 2268 cells (171 buffers) within 0.049 um of their place, 1240 loads of 3 trees rewired
@@ -107,9 +107,9 @@ cross the cut, with their share of 570 tracks; the limit is 428):
 
    * - Cut
      - f7
-     - p1
-     - p2
-     - p3
+     - s1
+     - s2
+     - s3
    * - column 0, x = 120.3 um
      - 650 (114.0%)
      - 314 (55.1%)
@@ -146,7 +146,7 @@ cross the cut, with their share of 570 tracks; the limit is 428):
      - 3 (0.5%)
      - 1 (0.2%)
 
-Of p3's 356 nets at column 0, 262 are the pilot hops from stage 0 to
+Of s3's 356 nets at column 0, 262 are the pilot hops from stage 0 to
 stage 1, one each. The other 94 belong to column 0's column port (34), the
 register file, the input slice and the stages' control (a scratch trace of
 the crossing nets to their sources). The cut stands at the east end of stage 0's region, so the stage's
@@ -175,19 +175,19 @@ mbist, TNS in func):
      - -319.4 ps
      - -5.5 ps
      - -711.8 ps
-   * - p1
+   * - s1
      - -436.2 ps
      - -8,841.1 ps
      - -319.3 ps
      - -5.9 ps
      - -711.7 ps
-   * - p2
+   * - s2
      - -361.9 ps
      - -5,548.0 ps
      - -317.7 ps
      - -40.8 ps
      - -709.0 ps
-   * - p3
+   * - s3
      - -452.6 ps
      - -8,875.6 ps
      - -319.6 ps
@@ -200,9 +200,9 @@ slot counter or done flags, so it does not pass through the pilot stages,
 and it moves by some 90 ps between runs with the placement of that logic.
 The stage's own paths gained. In a scratch query of the placed databases
 the worst setup slack at the entry flops' data inputs went from +66.2 ps (f7)
-to +162.2 ps (p3), and at the partitions' ``pil_`` pins from +0.1 ps to
+to +162.2 ps (s3), and at the partitions' ``pil_`` pins from +0.1 ps to
 +74.9 ps. Hold at those pins, before the tree repairs it, stays at about
--260 ps (-255.0 ps in f7, -260.5 ps in p3). The worst hold path in func runs
+-260 ps (-255.0 ps in f7, -260.5 ps in s3). The worst hold path in func runs
 from a partition to its column port. The shift setup is the scan enable from
 ``u_clock_control.scan_enable_q`` to ``u_part4`` and ``u_part0``, which is
 not in the spine stages either.
@@ -212,7 +212,7 @@ Pilot hops and buffers
 
 Placement now reports the hops into stages 1 to 3 at its end
 (flow/ce_top/post_place.tcl), the repeaters on them and the worst slew at
-any of their pins. On p3 (``3_5_place_dp.log``)::
+any of their pins. On s3 (``3_5_place_dp.log``)::
 
     pilot hops: 786 hops into stages 1 to 3, 3202 repeaters, up to 5 in a row, worst slew 153.5 ps at wire3316/A (limit 320.0 ps)
 
@@ -229,17 +229,17 @@ any of their pins. On p3 (``3_5_place_dp.log``)::
      - 52 and 84
      - 3,085, 6
      - 453.4 ps
-   * - p1
+   * - s1
      - 5,775 (2,175)
      - 27 and 51
      - 3,182, 5
      - 153.4 ps
-   * - p2
+   * - s2
      - 5,726 (2,138)
      - 21 and 37
      - 3,202, 5
      - 205.2 ps
-   * - p3
+   * - s3
      - 5,797 (2,177)
      - 23 and 50
      - 3,202, 5
@@ -254,20 +254,20 @@ Scan stitch on the rows
 -----------------------
 
 flow/ce_top/scan_stitch.py was run on a copy of each placed database outside
-the flow, to see whether the scan swap and stitch still legalize. On p1 the
+the flow, to see whether the scan swap and stitch still legalize. On s1 the
 detailed placer failed (DPL-0036) on 53 cells, the scan-enable buffers, chain
 repeaters and a lockup latch that the stitch puts at the middle of the flops
 they serve. They stood inside the stage regions, outside the groups, and the
 nearest free row lay beyond the placer's reach. With rows left free at the
-channel's edges (p2, p3) it legalized, with a largest move of 29.9 um on p3,
-and spine_cut.py on p3's stitched copy still passes (worst 370 nets at
+channel's edges (s2, s3) it legalized, with a largest move of 29.9 um on s3,
+and spine_cut.py on s3's stitched copy still passes (worst 370 nets at
 column 0, 64.9%).
 
-.. image:: pilot_rows_p3.png
+.. image:: pilot_rows_s3.png
    :width: 100%
 
-Column 1 of the spine (x = 230 to 360 um) in f7 (above) and p3 (below), cells
-only: in f7 the stage's cells crowd both ends of its region, in p3 they form
+Column 1 of the spine (x = 230 to 360 um) in f7 (above) and s3 (below), cells
+only: in f7 the stage's cells crowd both ends of its region, in s3 they form
 rows over the pins, with repeaters in two rows to the west. Made with
 ``CE_TOP_DB=build/ce_top/placed.odb CE_TOP_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9
 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad" CE_TOP_RESOLUTION=0.1
@@ -283,5 +283,5 @@ slew after global route are not measured, and the clock tree's buffers have
 not yet been placed among the rows (the regions are released before the
 tree). The top's scan check was not run. The scan stitch above ran outside
 the flow and was not checked further. The regions are now 34 rows high and
-filled to 43% to 57% in p3. The setup misses of the column ports and the
+filled to 43% to 57% in s3. The setup misses of the column ports and the
 register file are untouched.
