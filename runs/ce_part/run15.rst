@@ -105,10 +105,33 @@ passes. It took 54.5 minutes at a peak of 40.0 GB. On the ECO's extraction::
     func,fast,180.0,0.0,5.0,0.0
     slow,flops 15455,268.7,198.8,229.6,33.0,51.5
 
-Neither database is a final one: the routed run 15 misses setup by 45.6 ps,
-and the ECO's database has 1,290 routing violations. Run 14 after its ECO
-stays the partition of sign-off, views and the top's GDS. No sign-off run was
-made on run 15.
+That database was not a final one. Its route had touched only the nets of
+the edited cells, and the router could not clear their faults among the
+untouched wires around them. The ECO now keeps its edits and the global
+route's guides (the database holds guides for every net), removes the wires
+of every signal net, 106,789 in all, and routes them again from the guides.
+The clock nets keep their wires, so the tree is the one measured before the
+ECO. The second ECO (commit 4483d15) read::
+
+    route   wires removed from all 106789 signal nets
+    route   detailed-route violations 0, antenna repair rounds 0
+    eco     slow  setup WNS     4.8 ps  hold WNS    17.7 ps  slew violations 19
+    eco     fast  setup WNS   182.9 ps  hold WNS     5.2 ps  slew violations 12
+    run     78.2 min, peak memory 38.8 GB
+
+The detailed route went from 44,186 violations after its first pass to
+5,539, 3,658 and then to none, more slowly than the first route of run 15
+(23 after the second optimization pass), and the machine was swapping for
+part of it. The extracted timing of every mode (build/ce_part/reports/eco)::
+
+    func,slow,4.8,0.0,17.7,0.0
+    func,fast,182.9,0.0,5.2,0.0
+    shift,slow,3629.5,0.0,22.3,0.0
+    shift,fast,3774.7,0.0,5.3,0.0
+    slow,flops 15455,269.6,201.9,230.9,30.5,51.6
+
+Run 15 after this ECO is the partition's final database from here on: its
+views, sign-off and the top's GDS come from build/ce_part/eco.
 
 .. list-table::
    :header-rows: 1
@@ -118,28 +141,34 @@ made on run 15.
      - Run 14 after ECO
      - Run 15, routed
      - Run 15 after ECO
+     - Run 15 after second ECO
    * - Setup, SS (ps)
      - -16.7
      - +8.3
      - -45.6
      - +5.1
+     - +4.8
    * - Hold, FF (ps)
      - +3.4
      - +4.8
      - +3.0
      - +5.0
+     - +5.2
    * - Latest flop, SS (ps)
      - 253.9
      - 254.2
      - 268.7
      - 268.7
+     - 269.6
    * - Routing violations
      - 0
      - 0
      - 0
      - 1,290
+     - 0
    * - Detailed route
      - 1 h 28 min
      - 39.7 min
      - 1 h 6 min
      - 54.5 min
+     - 78.2 min (whole ECO)
