@@ -170,8 +170,18 @@ module ce_top_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // The testmode run locks fabric_clk to test_clk as the interface requires in
+  // scan mode, with each rising edge 1.75 ns after one of test_clk, and keeps
+  // the lock for the whole run. The other runs start it at a random phase.
+  localparam real FABRIC_LAG = 1.75;
+
   initial begin
-    #(FABRIC_PERIOD * $urandom_range(999) / 1000.0);
+    if ($test$plusargs("test=testmode")) begin
+      @(posedge test_clk);
+      #(FABRIC_LAG - FABRIC_PERIOD / 2.0);
+    end else begin
+      #(FABRIC_PERIOD * $urandom_range(999) / 1000.0);
+    end
     forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
   end
 
@@ -2132,6 +2142,17 @@ module ce_top_tb;
       end
     join_none
   endtask
+
+  // every output change, for comparing two builds of the design
+  bit port_trace;
+  initial port_trace = $test$plusargs("port_trace");
+
+  always @(est_tvalid or est_tlast or est_tuser or est_tdata or pil_tready or ahb_hreadyout or ahb_hresp or
+           ahb_hrdata or ahb_irq or scan_out or tap_tdo)
+    if (port_trace)
+      $display("PORT %0.3f %b%b %b %b %h %h %b %b %b %h %b %h %b", $realtime, scan_mode, scan_en, est_tvalid,
+               est_tlast, est_tuser, est_tdata, pil_tready, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq,
+               scan_out, tap_tdo);
 
   `include "test_mode.svh"
 

@@ -2,6 +2,10 @@
 
   localparam int TEST_MODE_SHIFTS = 100;
 
+  // shift_clk0 at the ports: the counter's synchronizer takes the test_clk
+  // rise on the locked fabric_clk edge, and the counter starts three edges later
+  localparam real SHIFT_EDGE_NS = FABRIC_LAG + 3.0 * FABRIC_PERIOD;
+
   // Port moves, each sorted by the clock edge that made it
   localparam int MOVE_NONE    = 0;
   localparam int MOVE_FROZEN  = 1;
@@ -89,14 +93,15 @@
     end
   end
 
-  // Once started, the shift counter runs without a break to the end of the
-  // session, so every shift of a session moves the outputs at the same
-  // phase of test_clk.
-  realtime shift_phase;
-
-  task automatic scan_shift(input int cycles);
+  // scan_mode and scan_en are driven 1 ns after a rising edge of test_clk,
+  // inside the tester's window of 0 to 4 ns
+  task automatic after_test_rise();
     @(posedge test_clk);
     #1;
+  endtask
+
+  task automatic scan_shift(input int cycles);
+    after_test_rise();
     clear_moves(MOVE_SHIFT);
     scan_en = 1;
     repeat (cycles)
@@ -116,11 +121,9 @@
     if (shift_offset_misses != 0)
       fail($sformatf("%0d of %0d output moves in a shift away from the top's shift edge %0.3f ns after test_clk",
                      shift_offset_misses, shift_moves, shift_offset));
-    if (shift_phase < 0.0)
-      shift_phase = shift_offset;
-    else if (shift_offset < shift_phase - 0.001 || shift_offset > shift_phase + 0.001)
-      fail($sformatf("outputs moved %0.3f ns after test_clk in this shift and %0.3f ns in the first",
-                     shift_offset, shift_phase));
+    if (shift_moves >= 2 && (shift_offset < SHIFT_EDGE_NS - 0.001 || shift_offset > SHIFT_EDGE_NS + 0.001))
+      fail($sformatf("outputs moved %0.3f ns after test_clk in a shift, expected %0.3f ns (shift_clk0 at the ports)",
+                     shift_offset, SHIFT_EDGE_NS));
   endtask
 
   // A capture lets one pair of core_clk pulses and one pair of fabric_clk
@@ -183,7 +186,7 @@
     do
       @(negedge fabric_clk);
     while (ahb_hreadyout !== 1'b0);
-    @(negedge core_clk);
+    after_test_rise();
     scan_session = 1;
     scan_mode = 1;
     u_source.abort();
@@ -203,7 +206,6 @@
     // Two shifts, each ending in a capture. The first capture runs on
     // whatever the shift left, the second with both resets asserted, so that
     // the ports have a defined state after it.
-    shift_phase = -1.0;
     u_sink.ready_percent = 0;
     scan_shift(TEST_MODE_SHIFTS);
     u_sink.ready_percent = 100;
@@ -219,6 +221,7 @@
     // Out of scan mode with BIST_START set and rst_n asserted. tap_trst_n
     // must clear it before the core leaves reset, so that no BIST runs.
     test_ctrl_write(4'b0001, 4'b0000, "after the captures");
+    after_test_rise();
     scan_mode = 0;
     #100;
     scan_session = 0;

@@ -41,6 +41,13 @@ FAULTS = {
         "        shift_enable_q[0] <= run_q;",
         "        shift_enable_q[0] <= 1'b1;",
     ),
+    # the shift counter leaves scan_mode low in Phase3, so every phase comes one
+    # fabric_clk cycle late but keeps its place in the session
+    "counter_late": (
+        "top/ce_clock_control.sv",
+        "      phase_q             <= Phase0;",
+        "      phase_q             <= Phase3;",
+    ),
     # the shift counter stands still for one fabric_clk cycle as a capture starts
     "counter_pause": (
         "top/ce_clock_control.sv",
