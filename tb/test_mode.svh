@@ -94,7 +94,8 @@
   end
 
   // scan_mode and scan_en are driven 1 ns after a rising edge of test_clk,
-  // inside the tester's window of 0 to 4 ns
+  // inside the tester's window of 0 to 4 ns. +scan_mode_ns moves the rise of
+  // scan_mode alone.
   task automatic after_test_rise();
     @(posedge test_clk);
     #1;
@@ -158,6 +159,7 @@
     logic [31:0] value;
     int          resp;
     logic [33:0] status;
+    real         scan_mode_ns;
 
     // TAP in functional mode
     u_tap.enter_idle();
@@ -186,7 +188,10 @@
     do
       @(negedge fabric_clk);
     while (ahb_hreadyout !== 1'b0);
-    after_test_rise();
+    if (!$value$plusargs("scan_mode_ns=%f", scan_mode_ns))
+      scan_mode_ns = 1.0;
+    @(posedge test_clk);
+    #(scan_mode_ns);
     scan_session = 1;
     scan_mode = 1;
     u_source.abort();
