@@ -486,6 +486,10 @@ each bit one ``test_clk`` period after the shift that brought it out.
 The rising edges of the two clocks must not coincide. The counter's
 synchronizer would then sample ``test_clk`` in its setup window, and the phase
 of the shift clocks could differ by 2.5 ns from one session to the next.
-``scan_mode`` must rise while ``test_clk`` is low: the counter's edge detector
-starts from 0 as ``scan_mode`` rises, so with ``test_clk`` high it would start
-the counter at once, out of phase.
+``scan_mode`` must rise 0 to 4 ns after a rising edge of ``test_clk``, as
+the table gives. The counter's edge detector starts from 0 as ``scan_mode``
+rises, so a rise of ``scan_mode`` while the synchronized ``test_clk`` is
+still high, 6.75 to 9.25 ns after a ``test_clk`` rise, starts the counter at
+once, out of phase. The testmode
+run shows it with ``+scan_mode_ns`` (seed 1): it fails for rises at 6.8 and
+9.2 ns and passes for 0.5, 4.5, 6.7, 9.3 and 9.8 ns.
