@@ -30,6 +30,21 @@ foreach phase {0 1 2 3} {
     [get_pins u_clock_control.u_shift_clock$phase.u_cell/Y]
 }
 
+# shift gate enables
+# shift_enable_q[k] changes only on the fabric_clk edge where shift_clk k
+# falls (rtl/top/ce_clock_control.sv), so its gate sees a change 5 ns after
+# one rise and 5 ns before the next. The timer pairs the enable with the
+# nearest fabric_clk edges instead, a 2.5 ns setup and a hold check on the
+# edge where the phase rises, which no change ever meets. The setup is moved
+# back one fabric_clk cycle and the hold to the rise before the change. The
+# bench tb/shift_enable_tb.sv (tb/shift_enable_check.py) fails if an enable
+# changes on any other edge.
+foreach phase {0 1 2 3} {
+  set enable [get_pins u_clock_control.u_shift_gate$phase.u_icg/ENA]
+  set_multicycle_path 2 -setup -start -from [get_clocks fabric_clk] -to $enable
+  set_multicycle_path 3 -hold -start -from [get_clocks fabric_clk] -to $enable
+}
+
 # clocks that a mode keeps off the selectors
 # The timer's check for registers with several clocks ignores case analysis,
 # so the clock that a mode does not use is stopped at its gate instead.
