@@ -72,8 +72,9 @@ proc clock_pin_slew {} {
 
 # On a database with its tree, two estimates: clock wires as M6 across and M7
 # up and down, which the flow balances to, and every clock wire as M5, the
-# bound for the local trees. Either way the rule divides the resistance of the
-# structure's nets by its width. On a globally routed database
+# bound for the local trees. Neither divides the resistance of the
+# structure's nets by their rule's width, which the estimate does not do, so
+# their 0.16 um wires count at single width. On a globally routed database
 # (CE_TOP_PARASITICS = global_routing) the nets take the global route's
 # parasitics, and the structure's nets, which the router skips, their
 # extraction by OpenRCX from the laid wires (tree.spef).

@@ -609,21 +609,34 @@ proc htree_lay_net {net encoder} {
   return 1
 }
 
-# Nets to lay: every net with a computed route, less those in skip and those
+# Nets to lay: every net with a computed route, less those in skip, those
 # that reach registers (htree_capture), whose cells keep their placement
-# region and are left to the router.
+# region and are left to the router, and those whose pins lie within
+# CE_TOP_HTREE_LAY_MIN_UM (half-perimeter). A short net joins neighbouring
+# cells at a split or a gate, where two laid nets can reach pins of one cell:
+# the stacks of the top selector's A1 and B1 are 0.162 um apart, and their
+# M7 stubs, both from below, came within 0.002 um in tree f8.
 proc htree_wired_nets {skip} {
   global htree_block htree_paths
+  set shortest [expr {round($::env(CE_TOP_HTREE_LAY_MIN_UM) * [$htree_block getDbUnitsPerMicron])}]
   set nets {}
   foreach id [lsort -integer [dict keys $htree_paths]] {
     set net [odb::dbNet_getNet $htree_block $id]
     if {[$net getName] in $skip} { continue }
     set registers 0
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential] && ![string match ICG* [$master getName]]} { set registers 1 }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
-    if {!$registers} { lappend nets $net }
+    if {$registers || ![llength $xs]} { continue }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= $shortest} { lappend nets $net }
   }
   return $nets
 }
@@ -675,7 +688,7 @@ proc htree_lay_wires {nets} {
 # other (the rule's spacing on M6 and M7, the layer's below), against the
 # straps and, on M6 and below, against the partitions.
 proc htree_check_wires {} {
-  global htree_shapes htree_parts
+  global htree_shapes htree_parts htree_block
   global htree_wire_space
   set spacing [dict create M1 18 M2 18 M3 18 M4 24 M5 24 M6 $htree_wire_space M7 $htree_wire_space]
   set bins [dict create]
@@ -703,7 +716,8 @@ proc htree_check_wires {} {
         dict set seen "$a $b" 1
         set gap [expr {max($bxlo - $axhi, $axlo - $bxhi, $bylo - $ayhi, $aylo - $byhi)}]
         if {$gap < $limit} {
-          lappend faults [format "%s nets %d and %d at (%.3f, %.3f), gap %.3f um" $layer $anet $bnet \
+          lappend faults [format "%s nets %s and %s at (%.3f, %.3f), gap %.3f um" $layer \
+            [[odb::dbNet_getNet $htree_block $anet] getName] [[odb::dbNet_getNet $htree_block $bnet] getName] \
             [expr {$axlo / 1000.0}] [expr {$aylo / 1000.0}] [expr {$gap / 1000.0}]]
         }
       }

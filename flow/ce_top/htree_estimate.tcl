@@ -22,8 +22,8 @@ foreach fault $faults { puts $out $fault }
 close $out
 puts "H-tree: [llength $laid] nets laid, [llength $faults] spacing faults"
 
-# Clock wires as M6 across and M7 up and down; the estimate divides the
-# resistance of the trunk's nets by their rule's width.
+# Clock wires as M6 across and M7 up and down, at single width: the estimate
+# leaves the trunk's rule out.
 set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.76146E-01 -v_resistance 1.25311E-02 -v_capacitance 1.47030E-01
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -2,10 +2,8 @@
 source /opt/signoff/sdc.tcl
 source flow/common/clock_balance.tcl
 
-# Clock wires are timed as M6 across and M7 up and down, where the trunk's
-# rule takes them; the rule's width divides their resistance.
-set_wire_rc -clock -h_resistance 2.96548E-02 -h_capacitance 1.76146E-01 \
-  -v_resistance 3.13278E-02 -v_capacitance 1.47030E-01
+# Clock wires are timed as M6 across and M7 up and down (clock.mk).
+set_wire_rc -clock {*}$::env(CE_TOP_CLOCK_WIRE_RC)
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -192,6 +190,23 @@ repair_design_helper
 # only the RTL can shorten, and an open-ended pass ran on for many minutes.
 set ::clock_tree_built 1
 source $::env(CE_TOP_SDC)
+
+# hold endpoints before repair, by launch and capture clock
+set hold_groups [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_SLACK_MARGIN)] {
+  set launch [get_property $path startpoint_clock]
+  set capture [get_property $path endpoint_clock]
+  set key "[expr {$launch eq "" ? "none" : [get_name $launch]}] to [expr {$capture eq "" ? "none" : [get_name $capture]}]"
+  set slack [get_property $path slack]
+  if {![dict exists $hold_groups $key]} { dict set hold_groups $key [list 0 $slack] }
+  lassign [dict get $hold_groups $key] count worst
+  dict set hold_groups $key [list [incr count] [expr {min($worst, $slack)}]]
+}
+dict for {key value} $hold_groups {
+  puts [format "post_cts: hold before repair, %s: %d endpoints, worst %.1f ps" $key {*}$value]
+}
+
 # Without gate cloning: it copied the fabric clock gate
 # (clone_1_u_clock_control.u_fabric_gate.u_icg) without connecting its CLK
 # pin, which left the AHB slave's flops behind it with no clock (caught by the
@@ -217,6 +232,7 @@ set htree_faults [htree_check_wires]
 puts "post_cts: [llength $htree_laid] nets of the structure laid, [llength $htree_faults] spacing faults"
 foreach fault [lrange $htree_faults 0 19] { puts "post_cts: $fault" }
 if {[llength $htree_faults]} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_faults.odb
   error "post_cts: the laid structure has [llength $htree_faults] spacing faults"
 }
 check_placement -verbose
