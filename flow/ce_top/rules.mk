@@ -150,8 +150,10 @@ top-htree:
 
 # Scan chains through the partitions: the top's flops swapped for scan flops
 # and stitched on the placed database with the partition's chain file, then
-# traced again from the netlist, with the hold slack of every hop at the fast
-# corner in shift mode (scan/placed/hops.csv)
+# traced again from the netlist, with the hold slack at the fast corner in
+# shift mode of every hop within one clock (scan/placed/hops.csv). The hops
+# between two clocks wait for the tree (top-cts). The legalizer reaches as
+# far as placement's (TOP_DPL_ARGS).
 CE_PART_CHAINS ?= build/ce_part/scan/ce_part_chains.txt
 TOP_SCANNED := $(TOP_WORK)/scanned.odb
 TOP_SCAN := $(TOP_WORK)/scan
@@ -174,30 +176,34 @@ top-scan: top-place
 	  --output $(TOP_SCANNED) --output $(TOP_CHAINS) \
 	  -- sh -c 'set -o pipefail; mkdir -p $(TOP_LOGS) && \
 	     openroad -python -exit flow/ce_top/scan_stitch.py $(TOP_WORK)/placed.odb $(CE_PART_CHAINS) \
-	       $(TOP_SCANNED) $(TOP_CHAINS) 2>&1 | tee $(TOP_LOGS)/4_0_scan.log | grep "scan stitch" && \
+	       $(TOP_SCANNED) $(TOP_CHAINS) --displacement "1000 400" 2>&1 | tee $(TOP_LOGS)/4_0_scan.log | grep "scan stitch" && \
 	     $(call top_scan_check,$(TOP_SCANNED),4_0_scan_check,$(TOP_SCAN)/placed,)'
 
 # clock tree: the trunk and H-tree (PRE_CTS_TCL), CTS below them, then the top's
 # flops balanced to the partitions' and timing repaired (POST_CTS_TCL). The
-# flow's tree step reads 3_place.odb, so the stitched database takes its place,
-# and the chains are traced again on the result.
+# flow's tree step reads 3_place.odb, so the stitched database takes its place.
+# Hold is then repaired once more in shift (scan_hold.tcl), the chains are
+# traced again, and every hop's hold is timed at the fast corner with the
+# tree's clocks (scan/cts/hops.csv).
 top-cts: top-scan
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/cts \
 	  --input $(TOP_STAMPS)/scan $(foreach f,$(TOP_SDC),--input $f) \
 	  --input flow/ce_top/clock.mk --input flow/ce_top/htree.tcl --input flow/ce_top/post_cts.tcl \
 	  --input flow/common/clock_balance.tcl --input flow/ce_top/region_adopt.tcl \
+	  --input flow/ce_top/scan_check.py --input flow/ce_top/scan_hold.tcl \
 	  --output $(TOP_WORK)/cts.odb \
 	  -- sh -c 'set -o pipefail; cp $(TOP_SCANNED) $(TOP_RESULTS)/3_place.odb && \
 	     $(TOP_SDC_COPY) $(TOP_RESULTS)/3_place.sdc && \
 	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CE_TOP_PART_INSERTION=$(TOP_PART_LATENCY) \
 	       CE_TOP_PART_SPREAD=$(TOP_PART_SPREAD) do-cts && \
-	     cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb && \
-	     openroad -python -exit flow/ce_top/scan_check.py $(TOP_WORK)/cts.odb $(TOP_CHAINS) $(CE_PART_CHAINS) \
-	       2>&1 | tee $(TOP_LOGS)/4_2_scan_check.log | grep "scan check"'
+	     $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/ce_top/scan_hold.tcl \
+	       RUN_LOG_NAME_STEM=4_2_scan_hold SCAN_HOLD_INPUT=$(CURDIR)/$(TOP_RESULTS)/4_cts.odb \
+	       SCAN_HOLD_OUTPUT=$(CURDIR)/$(TOP_WORK)/cts.odb >/dev/null && \
+	     $(call top_scan_check,$(TOP_WORK)/cts.odb,4_3_scan_check,$(TOP_SCAN)/cts,--propagated)'
 
-# hold of every hop in shift mode on the tree's database (scan/cts/hops.csv)
+# the same check on the tree's database alone
 top-scan-hold:
-	$(call top_scan_check,$(TOP_WORK)/cts.odb,4_3_scan_hold,$(TOP_SCAN)/cts,--propagated)
+	$(call top_scan_check,$(TOP_WORK)/cts.odb,4_4_scan_hold,$(TOP_SCAN)/cts,--propagated)
 
 # insertion and skew of core_clk on the built tree (build/ce_top/clocks), or
 # with TOP_CLOCKS_STAGE=groute on the global route (build/ce_top/clocks_groute)

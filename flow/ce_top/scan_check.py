@@ -1,6 +1,6 @@
 """Trace the top's scan chains through the netlist and compare them with the chain file.
 
-(openroad -python scan_check.py ODB CHAIN_FILE PART_CHAIN_FILE [--hold SDC REPORT_DIR])
+(openroad -python scan_check.py ODB CHAIN_FILE PART_CHAIN_FILE [--hold SDC REPORT_DIR [--propagated]])
 """
 
 import argparse
@@ -396,22 +396,53 @@ def main():
     print(f"scan check: {exceptions} sequential cells outside the chains, all in " + " ".join(KEEP))
 
     # Hold at the fast corner in shift mode
+    # A hop between two clocks depends on the skew that the tree gives them,
+    # which ideal clocks leave out: shift_clk0 reaches the top's flops well
+    # after its counter edge, so before the tree the scan_out hop reads as a
+    # miss and a hop from a short fabric_clk pulse into the late shift_clk0
+    # tree reads as a pass. Before the tree only hops within one clock are
+    # timed, and the tree stage runs the check again (--propagated) with
+    # every hop timed, as sign-off times them.
     if args.hold:
         sdc, report_dir = args.hold
         if args.propagated:
             design.evalTclString("set ::clock_tree_built 1")
         design.evalTclString(f"read_sdc {sdc}")
-        design.evalTclString("source $::env(PLATFORM_DIR)/setRC.tcl")
+        if os.environ.get("LAYER_PARASITICS_FILE"):
+            design.evalTclString("source $::env(LAYER_PARASITICS_FILE)")
+        else:
+            design.evalTclString("source $::env(PLATFORM_DIR)/setRC.tcl")
+        if args.propagated:
+            if not os.environ.get("CE_TOP_CLOCK_WIRE_RC"):
+                sys.exit("scan check: --propagated needs the tree stage's clock wires (CE_TOP_CLOCK_WIRE_RC)")
+            design.evalTclString("set_wire_rc -clock {*}$::env(CE_TOP_CLOCK_WIRE_RC)")
         design.evalTclString("estimate_parasitics -placement")
         timing = Timing(design)
         corners = os.environ["CORNERS"].split()
         if len(corners) != 1:
             errors.append(f"hold taken with corners {corners}, not one corner alone")
+
+        def no_arc(pin):
+            """A hop end on a block pin that the block's view gives no timing."""
+            if not hasattr(pin, "getInst") or not pin.getInst().getMaster().isBlock():
+                return False
+            name = f"{pin.getInst().getName()}/{pin.getMTerm().getName()}"
+            found = design.evalTclString(
+                f"llength [get_timing_edges -from [get_pins {{{pin.getInst().getName()}/clk}}] "
+                f"-to [get_pins {{{name}}}]]")
+            return found.strip() == "0"
+
         by_kind = {}
+        later = 0
+        viewless = []
         os.makedirs(report_dir, exist_ok=True)
         with open(os.path.join(report_dir, "hops.csv"), "w") as handle:
             handle.write("chain,kind,from,to,launch,capture,hold_slack_ps\n")
             for chain, kind, start, end, launch, capture, pin in hops:
+                if launch != capture and not args.propagated:
+                    later += 1
+                    handle.write(f"{chain},{kind},{start},{end},{launch},{capture},after the tree\n")
+                    continue
                 slack = min(timing.getPinSlack(pin, rf, Timing.Min) for rf in (Timing.Rise, Timing.Fall))
                 value = None if slack > UNCONSTRAINED else slack * 1e12
                 handle.write(f"{chain},{kind},{start},{end},{launch},{capture},"
@@ -420,6 +451,8 @@ def main():
                 entry[0] += 1
                 if value is None:
                     entry[4] += 1
+                    if no_arc(pin):
+                        viewless.append(label(pin))
                     continue
                 if entry[1] is None or value < entry[1]:
                     entry[1], entry[2] = value, f"{start} to {end}"
@@ -433,6 +466,10 @@ def main():
                 errors.append(f"{negative} {kind} hops miss hold at {corners[0]}, worst {worst:.1f} ps")
             if unconstrained:
                 errors.append(f"{unconstrained} {kind} hops have no hold check")
+        if later:
+            print(f"scan check: {later} hops between two clocks left to the check after the tree")
+        if viewless:
+            errors.append(f"the partition view has no arc at {len(viewless)} hop ends, such as {viewless[:2]}")
 
     for error in errors:
         print(f"scan check: {error}", file=sys.stderr)

@@ -57,6 +57,7 @@ def parse():
     parser.add_argument("--count", type=int, default=16)
     parser.add_argument("--part-master", default="ce_part")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--displacement", default="500 100", help="the legalizer's reach, sites and rows")
     return parser.parse_args()
 
 
@@ -584,9 +585,13 @@ def main():
              tail.findITerm("A"), centre(tail.getBBox()), f"scan_retime_{chain}_out")
 
     # supplies and legal sites for what we added and swapped
+    # Repeaters and enable buffers over a partition need the flow's own
+    # reach. An error in these commands does not stop the script, so their
+    # results are read back.
     design.evalTclString("global_connect")
-    design.evalTclString("detailed_placement")
-    design.evalTclString("check_placement")
+    for command in (f"detailed_placement -max_displacement {{{args.displacement}}}", "check_placement"):
+        if design.evalTclString(f"catch {{{command}}} message") != "0":
+            sys.exit(f"scan stitch: {command} failed: {design.evalTclString('set message')}")
 
     # chain file (doc/scan.rst)
     lengths = [sum(1 for r in rows if r[0] == chain) for chain in range(args.count)]
