@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CE_TOP_DB)
 set ::clock_tree_built 1
 read_sdc constraints/ce_top/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# signal wires as the flow times them (flow/ce_top/parasitics.tcl)
+source $::env(LAYER_PARASITICS_FILE)
 
 set reports $::env(CE_TOP_REPORTS)
 file mkdir $reports
