@@ -448,6 +448,23 @@ def main():
                 odb.dbInst_destroy(other.getInst())
             odb.dbNet_destroy(net)
 
+    # Partition scan enables
+    # Each partition's scan_en gets a repeated line of its own from a buffer
+    # at the enable's driver. The driver is a NOR2 that scan_mode holds low in
+    # func, so the flow's repair, which times func, never sees the net: in
+    # f8 it ran 700 um to the eight pins unbuffered and read 10.6 ns of slew
+    # at u_part4/scan_en on the global route.
+    part_enable = buffer_at("scan_enable_parts", ENABLE_ROOT_BUFFER, enable_net, root_x, root_y)
+    before = repeaters
+    for part in sorted(parts.values(), key=lambda inst: inst.getName()):
+        pin = part.findITerm(args.scan_enable)
+        if pin.getNet() is None or pin.getNet().getId() != enable_net.getId():
+            sys.exit(f"scan stitch: {part.getName()}/{args.scan_enable} is not on the enable's net")
+        pin.disconnect()
+        link(part_enable, (root_x, root_y), pin, pin_xy(pin), f"scan_enable_{part.getName()}")
+    enable_buffers += 1
+    part_repeaters = repeaters - before
+
     # Latch clocks
     # The latches after a partition hang on one buffer at that partition's
     # clk pin, so that the column selector sees one more load and not a wire
@@ -623,7 +640,8 @@ def main():
           + " ".join(str(n) for n in lengths) + f", spread {100 * spread:.3f}%")
     print(f"scan stitch: top segments " + " ".join(str(n) for n in top_counts)
           + f", {len(latches)} lockup latches, {args.count} retiming flops, {repeaters} repeaters")
-    print(f"scan stitch: {len(flops)} scan enables on {enable_buffers} buffers from {enable_net.getName()}")
+    print(f"scan stitch: {len(flops)} scan enables on {enable_buffers} buffers from {enable_net.getName()}, "
+          f"{len(parts)} partitions' scan_en on {part_repeaters} repeaters")
     print("scan stitch: cells added " + ", ".join(f"{cell} {n}" for cell, n in sorted(added.items())))
     print("scan stitch: unscanned sequential cells, by clock: "
           + ", ".join(f"{name} {count}" for name, count in sorted(unscanned.items())))
