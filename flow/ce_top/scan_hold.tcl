@@ -1,9 +1,10 @@
-# Hold of the scan hops in shift, repaired on the tree's database
+# Hold in shift, repaired on the tree's database
 # The tree stage repairs func, where every scan input is held to a bound with
-# no hold check, so a hop between two taps of the top's tree keeps whatever
-# skew the taps have. Here shift.sdc is read alone and only hold is repaired.
-# In shift the flops' D inputs have no hold check, so the endpoints that
-# repair sees are the chains' own hops and the paths that every mode shares.
+# no hold check and scan_mode holds the test clock controller still, so a hop
+# between two taps of the top's tree keeps whatever skew the taps have. Here
+# shift.sdc is read alone and only hold is repaired. In shift the flops' D
+# inputs have no hold check, so repair sees the chains' own hops, the outputs
+# that the tester strobes in shift and the test clock controller's paths.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
