@@ -57,6 +57,7 @@ def parse():
     parser.add_argument("--count", type=int, default=16)
     parser.add_argument("--part-master", default="ce_part")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--displacement", default="500 100", help="the legalizer's reach, sites and rows")
     return parser.parse_args()
 
 
@@ -447,6 +448,23 @@ def main():
                 odb.dbInst_destroy(other.getInst())
             odb.dbNet_destroy(net)
 
+    # Partition scan enables
+    # Each partition's scan_en gets a repeated line of its own from a buffer
+    # at the enable's driver. The driver is a NOR2 that scan_mode holds low in
+    # func, so the flow's repair, which times func, never sees the net: in
+    # f8 it ran 700 um to the eight pins unbuffered and read 10.6 ns of slew
+    # at u_part4/scan_en on the global route.
+    part_enable = buffer_at("scan_enable_parts", ENABLE_ROOT_BUFFER, enable_net, root_x, root_y)
+    before = repeaters
+    for part in sorted(parts.values(), key=lambda inst: inst.getName()):
+        pin = part.findITerm(args.scan_enable)
+        if pin.getNet() is None or pin.getNet().getId() != enable_net.getId():
+            sys.exit(f"scan stitch: {part.getName()}/{args.scan_enable} is not on the enable's net")
+        pin.disconnect()
+        link(part_enable, (root_x, root_y), pin, pin_xy(pin), f"scan_enable_{part.getName()}")
+    enable_buffers += 1
+    part_repeaters = repeaters - before
+
     # Latch clocks
     # The latches after a partition hang on one buffer at that partition's
     # clk pin, so that the column selector sees one more load and not a wire
@@ -584,9 +602,13 @@ def main():
              tail.findITerm("A"), centre(tail.getBBox()), f"scan_retime_{chain}_out")
 
     # supplies and legal sites for what we added and swapped
+    # Repeaters and enable buffers over a partition need the flow's own
+    # reach. An error in these commands does not stop the script, so their
+    # results are read back.
     design.evalTclString("global_connect")
-    design.evalTclString("detailed_placement")
-    design.evalTclString("check_placement")
+    for command in (f"detailed_placement -max_displacement {{{args.displacement}}}", "check_placement"):
+        if design.evalTclString(f"catch {{{command}}} message") != "0":
+            sys.exit(f"scan stitch: {command} failed: {design.evalTclString('set message')}")
 
     # chain file (doc/scan.rst)
     lengths = [sum(1 for r in rows if r[0] == chain) for chain in range(args.count)]
@@ -618,7 +640,8 @@ def main():
           + " ".join(str(n) for n in lengths) + f", spread {100 * spread:.3f}%")
     print(f"scan stitch: top segments " + " ".join(str(n) for n in top_counts)
           + f", {len(latches)} lockup latches, {args.count} retiming flops, {repeaters} repeaters")
-    print(f"scan stitch: {len(flops)} scan enables on {enable_buffers} buffers from {enable_net.getName()}")
+    print(f"scan stitch: {len(flops)} scan enables on {enable_buffers} buffers from {enable_net.getName()}, "
+          f"{len(parts)} partitions' scan_en on {part_repeaters} repeaters")
     print("scan stitch: cells added " + ", ".join(f"{cell} {n}" for cell, n in sorted(added.items())))
     print("scan stitch: unscanned sequential cells, by clock: "
           + ", ".join(f"{name} {count}" for name, count in sorted(unscanned.items())))
