@@ -68,9 +68,11 @@ top-synth-early: top-synth
 # The partition's own spread enters only the balance and the report. Views
 # from the partition's tree need neither: the top's tree is then balanced to
 # the insertion that the partition's clock report gives for its latest flop at
-# the slow corner and the spread of its flops (routed run 14: 253.9 and 68.0 ps,
-# build/ce_part/reports/route/clock_slow.csv; run 13: 356.6 and 98.9 ps).
-TOP_PART_LATENCY := 254
+# the slow corner and the spread of its flops (run 15 after its ECO: 269.6 and
+# 67.7 ps, build/ce_part/reports/eco/clock_slow.csv; routed run 14: 253.9 and
+# 68.0 ps). A view whose own tree path at the slow corner exceeds the latency
+# is taken to be untreed, so the latency must not fall below it.
+TOP_PART_LATENCY := 270
 TOP_PART_SPREAD := 68
 top-views:
 	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views \
