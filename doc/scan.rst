@@ -99,9 +99,13 @@ at the next column. Note that the timer sees a hop without its latch as a
 and not by timing. The retiming flop sits beside the last latch and drives the
 long wire to the south edge, so that the core_clk path from column 3 in func
 and capture stays short. Each hop's hold slack at the fast corner in shift mode
-(``constraints/ce_top/shift.sdc``) goes to ``build/ce_top/scan/placed/hops.csv``
-after stitching, and to ``build/ce_top/scan/cts/hops.csv`` after the clock tree
-(``make top-scan-hold``). A hop must have positive slack, and a hop with no
+(``constraints/ce_top/shift.sdc``) is checked twice. After stitching, the hops
+within one clock are timed (``build/ce_top/scan/placed/hops.csv``). The hops
+between two clocks (lockup hops, the ``scan_out`` hops and the hops into the
+partitions) depend on the shift phases' tree, so they are timed in the tree
+stage on the tree's clocks (``build/ce_top/scan/cts/hops.csv``), as sign-off
+times them. With ideal clocks the ``scan_out`` hops read -129.6 ps on run f7,
+and +369.3 ps on f8's tree. A hop must have positive slack, and a hop with no
 hold check fails.
 
 Hand-off chain description

@@ -50,6 +50,8 @@ step cells-bad-input sh tests/cases/check_cells_bad/run.sh
 step reset-sim-bad-input sh tests/cases/reset_sim_bad/run.sh
 step scan-sim-bad-input sh tests/cases/scan_sim_bad/run.sh
 step scan-check-bad-input sh tests/cases/scan_check_bad/run.sh
+step shift-enable python3 tb/shift_enable_check.py
+step shift-enable-bad-input sh tests/cases/shift_enable_bad/run.sh
 
 wait "$part"
 cat build/ci/part_function.log
