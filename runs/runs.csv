@@ -78,5 +78,7 @@ ce_part,r15 eco,ECO on the routed r15,eco,+5.1,,+5.0,,,,1290,,,ce_part/run15.rst
 ce_top,f7,"floorplan rework: pilot-stage regions, no estimate pin buffers, top wire parasitics, region adoption, grid every 10.368 um, on r15's placed views",place,-441.4,-8877.6,,,,,,,,ce_top/floorplan_rework.rst,9526e91,"The tree stage stopped in its hold repair after 10,841 buffers; f1 to f6 failed in placement.",No hold figure: the tree stage did not finish.
 ce_part,r15 eco2,"ECO on the routed r15, every signal net routed again from the kept guides",eco,+4.8,,+5.2,3629.5,+5.3,,0,,,ce_part/run15.rst,4483d15,"Latest flop 269.6 ps; 78.2 min, 38.8 GB; the partition's final database.",
 ce_top,s1,"pilot stages as rows after global placement (flow/ce_top/pilot_rows.tcl), full-height stage regions, on r15's placed views",place,-436.2,-8841.1,-319.3,-5.9,-711.7,,,,,ce_top/pilot_rows.rst,b7339af,"Spine cut passes at every column (worst 314 nets); the scan stitch on a copy failed to legalize (DPL-0036, 53 cells).",
+ce_top,f8,"tree and global route on f7's placement: shift gate enables timed at their edges, single-width clock wires in the tree stage, scan hops between clocks timed on the tree, shift hold repair",groute,-642.8,,-186.8,-2060.3,-224.4,135109,,,,ce_top/tree_f8.rst,ba15c0d,"2,439 hold buffers in func against f7's 10,841; every scan hop timed, none negative.",
 ce_top,s2,s1 with three free rows at each spine edge and flop slots as wide as the scan flop,place,-361.9,-5548.0,-317.7,-40.8,-709.0,,,,,ce_top/pilot_rows.rst,41fb704,Column 0 cut 401 nets.,
 ce_top,s3,"s1 with one free row at each spine edge, rows 75% full",place,-452.6,-8875.6,-319.6,-21.4,-709.4,,,,,ce_top/pilot_rows.rst,8d691c6,"Spine cut passes at every column (worst 356 nets, 62.5%); worst setup path outside the stages (column 0 status_done to the register file).",
+ce_top,f10,f8 with a repeated scan_en line to each partition,groute,-778.0,,-259.5,-365.5,-259.5,135918,,,,ce_top/tree_f8.rst,e226e1f,Horizontal overflow over the partitions from column buses and repair's repeaters.,
