@@ -52,13 +52,17 @@ COLLECTOR_FLOPS = r"u_estimate_collector\.g_column\[{column}\]\..*"
 COLLECTOR_OUTPUT = r"u_estimate_collector\.output_.*"
 
 # The core_clk side of the test clock controller (the capture request's
-# synchronizer and the pulse registers) stands at the middle of the spine,
+# synchronizer and the pulse registers) stands in the middle of the spine,
 # where flow/ce_top/htree.tcl clocks it from the top's branch ahead of the
 # H-tree taps, so that the pulse reaches the capture gates at the taps in
 # less than a period. On the ungated branch in the south-west corner it was
 # clocked 627 ps after those gates (runs/ce_top/top_route.rst, run c12).
+# Its region fills the spine between the pilot stages of columns 1 and 2. A
+# region 40 um wide made global placement diverge (GPL-0305) once the column
+# ports and the control logic had regions too (top run f11); 120 um and the
+# full gap both converged.
 CAPTURE_CONTROL = r"u_clock_control\.(capture_(pulse|second|done)_q|u_capture_request_sync\.).*"
-CAPTURE_CONTROL_HALF_WIDTH = 20.0
+CAPTURE_CONTROL_CLEAR = 2.0
 
 # Each column's pilot stage is a row in the spine channel over the span of
 # its partitions' pil_ pins (both rows share the pins' x), so that each bit's
@@ -411,13 +415,14 @@ def main():
                     "flops": CONTROL})
     log.append(f"region control: x {xs[0]:.3f} to {xs[0] + width:.3f}, y {CORE_INSET + CHANNEL_CLEAR:.3f} to "
                f"{control_top:.3f} um")
-    middle = die_w / 2
+    capture_west = xs[1] + pilot_high + PILOT_STAGE_MARGIN + CAPTURE_CONTROL_CLEAR
+    capture_east = xs[2] + pilot_low - PILOT_STAGE_MARGIN - CAPTURE_CONTROL_CLEAR
     regions.append({"name": "capture_control",
-                    "box_um": [round(middle - CAPTURE_CONTROL_HALF_WIDTH, 3), round(spine_lo + 1.08, 3),
-                               round(middle + CAPTURE_CONTROL_HALF_WIDTH, 3), round(spine_hi - 1.08, 3)],
+                    "box_um": [round(capture_west, 3), round(spine_lo + 1.08, 3),
+                               round(capture_east, 3), round(spine_hi - 1.08, 3)],
                     "flops": [CAPTURE_CONTROL]})
-    log.append(f"region capture_control: x {middle - CAPTURE_CONTROL_HALF_WIDTH:.3f} to "
-               f"{middle + CAPTURE_CONTROL_HALF_WIDTH:.3f}, y {spine_lo + 1.08:.3f} to {spine_hi - 1.08:.3f} um")
+    log.append(f"region capture_control: x {capture_west:.3f} to {capture_east:.3f}, "
+               f"y {spine_lo + 1.08:.3f} to {spine_hi - 1.08:.3f} um")
     with open(os.path.join(out, "regions.json"), "w") as f:
         json.dump({"generator": "flow/ce_top/floorplan.py", "regions": regions}, f, indent=1)
 
