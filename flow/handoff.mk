@@ -128,11 +128,18 @@ handoff-scan:
 	} | tee $(HANDOFF_CHECKS)/scan.txt
 
 # IR results
-# Collected from the IR scenarios' folder, which scripts/ir_scenarios.py writes.
+# Collected from the IR scenarios' folder, which scripts/ir_scenarios.py
+# writes. Every scenario of both levels needs a drop map of each rail, drawn
+# after its voltage file. Both checks run, so that the figures are listed
+# even when a map is missing.
 handoff-ir:
 	mkdir -p $(HANDOFF_CHECKS)
-	set -o pipefail; python3 scripts/handoff/collect_ir.py $(HANDOFF_IR) $(HANDOFF)/ir \
-	  --odb ce_part=$(HANDOFF_PART_ODB) --odb ce_top=$(HANDOFF_TOP_ODB) | tee $(HANDOFF_CHECKS)/ir.txt
+	set -o pipefail; { \
+	  python3 scripts/ir_scenarios.py maps --check --work $(HANDOFF_IR); maps=$$?; \
+	  python3 scripts/handoff/collect_ir.py $(HANDOFF_IR) $(HANDOFF)/ir \
+	    --odb ce_part=$(HANDOFF_PART_ODB) --odb ce_top=$(HANDOFF_TOP_ODB); collect=$$?; \
+	  [ $$maps = 0 ] && [ $$collect = 0 ]; \
+	} | tee $(HANDOFF_CHECKS)/ir.txt
 
 # Liberty against flat timing
 # Each corner's Liberty view of the partition is timed in the routed top in

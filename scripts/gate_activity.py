@@ -11,13 +11,13 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ir_scenarios import CELL_MODELS  # noqa: E402
-from scan_sim import lean_models, netlist  # noqa: E402
+from scan_sim import design_cells, lean_models, netlist, read_chains, stimulus, write_include, write_stimulus  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DATABASE = "build/ce_part/eco/6_final.odb"
 WINDOW = "build/ir/activity/workload.json"
 WORK = "build/ir/gate"
-THREADS = 4
+THREADS = 3
 PERIOD_NS = 1.01725
 GATE_MODULE = "ce_part_gates"
 PROBED = "u_part0"
@@ -161,8 +161,8 @@ def run(image, work, name, extra):
     return status, open(log_path).read(), time.time() - start
 
 
-def read_trace(path, from_ns, to_ns):
-    """Toggles and time at 1 of every traced bit under the probed partition, within the window."""
+def read_trace(path, from_ns, to_ns, scope=SCOPE, period_ns=PERIOD_NS):
+    """Toggles and time at 1 of every traced bit directly under scope, within the window."""
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         raise RuntimeError(f"no trace {path}")
     scale_ps = None
@@ -183,7 +183,7 @@ def read_trace(path, from_ns, to_ns):
                 stack.append(tokens[2].decode())
             elif tokens[0] == b"$upscope":
                 stack.pop()
-            elif tokens[0] == b"$var" and stack[:len(SCOPE)] == SCOPE and len(stack) == len(SCOPE):
+            elif tokens[0] == b"$var" and stack == scope:
                 width = int(tokens[2])
                 name = tokens[4].decode()
                 lsb = 0
@@ -193,7 +193,7 @@ def read_trace(path, from_ns, to_ns):
             elif tokens[0] == b"$enddefinitions":
                 break
         if scale_ps is None or not names:
-            raise RuntimeError(f"{path}: no timescale or no signal under {'.'.join(SCOPE)}")
+            raise RuntimeError(f"{path}: no timescale or no signal under {'.'.join(scope)}")
 
         start_ps, end_ps = from_ns * 1000, to_ns * 1000
         value = {}
@@ -240,7 +240,7 @@ def read_trace(path, from_ns, to_ns):
                 continue
             if ident in names and now is not None:
                 settle(ident, number, max(now, start_ps))
-    if last is None or last < end_ps - 2 * PERIOD_NS * 1000:
+    if last is None or last < end_ps - 2 * period_ns * 1000:
         raise RuntimeError(f"{path}: the trace ends at {(last or 0) / 1000:.3f} ns, before the window's end "
                            f"at {to_ns:.3f} ns")
     for ident in value:
@@ -259,15 +259,165 @@ def read_trace(path, from_ns, to_ns):
     return table
 
 
+# Scan shift: the partition's scan bench on the same netlist, every wire kept.
+# Patterns 0 and 1 of the bench alternate along each chain and the rest are
+# random. The window is the whole load of the last pattern, which shifts out
+# the capture of the random pattern before it.
+SHIFT_BENCH = "tests/scan/ce_part_scan_tb.v"
+SHIFT_CHAINS = "build/ce_part/scan/ce_part_chains.txt"
+SHIFT_WORK = "build/ir/shift"
+SHIFT_SCOPE = ["ce_part_scan_tb", "dut"]
+SHIFT_PERIOD_NS = 10.0
+SHIFT_PATTERNS = 4
+
+SHIFT_PROBE = """\
+`timescale 1ns/1ps
+`include "scan_defines.vh"
+module shift_probe;
+  string path;
+  real from_ns;
+  initial begin
+    if ($value$plusargs("vcd=%s", path)) begin
+      #1;
+      repeat (`SCAN_PATTERNS - 1) @(posedge ce_part_scan_tb.scan_en);
+      #5;
+      from_ns = $realtime;
+      $dumpfile(path);
+      $dumpvars(0, ce_part_scan_tb.dut);
+      $display("SHIFT PROBE dump from %0.3f ns", $realtime);
+      #(`SCAN_LENGTH * 10);
+      $display("SHIFT PROBE dump to %0.3f ns", $realtime);
+      #6;
+      $fflush;
+      $finish;
+    end
+  end
+endmodule
+"""
+
+SHIFT_TRACE_CONFIG = """\
+`verilator_config
+tracing_off -scope "ce_part_scan_tb.*"
+tracing_off -scope "shift_probe.*"
+tracing_on -scope "ce_part_scan_tb.dut.*"
+"""
+
+
+def shift_activity(args, work):
+    """Toggles of every net of the partition over one scan load with random chain data, and a check that
+    each pattern up to the window's own was loaded into every flop."""
+    database = os.path.abspath(args.odb)
+    written = netlist(database, work, "ce_part")
+    flops, others, macros, _, _ = design_cells("ce_part", [written], (), flat=True)
+    chains, inverted = read_chains(os.path.abspath(args.chains))
+    listed = [name for entries in chains.values() for name, _ in entries]
+    flops += [flop for flop in others if flop[0] in set(listed)]
+    indices = {name: index for index, (name, _) in enumerate(flops)}
+    missing = [name for name in listed if name not in indices]
+    unchained = sorted({name for name, _ in flops} - set(listed))
+    if missing or unchained or len(listed) != len(set(listed)):
+        raise RuntimeError(f"chain file and netlist disagree: {len(missing)} listed flops not in the netlist, "
+                           f"{len(unchained)} in no chain, {len(listed) - len(set(listed))} listed twice")
+    by_index = {chain: [(indices[name], parity) for name, parity in entries] for chain, entries in chains.items()}
+    length = max(len(entries) for entries in chains.values())
+    states = stimulus(len(flops), by_index, SHIFT_PATTERNS, args.seed)
+    write_include(work, "ce_part", flops, macros, {}, chains, length, SHIFT_PATTERNS, 2, "0", True)
+    write_stimulus(work, states, chains, indices, inverted, length)
+
+    models = lean_models(work)
+    flat = flatten(written, models, work)
+    srams = [path for path in models if os.path.basename(path).startswith("fakeram_")]
+    folder = os.path.join(work, "bench")
+    os.makedirs(folder, exist_ok=True)
+    probe, config = os.path.join(folder, "shift_probe.sv"), os.path.join(folder, "trace.vlt")
+    write_if_changed(probe, SHIFT_PROBE)
+    write_if_changed(config, SHIFT_TRACE_CONFIG)
+    bench = os.path.join(ROOT, SHIFT_BENCH)
+    image = os.path.join(folder, "obj", "Vshift_bench")
+    inputs = [bench, flat, probe, config] + srams + [os.path.join(work, "scan_defines.vh"),
+                                                     os.path.join(work, "scan_flops.vh")]
+    if not os.path.isfile(image) or os.path.getmtime(image) < max(os.path.getmtime(f) for f in inputs):
+        command = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-Wno-fatal",
+                   "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Wno-UNOPTFLAT", "--timescale", "1ns/1ps",
+                   "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1",
+                   "-j", str(THREADS), "--output-split", "20000", "--output-split-cfuncs", "2000",
+                   "--prefix", "Vshift_bench", "-Mdir", os.path.join(folder, "obj"), "-I" + work,
+                   config, bench, flat] + srams + [probe]
+        start = time.time()
+        with open(os.path.join(folder, "build.log"), "w") as log:
+            status = subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode
+        if status or not os.path.isfile(image):
+            raise RuntimeError(f"the Verilator build stopped ({status}), see {os.path.join(folder, 'build.log')}")
+        print(f"gate_activity: shift bench built in {time.time() - start:.0f} s")
+
+    trace = os.path.join(work, "shift.vcd")
+    states_out = os.path.join(work, "shift_states.txt")
+    start = time.time()
+    with open(os.path.join(work, "shift.log"), "w") as log:
+        status = subprocess.run([image, "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", f"+vcd={trace}",
+                                 f"+out={states_out}"], cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode
+    text = open(os.path.join(work, "shift.log")).read()
+    window = re.findall(r"SHIFT PROBE dump (from|to) ([\d.]+) ns", text)
+    if status or [kind for kind, _ in window] != ["from", "to"]:
+        raise RuntimeError(f"the shift run stopped before the window's end ({status}), see {work}/shift.log")
+    from_ns, to_ns = (float(value) for _, value in window)
+
+    loads = {}
+    for line in open(states_out):
+        fields = line.split()
+        if fields[0] == "load":
+            loads[int(fields[1])] = fields[2]
+    for pattern, state in enumerate(states):
+        loaded = loads.get(pattern)
+        wrong = len(state) if loaded is None else sum(bit != str(want) for bit, want in zip(loaded, state))
+        if loaded is None or len(loaded) != len(state) or wrong:
+            raise RuntimeError(f"pattern {pattern}: {wrong} of {len(state)} flops loaded wrong, see {states_out}")
+
+    table = read_trace(trace, from_ns, to_ns, SHIFT_SCOPE, SHIFT_PERIOD_NS)
+    if len(table) < MIN_TRACED_NETS:
+        raise RuntimeError(f"{len(table)} traced bits under {'.'.join(SHIFT_SCOPE)}, {MIN_TRACED_NETS} expected")
+    cycles = round((to_ns - from_ns) / SHIFT_PERIOD_NS)
+    rates = [table[f"{name}.QN"][0] / cycles for name, _ in flops if f"{name}.QN" in table]
+    if len(rates) < 0.99 * len(flops):
+        raise RuntimeError(f"{len(rates)} of {len(flops)} scan flops' QN found in the trace")
+    rates.sort()
+    summary = {"database": database, "run": "scan shift", "chains": os.path.abspath(args.chains), "seed": args.seed,
+               "window": f"load of pattern {SHIFT_PATTERNS - 1}, unloading the capture of pattern {SHIFT_PATTERNS - 2}",
+               "from_ns": from_ns, "to_ns": to_ns, "cycles": cycles, "trace": trace, "run_s": round(time.time() - start),
+               "patterns_loaded": len(states), "traced_bits": len(table),
+               "toggles": sum(entry[0] for entry in table.values()),
+               "flops": len(rates), "flop_rate_mean": round(sum(rates) / len(rates), 4),
+               "flop_rate_median": rates[len(rates) // 2], "flop_rate_min": rates[0], "flop_rate_max": rates[-1]}
+    with open(os.path.join(work, "gate_activity.json"), "w") as handle:
+        json.dump({**summary, "nets": table}, handle)
+    print(f"gate_activity: shift, {len(table)} bits, {summary['toggles']} toggles in {cycles} shift cycles "
+          f"({from_ns} to {to_ns} ns), {len(states)} patterns loaded as written")
+    print(f"gate_activity: {len(rates)} scan flops toggle {summary['flop_rate_mean']:.4f} a shift cycle on average "
+          f"(median {summary['flop_rate_median']:.4f}, {rates[0]:.4f} to {rates[-1]:.4f})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", default=DATABASE)
     parser.add_argument("--window", default=WINDOW, help="workload.json of ir_scenarios.py activity")
     parser.add_argument("--work", default=WORK)
     parser.add_argument("--trace", help="read this trace instead of running the bench")
+    parser.add_argument("--shift", action="store_true", help="a scan load of the partition instead of the workload")
+    parser.add_argument("--chains", default=SHIFT_CHAINS, help="shift: the partition's chain file")
+    parser.add_argument("--seed", type=int, default=1, help="shift: seed of the chain data")
     args = parser.parse_args()
+    if args.shift and args.work == WORK:
+        args.work = SHIFT_WORK
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+
+    if args.shift:
+        try:
+            shift_activity(args, work)
+        except Exception as error:
+            print(f"gate_activity: FAIL {error}")
+            return 1
+        return 0
 
     try:
         window = json.load(open(args.window))

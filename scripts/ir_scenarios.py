@@ -408,6 +408,7 @@ def gate_activity(tcl, block, path, out):
         raise RuntimeError(f"gate activity {path} unreadable: {error}")
     lines = []
     mapped = missing = 0
+    classes = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -426,6 +427,17 @@ def gate_activity(tcl, block, path, out):
             continue
         mapped += 1
         rate, duty = entry[0] / cycles, min(max(entry[1], 0.0), 1.0)
+        masters = [iterm.getInst().getMaster().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if any(SEQUENTIAL.match(master) for master in masters):
+            kind = "registers"
+        elif net.getSigType() == "CLOCK" or any(master.startswith("ICG") for master in masters):
+            kind = "clock"
+        elif drivers:
+            kind = "logic"
+        else:
+            kind = "inputs"
+        total, count = classes.get(kind, (0.0, 0))
+        classes[kind] = (total + rate, count + 1)
         for pin in drivers:
             lines.append(f"set_power_activity -pins [get_pins {{{pin}}}] -activity {rate:.6f} -duty {duty:.4f}")
         for port in ports:
@@ -440,7 +452,9 @@ def gate_activity(tcl, block, path, out):
     tcl("set_power_activity -input -activity 0")
     tcl(f"source {script}")
     return {"nets_from_trace": mapped, "nets_not_in_trace": missing, "window_cycles": cycles,
-            "window_ns": [trace["from_ns"], trace["to_ns"]], "gate_trace": trace["trace"]}
+            "window_ns": [trace["from_ns"], trace["to_ns"]], "gate_trace": trace["trace"],
+            "mean_rate": {kind: {"nets": count, "per_cycle": round(total / count, 4)}
+                          for kind, (total, count) in sorted(classes.items())}}
 
 
 def vectorless_activity(tcl, block, rate):
@@ -532,6 +546,9 @@ def session_part(tcl, block, scenario, out, options):
     elif scenario == "func":
         vectorless_activity(tcl, block, options.vectorless)
         details["activity"] = f"vectorless {options.vectorless} per cycle"
+    elif options.shift_activity:
+        details.update(gate_activity(tcl, block, options.shift_activity, out))
+        details["activity"] = "gate-level scan shift"
     else:
         # Shift data is random fill, so each scan flop toggles every other cycle. Functional inputs
         # are held and only the chains' own inputs move.
@@ -545,8 +562,12 @@ def session_part(tcl, block, scenario, out, options):
     srams = sram_power(tcl, block, FUNCTION_FACTOR if scenario == "func" else 1.0, scenario == "func")
     liberty_srams = sum(s["liberty_w"] for s in srams.values())
     power_w = totals["total"] - liberty_srams + sum(s["target_w"] for s in srams.values())
+    groups = json.load(open(os.path.join(out, "power.json")))
     return {"power_w": power_w, "psm_expected_w": power_w - liberty_srams, "leakage_w": totals["leakage"],
-            "cells_w": totals["total"] - liberty_srams, "srams": srams, **details}
+            "cells_w": totals["total"] - liberty_srams, "srams": srams,
+            "groups_mw": {name: round(groups[name]["total"] * 1000, 3) for name in ("Sequential", "Combinational",
+                                                                                  "Clock", "Macro")},
+            **details}
 
 
 PARTITION = re.compile(r"^u_part(\d)$")
@@ -785,6 +806,7 @@ def session(argv):
     parser.add_argument("--edit")
     parser.add_argument("--column", type=int, default=0)
     parser.add_argument("--gate-activity")
+    parser.add_argument("--shift-activity")
     options = parser.parse_args(argv)
 
     tech = Tech()
@@ -812,6 +834,16 @@ def session(argv):
     else:
         details = session_top(tcl, block, options.scenario, out, options)
         sources, details["source_points"] = source_files(block, out)
+
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    details["die_um"] = [die.xMin() / dbu, die.yMin() / dbu, die.xMax() / dbu, die.yMax() / dbu]
+    details["outlines"] = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() and not inst.getName().startswith("ir_load_"):
+            box = inst.getBBox()
+            details["outlines"].append([inst.getName(), box.xMin() / dbu, box.yMin() / dbu,
+                                        box.xMax() / dbu, box.yMax() / dbu])
 
     tcl(f"set_pdnsim_net_voltage -net VDD -voltage {SUPPLY_V}")
     tcl("set_pdnsim_net_voltage -net VSS -voltage 0")
@@ -950,6 +982,206 @@ def regrid(args):
             print(line)
 
 
+# ---------------------------------------------------------------- drop maps
+
+MAP_PIXELS = 800
+MAP_MIN_BIN_UM = 1.0
+MAP_BINS = 400
+MAP_SHADES = 64
+MAP_COLOURS = ((0.0, (48, 18, 59)), (0.15, (70, 107, 227)), (0.3, (40, 170, 240)), (0.45, (26, 228, 182)),
+               (0.6, (164, 252, 60)), (0.75, (251, 185, 56)), (0.9, (228, 70, 10)), (1.0, (122, 4, 3)))
+WHITE, BLACK, EMPTY, FIRST_SHADE = 0, 1, 2, 8
+TEXT_GREYS = (3, 4, 5)
+TEXT_PX = 12
+
+
+def map_palette():
+    colours = [(255, 255, 255), (0, 0, 0), (222, 222, 222), (64, 64, 64), (128, 128, 128), (192, 192, 192),
+               (255, 255, 255), (255, 255, 255)]
+    for shade in range(MAP_SHADES):
+        value = shade / (MAP_SHADES - 1)
+        for (low, first), (high, second) in zip(MAP_COLOURS, MAP_COLOURS[1:]):
+            if value <= high:
+                part = (value - low) / (high - low)
+                colours.append(tuple(round(a + (b - a) * part) for a, b in zip(first, second)))
+                break
+    return colours
+
+
+def write_png(path, pixels, palette):
+    import struct
+    import zlib
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    height, width = pixels.shape
+    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
+        handle.write(chunk(b"PLTE", bytes(value for colour in palette for value in colour)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def put_text(canvas, x, top, text, background=None, room=None):
+    """KLayout's standard font, rasterized at TEXT_PX a glyph cell; x and top in pixels. The font has
+    capitals only, so lower case is set in small capitals to keep mV apart from MV."""
+    import klayout.db as kdb
+    import numpy
+
+    generator = kdb.TextGenerator.default_generator()
+    region = kdb.Region()
+    advance = 0
+    for run in re.findall(r"[a-z]+|[^a-z]+", text):
+        scale = 0.75 if run.islower() else 1.0
+        region += generator.text(run.upper(), 0.001, scale).moved(advance, 0)
+        advance += round(len(run) * 600 * scale)
+    step = round(800 / TEXT_PX)
+    columns = advance // step + 2
+    rows = TEXT_PX + 4
+    cover = numpy.array(region.rasterize(kdb.Point(0, -3 * step), kdb.Vector(step, step), columns, rows))
+    cover = cover[::-1] / (step * step)
+    height, width = canvas.shape
+    rows, columns = min(rows, height - top), min(columns, width - x, room or width)
+    if rows <= 0 or columns <= 0:
+        return
+    area = canvas[top:top + rows, x:x + columns]
+    if background is not None:
+        area[:] = background
+    cover = cover[:rows, :columns]
+    for limit, index in zip((0.15, 0.35, 0.55, 0.75), TEXT_GREYS[::-1] + (BLACK,)):
+        area[cover > limit] = index
+
+
+def drop_map(result, net, level, label, path):
+    """Worst drop at the cell pins of each square bin over the die, with the scale in mV and in % of the
+    supply. The scale reaches the level's limit at least, which a black line marks."""
+    import numpy
+
+    rail = result["rails"][net]
+    x0, y0, x1, y1 = result["die_um"]
+    bin_um = max(MAP_MIN_BIN_UM, (x1 - x0) / MAP_BINS)
+    columns, rows = int((x1 - x0) / bin_um) + 1, int((y1 - y0) / bin_um) + 1
+    zoom = max(1, MAP_PIXELS // columns)
+
+    table = numpy.loadtxt(root_path(rail["voltage_file"]), delimiter=",", skiprows=1, usecols=(3, 4, 5), ndmin=2)
+    if not len(table):
+        raise RuntimeError(f"{rail['voltage_file']}: no pins")
+    drop = 1000 * ((SUPPLY_V - table[:, 2]) if net == "VDD" else table[:, 2])
+    column = numpy.clip(((table[:, 0] - x0) / bin_um).astype(int), 0, columns - 1)
+    row = numpy.clip(rows - 1 - ((table[:, 1] - y0) / bin_um).astype(int), 0, rows - 1)
+    worst = numpy.full((rows, columns), -1.0)
+    numpy.maximum.at(worst, (row, column), drop)
+
+    limit_mv = LIMIT_PCT[level] / 100 * SUPPLY_V * 1000
+    full = max(rail["drop_mv"], limit_mv)
+    shades = numpy.where(worst < 0, EMPTY,
+                         FIRST_SHADE + numpy.clip(worst / full * MAP_SHADES, 0, MAP_SHADES - 1).astype(int))
+    shades = numpy.repeat(numpy.repeat(shades.astype(numpy.uint8), zoom, axis=0), zoom, axis=1)
+
+    # canvas: two title lines, the map, the scale to its right, a caption below
+    left, top, bar = 12, 68, 18
+    height, width = shades.shape
+    canvas = numpy.full((top + height + 36, left + width + 230), WHITE, dtype=numpy.uint8)
+    canvas[top:top + height, left:left + width] = shades
+
+    def to_pixel(x, y):
+        return left + int((x - x0) / bin_um * zoom), top + int((y1 - y) / bin_um * zoom)
+
+    def rectangle(x_low, y_low, x_high, y_high, index=BLACK):
+        (a, d), (b, c) = to_pixel(x_low, y_low), to_pixel(x_high, y_high)
+        a, b = max(a, left), min(b, left + width - 1)
+        c, d = max(c, top), min(d, top + height - 1)
+        canvas[c, a:b + 1] = canvas[d, a:b + 1] = index
+        canvas[c:d + 1, a] = canvas[c:d + 1, b] = index
+        return a, c
+
+    rectangle(x0, y0, x1, y1)
+    for name, low_x, low_y, high_x, high_y in result.get("outlines", []):
+        a, c = rectangle(low_x, low_y, high_x, high_y)
+        room = int((high_x - low_x) / bin_um * zoom) - 5
+        put_text(canvas, a + 3, c + 3, name.split("/")[0], background=WHITE, room=room)
+
+    # worst pin, a ring
+    where = rail["worst_pins"][0]
+    centre_x, centre_y = to_pixel(where["x"], where["y"])
+    yy, xx = numpy.ogrid[:canvas.shape[0], :canvas.shape[1]]
+    distance = numpy.hypot(xx - centre_x, yy - centre_y)
+    canvas[(distance >= 6) & (distance < 8)] = BLACK
+    canvas[(distance >= 8) & (distance < 9.5)] = WHITE
+
+    # scale
+    bar_x = left + width + 16
+    for index in range(height):
+        value = full * (1 - index / max(1, height - 1))
+        canvas[top + index, bar_x:bar_x + bar] = FIRST_SHADE + min(MAP_SHADES - 1, int(value / full * MAP_SHADES))
+    canvas[top, bar_x:bar_x + bar] = canvas[top + height - 1, bar_x:bar_x + bar] = BLACK
+    canvas[top:top + height, bar_x] = canvas[top:top + height, bar_x + bar - 1] = BLACK
+
+    def tick(value, text):
+        y = top + round((1 - value / full) * (height - 1))
+        canvas[y, bar_x + bar:bar_x + bar + 5] = BLACK
+        put_text(canvas, bar_x + bar + 8, max(0, y - TEXT_PX // 2 - 2), text)
+        return y
+
+    limit_y = top + round((1 - limit_mv / full) * (height - 1))
+    canvas[limit_y, bar_x - 3:bar_x + bar + 5] = BLACK
+    tick(limit_mv, f"limit {limit_mv:.2f} mV {LIMIT_PCT[level]}%")
+    for step in range(5):
+        value = full * step / 4
+        y = top + round((1 - value / full) * (height - 1))
+        if abs(y - limit_y) > TEXT_PX + 4:
+            tick(value, f"{value:.2f} mV {100 * value / 1000 / SUPPLY_V:.3f}%")
+
+    database = result.get("database", {})
+    put_text(canvas, left, 6, f"{level} {label} {net}: worst {rail['drop_mv']:.2f} mV, {rail['drop_pct']:.3f}% of "
+                              f"{SUPPLY_V} V (limit {LIMIT_PCT[level]}%), {result['power_w'] * 1000:.1f} mW")
+    put_text(canvas, left, 26, f"worst at {where['instance']} ({where['x']:.1f}, {where['y']:.1f}) um")
+    put_text(canvas, left, 46, f"{os.path.basename(database.get('path', ''))} {database.get('sha256', '')}, "
+                               f"{result.get('activity', '')}")
+    put_text(canvas, left, top + height + 10,
+             f"die {x1 - x0:.1f} x {y1 - y0:.1f} um, worst pin per {bin_um:.2f} um square, grey: no cell pin")
+    write_png(path, canvas, map_palette())
+    return os.path.relpath(path, ROOT)
+
+
+def draw_maps(result, level, label, out):
+    for net in RAILS:
+        result["rails"][net]["map"] = drop_map(result, net, level, label, os.path.join(out, f"{net}.png"))
+
+
+def maps(work, check):
+    """Draw every scenario's maps again from its results, or with check only hold each rail's map to exist
+    and to be newer than its voltage file."""
+    for level in ("ce_part", "ce_top"):
+        path = os.path.join(work, f"{level}.json")
+        if not os.path.isfile(path):
+            report(f"{level} maps", False, f"no {os.path.relpath(path, ROOT)}")
+            continue
+        results = json.load(open(path))
+        if not results:
+            report(f"{level} maps", False, f"{os.path.relpath(path, ROOT)} holds no scenario")
+        for label, result in results.items():
+            out = os.path.join(work, level, label)
+            for net in RAILS:
+                picture = os.path.join(out, f"{net}.png")
+                name = f"{level} {label} {net} map"
+                try:
+                    voltage = root_path(result["rails"][net]["voltage_file"])
+                    if not check:
+                        drop_map(result, net, level, label, picture)
+                    if not os.path.isfile(picture):
+                        report(name, False, f"no {os.path.relpath(picture, ROOT)}")
+                    elif os.path.getmtime(picture) < os.path.getmtime(voltage):
+                        report(name, False, f"{os.path.relpath(picture, ROOT)} is older than its voltage file")
+                    else:
+                        report(name, True, os.path.relpath(picture, ROOT))
+                except Exception as error:
+                    report(name, False, str(error))
+
+
 # ---------------------------------------------------------------- scenarios and checks
 
 def fingerprint(path):
@@ -1004,6 +1236,8 @@ def run_part(args, work):
                     raise RuntimeError(f"no workload activity ({os.path.relpath(activity_file, ROOT)}): "
                                        "run the activity step or give --vectorless")
                 extra += ["--activity", activity_file]
+        if scenario == "shift" and args.shift_activity:
+            extra += ["--shift-activity", os.path.abspath(args.shift_activity)]
         if args.edit:
             extra += ["--edit", os.path.abspath(args.edit)]
         extra += ["--column", str(args.column)]
@@ -1011,6 +1245,7 @@ def run_part(args, work):
             result = run_session("ce_part", scenario, args.part_odb, out, extra)
             result["database"] = database
             results[scenario] = finish(result, out, "ce_part", scenario)
+            draw_maps(result, "ce_part", scenario, out)
         except Exception as error:
             report(f"ce_part {scenario}", False, str(error))
     return results
@@ -1039,6 +1274,7 @@ def run_top(args, work, part):
             result = run_session("ce_top", label, args.top_odb, out, extra)
             result["database"] = database
             results[label] = finish(result, out, "ce_top", label)
+            draw_maps(result, "ce_top", label, out)
         except Exception as error:
             report(f"ce_top {label}", False, str(error))
     return results
@@ -1081,13 +1317,14 @@ def main():
         return 0
 
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=["activity", "part", "top", "all", "regrid"])
+    parser.add_argument("step", choices=["activity", "part", "top", "all", "regrid", "maps"])
     parser.add_argument("--part-odb", default=DATABASES["ce_part"])
     parser.add_argument("--top-odb", default=DATABASES["ce_top"])
     parser.add_argument("--scenario", choices=["func", "shift"], action="append", dest="scenarios",
                         help="partition scenarios (default: both)")
     parser.add_argument("--vectorless", type=float, help="functional toggles per cycle instead of the workload's")
     parser.add_argument("--gate-activity", help="gate_activity.json of scripts/gate_activity.py, for func")
+    parser.add_argument("--shift-activity", help="gate_activity.json of scripts/gate_activity.py --shift, for shift")
     parser.add_argument("--top-activity", type=float, help="toggles per cycle of the top's own registers")
     parser.add_argument("--part-results", help="ce_part.json of an earlier partition run, for the top step")
     parser.add_argument("--part-liberty", default=PART_LIBERTY, help="the partition's slow view, for the top")
@@ -1098,6 +1335,8 @@ def main():
                         help="top column whose M7 strap phase feeds the partition")
     parser.add_argument("--pdn", help="regrid: the partition's PDN script (none: measure the grid as it is)")
     parser.add_argument("--out", help="regrid: the copy to write, with its track report beside it")
+    parser.add_argument("--check", action="store_true",
+                        help="maps: only check that every scenario has a map per rail, newer than its voltage file")
     args = parser.parse_args()
     args.scenarios = args.scenarios or ["func", "shift"]
     args.part_odb = os.path.abspath(args.part_odb)
@@ -1111,6 +1350,8 @@ def main():
         if args.step == "regrid":
             regrid(args)
             return 0
+        if args.step == "maps":
+            maps(work, args.check)
         if args.step in ("activity", "all"):
             activity(args)
         part = {}
@@ -1130,7 +1371,7 @@ def main():
             top = run_top(args, work, part)
             with open(os.path.join(work, "ce_top.json"), "w") as handle:
                 json.dump(top, handle, indent=1)
-        if args.step != "activity":
+        if args.step not in ("activity", "maps"):
             summarize(work, part, top)
     except Exception as error:
         report(args.step, False, str(error))
