@@ -2,6 +2,7 @@
 """Net toggles of the partition's routed netlist over the workload's busiest window, from a gate-level run."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -66,7 +67,7 @@ read_verilog -lib {srams}
 read_verilog {netlist}
 hierarchy -top ce_part
 proc
-setattr -set keep 1 w:*
+setattr -set keep 1 {keep}
 flatten
 setattr -set keep 1 w:*.int_fwire_IQN
 opt_clean -purge
@@ -74,13 +75,13 @@ write_verilog -noattr {target}
 """
 
 
-def flatten(netlist_path, models, work):
+def flatten(netlist_path, models, work, keep="w:*"):
     target = os.path.join(work, "ce_part_flat.v")
     script = os.path.join(work, "flatten.ys")
     with open(script, "w") as handle:
         handle.write(FLATTEN.format(cells=" ".join(p for p in models if "fakeram" not in p),
                                     srams=" ".join(p for p in models if "fakeram" in p),
-                                    netlist=netlist_path, target=target))
+                                    netlist=netlist_path, target=target, keep=keep))
     result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "flatten.log"), "-s", script],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode or not os.path.isfile(target):
@@ -161,8 +162,9 @@ def run(image, work, name, extra):
     return status, open(log_path).read(), time.time() - start
 
 
-def read_trace(path, from_ns, to_ns, scope=SCOPE, period_ns=PERIOD_NS):
-    """Toggles and time at 1 of every traced bit directly under scope, within the window."""
+def read_trace(path, from_ns, to_ns, scope=SCOPE, period_ns=PERIOD_NS, profile=None):
+    """Toggles and time at 1 of every traced bit directly under scope, within the window. With profile
+    (a dict holding a set of signal names), also the toggles of each cycle, of all bits and of those."""
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         raise RuntimeError(f"no trace {path}")
     scale_ps = None
@@ -196,6 +198,10 @@ def read_trace(path, from_ns, to_ns, scope=SCOPE, period_ns=PERIOD_NS):
             raise RuntimeError(f"{path}: no timescale or no signal under {'.'.join(scope)}")
 
         start_ps, end_ps = from_ns * 1000, to_ns * 1000
+        if profile is not None:
+            slots = max(1, round((end_ps - start_ps) / (period_ns * 1000)))
+            watched = {ident for ident, entries in names.items() if any(e[0] in profile["names"] for e in entries)}
+            profile.update({"all": [0] * slots, "watched": [0] * slots, "watched_signals": len(watched)})
         value = {}
         since = {}
         toggles = {}
@@ -215,6 +221,11 @@ def read_trace(path, from_ns, to_ns, scope=SCOPE, period_ns=PERIOD_NS):
                 if bits != old and at > start_ps:
                     counts = toggles.setdefault(ident, [0] * width)
                     changed = bits ^ old
+                    if profile is not None:
+                        slot = min(int((at - start_ps) / (period_ns * 1000)), slots - 1)
+                        profile["all"][slot] += changed.bit_count()
+                        if ident in watched:
+                            profile["watched"][slot] += changed.bit_count()
                     while changed:
                         low = changed & -changed
                         counts[low.bit_length() - 1] += 1
@@ -269,6 +280,7 @@ SHIFT_WORK = "build/ir/shift"
 SHIFT_SCOPE = ["ce_part_scan_tb", "dut"]
 SHIFT_PERIOD_NS = 10.0
 SHIFT_PATTERNS = 4
+SHIFT_STRETCH = 256
 
 SHIFT_PROBE = """\
 `timescale 1ns/1ps
@@ -322,10 +334,20 @@ def shift_activity(args, work):
     length = max(len(entries) for entries in chains.values())
     states = stimulus(len(flops), by_index, SHIFT_PATTERNS, args.seed)
     write_include(work, "ce_part", flops, macros, {}, chains, length, SHIFT_PATTERNS, 2, "0", True)
+    # With the nets kept, a flop's state register becomes an alias of its output net, which Verilator
+    # will not let the bench write as well. Only the reference run writes the state, so those blocks go.
+    include = os.path.join(work, "scan_flops.vh")
+    text, count = re.subn(r"\nalways @\(write_state\) begin\n.*?\nend\n", "\n", open(include).read(), flags=re.S)
+    if not count:
+        raise RuntimeError(f"{include}: no state writes found")
+    with open(include, "w") as handle:
+        handle.write(text)
     write_stimulus(work, states, chains, indices, inverted, length)
 
+    # Only the partition's own nets are kept this time, which halves the netlist and the trace. A net
+    # that a cell's port names in the database is still found by its own name.
     models = lean_models(work)
-    flat = flatten(written, models, work)
+    flat = flatten(written, models, work, keep="ce_part/w:*")
     srams = [path for path in models if os.path.basename(path).startswith("fakeram_")]
     folder = os.path.join(work, "bench")
     os.makedirs(folder, exist_ok=True)
@@ -336,18 +358,25 @@ def shift_activity(args, work):
     image = os.path.join(folder, "obj", "Vshift_bench")
     inputs = [bench, flat, probe, config] + srams + [os.path.join(work, "scan_defines.vh"),
                                                      os.path.join(work, "scan_flops.vh")]
-    if not os.path.isfile(image) or os.path.getmtime(image) < max(os.path.getmtime(f) for f in inputs):
+    # The includes are written on every run, so the image is kept by their contents, not their times.
+    digest = hashlib.sha256()
+    for path in inputs:
+        digest.update(open(path, "rb").read())
+    key = os.path.join(folder, "obj", "image.key")
+    if not (os.path.isfile(image) and os.path.isfile(key) and open(key).read() == digest.hexdigest()):
         command = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-Wno-fatal",
                    "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Wno-UNOPTFLAT", "--timescale", "1ns/1ps",
-                   "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1",
-                   "-j", str(THREADS), "--output-split", "20000", "--output-split-cfuncs", "2000",
-                   "--prefix", "Vshift_bench", "-Mdir", os.path.join(folder, "obj"), "-I" + work,
+                   "--x-initial", "unique", "--x-assign", "unique",
+                   "-j", str(THREADS), "--build-jobs", str(args.build_jobs),
+                   "--output-split", "20000", "--output-split-cfuncs", "2000", "--prefix", "Vshift_bench", "-Mdir", os.path.join(folder, "obj"), "-I" + work,
                    config, bench, flat] + srams + [probe]
         start = time.time()
         with open(os.path.join(folder, "build.log"), "w") as log:
             status = subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode
         if status or not os.path.isfile(image):
             raise RuntimeError(f"the Verilator build stopped ({status}), see {os.path.join(folder, 'build.log')}")
+        with open(key, "w") as handle:
+            handle.write(digest.hexdigest())
         print(f"gate_activity: shift bench built in {time.time() - start:.0f} s")
 
     trace = os.path.join(work, "shift.vcd")
@@ -373,27 +402,47 @@ def shift_activity(args, work):
         if loaded is None or len(loaded) != len(state) or wrong:
             raise RuntimeError(f"pattern {pattern}: {wrong} of {len(state)} flops loaded wrong, see {states_out}")
 
-    table = read_trace(trace, from_ns, to_ns, SHIFT_SCOPE, SHIFT_PERIOD_NS)
+    # Flops are found by the nets on their QN pins, since the cells' own wires are gone from the trace.
+    outputs = {}
+    text = open(written).read()
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, flags=re.M | re.S):
+        pin = re.search(r"\.QN\(\s*(\\\S+|[\w$\[\]]+)\s*\)", match.group(3))
+        if pin:
+            outputs[match.group(2).lstrip("\\")] = pin.group(1).lstrip("\\")
+    names = {outputs[name] for name, _ in flops if name in outputs}
+    profile = {"names": names}
+    table = read_trace(trace, from_ns, to_ns, SHIFT_SCOPE, SHIFT_PERIOD_NS, profile)
     if len(table) < MIN_TRACED_NETS:
         raise RuntimeError(f"{len(table)} traced bits under {'.'.join(SHIFT_SCOPE)}, {MIN_TRACED_NETS} expected")
-    cycles = round((to_ns - from_ns) / SHIFT_PERIOD_NS)
-    rates = [table[f"{name}.QN"][0] / cycles for name, _ in flops if f"{name}.QN" in table]
-    if len(rates) < 0.99 * len(flops):
-        raise RuntimeError(f"{len(rates)} of {len(flops)} scan flops' QN found in the trace")
-    rates.sort()
+    cycles = len(profile["all"])
+    found = [name for name in names if name in table]
+    if len(found) < 0.99 * len(flops):
+        raise RuntimeError(f"{len(found)} of {len(flops)} scan flops' output nets found in the trace")
+    rates = sorted(table[name][0] / cycles for name in found)
+    per_cycle = [count / len(found) for count in profile["watched"]]
+    sums = [sum(profile["all"][first:first + SHIFT_STRETCH]) for first in range(cycles - SHIFT_STRETCH + 1)]
+    busiest = max(range(len(sums)), key=sums.__getitem__)
     summary = {"database": database, "run": "scan shift", "chains": os.path.abspath(args.chains), "seed": args.seed,
-               "window": f"load of pattern {SHIFT_PATTERNS - 1}, unloading the capture of pattern {SHIFT_PATTERNS - 2}",
-               "from_ns": from_ns, "to_ns": to_ns, "cycles": cycles, "trace": trace, "run_s": round(time.time() - start),
-               "patterns_loaded": len(states), "traced_bits": len(table),
-               "toggles": sum(entry[0] for entry in table.values()),
-               "flops": len(rates), "flop_rate_mean": round(sum(rates) / len(rates), 4),
-               "flop_rate_median": rates[len(rates) // 2], "flop_rate_min": rates[0], "flop_rate_max": rates[-1]}
+               "window": f"load of pattern {SHIFT_PATTERNS - 1}, which unloads the capture of pattern "
+                         f"{SHIFT_PATTERNS - 2}",
+               "from_ns": from_ns, "to_ns": to_ns, "cycles": cycles, "trace": trace,
+               "run_s": round(time.time() - start), "patterns_loaded": len(states), "traced_bits": len(table),
+               "toggles": sum(entry[0] for entry in table.values()), "flops": len(found),
+               "flop_rate_mean": round(sum(rates) / len(rates), 4), "flop_rate_median": round(rates[len(rates) // 2], 4),
+               "flop_rate_min": round(rates[0], 4), "flop_rate_max": round(rates[-1], 4),
+               "flop_rate_cycle_min": round(min(per_cycle), 4), "flop_rate_cycle_max": round(max(per_cycle), 4),
+               "busiest_stretch": {"cycles": SHIFT_STRETCH, "first_cycle": busiest,
+                                   "against_mean": round(sums[busiest] / SHIFT_STRETCH * cycles / sum(profile["all"]), 4)},
+               "toggles_per_cycle": profile["all"], "flop_rate_per_cycle": [round(rate, 4) for rate in per_cycle]}
     with open(os.path.join(work, "gate_activity.json"), "w") as handle:
         json.dump({**summary, "nets": table}, handle)
-    print(f"gate_activity: shift, {len(table)} bits, {summary['toggles']} toggles in {cycles} shift cycles "
-          f"({from_ns} to {to_ns} ns), {len(states)} patterns loaded as written")
-    print(f"gate_activity: {len(rates)} scan flops toggle {summary['flop_rate_mean']:.4f} a shift cycle on average "
-          f"(median {summary['flop_rate_median']:.4f}, {rates[0]:.4f} to {rates[-1]:.4f})")
+    print(f"gate_activity: shift, {len(states)} patterns loaded as written; load of pattern {len(states) - 1} "
+          f"from {from_ns} to {to_ns} ns, {cycles} shift cycles, {summary['toggles']} toggles of {len(table)} bits")
+    print(f"gate_activity: {len(found)} scan flops toggle {summary['flop_rate_mean']:.4f} a shift cycle "
+          f"(median {summary['flop_rate_median']:.4f}, {rates[0]:.4f} to {rates[-1]:.4f} a flop, "
+          f"{summary['flop_rate_cycle_min']:.4f} to {summary['flop_rate_cycle_max']:.4f} a cycle)")
+    print(f"gate_activity: busiest {SHIFT_STRETCH} cycles from cycle {busiest}, "
+          f"{summary['busiest_stretch']['against_mean']:.3f} times the load's mean toggles")
 
 
 def main():
@@ -405,6 +454,8 @@ def main():
     parser.add_argument("--shift", action="store_true", help="a scan load of the partition instead of the workload")
     parser.add_argument("--chains", default=SHIFT_CHAINS, help="shift: the partition's chain file")
     parser.add_argument("--seed", type=int, default=1, help="shift: seed of the chain data")
+    parser.add_argument("--build-jobs", type=int, default=2, choices=(1, 2, 3),
+                        help="shift: compilers at once (three took 4.6 GB together)")
     args = parser.parse_args()
     if args.shift and args.work == WORK:
         args.work = SHIFT_WORK

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import concurrent.futures
 import datetime
 import hashlib
 import json
@@ -292,10 +293,10 @@ def activity(args):
 
 # ---------------------------------------------------------------- OpenROAD sessions
 
-def run_session(level, scenario, database, out, extra):
+def run_session(level, scenario, database, out, extra, threads=THREADS):
     """Each scenario runs in an OpenROAD session of its own, with its log kept beside its results."""
     os.makedirs(out, exist_ok=True)
-    command = ["openroad", "-python", "-no_splash", "-threads", str(THREADS), "-exit",
+    command = ["openroad", "-python", "-no_splash", "-threads", str(threads), "-exit",
                os.path.abspath(__file__), "session", level, scenario, database, out] + extra
     environment = dict(os.environ, PLATFORM_DIR=PLATFORM)
     log_path = os.path.join(out, "openroad.log")
@@ -657,13 +658,13 @@ def session_top(tcl, block, scenario, out, options):
     tcl("sta::worst_slack_cmd max")
 
     # The trace covers one partition only. In func the top's registers take the partition's mean
-    # register activity of the busiest window, and in shift every scan flop toggles every other
-    # cycle in every window, which overstates the top's share of windows 1 to 3.
+    # register activity of the busiest window, and in shift every scan flop toggles at the shift rate
+    # in every window, which overstates the top's share of windows 1 to 3.
     if scenario == "func":
         rate = options.top_activity
         vectorless_activity(tcl, block, rate)
     else:
-        rate = SHIFT_TOGGLE
+        rate = options.shift_rate
         vectorless_activity(tcl, block, rate)
         tcl("set_power_activity -input -activity 0")
         tcl(f"set_power_activity -input_ports [get_ports scan_in*] -activity {rate}")
@@ -807,6 +808,7 @@ def session(argv):
     parser.add_argument("--column", type=int, default=0)
     parser.add_argument("--gate-activity")
     parser.add_argument("--shift-activity")
+    parser.add_argument("--shift-rate", type=float, default=SHIFT_TOGGLE)
     options = parser.parse_args(argv)
 
     tech = Tech()
@@ -1025,7 +1027,7 @@ def write_png(path, pixels, palette):
         handle.write(chunk(b"IEND", b""))
 
 
-def put_text(canvas, x, top, text, background=None, room=None):
+def put_text(canvas, x, top, text, background=None):
     """KLayout's standard font, rasterized at TEXT_PX a glyph cell; x and top in pixels. The font has
     capitals only, so lower case is set in small capitals to keep mV apart from MV."""
     import klayout.db as kdb
@@ -1044,7 +1046,7 @@ def put_text(canvas, x, top, text, background=None, room=None):
     cover = numpy.array(region.rasterize(kdb.Point(0, -3 * step), kdb.Vector(step, step), columns, rows))
     cover = cover[::-1] / (step * step)
     height, width = canvas.shape
-    rows, columns = min(rows, height - top), min(columns, width - x, room or width)
+    rows, columns = min(rows, height - top), min(columns, width - x)
     if rows <= 0 or columns <= 0:
         return
     area = canvas[top:top + rows, x:x + columns]
@@ -1101,8 +1103,9 @@ def drop_map(result, net, level, label, path):
     rectangle(x0, y0, x1, y1)
     for name, low_x, low_y, high_x, high_y in result.get("outlines", []):
         a, c = rectangle(low_x, low_y, high_x, high_y)
-        room = int((high_x - low_x) / bin_um * zoom) - 5
-        put_text(canvas, a + 3, c + 3, name.split("/")[0], background=WHITE, room=room)
+        label = name.split("/")[0]
+        if len(label) * TEXT_PX * 3 // 4 < (high_x - low_x) / bin_um * zoom - 6:
+            put_text(canvas, a + 3, c + 3, label, background=WHITE)
 
     # worst pin, a ring
     where = rail["worst_pins"][0]
@@ -1142,7 +1145,8 @@ def drop_map(result, net, level, label, path):
     put_text(canvas, left, 46, f"{os.path.basename(database.get('path', ''))} {database.get('sha256', '')}, "
                                f"{result.get('activity', '')}")
     put_text(canvas, left, top + height + 10,
-             f"die {x1 - x0:.1f} x {y1 - y0:.1f} um, worst pin per {bin_um:.2f} um square, grey: no cell pin")
+             f"die {x1 - x0:.1f} x {y1 - y0:.1f} um, worst pin per {bin_um:.2f} um square, grey: no cell pin, "
+             f"outlines: {'SRAMs' if level == 'ce_part' else 'partitions'}")
     write_png(path, canvas, map_palette())
     return os.path.relpath(path, ROOT)
 
@@ -1260,23 +1264,45 @@ def run_top(args, work, part):
         top_activity = round(json.load(open(activity_file))["mean_toggle_per_bit_cycle"], 4)
     else:
         raise RuntimeError("no activity for the top's own cells: run the activity step or give --top-activity")
-    results = {}
-    for label in ["func"] + [f"shift{column}" for column in range(4)]:
+    # The top's own scan flops take the rate that the partition's gate-level shift measured, where
+    # there is one. Their logic still takes what propagates.
+    shift_rate = SHIFT_TOGGLE
+    if args.shift_activity:
+        shift_rate = json.load(open(args.shift_activity))["flop_rate_mean"]
+
+    def one(label):
         source = part.get("func" if label == "func" else "shift")
         if source is None:
-            report(f"ce_top {label}", False, "no partition result to take its power from")
-            continue
+            raise RuntimeError("no partition result to take its power from")
         idle = part["shift"]["leakage_w"] if "shift" in part else 0.0
         out = os.path.join(work, "ce_top", label)
         extra = ["--top-activity", str(top_activity), "--part-power", f"{source['power_w']:.6e}",
-                 "--part-idle", f"{idle:.6e}", "--part-liberty", args.part_liberty]
-        try:
-            result = run_session("ce_top", label, args.top_odb, out, extra)
-            result["database"] = database
-            results[label] = finish(result, out, "ce_top", label)
-            draw_maps(result, "ce_top", label, out)
-        except Exception as error:
-            report(f"ce_top {label}", False, str(error))
+                 "--part-idle", f"{idle:.6e}", "--part-liberty", args.part_liberty, "--shift-rate", str(shift_rate)]
+        return out, run_session("ce_top", label, args.top_odb, out, extra, max(1, THREADS // args.jobs))
+
+    # A top session takes about 5.5 GB, so --jobs 2 needs 11 GB.
+    labels = args.top_scenarios or ["func"] + [f"shift{column}" for column in range(len(COLUMN_X))]
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        sessions = {label: pool.submit(one, label) for label in labels}
+        for label in labels:
+            try:
+                out, result = sessions[label].result()
+                result["database"] = database
+                results[label] = finish(result, out, "ce_top", label)
+                draw_maps(result, "ce_top", label, out)
+            except Exception as error:
+                report(f"ce_top {label}", False, str(error))
+    return results
+
+
+def store(work, level, results, subset):
+    """A run of some scenarios keeps the others' results of the same folder."""
+    path = os.path.join(work, f"{level}.json")
+    if subset and os.path.isfile(path):
+        results = {**json.load(open(path)), **results}
+    with open(path, "w") as handle:
+        json.dump(results, handle, indent=1)
     return results
 
 
@@ -1326,6 +1352,10 @@ def main():
     parser.add_argument("--gate-activity", help="gate_activity.json of scripts/gate_activity.py, for func")
     parser.add_argument("--shift-activity", help="gate_activity.json of scripts/gate_activity.py --shift, for shift")
     parser.add_argument("--top-activity", type=float, help="toggles per cycle of the top's own registers")
+    parser.add_argument("--top-scenario", action="append", dest="top_scenarios",
+                        choices=["func"] + [f"shift{column}" for column in range(len(COLUMN_X))],
+                        help="top scenarios (default: all five)")
+    parser.add_argument("--jobs", type=int, choices=(1, 2), default=1, help="top sessions side by side")
     parser.add_argument("--part-results", help="ce_part.json of an earlier partition run, for the top step")
     parser.add_argument("--part-liberty", default=PART_LIBERTY, help="the partition's slow view, for the top")
     parser.add_argument("--edit", help="Tcl sourced on the partition database before the analysis")
@@ -1338,6 +1368,7 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="maps: only check that every scenario has a map per rail, newer than its voltage file")
     args = parser.parse_args()
+    subset = {"ce_part": bool(args.scenarios), "ce_top": bool(args.top_scenarios)}
     args.scenarios = args.scenarios or ["func", "shift"]
     args.part_odb = os.path.abspath(args.part_odb)
     args.top_odb = os.path.abspath(args.top_odb)
@@ -1360,17 +1391,13 @@ def main():
         elif args.step in ("part", "top", "all"):
             if not os.path.isfile(args.part_odb):
                 raise FileNotFoundError(f"no database {args.part_odb}")
-            part = run_part(args, work)
-            with open(os.path.join(work, "ce_part.json"), "w") as handle:
-                json.dump(part, handle, indent=1)
+            part = store(work, "ce_part", run_part(args, work), subset["ce_part"])
         top = {}
         if args.step in ("top", "all"):
             for name in (args.top_odb, args.part_liberty):
                 if not os.path.isfile(name):
                     raise FileNotFoundError(f"no {name}")
-            top = run_top(args, work, part)
-            with open(os.path.join(work, "ce_top.json"), "w") as handle:
-                json.dump(top, handle, indent=1)
+            top = store(work, "ce_top", run_top(args, work, part), subset["ce_top"])
         if args.step not in ("activity", "maps"):
             summarize(work, part, top)
     except Exception as error:
