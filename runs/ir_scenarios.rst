@@ -485,3 +485,239 @@ The shift scenario's worst lies in the pivot unit, above the lane bands.
 The first gate-level build on this database stopped because the bench's
 include folder was missing from the build (the testmode run's include file),
 and a second because the disk was full; the third ran.
+
+Shift activity from a gate-level scan load (run 15)
+----------------------------------------------------
+
+The shift scenario's power came from a rule: every scan flop toggles every
+other shift cycle (``SHIFT_TOGGLE`` = 0.5), and the logic behind the flops
+takes what the power analysis propagates from there. ``scripts/gate_activity.py
+--shift`` now measures the same load in a gate-level simulation of the
+partition's routed netlist::
+
+    python3 scripts/gate_activity.py --shift --odb build/ir/inputs/ce_part_r15_routed.odb \
+        --chains build/ir/inputs/ce_part_r15_chains.txt --work build/ir/shift_r15
+
+The inputs are copies of run 15's routed ``6_final.odb`` (sha256
+0c5ba76b87a05f8d) and of its chain file ``build/ce_part/scan/ce_part_chains.txt``.
+The netlist is set up as ``scripts/scan_sim.py`` sets it up for Verilator: the
+netlist written from the database without its physical cells, the kit's cell
+models cut down to their function and inlined by Yosys. Only the partition's
+own nets are kept this time (410,198 wires against 1,181,000 with every cell
+wire kept), which halves the netlist. A flop's state register then becomes an
+alias of its QN net, which the bench cannot also write, so the state writes of
+the reference run are taken out of the generated include. The run uses the
+scan mode of ``tests/scan/ce_part_scan_tb.v`` as it stands: a 100 MHz shift,
+functional inputs held, ``scan_mode`` high and the SRAM outputs held at 0. The
+four patterns are the bench's 0101 and 0011 along each chain and two random
+ones (seed 1).
+
+The window is the whole load of pattern 3, 1,932 shift cycles from 58,051.108
+to 77,371.108 ns, in which random data comes in while the capture of random
+pattern 2 goes out. Before the trace is read, the state after every load must
+equal its pattern, and all four did. The Verilator build took 801 s, the
+simulation 15 s, and reading the 1.27 GB trace about 17 minutes.
+
+.. list-table:: Shift on routed run 15, the rule against the gate-level load
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Gate-level load
+   * - Scan flops (15,455), toggles per shift cycle
+     - 0.5
+     - 0.5275 (0.4715 to 0.6222 a flop, 0.4966 to 0.5490 a cycle)
+   * - Logic nets (91,124), mean toggles per shift cycle
+     - propagated
+     - 0.410
+   * - Sequential power
+     - 11.1 mW
+     - 11.9 mW
+   * - Combinational power
+     - 88.1 mW
+     - 16.2 mW
+   * - Clock power
+     - 4.2 mW
+     - 5.8 mW
+   * - Scenario power (SRAMs at leakage)
+     - 103.7 mW
+     - 34.4 mW
+   * - VDD drop
+     - 6.25 mV, 0.993%
+     - 0.79 mV, 0.126%
+   * - VSS drop
+     - 6.39 mV, 1.015%
+     - 0.67 mV, 0.106%
+
+The flops toggle 1.055 times as often as the rule says. The flop rate falls
+along the load from 0.548 in its first cycles to 0.497 in its last, as the
+captured response leaves the chains and random data fills them, and the
+busiest 256 cycles (the first) carry 1.034 times the load's mean toggles. The
+logic is where the rule was wrong. Propagating 0.5 from every register output
+gave 88.1 mW of combinational power, and the simulated load gives 16.2 mW, 0.18
+times as much. The functional scenario showed the same kind of gap on run 14
+(158.0 mW propagated, 52.1 mW from the gate-level window). All 1,846 clock
+nets toggle twice a cycle in the simulation, the gated ones included, which
+is more than the propagation gave them.
+
+The shift scenario at the partition now takes the measured toggles and time
+at 1 of every net (``--shift-activity``, the gate_activity.json of the run
+above). Its window is the load of pattern 3 and its flop ratio to the rule is
+1.055. The rule stays in the script for a run without a trace. At the top,
+its own scan flops take the measured 0.5275 instead of 0.5, and their logic
+takes what propagates, since the top has no gate-level shift run.
+
+The measurement has limits. The simulation has zero delay, so it has no
+glitches, and the real logic will toggle more than it shows. One seed and one
+captured response were simulated. The scenario takes the load's mean, and its
+busiest 256 cycles run 3.4% above that.
+
+Partition run 15 and top f7 with the measured shift
+----------------------------------------------------
+
+The partition ran on its routed database as above, func with the workload's
+gate-level window and shift with the gate-level load. The top ran on a copy
+of the placed database of f7 (runs/ce_top/floorplan_rework.rst), written at
+01:16 UTC on 2026-12-26 (sha256 1093518aa8d2b3db), with the partition's power
+from these runs and the slow Liberty view of run 15's placement that f7 was
+placed with::
+
+    python3 scripts/ir_scenarios.py part --scenario func --part-odb build/ir/inputs/ce_part_r15_routed.odb \
+        --gate-activity build/ir/gate_r15/gate_activity.json --work build/ir/final_r15
+    python3 scripts/ir_scenarios.py part --scenario shift --part-odb build/ir/inputs/ce_part_r15_routed.odb \
+        --shift-activity build/ir/shift_r15/gate_activity.json --work build/ir/final_r15
+    python3 scripts/ir_scenarios.py top --jobs 2 --part-results build/ir/final_r15/ce_part.json \
+        --shift-activity build/ir/shift_r15/gate_activity.json --top-odb build/ir/inputs/ce_top_f7_placed.odb \
+        --part-liberty build/ir/inputs/ce_part_f7_slow.lib --work build/ir/final_r15
+
+``gate_r15/gate_activity.json`` is the workload window traced on the same
+routed netlist (1,198,443 bits, 176,234,740 toggles). The stitched database
+of f7, written 39 s after the placed one, could not be analysed. psm stopped on
+VDD in every scenario (``PSM-0069``) because 39 cells of the stitching step
+touch no rail (``PSM-0039``), 25 scan-enable repeaters and 14 scan-chain
+repeaters, all between y = 257.1 and 265.0 um under the four column spines.
+The placed database has no scan repeaters and no clock tree, so the tree's
+buffers draw nothing at the top in these runs.
+
+The first top shift sessions read 7.1% and 7.4% in shift0. ``set_power_activity``
+counts toggles per period of the shortest clock, and the shift constraints
+keep core_clk (1017.25 ps) running, so every rate at the top was taken per
+1.017 ns instead of per 2.5 ns window, 2.46 times too high. The top's shift
+session now sets core_clk to the window, as the partition's session does with
+its own clock, and the figures below are from the sessions after that change.
+
+.. list-table:: Worst cell pin per rail (VDD, VSS) and the sum with the partition
+   :header-rows: 1
+
+   * - Level and scenario
+     - Power
+     - Drop
+     - Top plus partition
+   * - ce_part func
+     - 51.3 mW
+     - 1.56 mV, 0.248%; 1.54 mV, 0.245%
+     -
+   * - ce_part shift
+     - 34.4 mW
+     - 0.79 mV, 0.126%; 0.67 mV, 0.106%
+     -
+   * - ce_top func
+     - 451.0 mW
+     - 13.07 mV, 2.075%; 13.64 mV, 2.166%
+     - 2.323%, 2.411%
+   * - ce_top shift0
+     - 150.5 mW
+     - 19.74 mV, 3.133%; 20.24 mV, 3.212%
+     - 3.259%, 3.318%
+   * - ce_top shift1
+     - 150.5 mW
+     - 18.68 mV, 2.965%; 20.33 mV, 3.226%
+     - 3.091%, 3.332%
+   * - ce_top shift2
+     - 150.5 mW
+     - 18.68 mV, 2.964%; 19.99 mV, 3.173%
+     - 3.090%, 3.279%
+   * - ce_top shift3
+     - 150.5 mW
+     - 18.68 mV, 2.964%; 20.20 mV, 3.206%
+     - 3.090%, 3.311%
+
+The partition now meets its 0.5% share in both scenarios, and shift is no
+longer the larger one. Its worst pin in both is the tree's root buffer at the
+clock pin. The top meets its 2.5% share in func and the 3% sum with 2.411% on
+VSS. It misses its share in every shift window, by up to 0.73 points, and the
+sum by up to 0.33 points. The partition's part of the sum fell from about 1%
+to 0.1%, so the top's own cells now set it. Of the 150.5 mW in shift0, the
+two partitions of column 0 draw 68.8 mW, the six idle ones 15.6 mW and the
+top's own cells 66.1 mW, 52.8 mW of that in flops. The worst pins lie at the
+die's west edge in the input stage of the pilot spine
+(``u_pilot_spine.u_input.entry_q``, x = 10 um, y = 247 to 274 um), at the
+east edge on the output buffers (``output828`` at 923.6, 56.7 um) and in the
+spine channel of column 1. The top's own flops toggle at the shift rate in all
+four windows, although they shift in window 0 only, so windows 1 to 3 are
+pessimistic by the same cells. The placed database has no clock tree, whose
+buffers would add to both scenarios.
+
+Drop maps and the hand-off
+--------------------------
+
+Every scenario now draws a map of each rail as ``VDD.png`` and ``VSS.png``
+beside its voltage file, and ``runs/ir/drop_maps.rst`` holds those of the runs
+above. ``python3 scripts/ir_scenarios.py maps --work FOLDER`` draws a folder's
+maps again from its results, and with ``--check`` it only holds every
+scenario of both levels to a map per rail that is newer than the rail's
+voltage file. ``make handoff-ir`` runs that check and then
+``scripts/handoff/collect_ir.py``, which copies the maps with the per-rail
+figures and worst instances into ``build/handoff/ir``, and fails if either
+fails. On the folder of the runs above::
+
+    make handoff-ir HANDOFF_IR=build/ir/final_r15 HANDOFF_PART_ODB=build/ir/inputs/ce_part_r15_routed.odb \
+        HANDOFF_TOP_ODB=build/ir/inputs/ce_top_f7_placed.odb
+
+it passed, with 14 maps and 14 rail figures (``ir: PASS, 14 rail figures``).
+The collection does not judge the figures, which is the IR scenarios' own
+job. With the default databases, which are not in this build folder, it
+fails on the missing ``build/ce_part/eco/6_final.odb``.
+
+Bad inputs
+----------
+
+A copy of the folder with the VSS map of ``ce_top`` shift2 removed and the
+VDD voltage file of ``ce_part`` func touched after its map fails the target::
+
+    FAIL ce_part func VDD map: build/ir/final_r15_bad/ce_part/func/VDD.png is older than its voltage file
+    FAIL ce_top shift2 VSS map: no build/ir/final_r15_bad/ce_top/shift2/VSS.png
+    IR FAIL: 2 failed (ce_part func VDD map, ce_top shift2 VSS map)
+    ir: PASS, 14 rail figures from build/ir/final_r15_bad
+
+``collect_ir.py`` alone passed that copy, since it asks for one map per
+scenario.
+
+The gate-level shift run was given the chain file with positions 100 and 101
+of chain 2 swapped (``build/ir/inputs_bad``), which the loads then showed::
+
+    gate_activity: FAIL pattern 1: 2 of 15455 flops loaded wrong, see /work/wt_ir/build/ir/shift_bad/shift_states.txt
+
+Pattern 0 passed there, because the two flops' parities differ as well. The
+check that the flops' output nets are in the trace failed once on a real
+fault, in the first reading of the trace, when the flops were looked up by
+their QN pins, which the trimmed netlist no longer names::
+
+    gate_activity: FAIL 0 of 15455 scan flops' QN found in the trace
+
+None of these is in ``tests/cases`` yet.
+
+Not run
+-------
+
+The partition's ECO of run 15 wrote ``eco/6_final.odb`` at 03:51 UTC, and its
+``eco.rpt`` reads no detailed-route violation. This record holds the IR runs
+to an ECO database written after 04:30 UTC, so the ECO's figures and maps
+are not in it. The top ran
+on f7's placement, before its scan stitching and without a clock tree, and
+f7's stitched database does not pass psm's connectivity check. The top's
+own cells have no gate-level shift run, and their logic takes what
+propagates from the measured flop rate. The shift measurement covers one
+seed and one captured response with zero delays. The figures of the earlier
+top sections were not recomputed with the shift clock change. Sign-off's own
+IR group was not run on any of these databases.

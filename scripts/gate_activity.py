@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Net toggles of the partition's routed netlist over the workload's busiest window, from a gate-level run."""
+"""Net toggles of the partition's routed netlist in a gate-level run, over the workload's busiest window or a scan load."""
 
 import argparse
 import hashlib
@@ -270,7 +270,7 @@ def read_trace(path, from_ns, to_ns, scope=SCOPE, period_ns=PERIOD_NS, profile=N
     return table
 
 
-# Scan shift: the partition's scan bench on the same netlist, every wire kept.
+# Scan shift: the partition's scan bench on the routed netlist.
 # Patterns 0 and 1 of the bench alternate along each chain and the rest are
 # random. The window is the whole load of the last pattern, which shifts out
 # the capture of the random pattern before it.
