@@ -589,13 +589,16 @@ placed with::
     python3 scripts/ir_scenarios.py top --jobs 2 --part-results build/ir/final_r15/ce_part.json \
         --shift-activity build/ir/shift_r15/gate_activity.json --top-odb build/ir/inputs/ce_top_f7_placed.odb \
         --part-liberty build/ir/inputs/ce_part_f7_slow.lib --work build/ir/final_r15
+    python3 scripts/ir_scenarios.py top --top-scenario shift0 --top-scenario shift1 --top-scenario shift2 \
+        (the same options, without --jobs)
 
 ``gate_r15/gate_activity.json`` is the workload window traced on the same
 routed netlist (1,198,443 bits, 176,234,740 toggles). The stitched database
 of f7, written 39 s after the placed one, could not be analysed. psm stopped on
 VDD in every scenario (``PSM-0069``) because 39 cells of the stitching step
 touch no rail (``PSM-0039``), 25 scan-enable repeaters and 14 scan-chain
-repeaters, all between y = 257.1 and 265.0 um under the four column spines.
+repeaters, all in the spine channel between y = 257.1 and 265.0 um, in four groups
+along it.
 The placed database has no scan repeaters and no clock tree, so the tree's
 buffers draw nothing at the top in these runs.
 
@@ -604,7 +607,9 @@ counts toggles per period of the shortest clock, and the shift constraints
 keep core_clk (1017.25 ps) running, so every rate at the top was taken per
 1.017 ns instead of per 2.5 ns window, 2.46 times too high. The top's shift
 session now sets core_clk to the window, as the partition's session does with
-its own clock, and the figures below are from the sessions after that change.
+its own clock. Func does not depend on the change. The shift figures below
+come from the sessions that started after it, shift3 of the first top
+command and shift0 to shift2 of the second.
 
 .. list-table:: Worst cell pin per rail (VDD, VSS) and the sum with the partition
    :header-rows: 1
@@ -705,7 +710,9 @@ their QN pins, which the trimmed netlist no longer names::
 
     gate_activity: FAIL 0 of 15455 scan flops' QN found in the trace
 
-None of these is in ``tests/cases`` yet.
+None of these is in ``tests/cases`` yet. ``tests/cases/ir_scenarios_bad/run.sh``
+still passes with the changed script, run on the copy of run 15's routed
+database (``PSM-0069`` on VDD after the strap cut).
 
 Not run
 -------
