@@ -32,6 +32,14 @@ here.
      - partition run 15, routed
      - shift, gate-level load, 34.4 mW
      - 0.79 mV 0.126%, 0.67 mV 0.106%
+   * - ``ce_part_r15eco_func_VDD.png``, ``ce_part_r15eco_func_VSS.png``
+     - partition run 15 after its second ECO, the final database (4f098701565254bd)
+     - func, gate-level window of run 15, 51.3 mW
+     - 1.56 mV 0.248%, 1.54 mV 0.245%
+   * - ``ce_part_r15eco_shift_VDD.png``, ``ce_part_r15eco_shift_VSS.png``
+     - partition run 15 after its second ECO
+     - shift, gate-level load of run 15, 34.4 mW
+     - 0.79 mV 0.126%, 0.67 mV 0.106%
    * - ``ce_top_f7_func_VDD.png``, ``ce_top_f7_func_VSS.png``
      - top f7, placed (1093518aa8d2b3db)
      - func, 451.0 mW
