@@ -240,11 +240,12 @@ the clock plan and the power plan, which the revised plan answers
        crossings of that strap pattern with its M6 pins
      - both IR scenarios at both levels on the final databases, with the
        band's worst instance named
-     - partition run 15 (lane grid, crossing sources): func 0.248% and
-       0.245%, shift 0.993% and 1.015%, worst in the pivot unit
-       (runs/ir_scenarios.rst); top: straps every 10.368 um through the
-       bands, func 1.64% and 1.88% on a regridded copy; shift misses the
-       partition share and the 3% sum; no final databases yet
+     - partition, final database (run 15 after its second ECO, lane grid,
+       crossing sources): func 0.248% and 0.245%, shift 0.126% and 0.106%
+       with the activity of a gate-level scan load; top f7 (placed, no tree):
+       func 2.075% and 2.166%, shift 2.964% to 3.226%, over the top's 2.5%,
+       and the sum up to 3.332% (runs/ir_scenarios.rst,
+       runs/ir/drop_maps.rst); no final top database yet
    * - DR-19
      - Partition 7's clock pin lies about 1,050 um from the port; at 0.27 to
        0.30 ps/um the trunk, H-tree and selector take 324 to 357 ps with OCV,
@@ -254,10 +255,10 @@ the clock plan and the power plan, which the revised plan answers
        double-width trunk inside the partition
      - insertion to every flop on the routed, extracted hierarchy by flat
        timing at SS
-     - open: the partition tree reads 268.7 ps latest at SS routed (run
-       15, the wide trunk not seen by extraction); the top structure
-       estimates 352 ps to the partition pins
-       (runs/ce_top/floorplan_rework.rst)
+     - open: the partition tree reads 269.6 ps latest at SS on its final
+       database (run 15 after its second ECO; the wide trunk is not seen by
+       extraction); the top's partition pins read 436 to 444 ps extracted
+       at global route f10 (runs/ce_top/tree_f8.rst)
    * - DR-20
      - A top flop clocked ahead of the H-tree shares about 50 ps of clock
        path with a partition flop; 5% OCV on the other 370 ps each side is
@@ -300,9 +301,11 @@ the clock plan and the power plan, which the revised plan answers
        a row over them
      - placed density over each stage; scripts/spine_cut.py on the first
        global route after the change
-     - ``pil_`` pins spread in run 15; spine_cut.py on the placed top f5:
-       268 to 276 nets between the columns, 433 to 614 at the column cuts
-       (over 75%)
+     - passes at placement: with each stage packed as rows over its pins
+       (flow/ce_top/pilot_rows.tcl, top run s3) spine_cut.py reads at most
+       356 nets (62.5%) at every cut, against 433 to 650 at the column cuts
+       of f5 and f7 (runs/ce_top/pilot_rows.rst); not yet on a global
+       route
 
 Floorplan rework review
 -----------------------
@@ -328,16 +331,18 @@ SS libraries:
      - at risk
      - scripts/spine_cut.py counts the placed spine before global route
        against 75%
-     - misses: 433 to 614 nets at the column cuts of f5, 268 to 276
-       between columns (runs/ce_top/floorplan_rework.rst)
+     - passes at placement in s3: 1 to 356 nets at every cut (62.5% at
+       most), after misses of 433 to 650 at the column cuts of f5 and f7
+       (runs/ce_top/pilot_rows.rst)
    * - R-2
      - An unbuffered 228 um pilot hop has over 400 ps of slew on M2 and 320
        to 390 ps on M4 behind an x2 flop
      - fails on M2
      - placement's repair sees the top's long wires at M4 to M7 resistance
        (flow/ce_top/parasitics.tcl) and buffers or sizes what still misses
-     - placement still put 5 or 6 repeaters on every hop (f2, f3); slew
-       after global route not yet read
+     - s3: 3,202 repeaters on 786 hops, at most 5 in a row, worst hop slew
+       153.5 ps at placement (f7: 453.4 ps); slew after global route not
+       yet read
    * - R-3
      - A column channel carries about 290 of its 749 vertical tracks
      - holds
@@ -373,8 +378,11 @@ SS libraries:
      - fails
      - partition trunk at 0.12 um on M5 and 0.16 um on M6 with 0.072 um
        spacing; the top's tree rule taken to the same legal widths
-     - both rules changed; the partition routed clean (run 15); the top
-       not yet routed
+     - both rules changed; run 15 routed with 0 router violations, but the
+       full sign-off run of its final database finds 46 spacing markers
+       between the trunk and signal wires 0.024 um from it (the ECO routed
+       every signal net beside the kept trunk, runs/ce_part/signoff_r15.rst);
+       the top not yet routed
    * - R-9
      - 1,073 um from the port to partition 7's pin takes 362 to 427 ps with
        the selector and OCV, over the 330 ps share
@@ -388,7 +396,8 @@ SS libraries:
        levels
      - at risk
      - SLVT tree buffers and gates, wide trunk
-     - open: 268.7 ps routed at SS in run 15 (251.7 ps at global route)
+     - open: 269.6 ps at SS on the final database (268.7 ps routed, 251.7
+       ps at global route)
    * - R-11
      - The capture-pulse registers, clocked ahead of the taps, would alone
        spread the skew by 230 ps
@@ -402,9 +411,8 @@ SS libraries:
      - at risk
      - lane grid with M5 pairs every 1.35 um over the lanes, M6 every
        2.7 um; the top's M7 every 10.368 um
-     - func within 0.5% at the gate-level power (run 15: 0.248%), shift
-       1.015%
-       (runs/ir_scenarios.rst)
+     - both scenarios within 0.5% on the final database: func 0.248%,
+       shift 0.126% with the measured shift activity (runs/ir_scenarios.rst)
    * - R-13
      - Without M7 straps over a 37 to 84 um estimate band the M6 pins would
        drop 10.8 to 41.5 mV
