@@ -189,6 +189,13 @@ IR results
 results. The collection expects the maps as ``LEVEL/SCENARIO/*.png`` in the
 IR folder.
 
+Since then scripts/ir_scenarios.py draws a map per rail of every scenario,
+and ``handoff-ir`` first checks that each map exists and is newer than its
+voltage file. On ``build/ir/final_r15`` (routed run 15 and the top's f7
+placement, both databases named) it passed; with one rail's map removed and
+another made stale it failed on the map check (runs/ir/drop_maps.rst). With
+its default databases it still fails, since no final top database exists.
+
 Liberty against flat timing
 ---------------------------
 
@@ -348,7 +355,8 @@ Not built or not checked
 
 - The final top does not exist yet, so every top view, the merged GDS and the
   comparison come from d4 with run 13's partition in its GDS.
-- No drop map exists, and the IR collection has never passed.
+- The IR collection has passed only on named databases (routed run 15
+  and f7's placement), not on the final ones of both levels.
 - The Liberty views list VDD and VSS as plain input pins (write_timing_model
   writes every port). The pin check notes this and does not fail on it.
 - The sign-off report holds hashes of the mode files alone, so the files
