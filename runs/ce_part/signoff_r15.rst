@@ -88,12 +88,34 @@ and 17 are within 29 ps of the limit. The ECO sizes drivers for slew before
 it routes every signal net again, and the new route changed the wires it had
 sized for.
 
-rtl: 1,514 of 15,844 registers' next states differ and 259 RTL registers
-have no partner, as in the full runs of runs 13 and 14 (row ce_part:rtl).
+rtl: in the full run the group reads::
+
+    OPEN  rtl          5 of 6 items passed, 2860 s
+        fail registers: 1514 of 15844 registers' next states differ from the RTL:
+          g_lane[0].u_lane.a_im_q[15], g_lane[0].u_lane.b_im_q[15], ... and 1509 more
+        note: 259 registers of the RTL have no partner: u_filter.g_engine[0].u_engine.beat_pilot[1], ...
+
+as in the full runs of runs 13 and 14. The group alone on the same database
+(``signoff run signoff/ce_part.toml --only rtl -j 8 --out
+build/signoff/ce_part_rtl15``, with nothing else of sign-off running) passes::
+
+    PASS  rtl          7 of 7 items passed, 650 s
+        note: not a full proof: 310 of 48256 compare points rest on 20000 random cycles
+        note: nothing fails under the pending row ce_part:rtl in signoff 1.6d: remove the row if its fault is mended
+
+So the row ce_part:rtl stays a fault of the command ('tool:'), with the run
+alone standing in, as the closure plan asks.
 
 Not run
 -------
 
-The partition's own scripts (scan shift simulation, IR scenarios) were not
-run on this database in this round. IR scenario figures are those of the
-routed run 15 before its ECO (runs/ir_scenarios.rst).
+The partition's own scripts on this database: the scan shift simulation
+passes (``python3 scripts/scan_sim.py ce_part --netlist
+build/ce_part/eco/6_final.odb --simulator verilator``, 347 s)::
+
+    SCAN PASS ce_part: 3 patterns through 8 chains of 15455 flops, 46365 unloaded bits equal to the reference capture, 0 unknown behind SRAMs left out
+
+check_cells.py passes (108,151 placed cells, 4,952 hold buffers, SLVT
+19.6%), and both IR scenarios are within the partition's 0.5% share
+(runs/ir/drop_maps.rst: func 0.248%, shift 0.126% with the measured shift
+activity).
