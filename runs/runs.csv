@@ -81,4 +81,5 @@ ce_top,s1,"pilot stages as rows after global placement (flow/ce_top/pilot_rows.t
 ce_top,f8,"tree and global route on f7's placement: shift gate enables timed at their edges, single-width clock wires in the tree stage, scan hops between clocks timed on the tree, shift hold repair",groute,-642.8,,-186.8,-2060.3,-224.4,135109,,,,ce_top/tree_f8.rst,ba15c0d,"2,439 hold buffers in func against f7's 10,841; every scan hop timed, none negative.",
 ce_top,s2,s1 with three free rows at each spine edge and flop slots as wide as the scan flop,place,-361.9,-5548.0,-317.7,-40.8,-709.0,,,,,ce_top/pilot_rows.rst,41fb704,Column 0 cut 401 nets.,
 ce_top,s3,"s1 with one free row at each spine edge, rows 75% full",place,-452.6,-8875.6,-319.6,-21.4,-709.4,,,,,ce_top/pilot_rows.rst,8d691c6,"Spine cut passes at every column (worst 356 nets, 62.5%); worst setup path outside the stages (column 0 status_done to the register file).",
+ce_part,r15 eco2 signoff,full sign-off run on r15 after its second ECO,signoff,+4.8,,+5.2,3624.3,+5.2,,pass,,108151,ce_part/signoff_r15.rst,4b6dbe4,"FAIL, 26 groups pass; routing fails on 46 spacing markers beside the wide trunk.",
 ce_top,f10,f8 with a repeated scan_en line to each partition,groute,-778.0,,-259.5,-365.5,-259.5,135918,,,,ce_top/tree_f8.rst,e226e1f,Horizontal overflow over the partitions from column buses and repair's repeaters.,
