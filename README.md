@@ -44,27 +44,27 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
 | Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
 | Testbench runs | all pass, under 40 s together | 11 of 11 at both levels; the CI run of this landing gave no note of runs over 40 s at ce_top, and the partition's sign-off run of run 13, on a loaded machine, read 41 s (over the bound) | `make function`, `signoff run` |
-| Mutants caught, all modules | 26 of 30 | 25 of 30 at ce_top (missed; the testmode run added this landing passes and fails on eight planted faults but catches none of the five survivors, tests/cases/README.rst), 26 of 30 at ce_part | `signoff --only mutants` (1,341 s at -j 3 on commit 716cb6b) |
+| Mutants caught, all modules | 26 of 30 | 25 of 30 at ce_top (missed: survivors 5, 16 and 21 change no output by the RTL's structure, 3 only delays a filter pair, 20 changes only what the interface leaves undefined in shift; the testmode run now checks every shift output move at 9.25 ns after test_clk and fails on nine planted faults), 26 of 30 at ce_part | `signoff --only mutants` (1,346 s at -j 3 on commit b23846e), tests/cases/README.rst |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
-| Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 108,408 routed, 5,013 of them hold buffers (run 14 after the ECO); 108,131 after global route in run 15; `signoff --only size` passes with 95,711 synthesized | `scripts/check_cells.py`, runs/ce_part/run15.rst |
+| Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 108,151 placed, 4,952 of them hold buffers (run 15 after its second ECO, the final database); `signoff --only size` passes with 95,711 synthesized | `scripts/check_cells.py`, runs/ce_part/signoff_r15.rst |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
 | Partition setup WNS after the clock tree, SS | -51 ps or better | +4.9 ps after the tree, +13.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 11 |
 | Partition hold after the clock tree, FF | 0 ps or better | +5.8 ps after the tree, +8.6 ps after global route | runs/ce_part/route.rst, run 11 |
-| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | run 14 after the ECO, sign-off: setup +8.3 ps at SS, hold +4.8 ps, every mode and corner; run 14 before it: setup -16.7 ps on 1 endpoint; run 13: setup -13.0 ps, hold -0.6 ps; 0 routing violations in all | runs/ce_part/signoff_r14.rst, runs/ce_part/signoff.rst |
+| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | run 15 after its second ECO, sign-off: setup +4.8 ps at SS, hold +5.2 ps at FF, every mode and corner; run 14 after its ECO: +8.3 and +4.8 ps; run 15 as routed: setup -45.6 ps | runs/ce_part/signoff_r15.rst, runs/ce_part/run15.rst |
 | Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
-| Partition clock, pin to flop, SS | 230 ps (budget since RTL freeze) | run 15 routed: 268.7 ps latest, 198.7 ps earliest (the wide trunk is not seen by extraction); run 14 after the ECO: 254.2 ps latest, 186.2 ps earliest, 218.3 ps mean (missed) | runs/ce_part/run15.rst, build/ce_part/reports/route |
-| SLVT share | 32% | 19.7% of the partition's cells routed (run 14; 22.1% in run 13) | `scripts/check_cells.py` |
+| Partition clock, pin to flop, SS | 230 ps (budget since RTL freeze) | run 15 after its second ECO: 269.6 ps latest, 201.9 ps earliest, 230.9 ps mean (the wide trunk is not seen by extraction); run 14 after its ECO: 254.2 ps latest (missed) | runs/ce_part/run15.rst, build/ce_part/reports/eco |
+| SLVT share | 32% | 19.6% of the partition's cells (run 15 after its second ECO; 19.7% in run 14) | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
-| Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,455 flops, no mismatch, on run 14 after the ECO (Verilator, 271 s; run 13 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s) | `scripts/scan_sim.py`, tests/scan/README.rst |
+| Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,455 flops, no mismatch, on run 15 after its second ECO (Verilator, 347 s; runs 13 and 14 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s); no run on a top of the reworked floorplan | `scripts/scan_sim.py`, tests/scan/README.rst |
 | Top setup WNS at placement, SS | -51 ps or better | +0.4 ps in func, capture and mbist, +515.7 ps in shift, on the partition's tree views with ideal clocks at the tree's latency | `make top-modes`, run p9 (runs/ce_top/groute_structure.rst) |
 | core_clk insertion to any flop, SS | 595 ps | 649.5 ps after the top's tree, clock wires estimated on M6 and M7, with the H-tree at four times the width (run c16; 746.7 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
 | core_clk skew over all flops | 100 ps | 227.9 ps over every flop but the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (run c16; 245.8 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
 | Flat timing across the hierarchy, SS and FF, every mode | 0 ps setup and hold | routed top d4 with run 13's partitions, SS: setup -596.0 ps (func, mbist), -595.6 ps (capture), -93.7 ps (shift); hold -184.9, -197.1 and -1,619.2 ps (shift); FF: setup -171.0 ps (func, mbist), -174.2 ps (capture), 0.0 ps (shift), hold -265.5, -263.2 and -1,283.3 ps (shift) (missed); core_clk over 128,577 flops at SS: insertion 1,251.8 ps, skew 430.0 ps | `make flat-timing`, runs/ce_top/signoff_d4.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
-| IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail, 3% in sum | sign-off's static drop: partition 0.457% (run 14 after the ECO), top d4 2.73% VDD; own scenarios with the lane grid and gate-level activity: partition run 15 func 0.248% VDD, 0.245% VSS, shift 0.993% and 1.015% (missed); top func 1.64% and 1.88%, shift up to 2.24%; the sum misses 3% in shift in five of eight cases, worst 3.54% | runs/ir_scenarios.rst, `scripts/ir_scenarios.py` |
-| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition, run 14 after the ECO: SIGNOFF FAIL with 24 groups passing (DRC, LVS, routing, clocks, IR 0.457%, slack, gate-level runs, mutants among them), size, rtl and electrical (8 slew pins at SS) open, slack failing only on its stale row (removed); top d4: SIGNOFF FAIL, 15 groups pass, routing (7,325 markers), DRC (1,981), LVS (167 shorts) and levels fail, ten groups open under their rows | runs/ce_part/signoff_r14.rst, runs/ce_top/signoff_d4.rst, runs/signoff.csv |
+| IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail, 3% in sum | partition's final database, sign-off: 0.174%; own scenarios with gate-level activity: func 0.248% VDD and 0.245% VSS, shift 0.126% and 0.106% with the activity of a gate-level scan load; top f7 (placed, no tree): func 2.075% and 2.166% (sum 2.411%), shift 2.964% to 3.226%, over the top's share, and the sum up to 3.332% (missed) | runs/ir_scenarios.rst, runs/ir/drop_maps.rst |
+| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition, run 15 after its second ECO: SIGNOFF FAIL with 26 groups passing (DRC, LVS, slack, clocks, IR, gate-level runs, mutants among them), routing failing on 46 spacing markers beside the wide clock trunk, electrical open (19 slew pins at SS), rtl open ('tool:', passes alone); top d4: SIGNOFF FAIL, 15 groups pass, routing (7,325 markers), DRC (1,981), LVS (167 shorts) and levels fail, ten groups open under their rows | runs/ce_part/signoff_r15.rst, runs/ce_top/signoff_d4.rst |
 
 Figures of the top's runs rest on partition views written from the
 partition's database after its clock tree, with placement parasitics and the
