@@ -77,19 +77,22 @@ PILOT_STAGE_MARGIN = 2.0
 # region, so they need free rows within its reach (DPL-0036 in top run s1).
 PILOT_STAGE_CLEAR = 0.27
 
-# Each column's port stands in the channel west of its column (the west
-# margin for column 0), beside the south partition's control pins, which
-# face that channel; the north partition's pins lie further up the same
-# channel. Placed freely, ports 0 and 3 spread over two channels, and the
-# register file, the BIST controller and the TAP sat east of partition 0
-# while its pins face west, so their buses and repair's repeaters crossed
-# the partitions, where no horizontal layer is free (top run f10: 9,347 of
-# 10,528 overflowing cells). The register file, the BIST controller, the TAP
-# and the AHB slave stand in the south strip under column 0, next to their
-# ports on the south edge, and their buses run east in the strip.
+# Each column's port stands at the foot of the channel west of its column
+# (the west margin for column 0), where the channel meets the south strip;
+# its partitions' control pins face that channel further up. The register
+# file, the BIST controller, the TAP and the AHB slave stand in the south
+# strip under column 0, next to their ports on the south edge. The buses
+# between them then run east in the strip and turn up the channels. Placed
+# freely, ports 0 and 3 spread over two channels and the control logic sat
+# east of partition 0, whose pins face west, so buses and repair's repeaters
+# crossed the partitions, where no horizontal layer is free (top run f10:
+# 9,347 of 10,528 overflowing cells). With the ports beside the south
+# partition's pins (f11) the buses from port to port still took a trunk
+# across the partitions at the pins' height (M4 and M6 overflow of 16,490).
 COLUMN_PORT = r"g_column\[{column}\]\.u_column_port\..*"
 CONTROL = [r"u_register_file\..*", r"u_bist_control\..*", r"u_tap\..*", r"u_ahb_slave\..*"]
 CHANNEL_CLEAR = 1.08
+COLUMN_PORT_RISE = 25.0
 
 
 
@@ -115,16 +118,6 @@ def pin_span(master, dbu, pattern):
     if not xs:
         raise SystemExit(f"the partition has no pin matching {pattern}")
     return min(xs), max(xs)
-
-
-def west_pin_span(master, dbu):
-    """Least and greatest y (um) of the master's pins on its west edge, in R0."""
-    ys = [(box.yMin() + box.yMax()) / 2 / dbu for mterm in master.getMTerms()
-          if mterm.getSigType() not in ("POWER", "GROUND") for mpin in mterm.getMPins()
-          for box in mpin.getGeometry() if box.xMin() / dbu < 1.0]
-    if not ys:
-        raise SystemExit("the partition has no pin on its west edge")
-    return min(ys), max(ys)
 
 
 def signal_pins(master, dbu):
@@ -397,13 +390,12 @@ def main():
                         "box_um": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
                         "flops": [PILOT_STAGE.format(column=column)]})
         log.append(f"region pilot_stage_{column}: x {x1:.3f} to {x2:.3f}, y {y1:.3f} to {y2:.3f} um")
-    control_low, control_high = west_pin_span(master, dbu)
     for column in range(COLUMNS):
         west = xs[column - 1] + width if column else CORE_INSET
         x1 = west + CHANNEL_CLEAR
         x2 = xs[column] - CHANNEL_CLEAR
-        y1 = y_south + control_low
-        y2 = y_south + control_high
+        y1 = band_top - COLLECTOR_BAND
+        y2 = y_south + COLUMN_PORT_RISE
         regions.append({"name": f"column_port_{column}",
                         "box_um": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
                         "flops": [COLUMN_PORT.format(column=column)]})
