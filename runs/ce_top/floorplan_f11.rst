@@ -1,0 +1,94 @@
+Top runs f11 and f12: the control buses kept out of the partitions
+===================================================================
+
+Run f11 is the first top run with everything of the rework together: the
+pilot stages packed as rows over their pins (runs/ce_top/pilot_rows.rst, run
+s3), the tree stage and scan checks of runs f8 to f10
+(runs/ce_top/tree_f8.rst), and the partition's final views (run 15 after its
+second ECO, routed, one corner per session; TOP_PART_LATENCY 270 ps). It
+also gives the control logic places of its own.
+
+Cause
+-----
+
+Global route f10 read 135,918 units of overflow, 116,844 on M6, and 9,347 of
+its 10,528 overflowing cells were horizontal demand over a partition, where
+M2 to M6 are blocked. The nets behind them were the column buses and the
+repeaters that placement's repair put on them. Traced in f10's database::
+
+    net4410: wire4411 BUFx16f Y at (9.7, 180.6) -> wire4410 BUFx16f A at (229.7, 181.2)
+    net3159: wire3160 BUFx16f Y at (458.7, 176.0) -> g_column[3].u_column_port.status_error[0] D at (237.1, 175.2)
+
+Placed freely, each column port spread over two channels (column 0's cells
+lay from x = 6.4 to 229.7 um, column 3's in the channel west of column 2),
+and the register file, the BIST controller and the TAP sat in the channel
+east of partition 0, whose control pins face west. A net between two
+channels at the same height has no way but across a partition or a long
+detour, and repair's repeaters, legalized into the channels on both sides,
+fixed the crossing in place.
+
+Changes
+-------
+
+* f11: a region for each column port in the channel west of its column (the
+  west margin for column 0), beside the south partition's control pins, and
+  a region ``control`` in the south strip under column 0 for the register
+  file, the BIST controller, the TAP and the AHB slave, next to their ports
+  on the south edge (flow/ce_top/floorplan.py).
+* f11: with those regions the capture-control region of 40 um made global
+  placement diverge, the same way on a second run::
+
+      [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+  Trials of global placement alone on copies of the database converged
+  without the capture-control region, without the control region, and with
+  the capture-control region at 120 um or over the whole gap between the
+  pilot stages of columns 1 and 2, which it now fills.
+* f12: the column ports moved to the foot of their channels, beside the
+  south strip (below).
+
+Run f11
+-------
+
+Placement's repair left setup at -41.1 ps at SS (TNS -59.1 ps), against
+-452.6 ps in s3, whose worst paths ran from column 0's port to the register
+file. The spine passes its cut at every column (spine_cut.py --placed)::
+
+    PASS cut column 0 x = 120.3 um: 404 nets, 70.9% of 570 tracks
+    PASS cut channel 0/1 x = 234.4 um: 296 nets, 51.9% of 570 tracks
+    PASS cut column 1 x = 348.4 um: 282 nets, 49.5% of 570 tracks
+    PASS cut channel 1/2 x = 462.5 um: 280 nets, 49.1% of 570 tracks
+    PASS cut column 2 x = 576.5 um: 267 nets, 46.8% of 570 tracks
+    PASS cut channel 2/3 x = 690.6 um: 265 nets, 46.5% of 570 tracks
+    PASS cut column 3 x = 804.6 um: 0 nets, 0.0% of 570 tracks
+
+The pilot hops carry 2,998 repeaters, at most 5 in a row, worst slew 158.7 ps.
+The tree stage's hold repair put in 1,957 buffers in func and 215 in shift
+(f7 stopped at 10,841), and read setup -14.9 ps and hold +2.9 ps after its
+last legalization. The scan check timed every hop on the tree with none
+negative. The tree's balance still puts the partition flops at 718.5 ps, over
+the 595 ps target (row clock_insertion_ps).
+
+Global route f11 (10 rounds, no repair)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3117436        526518           16.89%             2 /  0 / 4880
+    M3             3917458        360495            9.20%             1 /  0 /  5
+    M4             3393172        491888           14.50%             2 /  0 / 9262
+    M5             2890883        175330            6.06%             0 /  0 /  0
+    M6             2380769        206143            8.66%             2 /  0 / 7228
+    M7            10317049        817918            7.93%             1 /  1 / 47
+    Total         26016767       2578292            9.91%             8 /  1 / 21422
+
+The overflow fell from 135,918 to 21,422, and lies over partitions 2, 0 and
+1 (4,830, 2,239 and 2,142 of its units in the report's first 10,000 cells).
+Its nets are now the buses from one column port to the next. Each bus from
+the control logic reaches all four ports, and with the ports beside the
+south partitions' pins the Steiner tree's trunk ran from port to port at
+that height, straight across the partitions::
+
+    net3698: load_slew3699 BUFx16f Y at (229, 167) -> g_column[0].u_column_port.part_mbist_addr[2] D at (9, 173)
+    net3996: wire3997 BUFx16f Y at (463, 166) -> g_column[3].u_column_port.part_nv_value[0] D at (691, 182)
+
+About 880 cells carry pilot bits between the spine and partition 4 near
+column 0 (x = 100 to 150 um), which were not looked into.
