@@ -84,3 +84,4 @@ ce_top,s3,"s1 with one free row at each spine edge, rows 75% full",place,-452.6,
 ce_part,r15 eco2 signoff,full sign-off run on r15 after its second ECO,signoff,+4.8,,+5.2,3624.3,+5.2,,pass,,108151,ce_part/signoff_r15.rst,4b6dbe4,"FAIL, 26 groups pass; routing fails on 46 spacing markers beside the wide trunk.",
 ce_top,f10,f8 with a repeated scan_en line to each partition,groute,-778.0,,-259.5,-365.5,-259.5,135918,,,,ce_top/tree_f8.rst,e226e1f,Horizontal overflow over the partitions from column buses and repair's repeaters.,
 ce_top,f11,"s3's pilot rows with f10's tree stage, regions for the column ports beside their pins and for the control logic in the south strip, capture-control region over the gap, run 15's final views",groute,-14.9,,+2.9,,,21422,,,,ce_top/floorplan_f11.rst,9a7eec0,Setup and hold are the tree stage's; the global route's timing was not read. Placement setup -41.1 ps.,
+ce_top,f12,f11 with the column ports at the foot of their channels beside the south strip,groute,0.0,,+5.8,,,9692,,,,ce_top/floorplan_f11.rst,e09237c,Setup and hold are the tree stage's; placement setup -3.75 ps; the overflow lies in and beside the spine at column 1.,

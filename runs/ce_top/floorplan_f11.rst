@@ -92,3 +92,66 @@ that height, straight across the partitions::
 
 About 880 cells carry pilot bits between the spine and partition 4 near
 column 0 (x = 100 to 150 um), which were not looked into.
+
+Run f12
+-------
+
+Each column port now stands at the foot of the channel west of its column,
+from the collector band's lower edge (51.8 um) to 25 um above the south
+row's lower edge, so that the buses between the control region and the
+ports turn off the south strip into the channels. Placement's repair left
+setup at -3.75 ps at SS (TNS -3.75 ps), and the spine still passes its cut
+(worst 353 nets, 61.9%, at column 1). The tree stage read setup 0.0 ps and
+hold +5.8 ps after its last legalization, with 1,974 hold buffers in func and
+173 in shift, and the scan check timed every hop with none negative::
+
+    scan check: hold fast shift propagated, scan_out: 16 hops, worst 600.7 ps (scan_retime_0 to scan_out[0]), 0 negative, 0 unconstrained
+    scan check: hold fast shift propagated, top to partition: 16 hops, worst 277.8 ps (u_pilot_spine.u_input.entry_q\[259\]$_DFFE_PP_ to u_part0/scan_in[1]), 0 nega...
+
+Global route f12::
+
+    M2             3117393        554137           17.78%             5 /  0 / 905
+    M3             3917466        386724            9.87%             1 /  0 / 27
+    M4             3393177        499132           14.71%             6 /  0 / 799
+    M5             2890891        188188            6.51%             2 /  1 / 17
+    M6             2380328        187804            7.89%             4 /  0 / 7783
+    M7            10319142        822684            7.97%             1 /  0 / 161
+    Total         26018397       2638669           10.14%            19 /  1 / 9692
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at placement, SS
+     - Hold buffers after the tree (func, shift)
+     - Overflow at global route
+   * - f10
+     - -441.4 ps (f7's placement)
+     - 2,439 and 1,269
+     - 135,918
+   * - f11
+     - -41.1 ps
+     - 1,957 and 215
+     - 21,422
+   * - f12
+     - -3.75 ps
+     - 1,974 and 173
+     - 9,692
+
+The buses are gone from the overflow. What is left lies in and beside the
+spine at column 1 (x = 250 to 350 um, y = 220 to 300 um), 3,425 and 2,948
+units of the report over partitions 5 and 1 next to the spine and 2,297 in
+the spine itself, mostly on M6. Its nets are the pilot hops into column 1's
+stage (from repeaters at its west end, x = 243 to 255 um, to the entry
+logic at x = 325 to 348 um) and ``column_pil_tdata``. The spine's M6 also
+carries the fixed wires of the clock structure; how many of its tracks they
+take at column 1 was not counted. No timing of the global route was read,
+and no detailed route was started.
+
+Not done
+--------
+
+- f11 and f12 were judged by overflow and by the flow's own timing; no
+  make top-clocks or top-modes ran on them.
+- The clock budget is untouched by these runs: the tree's balance puts the
+  partition flops at 718.4 ps in f12 (718.5 ps in f11), over 595 ps.
