@@ -12,22 +12,28 @@ OpenROAD-flow-scripts at 983.04 MHz.
 ![Routed top d4: the estimate wires (pink) cross the south-row partitions on M7, and white crosses mark the detailed route's violations](runs/ce_top/routed_d4.png)
 
 The design is **not signed off**: the top has no routed layout on the
-current RTL and floorplan, and both levels still miss timing, clock and IR
-targets that `signoff/pending` lists with their figures.
+current RTL and floorplan (its global route f12 still overflows by 9,692
+units), and both levels still miss timing, clock and IR targets that
+`signoff/pending` lists with their figures.
 
 The figures below come from the runs that each row names; the commit of each
 run is in the run table (runs/runs.csv, runs/README.rst). This README was
-last brought up to date on the commit that adds the records of partition run
-15 and top runs f1 to f7.
+last brought up to date on the commit that adds the records of the
+partition's final database (run 15 after its second ECO) and of top runs f8
+to f12.
 
 What is closed: the RTL at full size passes the testbench at both levels and
-the mutant bar at the partition; the partition (run 14 after its ECO) passes
-its full sign-off run in 24 groups, DRC, LVS, routing, slack, clocks, IR,
-the gate-level runs and mutants among them; the partition's size passes the
-corrected 192,000 cells and 108,000 placed cells, and both die areas pass
-their goals. What is open: the top (no clean route; d4 fails routing, DRC,
-LVS, timing, clocks and IR), the clock budgets at both levels, the
-partition's shift IR scenario, the top's mutant bar (25 of 30) and the
+the mutant bar at the partition; the partition's final database passes 26
+groups of its full sign-off run, slack, clocks, IR, DRC, LVS, the gate-level
+runs and mutants among them, and its scan shift simulation and both IR
+scenarios; the partition's size passes the corrected 192,000 cells and
+108,000 placed cells, and both die areas pass their goals. On the reworked
+top floorplan the spine passes its cut rule at every column and placement
+meets setup within 3.75 ps. What is open: the partition's routing (46
+spacing markers beside its wide clock trunk) and slew (19 pins), the top (no
+clean global route yet; the routed d4 on the earlier floorplan fails
+routing, DRC, LVS, timing, clocks and IR), the clock budgets at both levels,
+the top's shift IR share, the top's mutant bar (25 of 30) and the
 fixed-point accuracy above 25 dB.
 
 The design is about 880,000 placed cells (eight partitions of about 108,000
@@ -58,9 +64,9 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
 | Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,455 flops, no mismatch, on run 15 after its second ECO (Verilator, 347 s; runs 13 and 14 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s); no run on a top of the reworked floorplan | `scripts/scan_sim.py`, tests/scan/README.rst |
-| Top setup WNS at placement, SS | -51 ps or better | +0.4 ps in func, capture and mbist, +515.7 ps in shift, on the partition's tree views with ideal clocks at the tree's latency | `make top-modes`, run p9 (runs/ce_top/groute_structure.rst) |
-| core_clk insertion to any flop, SS | 595 ps | 649.5 ps after the top's tree, clock wires estimated on M6 and M7, with the H-tree at four times the width (run c16; 746.7 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
-| core_clk skew over all flops | 100 ps | 227.9 ps over every flop but the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (run c16; 245.8 ps in c15) (missed) | `make top-clocks`, runs/ce_top/tree_grid_c16.rst |
+| Top setup WNS at placement, SS | -51 ps or better | -3.75 ps in func on the reworked floorplan (run f12, the partition's final views, the flow's repair, placement parasitics); +0.4 ps on the earlier floorplan (run p9) | flow log 3_5_place_dp, runs/ce_top/floorplan_f11.rst |
+| core_clk insertion to any flop, SS | 595 ps | on the reworked floorplan: 762.7 ps to the latest flop extracted at global route f10, with the partition pins at 436.3 to 444.3 ps; the tree's balance puts the partition flops at 718.4 ps in f12; 649.5 ps in the estimate of c16 on the earlier floorplan (missed) | `make top-clocks`, runs/ce_top/tree_f8.rst |
+| core_clk skew over all flops | 100 ps | 209.2 ps extracted at global route f10 (179.4 ps after its tree); 227.9 ps in c16 on the earlier floorplan, leaving out the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (missed) | `make top-clocks`, runs/ce_top/tree_f8.rst |
 | Flat timing across the hierarchy, SS and FF, every mode | 0 ps setup and hold | routed top d4 with run 13's partitions, SS: setup -596.0 ps (func, mbist), -595.6 ps (capture), -93.7 ps (shift); hold -184.9, -197.1 and -1,619.2 ps (shift); FF: setup -171.0 ps (func, mbist), -174.2 ps (capture), 0.0 ps (shift), hold -265.5, -263.2 and -1,283.3 ps (shift) (missed); core_clk over 128,577 flops at SS: insertion 1,251.8 ps, skew 430.0 ps | `make flat-timing`, runs/ce_top/signoff_d4.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail, 3% in sum | partition's final database, sign-off: 0.174%; own scenarios with gate-level activity: func 0.248% VDD and 0.245% VSS, shift 0.126% and 0.106% with the activity of a gate-level scan load; top f7 (placed, no tree): func 2.075% and 2.166% (sum 2.411%), shift 2.964% to 3.226%, over the top's share, and the sum up to 3.332% (missed) | runs/ir_scenarios.rst, runs/ir/drop_maps.rst |
