@@ -357,16 +357,18 @@ Top
 
       * - Region
         - Contents
-      * - West margin at the spine
-        - pilot input ports and skid buffer, and column 0's column port
+      * - West margin
+        - pilot input ports and skid buffer at the spine, column 0's column
+          port at the south end
       * - Spine channel, 11.88 um (M2, M4, M6)
         - pilot bus and one pilot stage per column, clock H-tree
       * - Column channels, 11.664 um
-        - the column port of the column to the east, and its buses from the
-          south strip; scan hops between columns with their lockup latches
+        - the column port of the column to the east, at the channel's foot
+          beside the south strip, and its buses up to the partitions' control
+          pins; scan hops between columns with their lockup latches
       * - South strip
-        - AHB, TAP and scan ports, AHB slave and register file, TAP, BIST
-          controller, clock controller at the southwest corner, configuration,
+        - AHB, TAP and scan ports, AHB slave, register file, TAP and BIST
+          controller under column 0, clock controller at the southwest corner, configuration,
           status, noise-variance, BIST and reset buses running east, estimate
           collector chain
       * - East margin, south end
@@ -395,6 +397,12 @@ Top
    The collector's merge stages, with the logic that serves them alone, stand
    in placement regions 20 um high along the south row, one under each column,
    and the output register in the last one, which reaches the east edge.
+   Placement regions also keep the control logic where the table puts it:
+   each column port from the collectors' band to 25 um up its channel, and
+   the register file, BIST controller, TAP and AHB slave in the south strip
+   under column 0. Placed freely, these spread over several channels, and
+   their buses then crossed the partitions, where no horizontal layer is
+   free (runs/ce_top/floorplan_f11.rst).
 
 Clock tree
    core_clk enters at the southwest corner. The trunk from the port and the
