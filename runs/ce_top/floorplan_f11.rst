@@ -148,10 +148,26 @@ carries the fixed wires of the clock structure; how many of its tracks they
 take at column 1 was not counted. No timing of the global route was read,
 and no detailed route was started.
 
+``make top-clocks TOP_CLOCKS_STAGE=groute`` on f12 (global-route parasitics,
+the clock structure extracted, no repair)::
+
+    partition pins slow late: 421.4 to 434.1 ps, skew 12.7 ps
+    top flops (4986) slow late: min 550.3 mean 720.7 max 799.3 ps, spread 249.1 ps
+    all flops slow: insertion at most 799.3 ps, skew 249.1 ps, early to late 320.5 ps
+    clock pin slew, every clock: at most 1111.4 ps (u_clock_control.u_fabric_reset_sync.stage1_q$_DFF_PN0_/CLK)
+    timing slow: setup WNS -441.6 ps, TNS -21593.9 ps, hold WNS -11.7 ps
+    timing fast: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -36.9 ps
+
+So the partition pins sit about 100 ps over the top's 330 ps share, the top's
+own flops arrive up to 799.3 ps, and setup at SS on the global route's
+parasitics is far from the tree stage's estimate.
+
 Not done
 --------
 
-- f11 and f12 were judged by overflow and by the flow's own timing; no
-  make top-clocks or top-modes ran on them.
+- f11 was judged by overflow and by the flow's own timing only; no
+  make top-clocks or top-modes ran on it, and no top-modes on f12.
 - The clock budget is untouched by these runs: the tree's balance puts the
-  partition flops at 718.4 ps in f12 (718.5 ps in f11), over 595 ps.
+  partition flops at 718.4 ps in f12 (718.5 ps in f11), over 595 ps, and the
+  fabric_clk registers of the clock controller still see over 1 ns of clock
+  slew.
