@@ -145,7 +145,24 @@ the spine itself, mostly on M6. Its nets are the pilot hops into column 1's
 stage (from repeaters at its west end, x = 243 to 255 um, to the entry
 logic at x = 325 to 348 um) and ``column_pil_tdata``. The spine's M6 also
 carries the fixed wires of the clock structure; how many of its tracks they
-take at column 1 was not counted. No timing of the global route was read,
+take at column 1 was not counted. The global route's guides
+(``spine_cut.py build/ce_top/groute.odb .../route.guide 300 576``) count 410
+nets in the spine at column 1 against 328 at column 2, and the difference is
+in nets from one repeater to the next::
+
+    cut x = 300 um: spine 410, south strip 487, elsewhere 17
+        267  _N_ -> _N_
+         63  _N_ -> _N_, u_part1/pil_tdata[] +1
+         32  u_pilot_spine.g_column[] -> _N_, u_pilot_spine.g_column[]
+    cut x = 576 um: spine 328, south strip 453, elsewhere 24
+        171  _N_ -> _N_
+        104  _N_ -> _N_, u_part2/pil_tdata[] +1
+         12  u_pilot_spine.g_column[] -> _N_, u_pilot_spine.g_column[]
+
+The placed count (which leaves out every net that also reaches outside the
+spine) read 353 and 271 there. Which buffered nets make the extra 96 at
+column 1, and why their repeaters gather at its west end, is the next
+question for the floorplan. No timing of the global route was read,
 and no detailed route was started.
 
 ``make top-clocks TOP_CLOCKS_STAGE=groute`` on f12 (global-route parasitics,
