@@ -160,9 +160,14 @@ in nets from one repeater to the next::
          12  u_pilot_spine.g_column[] -> _N_, u_pilot_spine.g_column[]
 
 The placed count (which leaves out every net that also reaches outside the
-spine) read 353 and 271 there. Which buffered nets make the extra 96 at
-column 1, and why their repeaters gather at its west end, is the next
-question for the floorplan. No timing of the global route was read,
+spine) read 353 and 271 there. Traced back through their buffers, 232 of the
+repeater nets at column 1's cut start at stage 0's read multiplexers (OA21x2
+at x = 92 to 117 um) and end at stage 1's entry logic at x = 326 to 349 um,
+each from a last repeater near the stage's west end (x = 243 to 255 um). If
+stage 1's bits stood at their own pins, only the bits east of the cut (about
+60%) would cross it on the way in. Why so many of stage 1's entries and of
+stage 0's multiplexers sit at the east ends of their regions was not found
+in this round; it is the next question for the floorplan. No timing of the global route was read,
 and no detailed route was started.
 
 ``make top-clocks TOP_CLOCKS_STAGE=groute`` on f12 (global-route parasitics,
