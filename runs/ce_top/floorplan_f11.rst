@@ -165,9 +165,20 @@ repeater nets at column 1's cut start at stage 0's read multiplexers (OA21x2
 at x = 92 to 117 um) and end at stage 1's entry logic at x = 326 to 349 um,
 each from a last repeater near the stage's west end (x = 243 to 255 um). If
 stage 1's bits stood at their own pins, only the bits east of the cut (about
-60%) would cross it on the way in. Why so many of stage 1's entries and of
-stage 0's multiplexers sit at the east ends of their regions was not found
-in this round; it is the next question for the floorplan. No timing of the global route was read,
+60%) would cross it on the way in. Stage 1's entry flops stood at their bits' pins after the rows hook
+and after repair, and only the detailed placement moved them, up to 91.6 um,
+to both ends of the region (x = 20 to 40 um and 90 to 110 um from the
+column's edge, with 3 of 524 flops in between); the stages of columns 0, 2
+and 3 kept their spread::
+
+    entry flops of column 1 by 10 um from the column's edge
+    3_4_place_resized  (20, 10) (30, 46) (40, 68) (50, 70) (60, 70) (70, 70) (80, 68) (90, 70) (100, 52)
+    3_5_place_dp       (20, 53) (30, 137) (40, 34) (50, 1) (60, 26) (70, 2) (80, 20) (90, 135) (100, 116)
+
+Region adoption gave stage 1's group 169 wire repeaters and 59 load-split
+buffers (stage 2: 289 and 60), so the number of adopted cells alone does not
+explain it. What made the legalizer clear the middle of column 1's region was
+not found in this round; it is the next question for the floorplan. No timing of the global route was read,
 and no detailed route was started.
 
 ``make top-clocks TOP_CLOCKS_STAGE=groute`` on f12 (global-route parasitics,
