@@ -166,11 +166,10 @@ at x = 92 to 117 um) and end at stage 1's entry logic at x = 326 to 349 um,
 each from a last repeater near the stage's west end (x = 243 to 255 um). If
 stage 1's bits stood at their own pins, only the bits east of the cut (about
 60%) would cross it on the way in. Stage 1's entry flops stood at their bits' pins after the rows hook
-and after repair, and only the detailed placement moved them (its largest move
-was 91.6 um),
-to both ends of the region (x = 20 to 40 um and 90 to 110 um from the
-column's edge, with 3 of 524 flops in between); the stages of columns 0, 2
-and 3 kept their spread::
+and after repair. The detailed placement (largest move 91.6 um) then pushed
+most of them to the ends of the region, 20 to 50 um and 90 to 110 um from the
+column's edge, with 49 of 524 between 50 and 90 um; the stages of columns 0,
+2 and 3 kept their spread::
 
     entry flops of column 1 by 10 um from the column's edge
     3_4_place_resized  (20, 10) (30, 46) (40, 68) (50, 70) (60, 70) (70, 70) (80, 68) (90, 70) (100, 52)
