@@ -165,8 +165,10 @@ repeater nets at column 1's cut start at stage 0's read multiplexers (OA21x2
 at x = 92 to 117 um) and end at stage 1's entry logic at x = 326 to 349 um,
 each from a last repeater near the stage's west end (x = 243 to 255 um). If
 stage 1's bits stood at their own pins, only the bits east of the cut (about
-60%) would cross it on the way in. Stage 1's entry flops stood at their bits' pins after the rows hook
-and after repair. The detailed placement (largest move 91.6 um) then pushed
+60%) would cross it on the way in.
+
+Stage 1's entry flops stood at their bits' pins after the rows hook and
+after repair. The detailed placement (largest move 91.6 um) then pushed
 most of them to the ends of the region, 20 to 50 um and 90 to 110 um from the
 column's edge, with 49 of 524 between 50 and 90 um; the stages of columns 0,
 2 and 3 kept their spread::
@@ -178,8 +180,10 @@ column's edge, with 49 of 524 between 50 and 90 um; the stages of columns 0,
 Region adoption gave stage 1's group 169 wire repeaters and 59 load-split
 buffers (stage 2: 289 and 60), so the number of adopted cells alone does not
 explain it. What made the legalizer clear the middle of column 1's region was
-not found in this round; it is the next question for the floorplan. No timing of the global route was read,
-and no detailed route was started.
+not found in this round; it is the next question for the floorplan.
+
+No timing of the global route was read beyond make top-clocks below, and no
+detailed route was started.
 
 ``make top-clocks TOP_CLOCKS_STAGE=groute`` on f12 (global-route parasitics,
 the clock structure extracted, no repair)::
