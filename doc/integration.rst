@@ -801,8 +801,11 @@ the next SOS beat. The testbench's ``bist`` run holds the time from the
 Update-DR edge of BIST_START to the first pilot beat that column 0 takes after
 the clear to 2,844 ``core_clk`` cycles, one more for each further column.
 
-The ``bist`` run passes in the RTL testbench and in d4's gate-level runs from
-three random start states. From an all-ones start it fails on d4 before BIST
+The ``bist`` run passes in the RTL testbench, on the partition's final
+netlist (run 15 after its second ECO) in sign-off's gate-level runs from
+three random start states and from all ones (``final/test=bist``, build
+folder build/signoff/ce_part), and in d4's gate-level runs from three random
+start states. From an all-ones start it fails on d4 before BIST
 begins, through the ungated scan enable that commit f59647b has since fixed in
 the RTL (``runs/ce_top/scan_enable.rst``).
 
@@ -876,10 +879,11 @@ row says otherwise.
        markers, 1,981 DRC markers and 167 shorts in LVS, VDD to VSS among
        them, so the GDS is not yet fit for a chip
      - ``runs/ce_top/route_d4.rst``, ``runs/ce_top/signoff_d4.rst``
-   * - Spine channel
-     - about 550 horizontal nets against some 560 tracks along its whole
-       length, 4,864 units of overflow in global route g13
-     - ``runs/ce_top/spine_cut.rst``, ``runs/ce_top/top_g13.rst``
+   * - Spine channel and global route
+     - on the reworked floorplan the spine carries at most 353 nets at any
+       column (placed count), but global route f12 still overflows by 9,692
+       units, in and beside the spine at column 1
+     - ``top_groute``, ``runs/ce_top/floorplan_f11.rst``
    * - Top timing (estimate)
      - setup -471.2 ps at SS on a scan path into ``u_part4/scan_in[5]``, hold
        down to -240.5 ps at FF on the column ports into the partitions, flat
@@ -897,21 +901,26 @@ row says otherwise.
        gates
      - ``runs/ce_top/scan_enable.rst``
    * - Top IR
-     - 2.73% VDD in sign-off and up to 9.13% in our scenarios, against 2.5%
+     - 2.73% VDD in sign-off on d4; on f7's placement the scenarios read
+       2.075% and 2.166% in func and 2.964% to 3.226% in shift, against 2.5%
+       (sum up to 3.332% against 3%)
      - ``ce_top:ir``, ``top_ir``
    * - Scan port timing
-     - the SDC does not model the offset of ``shift_clk0`` to ``test_clk``,
-       and no timed simulation checks the tester's timing
+     - the shift SDC models the phase of the shift clocks to ``test_clk``;
+       the testmode run checks the shift outputs at the documented 9.25 ns
+       in RTL, and no timed gate-level simulation checks the tester's timing
      - this chapter, section Tester timing
    * - Partition
-     - clock 254.2 ps against 250 ps, 8 slew pins at SS up to 339.2 ps, cell
-       count, the rtl group's pairing (a ``tool:`` row), IR scenarios at
-       6.21% against 0.5%
-     - ``part_clock_ps``, ``ce_part:electrical``, ``ce_part:size``,
-       ``ce_part:rtl``, ``part_ir_func_pct``
+     - final database run 15 after its second ECO: clock 269.6 ps against
+       230 ps, 46 router-rule spacing markers beside the wide clock trunk,
+       19 slew pins at SS up to 599.3 ps, the rtl group's pairing (a
+       ``tool:`` row)
+     - ``part_clock_ps``, ``ce_part:routing``, ``ce_part:electrical``,
+       ``ce_part:rtl``, ``runs/ce_part/signoff_r15.rst``
    * - Partition views at the top
-     - the top must be built again on the views of run 14 after the ECO
-     - ``runs/ce_top/top_g13.rst`` (c18 used run 14 before the ECO)
+     - the top runs f11 and f12 use the final partition's views; the routed
+       top d4 still holds run 13's partition
+     - ``runs/ce_top/floorplan_f11.rst``
    * - Abstract of ``ce_top``
      - no LEF or Liberty view of the block is written yet
      - not in ``signoff/pending``
