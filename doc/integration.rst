@@ -17,8 +17,9 @@ Outline
 -------
 
 The partition is 216.432 x 181.440 um (39,269 um2) and the top is
-924.912 x 462.240 um (427,531 um2), from the full sign-off runs of partition
-run 14 after its ECO and of top d4 (``runs/signoff.csv``). The top's core is
+924.912 x 462.240 um (427,531 um2), from the full sign-off runs of the partition's
+final database (run 15 after its second ECO, ``runs/ce_part/signoff_r15.rst``)
+and of top d4 (``runs/signoff.csv``). The top's core is
 inset 1.08 um from the die edge, and its rows stop 1.08 um short of each
 partition.
 
@@ -101,26 +102,23 @@ The north edge has none.
      - M5
      - x = 61.980 to 106.140
 
-Inside the top, each partition has its signal pins on the edge that faces the
-spine, which is its north edge in the partition's frame. The table reads the
-abstract of the partition's final database
-(``build/ce_part/views/ce_part.lef``, run 14 after the ECO).
+Inside the top, each partition has its stream pins on the edge that faces
+the spine, which is its north edge in the partition's frame, and its control
+pins on its west edge, which faces the column channel. The table reads the
+abstract of the partition's final database (``build/ce_part/views/ce_part.lef``,
+run 15 after its second ECO).
 
-.. list-table:: Partition pins (run 14 after the ECO)
+.. list-table:: Partition pins (run 15 after its second ECO)
    :header-rows: 1
 
    * - Pins
      - Edge
      - Layer
      - Span, in the partition's frame (um)
-   * - ``cfg_*``, ``nv_*``
+   * - ``pil_*`` (``pil_tdata`` 0.288 apart)
      - north
      - M5
-     - x = 68.56 to 79.60
-   * - ``stat_*``, ``pil_*`` (``pil_tdata`` 0.096 apart)
-     - north
-     - M5
-     - x = 80.08 to 107.82
+     - x = 28.14 to 107.82
    * - ``clk``
      - north
      - M5
@@ -129,10 +127,18 @@ abstract of the partition's final database
      - north
      - M5
      - x = 108.59 to 192.88
-   * - ``rst_n``, ``mbist_*``, ``scan_en``, ``scan_mode``
-     - north
-     - M5
-     - x = 193.55 to 196.24
+   * - ``scan_mode``, ``scan_en``, ``mbist_*``
+     - west
+     - M4
+     - y = 94.57 to 101.87
+   * - ``rst_n``, ``stat_*``, ``nv_*``
+     - west
+     - M4
+     - y = 102.25 to 109.93
+   * - ``cfg_*``
+     - west
+     - M4
+     - y = 110.32 to 140.27
    * - ``scan_in[7:0]``
      - west
      - M4
@@ -142,9 +148,10 @@ abstract of the partition's final database
      - M4
      - y = 143.87 to 173.96
    * - ``VDD``, ``VSS``
-     - 33 straps each
+     - 65 and 66 straps
      - M6
-     - x = 2.16 to 214.27, on a 5.4 pitch
+     - 0.288 um wide from x = 2.16 to 214.27, every 2.7 um in y for each
+       rail, the two rails 1.35 um apart
 
 Layers and blockages
 --------------------
@@ -237,50 +244,51 @@ rules, section Budgets.
      - Share
      - Source
    * - Partition, sign-off
-     - run 14 after the ECO
+     - run 15 after its second ECO
      - passes
-     - 0.457%
+     - 0.174% (1.10 mV)
      - 0.5%
-     - ``runs/ce_part/signoff_r14.rst``, ``signoff/pending``
-   * - Partition, functional scenario (158.0 mW)
-     - run 14 after the ECO
-     - 6.21%
-     - 5.95%
+     - ``runs/ce_part/signoff_r15.rst``
+   * - Partition, functional scenario (51.3 mW)
+     - run 15 after its second ECO
+     - 0.248%
+     - 0.245%
      - 0.5%
-     - ``runs/ce_part/signoff_r14.rst``
-   * - Partition, shift scenario (103.7 mW)
-     - run 14 after the ECO
-     - 3.77%
-     - 4.11%
+     - ``runs/ir/drop_maps.rst``
+   * - Partition, shift scenario (34.4 mW)
+     - run 15 after its second ECO
+     - 0.126%
+     - 0.106%
      - 0.5%
-     - ``runs/ce_part/signoff_r14.rst``
+     - ``runs/ir/drop_maps.rst``
    * - Top, sign-off
      - d4
      - 2.73% (17.2 mV at ``u_part5``)
      - passes
      - 2.5%
      - ``runs/ce_top/signoff_d4.rst``
-   * - Top, functional scenario
-     - tree c16, run 13's partition figures
-     - 9.13%
-     - 7.24%
+   * - Top, functional scenario (451.0 mW)
+     - f7, placed, no tree
+     - 2.075%
+     - 2.166%
      - 2.5%
-     - ``runs/ce_top/tree_grid_c16.rst``
-   * - Top, shift scenario, columns 0 and 1
-     - tree c16
-     - 5.20% and 5.82%
-     - 4.37% and 3.39%
+     - ``runs/ir/drop_maps.rst``
+   * - Top, shift scenario, worst window (150.5 mW)
+     - f7, placed, no tree
+     - 3.133%
+     - 3.226%
      - 2.5%
-     - ``signoff/pending`` (``top_ir``)
+     - ``top_ir``, ``runs/ir/drop_maps.rst``
 
 All figures in this table are estimates, because the SRAMs draw their stated
 power (2.0 mW per active 256x64 and 3.5 mW per active 256x128) rather than a
-modelled one. Our scenarios draw far more power than the sign-off's analysis
-(158.0 mW against 41.6 mW for the partition, ``runs/signoff.csv``), and the
-two have not been reconciled. At the top, psm joins each partition's current
-to the middle of its M6 pins, so the scenario figures include part of the
-partitions' pin straps. The top's cells alone read 2.91% VDD and 2.97% VSS
-in the functional scenario on c16.
+modelled one. The partition's functional scenario takes its activity from a
+gate-level simulation of its routed netlist over the workload's peak window
+at 1.25 times the clock (51.3 mW, 1.02 times sign-off's 41.6 mW at the clock
+rate), and its shift scenario from a gate-level scan load (0.5275 flop
+toggles per shift cycle), as ``runs/ir_scenarios.rst`` states. At the top,
+each partition's current enters at the crossings of the top's M7 straps with
+its M6 pins. Drop maps of every scenario and rail are in ``runs/ir/``.
 
 Clocks
 ------
@@ -337,21 +345,23 @@ of the taps in d4's flat timing).
      - Value
      - Run
    * - ``core_clk`` pin to the partition clock pins, SS
-     - 310 ps
-     - 287.3 to 288.0 ps (estimate, clock wires as M6 and M7)
-     - tree c18 on run 14's views, ``runs/ce_top/top_g13.rst``
+     - 330 ps
+     - 421.4 to 434.1 ps at global route f12 (structure extracted)
+     - ``make top-clocks TOP_CLOCKS_STAGE=groute``,
+       ``runs/ce_top/floorplan_f11.rst``
    * - Partition clock pin to its flops, SS
-     - 250 ps
-     - 186.2 to 254.2 ps, mean 218.3 ps
-     - run 14 after the ECO, flow's extracted timing (``signoff/pending``,
-       ``part_clock_ps``)
+     - 230 ps
+     - 201.9 to 269.6 ps, mean 230.9 ps
+     - run 15 after its second ECO, flow's extracted timing
+       (``part_clock_ps``)
    * - ``core_clk`` pin to the latest flop, SS
      - 595 ps
-     - 623.1 ps (estimate) in c18, 1,251.8 ps in d4 (1,051.4 ps at FF)
-     - c18, and ``make flat-timing`` on d4 with run 13's partitions
+     - 799.3 ps at global route f12; 1,251.8 ps in the routed d4 (1,051.4 ps
+       at FF)
+     - f12 as above, and ``make flat-timing`` on d4 with run 13's partitions
    * - Skew over all flops
      - 100 ps
-     - 203.0 ps (estimate) in c18, 430.0 ps in d4 (357.7 ps at FF)
+     - 249.1 ps at global route f12, 430.0 ps in d4 (357.7 ps at FF)
      - as above
    * - Port register skew about the mean, SS
      - 50.9 ps
@@ -360,13 +370,13 @@ of the taps in d4's flat timing).
    * - Clock-pin slew, TT
      - 60 ps
      - 784.7 ps at ``u_clock_control.test_state_q[4]``, 117 pins over (top),
-       and 38.2 ps (partition)
-     - d4 sign-off, partition run 14 sign-off
+       and 38.0 ps (partition)
+     - d4 sign-off, partition sign-off on run 15 after its second ECO
 
 d4 was built on run 13's partition, whose tree reached 356.6 ps, and the
 routed d4 tree reads about twice its estimate. No top has been routed on the
-final partition yet, so the d4 figures are the latest routed ones, not the
-final ones.
+final partition yet, so the d4 figures are the latest routed ones and the f12
+figures the latest estimates, not the final ones.
 
 What each mode expects of the clocks and test controls:
 
@@ -840,8 +850,8 @@ view, at 0.70 V and 25 C, which all corners read. The partition's SDC
 (``constraints/ce_part/common.sdc``) derates them by 10%, early and late,
 twice the cells' 5%. The top's SDC and the flat timing apply only the common
 5%. Any slack that includes an SRAM path is therefore an estimate. This
-covers the partition's sign-off slack (setup +8.3 ps at SS and hold +4.8 ps at
-FF on run 14 after the ECO, ``runs/ce_part/signoff_r14.rst``), the top's
+covers the partition's sign-off slack (setup +4.8 ps at SS and hold +5.2 ps at
+FF on run 15 after its second ECO, ``runs/ce_part/signoff_r15.rst``), the top's
 sign-off slack and the flat timing, and also the power and IR figures, where
 the SRAMs draw their stated power.
 
@@ -855,9 +865,10 @@ tree. Their inputs have no driving cell, because the top times its drivers and
 tree itself. All modes' arcs sit on ``clk`` at 1017.25 ps, and in shift
 the same arcs hold under the column's shift clock, since none depends on the
 period. The views hold only for the database that wrote them and for a top
-tree balanced to that partition's clock (``TOP_PART_LATENCY`` 254 ps and
-``TOP_PART_SPREAD`` 68 ps for run 14 in c18). d4 was built and timed on run
-13's views, so its timing does not describe the final partition.
+tree balanced to that partition's clock (``TOP_PART_LATENCY`` 270 ps and
+``TOP_PART_SPREAD`` 68 ps for run 15 after its second ECO, as in f11 and
+f12). d4 was built and timed on run 13's views, so its timing does not
+describe the final partition.
 
 The chip receives no abstract or timing view of ``ce_top`` itself at this
 release. The block exists as the d4 database and GDS (``make top-gds``).
