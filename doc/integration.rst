@@ -204,8 +204,9 @@ bumps.
    * - M7
      - vertical
      - 0.544
-     - 10.8
-     - whole die, joined to the partitions' M6 pins
+     - 10.368 per net, VDD and VSS 5.184 apart
+     - whole die, joined to the partitions' M6 pins, through the estimate
+       bands on fixed tracks
    * - M8
      - horizontal
      - 1.6
