@@ -179,8 +179,14 @@ column's edge, with 49 of 524 between 50 and 90 um; the stages of columns 0,
 
 Region adoption gave stage 1's group 169 wire repeaters and 59 load-split
 buffers (stage 2: 289 and 60), so the number of adopted cells alone does not
-explain it. What made the legalizer clear the middle of column 1's region was
-not found in this round; it is the next question for the floorplan.
+explain it. Two trials of the detailed placement alone on a copy of f12's
+database kept the same split: one without the improvement pass
+(``ENABLE_DPO=0``), and one also without the capture-control region next to
+stage 1. Before legalization the rows of stages 1 and 2 are filled alike
+(about 30 of every 40 um in the middle rows), and no blockage, fixed cell or
+other region lies in stage 1's box. What made the legalizer clear the middle
+of column 1's region was not found in this round; it is the next question for
+the floorplan.
 
 No timing of the global route was read beyond make top-clocks below, and no
 detailed route was started.
