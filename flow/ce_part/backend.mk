@@ -32,14 +32,9 @@ export CLOCK_GATE_SIZES = ICGx5_ASAP7_75t_SL
 export CLOCK_GROUP_SIZES = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_SIZE_LOADS = 12 24
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
-# The builder's buffers above the leaf level (clkbuf_0 to clkbuf_2; the leaf
-# feeders are clkbuf_4) drive the trunk.
-export CLOCK_TRUNK_BUFFERS = ^clkbuf_[0-2]_
-# The layers' width tables allow 0.024, 0.12, ... on M5 and 0.032, 0.16, ...
-# on M6, and anything wider than the minimum keeps 0.072 um of spacing, so the
-# rule takes the next legal width: about a fifth of M5's resistance.
-export CLOCK_TRUNK_NDR_WIDTH = M5 0.12 M6 0.16
-export CLOCK_TRUNK_NDR_SPACING = M5 0.072 M6 0.072
+# The tree's upper levels route at the layers' minimum width. A wider rule on
+# them gained nothing in extraction, and detailed routing left signal wires
+# inside its spacing (run 15).
 export CLOCK_SRAM_CELL = BUFx12_ASAP7_75t_SL
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 # A BUFx4 in front of a gate took 22 to 33 ps in run t2, 28 on average.

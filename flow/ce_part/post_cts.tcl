@@ -19,25 +19,6 @@ foreach iterm [[$clock_port getNet] getITerms] {
   }
 }
 
-# trunk at double width
-# The root's net runs about 90 um to the first branch buffers and reached
-# 87 ps of slew at SS in run 14. The upper levels of the tree, down to the
-# buffers that feed the leaves, route at twice the width and spacing, which
-# cuts their resistance and holds the partition's tree in its 230 ps.
-create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_NDR_WIDTH) -spacing $::env(CLOCK_TRUNK_NDR_SPACING)
-set trunk_nets 0
-foreach inst [$block getInsts] {
-  if { ![regexp $::env(CLOCK_TRUNK_BUFFERS) [$inst getName]] } {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if { $net != "NULL" } {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
-}
-puts "post cts: $trunk_nets trunk nets at double width"
-
 # SRAM clock pins
 # Each SRAM clock pin gets its own buffer at the pin, fed from the same net as
 # the nearest group buffer of free flops, so that it stands where a group

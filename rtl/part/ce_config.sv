@@ -250,8 +250,8 @@ module ce_config (
       act_shift    <= 3'd0;
       act_seed     <= 16'd0;
       act_sigma2   <= 16'd0;
-      act_sig      <= 16'd0;
-      act_low      <= 1'b0;
+      act_sig      <= 16'd4;
+      act_low      <= 1'b1;
       active_valid <= 1'b0;
       for (int c = 0; c < 20; c++) begin
         act_cov[c] <= 11'd0;
