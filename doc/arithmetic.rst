@@ -103,7 +103,7 @@ sticky flag ``ERR_SIGMA`` when it raises it.
 Covariance update
 -----------------
 
-After the last subband of a slot, for every pilot ``p``:
+After the last subband of a slot, for every pilot ``p`` = 0 to 7 in order:
 
 ``T[i][j] = sum over sb of y[p][sb][i] * conj(y[p][sb][j])`` for ``i <= j``
 
@@ -180,7 +180,8 @@ Stored form, matrix ``20 + p``
    ``eL`` in bits 31:24.
 
 Every saturation event of this chapter, in ``y`` and ``S`` too, sets the sticky
-flag ``ERR_SAT``. A loaded diagonal entry with a nonzero imaginary part is used
+flag ``ERR_SAT``. ``S`` is formed only for a pilot that has a covariance with
+``LEARN`` or ``RESTART``, and only there does its saturation set ``ERR_SAT``. A loaded diagonal entry with a nonzero imaginary part is used
 as stored.
 
 Filter

@@ -70,8 +70,8 @@ falls and ``est_tvalid`` from the second.
        each partition clears both covariance RAMs (256 cycles) before it raises
        ``pil_tready`` or acknowledges a configuration access.
      - The AHB slave. A transfer that is waiting for the core_clk domain ends
-       with an ERROR response. Transfers issued while the core domain is in
-       reset or clearing wait.
+       with an ERROR response. Transfers to core_clk registers issued while
+       the core domain is in reset or clearing wait; CTRL completes at once.
    * - ``ahb_hresetn``
      - 4 fabric_clk cycles
      - The AHB slave, the fabric side of the configuration bridge and the
@@ -115,6 +115,9 @@ group's beats of one slot are numbered ``n = 0`` to ``32 * N_RE - 1``.
    * - 15:5
      - ignored
      - zero
+
+Every slot carries the beats of all eight groups; a slot without a group is
+outside this specification.
 
 ``pil_tlast`` is set on the last beat of each group's slot. A partition that
 sees ``pil_tlast`` on another beat, or misses it on the last beat, sets
@@ -237,8 +240,12 @@ ignore writes.
 
 All registers reset to zero, and keep and return only their defined fields. BUSY is high from the SOS beat until the slot's
 covariance update ends, during a FACTOR_START factorization, while clearing and
-while BIST owns the RAMs. SLOT_COUNT counts finished slots. The error flags are
-sticky until ERR_CLEAR or reset, and ``stat_error`` is their OR.
+while BIST owns the RAMs. IN_SLOT is high from the SOS beat until the slot's
+last beat is accepted. ACTIVE_VALID is set when an SOS beat with TAKE copies
+the settings and is cleared only by reset. SLOT_COUNT counts finished slots. The error flags are
+sticky until ERR_CLEAR or reset, and ``stat_error`` is their OR. A read of a
+write-only register returns zero, and a write to a read-only register is
+ignored.
 
 A covariance entry can be read or written only while the partition is idle. An
 access while busy is acknowledged at once, a write is dropped, a read returns
@@ -356,7 +363,9 @@ transfer takes a few core_clk and fabric_clk cycles through the bridge while
      - ``cfg_addr = a`` of partition ``g``; writes to shadow settings end with
        ERROR
 
-Unmapped addresses read as zero and ignore writes with an OKAY response.
+Unmapped addresses read as zero and ignore writes with an OKAY response. A read
+of a write-only register returns zero, and a write to a read-only register is
+ignored with an OKAY response.
 
 SLOT_DONE is set when every partition has signalled ``stat_done`` for a slot
 since the last time it was set. ``ahb_irq`` is ``SLOT_DONE and IRQ_EN``, passed
@@ -380,6 +389,8 @@ Requests that meet
      - access acknowledged and dropped (reads zero), ERR_ACCESS set
    * - Configuration access during the covariance clear
      - held until the clear ends
+   * - ``nv_valid`` and an SOS beat with TAKE in the same cycle
+     - the slot takes the SIGMA2 stored before
    * - Two AHB transfers
      - strictly in order, one at a time through the bridge
    * - BIST started while a slot is running
@@ -400,7 +411,9 @@ written to every data bit (or the bit expected when ``mbist_check`` is high with
 read), and the collar compares the read data when it returns and sets the RAM's
 sticky ``mbist_fail`` bit (0 and 1 the pilot RAMs, 2 and 3 the covariance RAMs)
 on any mismatch. ``mbist_clear`` clears the fail bits. When ``mbist_en`` falls the
-partition clears its covariance RAMs, as after reset.
+partition clears its covariance RAMs, as after reset. A configuration access
+that starts within two cycles after ``mbist_en`` falls is taken either as
+during BIST or as during the clear; a later one is held until the clear ends.
 
 TAP
 ---
@@ -419,7 +432,8 @@ IEEE 1149.1 TAP on ``test_clk`` with ``tap_tms``, ``tap_tdi``, ``tap_tdo`` and
      - 32 bits, 0x1CE0A001
    * - TEST_CTRL
      - 0b0010
-     - 4 bits: 0 BIST_START, 3:1 zero
+     - 4 bits: 0 BIST_START, 3:1 zero. Capture-DR loads BIST_START into
+       bit 0.
    * - BIST_STATUS
      - 0b0011
      - 34 bits: 0 DONE, 1 FAIL, 33:2 fail bits of the 32 RAMs (partition ``g``
