@@ -390,6 +390,68 @@ if { [file exists $eco_dir/route_drc.rpt] } {
 }
 puts $report "route   detailed-route violations $violations, antenna repair rounds $antenna_rounds"
 
+# slew after the route
+# The route from the guides does not follow the wires that the sizing above
+# read, and some nets come out longer (run 15: two pins at 599 ps behind an
+# XNOR2x1 55 um away). On the extracted route, every driver of a pin over
+# its limit goes one size up, the edited cells are legalized alone, and only
+# their nets are routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_dir/routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_dir/routed.spef
+}
+report_figures rerouted
+set late_drivers [slew_drivers 0.0]
+set late_sized {}
+foreach inst $late_drivers {
+  set cell [larger_cell $inst]
+  if { $cell ne "" } {
+    replace_cell $inst $cell
+    lappend late_sized [sta::sta_to_db_inst $inst]
+  }
+}
+puts $report "slew    [llength $late_drivers] drivers over the limit after the route, [llength $late_sized] sized"
+foreach inst $late_sized {
+  puts $report "  [$inst getName] [[$inst getMaster] getName]"
+}
+flush $report
+if { [llength $late_sized] } {
+  foreach inst [$block getInsts] {
+    set status([$inst getName]) [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $late_sized {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $late_sized $inst] < 0 } {
+      $inst setPlacementStatus $status([$inst getName])
+    }
+  }
+  check_placement -verbose
+  set unrouted [unroute_cells $late_sized]
+  puts $report "route   wires removed from $unrouted nets of the sized drivers"
+  flush $report
+  detailed_route {*}$route_args
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  check_antennas -report_file $eco_dir/antennas.rpt
+  set violations 0
+  if { [file exists $eco_dir/route_drc.rpt] } {
+    set stream [open $eco_dir/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  puts $report "route   detailed-route violations $violations after the slew pass, antenna repair rounds $antenna_rounds"
+}
+
 # fill
 filler_placement $::env(FILL_CELLS)
 check_placement
