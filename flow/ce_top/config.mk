@@ -63,7 +63,7 @@ export TNS_END_PERCENT        = 100
 # global placement has spread the rest, so that repair buffers the hops and
 # the enable trees from the rows' places.
 export POST_GLOBAL_PLACE_TCL  = flow/ce_top/pilot_rows.tcl
-export PRE_DETAIL_PLACE_TCL   = flow/ce_top/region_adopt.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/ce_top/release_regions.tcl
 export POST_DETAIL_PLACE_TCL  = flow/ce_top/post_place.tcl
 export SKIP_REPORT_METRICS    = 1
 

@@ -6,12 +6,6 @@ global htree_block htree_dbu htree_buffer htree_selector htree_repeat_um htree_p
 set htree_block [ord::get_db_block]
 set htree_dbu [$htree_block getDbUnitsPerMicron]
 
-# Placement regions are released once placement is done. The detailed
-# placement inside clock_tree_synthesis keeps every cell outside a group out
-# of a region's rows, and the tree's buffers over the pilot stages could not
-# be legalized (DPL-0036, top run f7).
-foreach group [$htree_block getGroups] { odb::dbGroup_destroy $group }
-foreach region [$htree_block getRegions] { odb::dbRegion_destroy $region }
 set htree_buffer [[ord::get_db] findMaster $::env(CE_TOP_HTREE_BUFFER)]
 set htree_selector [[ord::get_db] findMaster AO222x2_ASAP7_75t_SL]
 set htree_repeat_um $::env(CE_TOP_HTREE_REPEAT_UM)

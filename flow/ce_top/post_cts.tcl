@@ -214,7 +214,6 @@ dict for {key value} $hold_groups {
 # repair_design from buffering their enables (RSZ-3006).
 set ::env(SKIP_GATE_CLONING) 1
 repair_timing_helper -max_iterations 2000
-source flow/ce_top/region_adopt.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -225,7 +224,6 @@ report_tns
 # wires of the fixed structure (htree.tcl), laid once placement is final
 set htree_nets [htree_wired_nets $::htree_cts_nets]
 puts "post_cts: [htree_fix_cells $htree_nets] cells fixed at the wire ends"
-region_adopt
 detailed_placement
 set htree_laid [htree_lay_wires $htree_nets]
 set htree_faults [htree_check_wires]

@@ -3,7 +3,6 @@
 source flow/ce_top/ideal_latency.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
-source flow/ce_top/region_adopt.tcl
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement

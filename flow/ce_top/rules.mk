@@ -112,7 +112,7 @@ TOP_DPL_ARGS := -max_displacement {1000 400}
 top-place: top-floorplan
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/place \
 	  --input $(TOP_STAMPS)/floorplan $(foreach f,$(TOP_SDC),--input $f) \
-	  --input flow/ce_top/post_place.tcl --input flow/ce_top/ideal_latency.tcl --input flow/ce_top/region_adopt.tcl \
+	  --input flow/ce_top/post_place.tcl --input flow/ce_top/ideal_latency.tcl --input flow/ce_top/release_regions.tcl \
 	  --input flow/ce_top/pilot_rows.tcl \
 	  --setting "$(TOP_PART_LATENCY) $(TOP_PART_SPREAD) $(TOP_DPL_ARGS)" \
 	  --output $(TOP_WORK)/placed.odb \
@@ -192,7 +192,7 @@ top-cts: top-scan
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/cts \
 	  --input $(TOP_STAMPS)/scan $(foreach f,$(TOP_SDC),--input $f) \
 	  --input flow/ce_top/clock.mk --input flow/ce_top/htree.tcl --input flow/ce_top/post_cts.tcl \
-	  --input flow/common/clock_balance.tcl --input flow/ce_top/region_adopt.tcl \
+	  --input flow/common/clock_balance.tcl \
 	  --input flow/ce_top/scan_check.py --input flow/ce_top/scan_hold.tcl \
 	  --output $(TOP_WORK)/cts.odb \
 	  -- sh -c 'set -o pipefail; cp $(TOP_SCANNED) $(TOP_RESULTS)/3_place.odb && \

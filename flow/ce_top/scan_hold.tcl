@@ -20,7 +20,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000 -verbose
 
-source flow/ce_top/region_adopt.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
