@@ -76,6 +76,7 @@
       "+test=clamp",
       "+test=highsnr",
       "+test=bist",
+      "+test=bistreset",
       "+test=scan"
     ]
   },

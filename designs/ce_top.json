@@ -97,6 +97,7 @@
       "+test=clamp",
       "+test=highsnr",
       "+test=bist",
+      "+test=bistreset",
       "+test=scan"
     ]
   },

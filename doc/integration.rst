@@ -803,14 +803,17 @@ A run goes as follows.
 6. Clear BIST_START (TEST_CTRL 0b0000, or a TAP reset). DONE falls, and the
    fail flags stay readable until the next run clears them.
 
-If BIST_START is cleared before the run ends, the run still completes but
-DONE never rises. BIST takes the RAMs at once, even in the middle of a slot,
-whose results are then undefined. While it runs, each partition reports BUSY
-and drops covariance accesses with ERR_ACCESS. When BIST releases the RAMs,
-each partition clears its covariance RAMs as after reset and then waits for
-the next SOS beat. The testbench's ``bist`` run holds the time from the
-Update-DR edge of BIST_START to the first pilot beat that column 0 takes after
-the clear to 2,844 ``core_clk`` cycles, one more for each further column.
+If BIST_START is cleared before the run ends, the run still completes but DONE
+never rises. A core reset returns the controller to idle and leaves the TAP as
+it was, so a BIST_START still set from an earlier run starts nothing after
+``rst_n`` is released until it is cleared and set again. BIST takes the RAMs
+at once, even in the middle of a slot, whose results are then undefined. While
+it runs, each partition reports BUSY and drops covariance accesses with
+ERR_ACCESS. When BIST releases the RAMs, each partition clears its covariance
+RAMs as after reset and then waits for the next SOS beat. The testbench's
+``bist`` run holds the time from the Update-DR edge of BIST_START to the first
+pilot beat that column 0 takes after the clear to 2,844 ``core_clk`` cycles,
+one more for each further column.
 
 The ``bist`` run passes in the RTL testbench, on the partition's final
 netlist (run 15 after its second ECO) in sign-off's gate-level runs from

@@ -69,7 +69,8 @@ module ce_bist_control (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_previous_q <= 1'b0;
+      // A BIST_START still set from before the reset is not a new request
+      start_previous_q <= 1'b1;
       state_q          <= StateIdle;
       element_q        <= 3'd0;
       address_q        <= 8'h00;
