@@ -795,9 +795,12 @@ A run goes as follows.
    from the partitions, clears the fail flags and runs the six March elements
    (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) with all-zero
    and all-one words. By the RTL that is 2,560 ``core_clk`` cycles (256 plus
-   4 x 512 plus 256) and 16 cycles for the last compares, about 2.6 us.
+   4 x 512 plus 256) and 16 cycles for the last compares, about 2.6 us. The
+   controller then registers the fail flags and raises DONE two cycles later.
 4. Load BIST_STATUS and poll it. Each Capture-DR takes DONE, FAIL and the fail
-   flags through two ``test_clk`` synchronizer flops.
+   flags through two ``test_clk`` synchronizer flops. Because the flags settle
+   before DONE arrives, the first capture that shows DONE 1 holds the final
+   flags.
 5. When DONE is 1, FAIL 0 means all RAMs passed, and a set fail flag names
    the RAM that failed.
 6. Clear BIST_START (TEST_CTRL 0b0000, or a TAP reset). DONE falls, and the

@@ -430,12 +430,13 @@ IEEE 1149.1 TAP on ``test_clk`` with ``tap_tms``, ``tap_tdi``, ``tap_tdo`` and
 
 A rising BIST_START (after Update-DR) starts one BIST run in core_clk. A
 BIST_START that is still 1 when ``rst_n`` is released starts no run, and it
-must be cleared and set again for the next one. DONE rises when the run ends
-and stays until BIST_START is cleared, and FAIL is the OR of the 32 fail bits.
-Update-IR and Update-DR take effect on the rising edge of ``test_clk`` that
-leaves the state, and Test-Logic-Reset also clears BIST_START. ``tap_tdo``
-changes on the falling edge of ``test_clk`` and is low outside the shift
-states.
+must be cleared and set again for the next one. DONE rises when the run ends,
+two core_clk cycles after the fail bits are registered, and stays until
+BIST_START is cleared. A capture that reads DONE 1 therefore holds the final
+fail bits. FAIL is the OR of the 32 fail bits. Update-IR and Update-DR take
+effect on the rising edge of ``test_clk`` that leaves the state, and
+Test-Logic-Reset also clears BIST_START. ``tap_tdo`` changes on the falling
+edge of ``test_clk`` and is low outside the shift states.
 
 Scan
 ----

@@ -129,7 +129,7 @@ reason = "TEST_CTRL.BIST_START, test_clk to core_clk, a level held until cleared
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_control.done", "u_bist_control.fail"]
-reason = "BIST status, core_clk to test_clk; DONE and the fail flags hold until BIST_START is cleared"
+reason = "BIST status, core_clk to test_clk. The fail flags are registered two core_clk cycles before DONE rises, and each bit is bounded to one period, so a capture that sees DONE sees the final flags. Both then hold until BIST_START is cleared"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -48,8 +48,12 @@ set_max_delay 1017.25 -ignore_clock_latency -from $start_from -to $start_to
 set_false_path -hold -from $start_from -to $start_to
 
 # BIST status, core to test
-# DONE and the fail flags hold until BIST_START is cleared, and each bit has
-# its own two-flop synchronizer.
+# Each bit has its own two-flop synchronizer. The controller registers the
+# fail flags two core_clk cycles before it raises DONE, and both then hold
+# until BIST_START is cleared. With each bit held to one core_clk period, the
+# flags settle at least a period before DONE can arrive, less the skew between
+# the controller's flops, so a Capture-DR that sees DONE sees the final flags.
+# The bound must stay below two periods less that skew.
 set status_from [get_cells {u_bist_control.done* u_bist_control.fail*}]
 set status_to [get_pins u_tap.u_status_sync.stage1_q*/D]
 set_max_delay 1017.25 -ignore_clock_latency -from $status_from -to $status_to

@@ -4,8 +4,8 @@
 // flags and runs the six elements, up w0, up r0 w1, up r1 w0, down r0 w1,
 // down r1 w0 and up r0, one operation a cycle. Each collar compares its own
 // read data, so after the last read we only wait for the slowest compare to
-// come back, capture the 32 fail flags, release the RAMs and raise DONE. DONE
-// and the captured flags stay until BIST_START is cleared.
+// come back, capture the 32 fail flags and release the RAMs. DONE rises two
+// cycles after the flags, and it stays until BIST_START is cleared.
 module ce_bist_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,11 +33,18 @@ module ce_bist_control (
   // with room for more partition registers.
   localparam int DrainCycles = 16;
 
+  // The TAP synchronizes DONE and each flag on its own, and the crossing
+  // bounds each bit to one core_clk period. Raising DONE two cycles after the
+  // flags leaves a period for the skew between these flops and the capture
+  // flop's window, so a capture that sees DONE sees the final flags.
+  localparam int SettleCycles = 2;
+
   typedef enum logic [2:0] {
     StateIdle,
     StateClear,
     StateMarch,
     StateDrain,
+    StateSettle,
     StateDone
   } state_t;
 
@@ -115,6 +122,14 @@ module ce_bist_control (
           drain_q <= drain_q + 5'd1;
           if (drain_q == 5'(DrainCycles - 1)) begin
             fail    <= mbist_fail;
+            drain_q <= 5'd0;
+            state_q <= StateSettle;
+          end
+        end
+
+        StateSettle: begin
+          drain_q <= drain_q + 5'd1;
+          if (drain_q == 5'(SettleCycles - 1)) begin
             done    <= start_sync;
             state_q <= StateDone;
           end
