@@ -795,22 +795,28 @@ A run goes as follows.
    from the partitions, clears the fail flags and runs the six March elements
    (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) with all-zero
    and all-one words. By the RTL that is 2,560 ``core_clk`` cycles (256 plus
-   4 x 512 plus 256) and 16 cycles for the last compares, about 2.6 us.
+   4 x 512 plus 256) and 16 cycles for the last compares, about 2.6 us. The
+   controller then registers the fail flags and raises DONE two cycles later.
 4. Load BIST_STATUS and poll it. Each Capture-DR takes DONE, FAIL and the fail
-   flags through two ``test_clk`` synchronizer flops.
+   flags through two ``test_clk`` synchronizer flops. Because the flags settle
+   before DONE arrives, the first capture that shows DONE 1 holds the final
+   flags.
 5. When DONE is 1, FAIL 0 means all RAMs passed, and a set fail flag names
    the RAM that failed.
 6. Clear BIST_START (TEST_CTRL 0b0000, or a TAP reset). DONE falls, and the
    fail flags stay readable until the next run clears them.
 
-If BIST_START is cleared before the run ends, the run still completes but
-DONE never rises. BIST takes the RAMs at once, even in the middle of a slot,
-whose results are then undefined. While it runs, each partition reports BUSY
-and drops covariance accesses with ERR_ACCESS. When BIST releases the RAMs,
-each partition clears its covariance RAMs as after reset and then waits for
-the next SOS beat. The testbench's ``bist`` run holds the time from the
-Update-DR edge of BIST_START to the first pilot beat that column 0 takes after
-the clear to 2,844 ``core_clk`` cycles, one more for each further column.
+If BIST_START is cleared before the run ends, the run still completes but DONE
+never rises. A core reset returns the controller to idle and leaves the TAP as
+it was, so a BIST_START still set from an earlier run starts nothing after
+``rst_n`` is released until it is cleared and set again. BIST takes the RAMs
+at once, even in the middle of a slot, whose results are then undefined. While
+it runs, each partition reports BUSY and drops covariance accesses with
+ERR_ACCESS. When BIST releases the RAMs, each partition clears its covariance
+RAMs as after reset and then waits for the next SOS beat. The testbench's
+``bist`` run holds the time from the Update-DR edge of BIST_START to the first
+pilot beat that column 0 takes after the clear to 2,844 ``core_clk`` cycles,
+one more for each further column.
 
 The ``bist`` run passes in the RTL testbench, on the partition's final
 netlist (run 15 after its second ECO) in sign-off's gate-level runs from
