@@ -52,6 +52,8 @@ step scan-sim-bad-input sh tests/cases/scan_sim_bad/run.sh
 step scan-check-bad-input sh tests/cases/scan_check_bad/run.sh
 step shift-enable python3 tb/shift_enable_check.py
 step shift-enable-bad-input sh tests/cases/shift_enable_bad/run.sh
+step bist-status python3 tb/bist_status_check.py --work build/ci/bist_status
+step bist-status-bad-input sh tests/cases/bist_status_bad/run.sh
 
 wait "$part"
 cat build/ci/part_function.log
