@@ -278,8 +278,10 @@ first slot that starts after the commit:
    had one starts the next slot.
 3. Every group's SOS beat of that slot carries TAKE. A partition that accepts an
    SOS beat with TAKE copies its shadow settings into the active set.
-4. TAKE_IN_FLIGHT clears when all eight SOS beats of the slot have passed the
-   spine.
+4. TAKE_IN_FLIGHT clears when every SOS beat with TAKE has been accepted by its
+   partition. A partition that is still updating its covariances holds its SOS
+   beat in the spine, so this can be thousands of cycles after the last SOS beat
+   has entered the spine, and after the next slot has started there.
 
 While COMMIT_PENDING or TAKE_IN_FLIGHT is set, a write to a shadow setting
 (any write through the broadcast window, or SIGMA2) ends with an AHB ERROR

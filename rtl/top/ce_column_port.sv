@@ -1,6 +1,6 @@
 // Column registers between the central units and partitions COLUMN and
-// COLUMN + 4: configuration requests, noise variance, BIST control, status
-// and the partitions' reset.
+// COLUMN + 4: configuration requests, noise variance, BIST control, status,
+// the TAKE handshakes from the spine stage and the partitions' reset.
 //
 // A configuration access starts with a one-cycle pulse per partition while the
 // central bridge holds the command. The pulse and then the command are
@@ -37,6 +37,7 @@ module ce_column_port (
   output logic [1:0]        status_busy,
   output logic [1:0]        status_done,
   output logic [1:0]        status_error,
+  output logic [1:0]        status_take,
 
   // partition side
   output logic              part_rst_n,
@@ -62,7 +63,10 @@ module ce_column_port (
 
   input  logic [1:0]        part_busy,
   input  logic [1:0]        part_done,
-  input  logic [1:0]        part_error
+  input  logic [1:0]        part_error,
+
+  // spine stage of the column
+  input  logic [1:0]        take_accepted
 );
 
   logic        lower_selected_q;
@@ -164,10 +168,12 @@ module ce_column_port (
       status_busy  <= 2'b00;
       status_done  <= 2'b00;
       status_error <= 2'b00;
+      status_take  <= 2'b00;
     end else begin
       status_busy  <= part_busy;
       status_done  <= part_done;
       status_error <= part_error;
+      status_take  <= take_accepted;
     end
   end
 

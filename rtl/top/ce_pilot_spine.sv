@@ -6,8 +6,10 @@
 // tready, which stalls the beats behind it, so each group keeps its order and
 // the top's pil_tready falls once the slices have filled. On the way from the
 // input slice into stage 0 the register file decides the TAKE bit of every
-// SOS beat, and the upper TUSER bits are cleared. Every column has its own copy
-// of the reset, and the input slice uses column 0's.
+// SOS beat, and the upper TUSER bits are cleared. Each stage reports the SOS
+// beats with TAKE that its two partitions take, so that the register file can
+// hold the settings until the last of them has arrived. Every column has its own
+// copy of the reset, and the input slice uses column 0's.
 module ce_pilot_spine (
   input  logic                  clk,
   input  logic [3:0]            rst_n,
@@ -29,7 +31,10 @@ module ce_pilot_spine (
   input  logic [7:0]            part_tready,
   output logic [3:0][255:0]     column_tdata,
   output logic [3:0][15:0]      column_tuser,
-  output logic [3:0]            column_tlast
+  output logic [3:0]            column_tlast,
+
+  // SOS beats with TAKE taken by each partition, one cycle late
+  output logic [7:0]            take_accepted
 );
 
   // beat in the input slice: tlast, SOS, GROUP, data
@@ -89,6 +94,7 @@ module ce_pilot_spine (
     logic [2:0] group;
     logic       here;
     logic       part_ready;
+    logic       beat_take;
 
     ce_stream_stage #(
       .WIDTH(BeatWidth)
@@ -103,8 +109,9 @@ module ce_pilot_spine (
       .out_data  (stage_out_data[column])
     );
 
-    assign group = stage_out_data[column][258:256];
-    assign here  = group[1:0] == 2'(column);
+    assign group     = stage_out_data[column][258:256];
+    assign here      = group[1:0] == 2'(column);
+    assign beat_take = stage_out_data[column][260];
 
     // A beat offered here is for partition COLUMN or COLUMN + 4, so only
     // their two ready signals are selected.
@@ -116,6 +123,17 @@ module ce_pilot_spine (
     assign column_tdata[column] = stage_out_data[column][255:0];
     assign column_tuser[column] = {11'b0, stage_out_data[column][260:256]};
     assign column_tlast[column] = stage_out_data[column][261];
+
+    // TAKE handshakes, registered at the stage
+    always_ff @(posedge clk) begin
+      if (!rst_n[column]) begin
+        take_accepted[column]     <= 1'b0;
+        take_accepted[column + 4] <= 1'b0;
+      end else begin
+        take_accepted[column]     <= part_tvalid[column] & part_tready[column] & beat_take;
+        take_accepted[column + 4] <= part_tvalid[column + 4] & part_tready[column + 4] & beat_take;
+      end
+    end
 
     if (column < 3) begin : g_forward
       assign stage_in_valid[column + 1] = stage_out_valid[column] & ~here;

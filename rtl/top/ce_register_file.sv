@@ -41,10 +41,12 @@ module ce_register_file (
   input  logic [7:0]          part_done,
   input  logic [7:0]          part_error,
 
-  // SOS beats passing the spine entry
+  // SOS beats passing the spine entry, and those with TAKE taken by each
+  // partition, two cycles late
   input  logic                sos_pass,
   input  logic [2:0]          sos_group,
   output logic                take,
+  input  logic [7:0]          take_accepted,
 
   // interrupt source, synchronized on the fabric side
   output logic                slot_done
@@ -90,6 +92,12 @@ module ce_register_file (
   logic [15:0]   sigma2_q;
   logic          commit_pending_q;
   logic          take_q;
+  logic          take_entering_q;
+  logic          take_entering_next;
+  logic [7:0]    take_entered_q;
+  logic [7:0][3:0] take_count_q;
+  logic [7:0][3:0] take_count_next;
+  logic [7:0]    take_waiting;
   logic          take_in_flight_q;
   logic [7:0]    sos_seen_q;
   logic          slot_start;
@@ -284,26 +292,56 @@ module ce_register_file (
   assign sos_seen_next = (slot_start ? 8'h00 : sos_seen_q) | (8'(1) << sos_group);
   assign take          = slot_start ? commit_pending_q : take_q;
 
+  always_comb begin
+    take_entering_next = take_entering_q;
+    if (sos_pass && slot_start) begin
+      take_entering_next = commit_pending_q;
+    end
+    if (sos_pass && sos_seen_next == 8'hFF) begin
+      take_entering_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!column_rst_n[0]) begin
       commit_pending_q <= 1'b0;
       take_q           <= 1'b0;
-      take_in_flight_q <= 1'b0;
+      take_entering_q  <= 1'b0;
       sos_seen_q       <= 8'h00;
     end else begin
       if (sos_pass) begin
         if (slot_start) begin
-          take_q           <= commit_pending_q;
-          take_in_flight_q <= commit_pending_q;
+          take_q <= commit_pending_q;
         end
-        if (sos_seen_next == 8'hFF) begin
-          sos_seen_q       <= 8'h00;
-          take_in_flight_q <= 1'b0;
-        end else begin
-          sos_seen_q       <= sos_seen_next;
-        end
+        sos_seen_q <= sos_seen_next == 8'hFF ? 8'h00 : sos_seen_next;
       end
+      take_entering_q  <= take_entering_next;
       commit_pending_q <= (commit_pending_q & ~(sos_pass & slot_start)) | commit_write;
+    end
+  end
+
+  // TAKE beats on their way to the partitions
+  // A partition that is still updating its covariances holds its SOS beat in
+  // the spine, possibly for thousands of cycles after all eight have entered
+  // and even after the next slot has started there. We therefore count each
+  // group's TAKE beats from the entry until the partition's handshake comes
+  // back and keep the shadow settings locked until every count is zero. At
+  // most 11 beats of one group can be in flight, so four bits never wrap.
+  for (genvar group = 0; group < 8; group++) begin : g_take_count
+    assign take_count_next[group] = take_count_q[group] + 4'(take_entered_q[group]) -
+                                    4'(take_accepted[group]);
+    assign take_waiting[group]    = take_count_next[group] != 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[0]) begin
+      take_entered_q   <= 8'h00;
+      take_count_q     <= '0;
+      take_in_flight_q <= 1'b0;
+    end else begin
+      take_entered_q   <= (sos_pass && take) ? 8'(1) << sos_group : 8'h00;
+      take_count_q     <= take_count_next;
+      take_in_flight_q <= take_entering_next | (sos_pass & take) | (|take_waiting);
     end
   end
 

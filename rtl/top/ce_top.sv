@@ -94,6 +94,8 @@ module ce_top (
   logic [3:0][255:0]     column_pil_tdata;
   logic [3:0][15:0]      column_pil_tuser;
   logic [3:0]            column_pil_tlast;
+  logic [7:0]            spine_take_accepted;
+  logic [7:0]            take_accepted;
 
   // collector
   logic [7:0]            part_est_tvalid;
@@ -233,25 +235,27 @@ module ce_top (
     .sos_pass       (sos_pass),
     .sos_group      (sos_group),
     .take           (take),
+    .take_accepted  (take_accepted),
     .slot_done      (slot_done)
   );
 
   ce_pilot_spine u_pilot_spine (
-    .clk          (top_core_clk),
-    .rst_n        (column_core_rst_n),
-    .pil_tvalid   (pil_tvalid),
-    .pil_tready   (pil_tready),
-    .pil_tdata    (pil_tdata),
-    .pil_tuser    (pil_tuser),
-    .pil_tlast    (pil_tlast),
-    .sos_pass     (sos_pass),
-    .sos_group    (sos_group),
-    .take         (take),
-    .part_tvalid  (part_pil_tvalid),
-    .part_tready  (part_pil_tready),
-    .column_tdata (column_pil_tdata),
-    .column_tuser (column_pil_tuser),
-    .column_tlast (column_pil_tlast)
+    .clk           (top_core_clk),
+    .rst_n         (column_core_rst_n),
+    .pil_tvalid    (pil_tvalid),
+    .pil_tready    (pil_tready),
+    .pil_tdata     (pil_tdata),
+    .pil_tuser     (pil_tuser),
+    .pil_tlast     (pil_tlast),
+    .sos_pass      (sos_pass),
+    .sos_group     (sos_group),
+    .take          (take),
+    .part_tvalid   (part_pil_tvalid),
+    .part_tready   (part_pil_tready),
+    .column_tdata  (column_pil_tdata),
+    .column_tuser  (column_pil_tuser),
+    .column_tlast  (column_pil_tlast),
+    .take_accepted (spine_take_accepted)
   );
 
   ce_estimate_collector u_estimate_collector (
@@ -340,7 +344,9 @@ module ce_top (
       .part_mbist_fail  (column_mbist_fail[column]),
       .part_busy        (column_busy[column]),
       .part_done        (column_done[column]),
-      .part_error       (column_error[column])
+      .part_error       (column_error[column]),
+      .take_accepted    ({spine_take_accepted[column + 4], spine_take_accepted[column]}),
+      .status_take      ({take_accepted[column + 4], take_accepted[column]})
     );
   end
 
