@@ -76,7 +76,8 @@
       "+test=clamp",
       "+test=highsnr",
       "+test=bist",
-      "+test=scan"
+      "+test=scan",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

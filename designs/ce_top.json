@@ -97,7 +97,8 @@
       "+test=clamp",
       "+test=highsnr",
       "+test=bist",
-      "+test=scan"
+      "+test=scan",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

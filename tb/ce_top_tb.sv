@@ -2155,6 +2155,7 @@ module ce_top_tb;
                scan_out, tap_tdo);
 
   `include "test_mode.svh"
+  `include "commit_checks.svh"
 
   //--------------------------------------------------------------------------
   // Main sequence
@@ -2199,6 +2200,8 @@ module ce_top_tb;
 
     if (test_name == "resets") begin
       run_resets();
+    end else if (test_name == "commit") begin
+      run_commit();
     end else begin
       power_on_reset();
       irq_service_on = 1;
