@@ -76,8 +76,8 @@
       "+test=clamp",
       "+test=highsnr",
       "+test=bist",
-      "+test=bistreset",
-      "+test=scan"
+      "+test=scan",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -97,8 +97,8 @@
       "+test=clamp",
       "+test=highsnr",
       "+test=bist",
-      "+test=bistreset",
-      "+test=scan"
+      "+test=scan",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2156,6 +2156,7 @@ module ce_top_tb;
 
   `include "test_mode.svh"
   `include "bist_checks.svh"
+  `include "commit_checks.svh"
 
   //--------------------------------------------------------------------------
   // Main sequence
@@ -2200,9 +2201,8 @@ module ce_top_tb;
 
     if (test_name == "resets") begin
       run_resets();
-    end else if (test_name == "bistreset") begin
-      power_on_reset();
-      run_bist_reset();
+    end else if (test_name == "commit") begin
+      run_commit();
     end else begin
       power_on_reset();
       irq_service_on = 1;
@@ -2252,6 +2252,8 @@ module ce_top_tb;
         regs_after_case();
       if (test_name == "clamp")
         factor_saturation();
+      if (test_name == "bist")
+        run_bist_reset();
     end
 
     if (errors == 0)
