@@ -160,8 +160,9 @@ Second review
      - serious
      - COMMIT register, TAKE sampled once at group 0's SOS beat and sent with
        every group's SOS beat, shadow writes rejected while a commit is
-       pending or being taken
-     - bench run ``random`` (ERROR response and consistent estimates)
+       pending or until every partition has accepted its SOS beat with TAKE
+     - bench runs ``random`` (ERROR response and consistent estimates) and
+       ``commit`` (a partition that holds its SOS beat in the spine)
      - fixed, bench run passes
    * - DR-16
      - The shift clocks have one of four phases to test_clk, and scan_out
