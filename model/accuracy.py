@@ -3,13 +3,15 @@
 
 Run from the repository root: `python3 model/accuracy.py` prints every table
 of the chapter Accuracy, `--quick` runs fewer slots, and a part name (dr2,
-learning, dr1, dr7) runs one part. Seeds are fixed, so a run is repeatable.
+workload, learning, dr1, dr7) runs one part. `--jobs` spreads the workload
+part over processes. Seeds are fixed, so a run is repeatable.
 """
 
 import argparse
 import os
 import sys
 import time
+from concurrent.futures import ProcessPoolExecutor
 from dataclasses import dataclass
 
 import numpy as np
@@ -132,7 +134,7 @@ def stack(entries):
 
 def dr2(slots):
     snrs = list(range(0, 40, 5))
-    scenes = {"alone": 1, "loaded": 8}
+    scenes = {"alone": 1, "one per pilot": 8}
     results = {}
     for scene, users in scenes.items():
         for snr in snrs:
@@ -178,6 +180,221 @@ def print_dr2(snrs, scenes, results):
                 note += " R saturated" if clipped else ""
                 cells.append(f"{decibels(nmse / row['reference']):.2f}{note}")
             print(f"{snr:>3}  {decibels(row['reference']):>9.2f}  " + "  ".join(f"{c:>26}" for c in cells))
+
+
+# the workload's load: 16 users, two per pilot, and four interferers
+
+WORKLOAD_PILOTS = np.array([c % 8 for c in range(16)] + [0, 2, 4, 6])
+SERVED = 16
+WORKLOAD_POWER = 4.0e6
+WORKLOAD_SEED = 0x2C1B
+BLOCK = 512
+
+
+def three_paths(rng):
+    """A user of three plane waves, the second and third 0 to 6 dB weaker, so
+    its covariance has rank 3."""
+    paths = []
+    for index in range(3):
+        power = 10 ** (-rng.uniform(0, 6) / 10) if index else 1.0
+        paths.append((np.radians(rng.uniform(-60, 60)), 0.0, power))
+    return channel.User(paths)
+
+
+@dataclass(frozen=True)
+class Load:
+    """One way of filling the workload's load. With `held` the REs stay at
+    INPUT_RMS per part, else every signal has WORKLOAD_POWER."""
+    name: str
+    user: object
+    held: bool
+    slots: int
+    variants: tuple
+
+
+LOADS = [
+    Load("three paths", three_paths, False, 4096, (CHAPTER, SCALE, INVERTER, FILTER)),
+    Load("three paths, REs at -15 dBFS", three_paths, True, 1024, (CHAPTER,)),
+    Load("clusters", channel.random_user, False, 1024, (CHAPTER,)),
+]
+
+
+def saturated_beats(channels, noise, rng):
+    """REs of one group and slot as source.observe forms them, but saturated
+    at 16 bits. Returns the beats, the float averages and the count of
+    saturated parts.
+
+    source.observe refuses REs beyond 16 bits. Twenty signals of 4e6 put the
+    REs at about 8,900 rms per part, so a few parts of every slot go beyond
+    it, and here they are clipped as the FFT's output would be.
+    """
+    length = despreader.subband_length(NRE)
+    beats = despreader.SUBBANDS * length
+    cr, ci = despreader.scrambling(WORKLOAD_SEED, beats)
+    code = (cr + 1j * ci)[:, None]
+    covers = despreader.WALSH[:, np.arange(beats) % 8]
+    subband = np.arange(beats) // length
+    x = code * np.einsum("pn,pna->na", covers, channels[:, subband, :])
+    x = x + np.sqrt(noise * length) * (rng.standard_normal(x.shape) + 1j * rng.standard_normal(x.shape))
+
+    rounded = np.round(x)
+    re = np.clip(rounded.real, -32768, 32767)
+    im = np.clip(rounded.imag, -32768, 32767)
+    clipped = int(np.sum(re != rounded.real) + np.sum(im != rounded.imag))
+    v = x * code.conj()
+    average = np.einsum("pn,sna->psa", covers[:, :length],
+                        v.reshape(despreader.SUBBANDS, length, despreader.ANTENNAS)) / (2 * length)
+    return Complex(re.astype(np.int64), im.astype(np.int64)), average, clipped
+
+
+def pilot_sums(values, shape):
+    """Sums over the covariances of each pilot, values (D, 20, ...) to (D, 8, ...)."""
+    total = np.zeros(shape, dtype=values.dtype)
+    for c, p in enumerate(WORKLOAD_PILOTS):
+        total[:, p] += values[:, c]
+    return total
+
+
+def workload_block(index, snr, block, slots):
+    """One block of slots of load `index`: per-user errors of the reference
+    and of each variant, with the pivot clamps of each pilot."""
+    load = LOADS[index]
+    rng = np.random.default_rng([SEED, 20, index, snr, block])
+    if load.held:
+        power, noise = user_power(len(WORKLOAD_PILOTS), snr)
+    else:
+        power = WORKLOAD_POWER
+        noise = power / 10 ** (snr / 10)
+
+    ys, averages, truths, exact = [], [], [], []
+    clipped = 0
+    for _ in range(slots):
+        people = [load.user(rng) for _ in WORKLOAD_PILOTS]
+        transmitters = [(int(p), person, power) for p, person in zip(WORKLOAD_PILOTS, people)]
+        channels, draws = source.pilot_channels(transmitters, rng)
+        beats, average, count = saturated_beats(channels, noise, rng)
+        y, flags = despreader.despread(beats, NRE, WORKLOAD_SEED)
+        if flags.any():
+            raise AssertionError("despreader saturated")
+        ys.append(y)
+        averages.append(average)
+        truths.append(draws[:SERVED])
+        exact.append([person.covariance * power for person in people])
+        clipped += count
+    y = stack(ys)
+    truths = np.array(truths)
+    exact = np.array(exact)
+    served = WORKLOAD_PILOTS[:SERVED]
+
+    # floating-point MMSE with the exact covariances and noise
+    q = pilot_sums(exact, (slots, 8, 8, 8)) + noise * np.eye(8)
+    z = np.linalg.solve(q, np.swapaxes(np.array(averages), -1, -2))
+    h = np.einsum("dcij,dcjs->dcsi", exact[:, :SERVED], z[:, served])
+    out = {"reference": np.sum(np.abs(h - truths) ** 2, axis=(-1, -2)),
+           "energy": np.sum(np.abs(truths) ** 2, axis=(-1, -2)),
+           "clipped": clipped}
+
+    for variant in load.variants:
+        entries, saturated_r = quantize(exact, variant.unit)
+        sig, _ = covariance.noise_floor(sigma2_setting(noise, variant.unit))
+        q = Complex(pilot_sums(entries.re, (slots, 8, 36)), pilot_sums(entries.im, (slots, 8, 36)))
+        q.re[..., covariance.DIAGONAL] += sig
+        factors, flags = factor.factorize(q, variant.fraction, variant.u_fraction)
+        z, shift, z_flags = filter.solve(factors, y, variant.gain)
+        h, h_flags = filter.estimate(covariance.full(entries[:, :SERVED]), z[:, served], shift[:, served])
+        lowest = np.linalg.eigvalsh(covariance.full(q).to_numpy())[..., 0]
+        out[variant.name] = {
+            "error": np.sum(np.abs(h.to_numpy() - truths) ** 2, axis=(-1, -2)),
+            "clamps": flags["pivot"],
+            "indefinite": lowest <= 0,
+            "saturated": int((h_flags | z_flags[:, served]).sum()),
+            "saturated R": bool(saturated_r),
+        }
+    return out
+
+
+def merge(blocks):
+    out = {"clipped": sum(b["clipped"] for b in blocks)}
+    for key in ("reference", "energy"):
+        out[key] = np.concatenate([b[key] for b in blocks])
+    for name in blocks[0]:
+        if isinstance(blocks[0][name], dict):
+            out[name] = {"error": np.concatenate([b[name]["error"] for b in blocks]),
+                         "clamps": np.concatenate([b[name]["clamps"] for b in blocks]),
+                         "indefinite": np.concatenate([b[name]["indefinite"] for b in blocks]),
+                         "saturated": sum(b[name]["saturated"] for b in blocks),
+                         "saturated R": any(b[name]["saturated R"] for b in blocks)}
+    return out
+
+
+def workload(quick, jobs):
+    snrs = list(range(0, 40, 5))
+    tasks = []
+    for index, load in enumerate(LOADS):
+        slots = load.slots // 8 if quick else load.slots
+        for snr in snrs:
+            for block in range(0, slots, BLOCK):
+                tasks.append((index, snr, block // BLOCK, min(BLOCK, slots - block)))
+    if jobs > 1:
+        with ProcessPoolExecutor(max_workers=jobs) as pool:
+            blocks = list(pool.map(workload_block, *zip(*tasks)))
+    else:
+        blocks = [workload_block(*task) for task in tasks]
+    results = {}
+    for (index, snr, _, _), out in zip(tasks, blocks):
+        results.setdefault((index, snr), []).append(out)
+    return snrs, {key: merge(value) for key, value in results.items()}
+
+
+def interval(error, reference, rng, draws=1000):
+    """90% bootstrap interval of the loss over slots."""
+    slots = len(error)
+    picks = rng.integers(0, slots, size=(draws, slots))
+    losses = decibels(error[picks].sum(axis=1) / reference[picks].sum(axis=1))
+    return np.percentile(losses, [5, 95])
+
+
+def print_workload(snrs, results):
+    rng = np.random.default_rng([SEED, 21])
+    for index, load in enumerate(LOADS):
+        slots = len(results[index, snrs[0]]["reference"])
+        print(f"\nWorkload's load, {load.name}: {slots} slots per SNR in blocks of up to {BLOCK},"
+              f" seeds [{SEED:#x}, 20, {index}, SNR, block]")
+        print("SNR  reference  variant   loss (90% interval)   clamps (Q not definite)  slots clamped"
+              "  worst slot  worse than zero (clamped)  saturated estimates  saturated RE parts")
+        for snr in snrs:
+            out = results[index, snr]
+            reference_slot = out["reference"].sum(axis=1)
+            first = True
+            for variant in load.variants:
+                row = out[variant.name]
+                error_slot = row["error"].sum(axis=1)
+                loss = decibels(error_slot.sum() / reference_slot.sum())
+                low, high = interval(error_slot, reference_slot, rng)
+                clamps = row["clamps"]
+                worst = decibels(error_slot / reference_slot).max()
+                worse = row["error"] > out["energy"]
+                worse_clamped = int(np.sum(worse & clamps[:, WORKLOAD_PILOTS[:SERVED]]))
+                note = " R saturated" if row["saturated R"] else ""
+                lead = f"{snr:>3}  {decibels(out['reference'].sum() / out['energy'].sum()):>9.2f}" if first \
+                    else " " * 14
+                print(f"{lead}  {variant.name:<8} {loss:6.2f} ({low:5.2f} to {high:5.2f})"
+                      f"   {int(clamps.sum()):>5} ({int((clamps & row['indefinite']).sum()):>4})"
+                      f"        {int(clamps.any(axis=1).sum()):>6}      {worst:6.2f}"
+                      f"  {int(worse.sum()):>7} ({worse_clamped:>4})"
+                      f"  {row['saturated']:>19}  {out['clipped'] if first else '':>18}{note}")
+                first = False
+
+        # the loss over groups of 8 consecutive slots, as a short run would see it
+        print("SNR  chapter's loss over groups of 8 slots: median, 90th percentile, largest (dB)")
+        for snr in snrs:
+            out = results[index, snr]
+            error = out[CHAPTER.name]["error"].sum(axis=1)
+            reference_slot = out["reference"].sum(axis=1)
+            groups = len(error) // 8
+            losses = decibels(error[:groups * 8].reshape(groups, 8).sum(axis=1)
+                              / reference_slot[:groups * 8].reshape(groups, 8).sum(axis=1))
+            print(f"{snr:>3}  {np.median(losses):6.2f} {np.percentile(losses, 90):6.2f} {losses.max():6.2f}")
 
 
 # covariance learning with the dithered and the truncating update
@@ -250,8 +467,8 @@ def learn_run(variant, rule, shift, snr, users, groups, warm, evaluate):
             float(np.mean(offsets)), clamps)
 
 
-LEARNING_CASES = [("loaded", 8, 1, 20), ("loaded", 8, 1, 25), ("loaded", 8, 1, 30), ("loaded", 8, 1, 35),
-                  ("alone", 1, 4, 35)]
+LEARNING_CASES = [("one per pilot", 8, 1, 20), ("one per pilot", 8, 1, 25), ("one per pilot", 8, 1, 30),
+                  ("one per pilot", 8, 1, 35), ("alone", 1, 4, 35)]
 
 
 def learning(quick):
@@ -397,14 +614,17 @@ def print_dr7(out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("parts", nargs="*", default=["dr2", "learning", "dr1", "dr7"])
+    parser.add_argument("parts", nargs="*", default=["dr2", "workload", "learning", "dr1", "dr7"])
     parser.add_argument("--quick", action="store_true", help="fewer slots, for a smoke run")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the workload part")
     args = parser.parse_args()
     start = time.time()
     print(f"settings: N_RE {despreader.subband_length(NRE)}, RE input {INPUT_RMS:.0f} rms per part,"
           f" seed {SEED:#x}, quick {args.quick}")
     if "dr2" in args.parts:
         print_dr2(*dr2(16 if args.quick else 64))
+    if "workload" in args.parts:
+        print_workload(*workload(args.quick, args.jobs))
     if "learning" in args.parts:
         print_learning(learning(args.quick))
     if "dr1" in args.parts:
