@@ -37,7 +37,9 @@ First review
      - LDL factors with per-matrix and per-pivot exponents, substitution in
        the filter, and ``z`` at 20 bits
      - accuracy sweep 0 to 35 dB (chapter Accuracy), bench run ``highsnr``
-     - bench run passes bit-exact; the sweep misses (3.05 dB at 35 dB)
+     - bench run passes bit-exact; the sweep misses from 15 dB on the
+       workload's load (7.05 dB at 15 dB) and at 35 dB with one user
+       (3.05 dB)
    * - DR-3
      - Memories start random or all ones, so slot 1 differs from the model and
        a negative diagonal reaches the LDL.
@@ -145,7 +147,7 @@ Second review
      - accuracy study with covariances learned over hundreds of slots at every
        ``s``
      - the drift is gone (within 0.6 noise variances), but learned
-       covariances still miss 1 dB above 25 dB on loaded REs
+       covariances still miss 1 dB above 25 dB
    * - DR-14
      - After ``rst_n`` in mid-slot a partition takes the next beat as the first
        of a slot and stays misaligned for good, with no flag.

@@ -947,4 +947,5 @@ row says otherwise.
      - ``scripts/reset_sim.py``, not in ``signoff/pending``
 
 The open items that do not touch integration, such as the fixed-point
-accuracy above 25 dB and the top's mutant count, are in ``signoff/pending``.
+accuracy from 15 dB on the workload's load and the top's mutant count, are in
+``signoff/pending``.

@@ -52,7 +52,7 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Testbench runs | all pass, under 40 s together | 11 of 11 at both levels; the CI run of this landing gave no note of runs over 40 s at ce_top, and the partition's sign-off run of run 13, on a loaded machine, read 41 s (over the bound) | `make function`, `signoff run` |
 | Mutants caught, all modules | 26 of 30 | 25 of 30 at ce_top (missed: survivors 5, 16 and 21 change no output by the RTL's structure, 3 only delays a filter pair, 20 changes only what the interface leaves undefined in shift; the testmode run now checks every shift output move at 9.25 ns after test_clk and fails on nine planted faults), 26 of 30 at ce_part | `signoff --only mutants` (1,346 s at -j 3 on commit b23846e), tests/cases/README.rst |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
-| Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | 3.05 dB alone, 10.54 dB loaded at 35 dB (missed) | `model/accuracy.py`, doc/accuracy.rst |
+| Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | workload's load (16 users two per pilot, four interferers, three-path channels): 7.05 dB at 15 dB, 6.05 dB at 20 dB, 7.42, 7.20 and 8.54 dB at 25, 30 and 35 dB, with pivot clamps (ERR_PIVOT) in about 2% of slots from 15 dB, under 1 dB only up to 10 dB; one user per pilot 10.54 dB and one user alone 3.05 dB at 35 dB (missed) | `python3 model/accuracy.py workload --jobs 3`, doc/accuracy.rst |
 | Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 108,151 placed, 4,952 of them hold buffers (run 15 after its second ECO, the final database); `signoff --only size` passes with 95,711 synthesized | `scripts/check_cells.py`, runs/ce_part/signoff_r15.rst |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
 | Partition setup WNS after the clock tree, SS | -51 ps or better | +4.9 ps after the tree, +13.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 11 |
