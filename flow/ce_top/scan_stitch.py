@@ -370,30 +370,6 @@ def main():
     if remaining:
         sys.exit(f"scan stitch: {len(remaining)} top flops left over after the segments")
 
-    # Scan enable
-    # The test clock controller's scan enable already drives the partitions.
-    # The top's SE pins join it through a tree of three levels: a root buffer
-    # at its driver, one buffer a slab, and one buffer for every run of
-    # ENABLE_LEAF_LOADS flops in chain order.
-    enable_root = clock_root(parts[(0, 0)].findITerm(args.scan_enable), NONINVERTING)
-    if enable_root is None:
-        sys.exit(f"scan stitch: no driver behind {parts[(0, 0)].getName()}/{args.scan_enable}")
-    enable_net = next(i for i in enable_root.getITerms() if i.isOutputSignal()).getNet()
-    root_x, root_y = centre(enable_root.getBBox())
-    enable_trunk = buffer_at("scan_enable_root", ENABLE_ROOT_BUFFER, enable_net, root_x, root_y)
-    enable_buffers = 1
-    for chain, (lower, fabric, upper) in enumerate(segments):
-        order = lower + fabric + upper
-        branch = buffer_at(f"scan_enable_{chain}", ENABLE_BRANCH_BUFFER, enable_trunk, *mean_xy(order))
-        enable_buffers += 1
-        for start in range(0, len(order), ENABLE_LEAF_LOADS):
-            run = order[start:start + ENABLE_LEAF_LOADS]
-            leaf = buffer_at(f"scan_enable_{chain}_{start // ENABLE_LEAF_LOADS}", ENABLE_LEAF_BUFFER,
-                             branch, *mean_xy(run))
-            enable_buffers += 1
-            for flop in run:
-                flop.findITerm("SE").connect(leaf)
-
     repeaters = 0
 
     def blocked(x, y):
@@ -448,6 +424,37 @@ def main():
                 odb.dbInst_destroy(other.getInst())
             odb.dbNet_destroy(net)
 
+    # Scan enable
+    # The test clock controller's scan enable already drives the partitions.
+    # The top's SE pins join it through a tree of three levels: a root buffer
+    # at its driver, one buffer a slab, and one buffer for every run of
+    # ENABLE_LEAF_LOADS flops in chain order. Each slab's buffer hangs on a
+    # repeated line of its own from the root. On one net the sixteen slab
+    # buffers gave a Steiner tree straight across the partitions, where no
+    # horizontal layer is free (global route f13).
+    enable_root = clock_root(parts[(0, 0)].findITerm(args.scan_enable), NONINVERTING)
+    if enable_root is None:
+        sys.exit(f"scan stitch: no driver behind {parts[(0, 0)].getName()}/{args.scan_enable}")
+    enable_net = next(i for i in enable_root.getITerms() if i.isOutputSignal()).getNet()
+    root_x, root_y = centre(enable_root.getBBox())
+    enable_trunk = buffer_at("scan_enable_root", ENABLE_ROOT_BUFFER, enable_net, root_x, root_y)
+    enable_buffers = 1
+    for chain, (lower, fabric, upper) in enumerate(segments):
+        order = lower + fabric + upper
+        branch_xy = mean_xy(order)
+        branch = buffer_at(f"scan_enable_{chain}", ENABLE_BRANCH_BUFFER, enable_trunk, *branch_xy)
+        branch_input = block.findInst(f"scan_enable_{chain}").findITerm("A")
+        branch_input.disconnect()
+        link(enable_trunk, (root_x, root_y), branch_input, branch_xy, f"scan_enable_{chain}_line")
+        enable_buffers += 1
+        for start in range(0, len(order), ENABLE_LEAF_LOADS):
+            run = order[start:start + ENABLE_LEAF_LOADS]
+            leaf = buffer_at(f"scan_enable_{chain}_{start // ENABLE_LEAF_LOADS}", ENABLE_LEAF_BUFFER,
+                             branch, *mean_xy(run))
+            enable_buffers += 1
+            for flop in run:
+                flop.findITerm("SE").connect(leaf)
+
     # Partition scan enables
     # Each partition's scan_en gets a repeated line of its own from a buffer
     # at the enable's driver. The driver is a NOR2 that scan_mode holds low in
@@ -464,6 +471,23 @@ def main():
         link(part_enable, (root_x, root_y), pin, pin_xy(pin), f"scan_enable_{part.getName()}")
     enable_buffers += 1
     part_repeaters = repeaters - before
+
+    # Partition scan_mode pins
+    # The partitions leave scan_mode unread, but their pins are on the port's
+    # net, which then ran to eight side edges at two heights and crossed the
+    # partitions in global route f13. Each pin gets a repeated line of its
+    # own from a buffer at the port, like the scan enables.
+    mode_port = block.findBTerm("scan_mode")
+    if mode_port is None:
+        sys.exit("scan stitch: no port scan_mode")
+    mode_xy = bterm_xy(mode_port)
+    mode_line = buffer_at("scan_mode_parts", ENABLE_ROOT_BUFFER, mode_port.getNet(), *mode_xy)
+    for part in sorted(parts.values(), key=lambda inst: inst.getName()):
+        pin = part.findITerm("scan_mode")
+        if pin.getNet() is None or pin.getNet().getId() != mode_port.getNet().getId():
+            sys.exit(f"scan stitch: {part.getName()}/scan_mode is not on the port's net")
+        pin.disconnect()
+        link(mode_line, mode_xy, pin, pin_xy(pin), f"scan_mode_{part.getName()}")
 
     # Latch clocks
     # The latches after a partition hang on one buffer at that partition's
