@@ -1,0 +1,86 @@
+Top runs f13 and f14: regions released before legalization, repeated static lines
+===============================================================================
+
+Run f12 (runs/ce_top/floorplan_f11.rst) left 9,692 units of overflow in and
+beside the spine at column 1, where the detailed placement had pushed stage
+1's entry flops to both ends of its region. Runs f13 and f14 take the
+partition's views after its tree in run 16 (make part-views on
+build/ce_part/cts.odb, propagated clocks, no SPEF), so their timing is an
+estimate of the same kind as f12's.
+
+Cause of the split
+------------------
+
+OpenDP legalizes the cells of a placement region's group on their own, before
+every other cell. When one cell of a group finds no site, it unplaces the
+whole group and puts each cell again from the nearest corner of the region's
+box (``placeGroups2`` and ``brickPlace2`` in the placer's source, module dpl,
+file Place.cpp). That explains what f12 showed: the entry flops of column 1
+went to 20 to 50 um and 90 to 110 um from the column's edge, and the two
+trials without the improvement pass and without the capture-control region
+kept the split, because neither touched the group legalizer.
+
+Fix: the regions steer global placement, the rows hook and repair, and are
+released just before the first detailed placement
+(flow/ce_top/release_regions.tcl, PRE_DETAIL_PLACE_TCL). Every cell then goes
+to the nearest free site. Region adoption of repair's buffers is no longer
+needed and is gone.
+
+Run f13
+-------
+
+Entry flops of each column by 10 um from the column's edge, before and after
+detailed placement (3_4_place_resized and 3_5_place_dp)::
+
+    3_4        column 1 (20, 10) (30, 46) (40, 68) (50, 70) (60, 70) (70, 70) (80, 68) (90, 70) (100, 52)
+    3_5        column 1 (20, 10) (30, 46) (40, 69) (50, 69) (60, 72) (70, 68) (80, 67) (90, 71) (100, 52)
+    f12, 3_5   column 1 (20, 53) (30, 137) (40, 34) (50, 1) (60, 26) (70, 2) (80, 20) (90, 135) (100, 116)
+
+Columns 0, 2 and 3 read the same as column 1 within three flops a bin. The
+spine cut (spine_cut.py --placed 570)::
+
+    PASS cut column 0 x = 120.3 um: 338 nets, 59.3% of 570 tracks
+    PASS cut column 1 x = 348.4 um: 268 nets, 47.0% of 570 tracks
+    PASS cut column 2 x = 576.5 um: 266 nets, 46.7% of 570 tracks
+    spine_cut: 14800 nets lie along the spine; worst cut 338, limit 428 (75% of 570)
+
+Placement's repair ended at -0.02 ps at SS (TNS the same; f12: -3.75 ps).
+The tree stage put in 2,053 hold buffers in func and 235 in shift and read
+setup 0.0 ps and hold +10.4 ps. The scan check timed every hop with none
+negative. Global route::
+
+    M2             3231025        557602           17.26%             2 /  0 / 494
+    M4             3499508        462172           13.21%             2 /  0 / 92
+    M6             2463551        111048            4.51%             2 /  0 / 1845
+    Total         26541544       2441519            9.20%             8 /  0 / 2433
+
+The overflow fell from 9,692 to 2,433. Of it, 2,174 units lie on gcells with
+no horizontal capacity, over the partitions, on 65 nets: the scan-enable
+root net (one net from the test clock controller to sixteen slab buffers
+over the whole die), the scan_mode port net (eight partition pins on side
+edges at two heights), scan chain repeaters and a few nets between the west
+margin and stage 0. The other 259 units lie at the spine's west end
+(x = 0 to 50 um, y = 250 to 270 um), where the pilot input, stage 0 and the
+lines from the west margin meet.
+
+``make top-clocks TOP_CLOCKS_STAGE=groute``::
+
+    partition pins slow late: 425.4 to 436.8 ps, skew 11.5 ps
+    partition flops slow late: 627.4 to 706.8 ps (pin plus 270 - 68 to 270 ps)
+    all flops slow: insertion at most 750.3 ps, skew 215.6 ps, early to late 284.1 ps
+    clock pin slew, every clock: at most 2032.0 ps (u_clock_control.fabric_capture_q$_SDFFE_PN0P_/CLK)
+    timing slow: setup WNS -163.2 ps, TNS -2038.3 ps, hold WNS -12.1 ps
+    timing fast: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -57.6 ps
+
+Setup on the global route's parasitics improved from -441.6 ps (f12) to
+-163.2 ps. The clock figures are f12's: the partition pins sit about 100 ps
+over the top's 330 ps share, and a fabric_clk register of the clock
+controller sees 2 ns of clock slew.
+
+Run f14
+-------
+
+The scan stitch (flow/ce_top/scan_stitch.py) now hangs each scan-enable slab
+buffer and each partition's scan_mode pin on a repeated line of its own, laid
+on the L-shaped path with fewer repeaters on partitions, as the partitions'
+scan enables already were. f14 restarts at the scan stage on f13's placement.
