@@ -22,15 +22,17 @@ workload    N_RE 16, 16 users on 8 pilots (covariances p and p+8 on pilot
             covariance learns one step (s = 2) from zero, in the second
             slot the second user does the same, so every covariance
             differs. These two slots serve no one. The third slot has
-            everyone, runs without learning and measures throughput.
+            everyone and measures throughput. All 20 covariances learn in
+            it (s = 4), so it ends with the update of all eight pilots.
 workload64  N_RE 64 and nothing loaded: the first user of each pilot
             sends alone in the first slot, which serves no one, and all 20
             covariances restart from it, so those of one pilot are equal
-            in the second, which has everyone and is held to the cycle
-            limit. There SIGMA2 is 0x7FFF, far above the noise, so that
-            every Q is normalized (eQ = 1), which no other case reaches.
-            A larger SIGMA2 would saturate the sample covariance that the
-            partition forms even with no learning.
+            in the second, which has everyone, learns on all 20
+            covariances like the third slot of workload, and is held to
+            the cycle limit. There SIGMA2 is 0x7FFF, far above the noise,
+            so that every Q is normalized (eQ = 1), which no other case
+            reaches. A larger SIGMA2 would saturate the sample covariance
+            that the partition forms even with no learning.
 random      three slots with random N_RE, seeds, maps and noise variance,
             learning and restarts on (two covariances of one pilot learn
             in the second slot), settings changed and committed between
@@ -213,7 +215,9 @@ def workload(name, nre, seed, rounds, step, sigma2_last=None, surveyed=False):
     """rounds gives, for each slot ahead of the measured one, the users that
     send in it and the covariances that learn (step "learn", one step from
     zero with s = 2) or restart (step "restart") from it. What no round
-    learns is loaded."""
+    learns is loaded. Every covariance learns in the measured slot, after
+    its estimates, so the slot's length includes the update of all eight
+    pilots."""
     case = Case(name, seed)
     power, noise = level(5800, 20, nre, 20.0)
     sigma2 = sigma2_setting(noise)
@@ -244,7 +248,8 @@ def workload(name, nre, seed, rounds, step, sigma2_last=None, surveyed=False):
                     for c, value in covs.items()}
         case.settings(nre, 2, 0x2C1B, sigma2, settings)
         case.slot([[scene[c] for c in senders] for scene in scenes], noise)
-    case.settings(nre, 4, 0x2C1B, sigma2 if sigma2_last is None else sigma2_last, covs)
+    learning = {c: value | cov_setting(0, learn=True) for c, value in covs.items()}
+    case.settings(nre, 4, 0x2C1B, sigma2 if sigma2_last is None else sigma2_last, learning)
     case.slot(scenes, noise)
     case.throughput_slot = len(rounds)
 
