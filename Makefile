@@ -3,13 +3,14 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CORES ?= 8
 
-.PHONY: all help bench function ci model cases signoff clean-signoff
+.PHONY: all help bench function bench-lanes ci model cases signoff clean-signoff
 
 all: help
 
 help:
 	@echo "make ci          checks that run on every landing (the project's test command)"
 	@echo "make function    signoff lock, design and bench at both levels"
+	@echo "make bench-lanes the workload runs with the partitions at LANES (default 3), against its slot bound"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make part-place  partition flow through global placement"
 	@echo "make top-place   top flow through global placement"
@@ -26,6 +27,19 @@ function:
 	signoff run signoff/ce_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_top
 
 bench: function
+
+# The workload runs of the testbench with every partition at LANES = 1, 2 or 3.
+# The requirements give one slot's pilots in about 80,000 cycles with one
+# lane, at most 40,000 with two and about 27,000 with three, and each of these
+# is taken as the bound on the measured slot, workload and workload64 alike
+# (workload alone with one lane, since the bench holds workload64 to 40,000).
+LANES ?= 3
+LANES_BOUND_1 := 80000
+LANES_BOUND_2 := 40000
+LANES_BOUND_3 := 27000
+
+bench-lanes:
+	bash scripts/bench_lanes.sh $(LANES) $(LANES_BOUND_$(LANES)) $(BUILD)/bench_lanes/lanes$(LANES)
 
 # Reference model and vectors
 cases:
