@@ -50,8 +50,12 @@ module ce_cov_update
 
   localparam int RAM_LATENCY = 3;
   localparam int GROUPS      = 36 / LANES;
-  localparam int WINDOW      = 2 * LANES;
-  localparam int SLOT_BITS   = (WINDOW > 4) ? 3 : (WINDOW > 2) ? 2 : 1;
+
+  // With an odd LANES a group ends inside a word, whose write then waits for
+  // the next group. The window holds four groups there, so that the reader
+  // never waits for that write.
+  localparam int WINDOW      = (LANES % 2 == 0) ? 2 * LANES : 4 * LANES;
+  localparam int SLOT_BITS   = $clog2(WINDOW);
 
   // LFSR jumps
   function automatic logic [15:0] lfsr_jump(input logic [15:0] state, input int steps);
