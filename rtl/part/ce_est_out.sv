@@ -85,12 +85,27 @@ module ce_est_out #(
     end
   end
 
-  // Row i of a beat always comes from lane i mod LANES.
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int row = 0; row < 8; row++) begin
-        if (row_write[row % LANES] && row_buffer[row % LANES] == 1'(slot) && row_index[row % LANES] == 3'(row)) begin
-          data[slot][32 * row +: 32] <= row_value[row % LANES];
+  // Row i of beat b comes from lane (8b + i) mod LANES. When LANES divides
+  // 8 that is always lane i mod LANES, and each row takes one lane's value.
+  if (8 % LANES == 0) begin : g_fixed_rows
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int row = 0; row < 8; row++) begin
+          if (row_write[row % LANES] && row_buffer[row % LANES] == 1'(slot) && row_index[row % LANES] == 3'(row)) begin
+            data[slot][32 * row +: 32] <= row_value[row % LANES];
+          end
+        end
+      end
+    end
+  end else begin : g_dealt_rows
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int row = 0; row < 8; row++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (row_write[lane] && row_buffer[lane] == 1'(slot) && row_index[lane] == 3'(row)) begin
+              data[slot][32 * row +: 32] <= row_value[lane];
+            end
+          end
         end
       end
     end

@@ -1,12 +1,13 @@
 // Filter: z = Q^-1 y for every pilot of a subband, then h = R_c z per served user.
 //
-// The pilots of a subband are taken in rounds of LANES, one per lane. In a
-// round every lane first solves z for its own pilot, then all lanes share the
-// estimates of the round's pilots, each beat split by rows across the lanes,
-// so that the beats finish in order. Beats are opened one at a time in the two
-// assembly buffers of the estimate output, which holds the lanes back when the
-// output stalls. The lanes share the covariance RAMs through an arbiter that
-// favours the emptier queue; a subband starts once its y is written.
+// The slot's 256 jobs (subband, then pilot) are taken in rounds of LANES
+// consecutive jobs, one per lane, so a round may reach into the next subband.
+// In a round every lane first solves z for its own job, then all lanes share
+// the estimates of the round's jobs, whose rows are dealt to the lanes in turn
+// across the beats, so that no lane idles while the others finish a beat.
+// Beats are opened one at a time in the two assembly buffers of the estimate
+// output, which holds the lanes back when the output stalls. A round starts
+// once the y of its last job is written.
 module ce_filter
   import ce_part_pkg::*;
 #(
@@ -60,7 +61,7 @@ module ce_filter
   output logic                 err_sat
 );
 
-  localparam int ROUNDS = (8 + LANES - 1) / LANES;
+  localparam bit BEAT_MATRIX = (LANES > 2);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -71,11 +72,17 @@ module ce_filter
   } state_t;
 
   state_t     state;
-  logic [4:0] subband;
-  logic [2:0] round;
-  logic [2:0] round_base;
+  logic [7:0] job_base;
+  logic [8:0] round_end;
+  logic [7:0] last_job;
+  logic [8:0] next_end;
+  logic       round_final;
 
-  assign round_base = 3'(round * 3'(LANES));
+  // last job of this round and of the next, clipped to the slot
+  assign round_end   = 9'(job_base) + 9'(LANES - 1);
+  assign last_job    = round_end[8] ? 8'd255 : round_end[7:0];
+  assign next_end    = 9'(job_base) + 9'(2 * LANES - 1);
+  assign round_final = (round_end >= 9'd255);
 
   // engines
   logic                    z_start;
@@ -99,9 +106,11 @@ module ce_filter
 
   logic [1:0]              slot_open;
   logic [1:0][5:0]         slot_number;
-  logic [1:0][2:0]         slot_pilot;
+  logic [1:0][1:0]         slot_owner;
   logic [1:0][4:0]         slot_cov;
   logic [1:0][5:0]         slot_emin;
+  logic [1:0][17:0][63:0]  beat_matrix;
+  logic [1:0][8:0]         beat_matrix_valid;
   logic                    beats_final;
   logic [5:0]              beats_total;
 
@@ -118,30 +127,33 @@ module ce_filter
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_engine
-    logic [2:0] own_pilot;
+    logic [8:0] own_job;
 
-    assign own_pilot = round_base + 3'(lane);
+    assign own_job = 9'(job_base) + 9'(lane);
 
     ce_filter_engine #(
-      .LANES (LANES),
-      .LANE  (lane)
+      .LANES       (LANES),
+      .LANE        (lane),
+      .BEAT_MATRIX (BEAT_MATRIX)
     ) u_engine (
       .clk            (clk),
       .rst_n          (rst_n),
       .flush          (flush),
-      .z_start        (z_start && (4'(round_base) + 4'(lane) < 4'd8) && pilot_served[own_pilot]),
-      .z_pilot        (own_pilot),
-      .subband        (subband),
-      .z_el           (factor_el[own_pilot]),
-      .z_emin         (factor_emin[own_pilot]),
+      .z_start        (z_start && !own_job[8] && pilot_served[own_job[2:0]]),
+      .z_pilot        (own_job[2:0]),
+      .subband        (own_job[7:3]),
+      .z_el           (factor_el[own_job[2:0]]),
+      .z_emin         (factor_emin[own_job[2:0]]),
       .z_busy         (z_busy[lane]),
       .generating     (generating[lane]),
       .h_start        (h_start),
       .beat_open      (slot_open),
       .beat_number    (slot_number),
-      .beat_pilot     (slot_pilot),
+      .beat_owner     (slot_owner),
       .beat_cov       (slot_cov),
       .beat_emin      (slot_emin),
+      .beat_matrix    (beat_matrix),
+      .beat_matrix_valid (beat_matrix_valid),
       .beats_final    (beats_final),
       .beats_total    (beats_total),
       .h_busy         (h_busy[lane]),
@@ -173,9 +185,14 @@ module ce_filter
     );
   end
 
-  // covariance RAM arbiter: the lane with the emptier queue first, ties
-  // rotating
-  logic [1:0] priority_lane;
+  // Covariance RAM arbiters. Per RAM the requesting lane with the emptier
+  // queue wins, ties rotating. The queue levels are registers, so the order
+  // is settled beside the requests, and a grant is one AND-OR behind them.
+  // The fetcher of the beat matrices, if any, takes both RAMs.
+  logic [1:0]                  priority_lane;
+  logic [LANES-1:0][LANES-1:0] ahead;
+  logic                        fetching;
+  logic [7:0]                  fetch_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,30 +205,34 @@ module ce_filter
   end
 
   always_comb begin
-    logic [LANES-1:0] taken;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        logic nearer;
+        nearer = (lane + LANES - int'(priority_lane)) % LANES < (other + LANES - int'(priority_lane)) % LANES;
+        ahead[lane][other] = (ram_backlog[lane] < ram_backlog[other])
+                          || ((ram_backlog[lane] == ram_backlog[other]) && nearer);
+      end
+    end
+  end
+
+  always_comb begin
     ram_grant = '0;
-    ram_ce    = '0;
-    ram_addr  = '0;
-    taken     = '0;
-    for (int round_index = 0; round_index < LANES; round_index++) begin
-      int         best;
-      logic [3:0] best_backlog;
-      best         = -1;
-      best_backlog = 4'd15;
-      for (int offset = 0; offset < LANES; offset++) begin
-        int lane;
-        lane = (int'(priority_lane) + offset) % LANES;
-        if (ram_request[lane] && !taken[lane] && !ram_ce[ram_select[lane]]
-            && (best < 0 || ram_backlog[lane] < best_backlog)) begin
-          best         = lane;
-          best_backlog = ram_backlog[lane];
+    ram_ce    = fetching ? 2'b11 : 2'b00;
+    ram_addr  = fetching ? {fetch_address, fetch_address} : '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic wins;
+      wins = ram_request[lane] && !fetching;
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && ram_request[other] && (ram_select[other] == ram_select[lane]) && !ahead[lane][other]) begin
+          wins = 1'b0;
         end
       end
-      if (best >= 0) begin
-        taken[best]                = 1'b1;
-        ram_grant[best]            = 1'b1;
-        ram_ce[ram_select[best]]   = 1'b1;
-        ram_addr[ram_select[best]] = ram_address[best];
+      ram_grant[lane] = wins;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (ram_grant[lane]) begin
+        ram_ce[ram_select[lane]]   = 1'b1;
+        ram_addr[ram_select[lane]] = ram_address[lane];
       end
     end
   end
@@ -231,7 +252,8 @@ module ce_filter
     end
   end
 
-  // beat walker over the round's pilots and their served covariances
+  // beat walker over the round's jobs and their served covariances
+  logic [7:0]  walk_job;
   logic [2:0]  walk_pilot;
   logic [4:0]  walk_cov;
   logic        walking;
@@ -240,6 +262,8 @@ module ce_filter
   logic [4:0]  first_served;
   logic [2:0]  last_pilot;
   logic [4:0]  last_cov;
+
+  assign walk_pilot = walk_job[2:0];
 
   always_comb begin
     for (int c = 0; c < 20; c++) begin
@@ -289,20 +313,18 @@ module ce_filter
     end
   end
 
-  logic [2:0] round_end;
-  logic       walk_slot;
-  logic       walk_beat;
-  logic       walk_step;
+  logic walk_slot;
+  logic walk_beat;
+  logic walk_step;
 
-  assign round_end = (4'(round_base) + 4'(LANES) > 4'd8) ? 3'd7 : 3'(round_base + 3'(LANES - 1));
   assign walk_slot = beats_total[0];
-  assign walk_beat = walking && any_served && buffer_free[walk_slot];
+  assign walk_beat = walking && any_served && buffer_free[walk_slot] && !fetching;
   assign walk_step = walking && (!any_served || walk_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || state != ESTIMATE) begin
       walking     <= (state == SOLVE);
-      walk_pilot  <= round_base;
+      walk_job    <= job_base;
       walk_cov    <= 5'd0;
       cov_started <= 1'b0;
       beats_final <= 1'b0;
@@ -311,21 +333,90 @@ module ce_filter
       if (walk_beat) begin
         slot_open[walk_slot]   <= 1'b1;
         slot_number[walk_slot] <= beats_total;
-        slot_pilot[walk_slot]  <= walk_pilot;
+        slot_owner[walk_slot]  <= 2'(walk_job - job_base);
         slot_cov[walk_slot]    <= current_cov;
         slot_emin[walk_slot]   <= factor_emin[walk_pilot];
       end
       if (any_served && more_after) begin
         walk_cov    <= next_after;
         cov_started <= 1'b1;
-      end else if (walk_pilot == round_end) begin
+      end else if (walk_job == last_job) begin
         walking     <= 1'b0;
         beats_final <= 1'b1;
       end else begin
-        walk_pilot  <= walk_pilot + 3'd1;
+        walk_job    <= walk_job + 8'd1;
         cov_started <= 1'b0;
       end
     end
+  end
+
+  // Beat matrices, built for three lanes. Each opened beat's covariance is
+  // read once, the same address in both RAMs for nine cycles, into the
+  // beat's slot, and the lanes take operand A of its rows from there. Read by
+  // the lanes themselves, a beat's 64 MACs need about 46 words, which the two
+  // RAMs give two lanes but not three.
+  if (BEAT_MATRIX) begin : g_beat_matrix
+    logic [3:0]      fetch_count;
+    logic            fetch_slot;
+    logic [2:0]      fetch_pipe_valid;
+    logic [2:0]      fetch_pipe_slot;
+    logic [2:0][3:0] fetch_pipe_pair;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        fetching <= 1'b0;
+      end else if (beat_open) begin
+        fetching      <= 1'b1;
+        fetch_slot    <= beat_slot;
+        fetch_count   <= 4'd0;
+        fetch_address <= {current_cov, 3'd0} + {3'd0, current_cov};
+      end else if (fetching) begin
+        fetching      <= (fetch_count != 4'd8);
+        fetch_count   <= fetch_count + 4'd1;
+        fetch_address <= fetch_address + 8'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        fetch_pipe_valid <= '0;
+      end else begin
+        fetch_pipe_valid <= {fetch_pipe_valid[1:0], fetching};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      fetch_pipe_slot <= {fetch_pipe_slot[1:0], fetch_slot};
+      fetch_pipe_pair <= {fetch_pipe_pair[1:0], fetch_count};
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        beat_matrix_valid <= '0;
+      end else begin
+        if (beat_open) begin
+          beat_matrix_valid[beat_slot] <= '0;
+        end
+        if (fetch_pipe_valid[2]) begin
+          beat_matrix_valid[fetch_pipe_slot[2]][fetch_pipe_pair[2]] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int word = 0; word < 18; word++) begin
+          if (fetch_pipe_valid[2] && fetch_pipe_slot[2] == 1'(slot) && fetch_pipe_pair[2] == 4'(word / 2)) begin
+            beat_matrix[slot][word] <= ram_rdata[word % 2];
+          end
+        end
+      end
+    end
+  end else begin : g_no_beat_matrix
+    assign fetching          = 1'b0;
+    assign fetch_address     = '0;
+    assign beat_matrix       = '0;
+    assign beat_matrix_valid = '0;
   end
 
   // The beat count picks the buffer with its low bit, and it runs on across
@@ -341,33 +432,33 @@ module ce_filter
 
   assign beat_open      = walk_beat && (state == ESTIMATE);
   assign beat_slot      = walk_slot;
-  assign beat_subband   = subband;
+  assign beat_subband   = walk_job[7:3];
   assign beat_pilot_out = walk_pilot;
   assign beat_cov_out   = current_cov;
   assign beat_user      = cov_user[current_cov];
-  assign beat_last      = (subband == 5'd31) && (walk_pilot == last_pilot) && (current_cov == last_cov);
+  assign beat_last      = (walk_job[7:3] == 5'd31) && (walk_pilot == last_pilot) && (current_cov == last_cov);
 
-  // subband and round sequence
+  // round sequence
   logic engines_idle;
+  logic next_ready;
 
   assign engines_idle = !(|z_busy) && !(|h_busy);
+  assign next_ready   = subbands_ready > (next_end[8] ? 6'd31 : 6'(next_end[7:3]));
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      state   <= IDLE;
-      subband <= 5'd0;
-      round   <= 3'd0;
+      state    <= IDLE;
+      job_base <= 8'd0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state   <= WAIT_Y;
-            subband <= 5'd0;
-            round   <= 3'd0;
+            state    <= WAIT_Y;
+            job_base <= 8'd0;
           end
         end
         WAIT_Y: begin
-          if (subbands_ready > 6'(subband)) begin
+          if (subbands_ready > 6'(last_job[7:3])) begin
             state <= SOLVE;
           end
         end
@@ -378,15 +469,11 @@ module ce_filter
         end
         ESTIMATE: begin
           if (!h_start && !walking && engines_idle) begin
-            if (round != 3'(ROUNDS - 1)) begin
-              state <= SOLVE;
-              round <= round + 3'd1;
-            end else if (subband != 5'd31) begin
-              state   <= WAIT_Y;
-              round   <= 3'd0;
-              subband <= subband + 5'd1;
-            end else begin
+            if (round_final) begin
               state <= DRAIN;
+            end else begin
+              state    <= next_ready ? SOLVE : WAIT_Y;
+              job_base <= job_base + 8'(LANES);
             end
           end
         end

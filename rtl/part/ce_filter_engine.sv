@@ -3,17 +3,20 @@
 // In the substitution phase the engine solves z = Q^-1 y for its own pilot:
 // forward substitution row by row, pivot scaling, and back substitution from
 // the last row up, each row a run of MACs into the lane accumulator. In the
-// estimate phase it takes rows i = LANE, LANE + LANES, ... of every beat that
-// the filter opens, reading z from the lane that owns the beat's pilot. A
-// generator walks the program and reads operand A from the covariance RAMs
-// three cycles ahead into a small queue, reusing a word it has just read. The
-// head of the queue issues to the lane once its operand B has reached the
-// needed stage in the z file (y, w, t, z).
+// estimate phase the rows of the filter's beats are dealt to the lanes in
+// turn, row 8b + i of the beat count b going to lane (8b + i) mod LANES, and
+// each row reads z from the lane that solved the beat's job. A generator
+// walks the program and reads operand A three cycles ahead into a small
+// queue, from the covariance RAMs, reusing a word it has just read, or in
+// the estimates from the filter's copy of the beat's matrix where there is
+// one. The head of the queue issues to the lane once its operand B has
+// reached the needed stage in the z file (y, w, t, z).
 module ce_filter_engine
   import ce_part_pkg::*;
 #(
-  parameter int LANES = 2,
-  parameter int LANE  = 0
+  parameter int LANES       = 2,
+  parameter int LANE        = 0,
+  parameter bit BEAT_MATRIX = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -32,9 +35,11 @@ module ce_filter_engine
   input  logic                 h_start,
   input  logic [1:0]           beat_open,
   input  logic [1:0][5:0]      beat_number,
-  input  logic [1:0][2:0]      beat_pilot,
+  input  logic [1:0][1:0]      beat_owner,
   input  logic [1:0][4:0]      beat_cov,
   input  logic [1:0][5:0]      beat_emin,
+  input  logic [1:0][17:0][63:0] beat_matrix,
+  input  logic [1:0][8:0]      beat_matrix_valid,
   input  logic                 beats_final,
   input  logic [5:0]           beats_total,
   output logic                 h_busy,
@@ -101,6 +106,9 @@ module ce_filter_engine
     logic                  a_conjugate;
     logic                  reuse;
     logic                  half;
+    logic                  from_beat;
+    logic                  beat_slot;
+    logic [4:0]            beat_word;
     logic                  b_power;
     logic [2:0]            b_index;
     logic [OWNER_BITS-1:0] b_owner;
@@ -145,13 +153,17 @@ module ce_filter_engine
   logic [2:0] el_q;
   logic [5:0] emin_q;
 
-  // beat count, kept in step with the filter's beats_total
+  // beat count, kept in step with the filter's beats_total, and 8 * beat
+  // mod LANES, which sets this lane's first row of the beat
   logic [5:0] beat;
   logic       beat_slot;
   logic       beat_ready;
+  logic [1:0] deal;
+  logic [2:0] first_row;
 
   assign beat_slot  = beat[0];
   assign beat_ready = beat_open[beat_slot] && (beat_number[beat_slot] == beat);
+  assign first_row  = 3'((LANE + LANES - int'(deal)) % LANES);
 
   // description of one program step
   typedef struct packed {
@@ -227,15 +239,17 @@ module ce_filter_engine
         entry                   = entry_index(at_row, at_term);
       end
       G_H_MAC: begin
-        result.step.first   = (at_term == 3'd0);
-        result.step.last    = (at_term == 3'd7);
-        result.step.shift   = beat_emin[beat_slot] - 6'd14;
-        result.step.b_index = column;
-        result.step.b_need  = STAGE_Z;
-        result.step.b_owner = OWNER_BITS'(beat_pilot[beat_slot] % 3'(LANES));
-        result.step.tag     = {1'b1, 5'd0, beat_slot, 2'b00, at_row};
-        result.ram          = 1'b1;
-        matrix              = beat_cov[beat_slot];
+        result.step.first     = (at_term == 3'd0);
+        result.step.last      = (at_term == 3'd7);
+        result.step.shift     = beat_emin[beat_slot] - 6'd14;
+        result.step.b_index   = column;
+        result.step.b_need    = STAGE_Z;
+        result.step.b_owner   = OWNER_BITS'(beat_owner[beat_slot]);
+        result.step.tag       = {1'b1, 5'd0, beat_slot, 2'b00, at_row};
+        result.step.from_beat = BEAT_MATRIX;
+        result.step.beat_slot = beat_slot;
+        result.ram            = !BEAT_MATRIX;
+        matrix                = beat_cov[beat_slot];
         if (column >= at_row) begin
           entry = entry_index(at_row, column);
         end else begin
@@ -247,10 +261,11 @@ module ce_filter_engine
         result.valid = 1'b0;
       end
     endcase
-    result.step.half = entry[0];
-    result.select    = entry[1];
-    result.address   = 8'(matrix) * 8'd9 + 8'(entry[5:2]);
-    result.word      = {matrix, entry[5:1]};
+    result.step.half      = entry[0];
+    result.step.beat_word = entry[5:1];
+    result.select         = entry[1];
+    result.address        = 8'(matrix) * 8'd9 + 8'(entry[5:2]);
+    result.word           = {matrix, entry[5:1]};
     return result;
   endfunction
 
@@ -317,9 +332,12 @@ module ce_filter_engine
   logic advance;
   logic pair_ready;
   logic pair;
+  logic beat_word_ready;
 
+  assign beat_word_ready = beat_matrix_valid[step.beat_slot][step.beat_word[4:1]];
   assign advance    = step_valid && credit
                    && (step_pilot ? pilot_grant : (!step_ram || step_reuse || ram_grant))
+                   && (!step.from_beat || beat_word_ready)
                    && !(gen == G_H_WAIT);
   assign pair_ready = row_continues && credit_pair && (following.word == step_word);
   assign pair       = advance && pair_ready;
@@ -344,6 +362,7 @@ module ce_filter_engine
       row  <= 3'd0;
       term <= 3'd0;
       beat <= 6'd0;
+      deal <= 2'd0;
     end else begin
       case (gen)
         G_IDLE: begin
@@ -411,7 +430,7 @@ module ce_filter_engine
             gen <= G_IDLE;
           end else if (beat_ready) begin
             gen  <= G_H_MAC;
-            row  <= 3'(LANE);
+            row  <= first_row;
             term <= 3'd0;
           end
         end
@@ -425,6 +444,7 @@ module ce_filter_engine
             end else begin
               gen  <= G_H_WAIT;
               beat <= beat + 6'd1;
+              deal <= 2'((int'(deal) + 8) % LANES);
             end
           end
         end
@@ -485,8 +505,33 @@ module ce_filter_engine
   logic [63:0] arrive_word;
   logic        arrive_read;
 
-  assign arrive_word = arrive.reuse ? captured : ram_rdata[arrive_select];
-  assign arrive_read = arrive_valid && !arrive.load_y
+  // The beat matrix is read as an AND-OR of its words under a decoded
+  // select, which maps to far fewer cells than an indexed multiplexer.
+  logic [1:0][17:0] beat_pick;
+  logic [63:0]      beat_value;
+
+  always_comb begin
+    beat_pick  = '0;
+    beat_value = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int word = 0; word < 18; word++) begin
+        beat_pick[slot][word] = (arrive.beat_slot == 1'(slot)) && (arrive.beat_word == 5'(word));
+        beat_value            = beat_value | (beat_matrix[slot][word] & {64{beat_pick[slot][word]}});
+      end
+    end
+  end
+
+  always_comb begin
+    if (arrive.from_beat) begin
+      arrive_word = beat_value;
+    end else if (arrive.reuse) begin
+      arrive_word = captured;
+    end else begin
+      arrive_word = ram_rdata[arrive_select];
+    end
+  end
+
+  assign arrive_read = arrive_valid && !arrive.load_y && !arrive.from_beat
                     && (arrive.a_source == A_RAM || arrive.a_source == A_DINV) && !arrive.reuse;
 
   always_ff @(posedge clk) begin
