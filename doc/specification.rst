@@ -69,8 +69,9 @@ Throughput
 ----------
 
 The workload is 16 users, 8 pilots with two users each, 4 interferer
-covariances, 32 subbands and ``N_RE = 16``. The complex MACs of one partition and
-slot, with the parameter ``LANES = 2``:
+covariances, 32 subbands and ``N_RE = 16``, and every covariance learns, so
+the slot ends with the update of all eight pilots. The complex MACs of one
+partition and slot:
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +82,9 @@ slot, with the parameter ``LANES = 2``:
    * - Input, 32 x 16 x 8 beats at the top
      -
      - 4,096, under the filter
-   * - Filter, per subband 8 x 64 for ``z`` and 16 x 64 for ``h``
-     - 49,152
-     - 24,576
+   * - Filter, per subband 8 x 78 for ``z`` and 16 x 64 for ``h``
+     - 52,736
+     - 26,368
    * - Covariance update, 8 x 32 x 36
      - 9,216
      - 4,608
@@ -91,13 +92,48 @@ slot, with the parameter ``LANES = 2``:
      - about 1,100
      - about 1,850, under the input of the first subbands
 
-This gives about 30,700 cycles against the budget of 40,000. For any ``N_RE`` up
-to 64 the input of a subband (at most 512 cycles, plus about 128 cycles of
-scaling) stays behind its filtering (768 cycles), so the slot length hardly
-depends on ``N_RE``. RAM latency, phase changes and output stalls have about
-9,000 cycles left. One lane takes about 60,000 cycles and three about 22,000.
-``LANES`` (1 to 3) is the sizing parameter, set to the value whose placed-cell
-estimate comes nearest 24,000 per partition.
+A ``z`` takes 78 MACs: 35 in the forward substitution (seven rows start from
+their ``y``), 8 in the pivot scaling and 35 in the back substitution. The
+phases follow each other and share the lanes, so the MACs alone give about
+63,000 cycles with one lane, 31,500 with two and 21,000 with three. The
+measured slots (``make bench-lanes`` at commit 3373bd0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Requirement
+     - ``N_RE = 16``
+     - ``N_RE = 64``
+   * - 1
+     - about 80,000
+     - 69,219
+     - not run, the bench holds workload64 to 40,000
+   * - 2
+     - 40,000
+     - 36,724
+     - 36,746
+   * - 3
+     - about 27,000
+     - 26,238
+     - 26,716
+
+The filter takes the slot's 256 jobs, a subband and a pilot each, in rounds of
+``LANES`` consecutive jobs. Every lane first solves ``z`` for its job, then all
+lanes share the round's estimates, whose rows are dealt to the lanes in turn
+(row ``i`` of the partition's beat ``b``, counted from reset, goes to lane
+``(8b + i) mod LANES``). The measured slots exceed the MAC count because in the
+substitutions each row's last MAC waits five cycles for the row before, every
+round changes once from substitutions to estimates, and the lanes'
+substitutions meet at the RAMs.
+
+A subband's input takes at most 512 cycles plus about 128 cycles of scaling
+(``N_RE = 64``), and its filtering about 940 cycles with two lanes and 670
+with three, so the input stays ahead and the slot hardly depends on
+``N_RE``. With three lanes at ``N_RE = 64`` the filter catches up with the
+input in the last subbands, which costs about 480 cycles. ``LANES`` (1 to 3)
+is the sizing parameter, set to the value whose placed-cell estimate comes
+nearest 24,000 per partition.
 
 The testbench's workload run prints ``FIGURE slot_cycles N``, where ``N`` counts
 core_clk cycles from the first pilot beat of a slot accepted at the input to the
@@ -105,7 +141,11 @@ later of the last estimate beat of that slot accepted at the output and the
 slot-done interrupt. The measured slot is sent once the slot before it has
 finished, because the spine's pipeline stages would otherwise accept its first
 beats while the partitions still work on the earlier slot, and the figure would
-count that backlog too.
+count that backlog too. Sign-off reports the figure as ``bench_slot_cycles``,
+the entry for two lanes and ``N_RE = 16`` in the table above.
+``make bench-lanes LANES=n`` builds the same bench with every partition at
+``n`` lanes and fails when a measured slot exceeds the requirement of that
+count.
 
 Partition
 ---------
@@ -126,7 +166,8 @@ Partition
      - sum of members, normalization, LDL with a table-seeded reciprocal and
        pivot clamp, factors written back
    * - Filter
-     - substitutions for ``z``, ``h`` products, estimate formatting
+     - substitutions for ``z``, ``h`` products, estimate formatting, beat
+       matrices at ``LANES = 3``
    * - MAC lanes
      - ``LANES`` pipelined complex MAC lanes, 16-bit by 20-bit operands and a
        40-bit accumulator, shared by updater, inverter and filter
@@ -152,8 +193,19 @@ Partition
        word, even words in RAM 0 and odd words in RAM 1, 252 of 256 words used
 
 SRAM read data is valid only in the cycle after a read, so it is registered at
-the macro. The two covariance RAMs give four matrix entries a cycle, enough for
-three lanes.
+the macro. The two covariance RAMs give two words, four matrix entries, a
+cycle, but the filter's reads use only part of each word. A ``z`` reads about
+54 words for its 78 MACs, because the forward substitution walks the stored
+factors down a column, one entry a word. An estimate reads about 48 words for
+its 64 MACs, each row running along the stored row from the diagonal and then
+down a column. The lanes read for themselves through one arbiter per RAM,
+which grants the lane with the emptier queue, ties rotating. In the estimates
+two lanes need about 1.5 words a cycle, which the RAMs just give, and three
+would need 2.25. With ``LANES = 3`` the filter therefore reads each opened
+beat's covariance once, 18 words in nine cycles at one address in both RAMs,
+into one of two beat matrices (2 x 1,152 bits), and the lanes take the
+operands of their estimate rows from there. The substitutions still read the
+RAMs, and at three lanes their conflicts are the largest loss left.
 
 .. list-table:: Recurrences
    :header-rows: 1
@@ -457,16 +509,18 @@ Budgets
 Sizes
    The first estimate of the partition was about 24,000 placed cells, and
    ``LANES`` was to be the value whose estimate came nearest that figure. As
-   built, at ``LANES = 2``, the smallest count that meets 40,000 cycles (one
-   lane gives about 66,800), a partition synthesizes to about 96,000 cells,
-   buffers and ties aside, and places at about 108,000. The filter engines,
-   the inverter with its working set and pivot unit, and the despreader have
-   datapaths of their own beside the lanes, which the first estimate did not
-   count. The budgets above hold the measured size: the whole design is then
-   about 8 x 108,000 + 14,000, some 880,000 placed cells, against the
-   requirements' estimate of about 206,000. The outline, the clock sink count
-   and the power map rest on the measured size. Sharing the lanes among those
-   units, as first planned, is area recovery for a later release.
+   built, at ``LANES = 2``, the smallest count that meets 40,000 cycles (see
+   Throughput), a partition synthesizes to about 96,000 cells, buffers and
+   ties aside, and places at about 108,000. A third lane, with its filter
+   engine and the beat matrices, adds about a third to the synthesized
+   cells. The filter engines, the inverter with its working set and pivot
+   unit, and the despreader have datapaths of their own beside the lanes,
+   which the first estimate did not count. The budgets above hold the
+   measured size: the whole design is then about 8 x 108,000 + 14,000, some
+   880,000 placed cells, against the requirements' estimate of about
+   206,000. The outline, the clock sink count and the power map rest on the
+   measured size. Sharing the lanes among those units, as first planned, is
+   area recovery for a later release.
 
 The IR runs use 2.0 mW per active 256x64 and 3.5 mW per active 256x128 at SS.
 Each bump is modelled as source points on the M9 straps under its whole pad.
