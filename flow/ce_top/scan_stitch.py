@@ -477,12 +477,16 @@ def main():
     # net, which then ran to eight side edges at two heights and crossed the
     # partitions in global route f13. Each pin gets a repeated line of its
     # own from a buffer at the port, like the scan enables.
+    # The small top of the scan check's bad input has partitions without the
+    # pin and no such port.
+    mode_pins = [part for part in parts.values() if part.findITerm("scan_mode") is not None]
     mode_port = block.findBTerm("scan_mode")
-    if mode_port is None:
-        sys.exit("scan stitch: no port scan_mode")
-    mode_xy = bterm_xy(mode_port)
-    mode_line = buffer_at("scan_mode_parts", ENABLE_ROOT_BUFFER, mode_port.getNet(), *mode_xy)
-    for part in sorted(parts.values(), key=lambda inst: inst.getName()):
+    if mode_pins and mode_port is None:
+        sys.exit("scan stitch: partitions have scan_mode pins and the top has no port scan_mode")
+    if mode_pins:
+        mode_xy = bterm_xy(mode_port)
+        mode_line = buffer_at("scan_mode_parts", ENABLE_ROOT_BUFFER, mode_port.getNet(), *mode_xy)
+    for part in sorted(mode_pins, key=lambda inst: inst.getName()):
         pin = part.findITerm("scan_mode")
         if pin.getNet() is None or pin.getNet().getId() != mode_port.getNet().getId():
             sys.exit(f"scan stitch: {part.getName()}/scan_mode is not on the port's net")

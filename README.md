@@ -11,30 +11,33 @@ OpenROAD-flow-scripts at 983.04 MHz.
 
 ![Routed top d4: the estimate wires (pink) cross the south-row partitions on M7, and white crosses mark the detailed route's violations](runs/ce_top/routed_d4.png)
 
-The design is **not signed off**: the top has no routed layout on the
-current RTL and floorplan (its global route f12 still overflows by 9,692
-units), and both levels still miss timing, clock and IR targets that
+The design is **not signed off**: no routed database holds the current RTL
+at either level, the top's global route still overflows (f14: 1,717 units),
+and both levels still miss timing, clock and IR targets that
 `signoff/pending` lists with their figures.
 
 The figures below come from the runs that each row names; the commit of each
 run is in the run table (runs/runs.csv, runs/README.rst). This README was
-last brought up to date on the commit that adds the records of the
-partition's final database (run 15 after its second ECO) and of top runs f8
-to f12.
+last brought up to date on the commit that adds the records of partition run
+16 and of top runs f13 to f15.
 
 What is closed: the RTL at full size passes the testbench at both levels and
-the mutant bar at the partition; the partition's final database passes 26
+the mutant bar at the partition, and three lanes meet their slot time; the
+partition's best routed database (run 15 after its second ECO, on the RTL
+before the changes listed under RTL freeze) passes 26
 groups of its full sign-off run, slack, clocks, IR, DRC, LVS, the gate-level
 runs and mutants among them, and its scan shift simulation and both IR
 scenarios; the partition's size passes the corrected 192,000 cells and
 108,000 placed cells, and both die areas pass their goals. On the reworked
 top floorplan the spine passes its cut rule at every column and placement
-meets setup within 3.75 ps. What is open: the partition's routing (46
-spacing markers beside its wide clock trunk) and slew (19 pins), the top (no
-clean global route yet; the routed d4 on the earlier floorplan fails
-routing, DRC, LVS, timing, clocks and IR), the clock budgets at both levels,
-the top's shift IR share, the top's mutant bar (25 of 30) and the
-fixed-point accuracy above 25 dB.
+meets setup within 0.02 ps. What is open: a routed partition on the current
+RTL (run 16's route was ended by the out-of-memory killer at 4 violations),
+the partition's routing and slew on run 15 (46 spacing markers beside its
+wide clock trunk, 19 slew pins), the top (no clean global route yet; the
+routed d4 on the earlier floorplan fails routing, DRC, LVS, timing, clocks
+and IR), the clock budgets at both levels, the top's shift IR share, the
+top's mutant bar (25 of 30) and the fixed-point accuracy from 15 dB on the
+workload's load.
 
 The design is about 880,000 placed cells (eight partitions of about 108,000
 and a top of about 14,000) against the requirements' estimate of about
@@ -47,10 +50,11 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slot time, N_RE 16 (`bench_slot_cycles`) | 40,000 cycles | 32,163 | `signoff --only bench`, ce_top, workload |
-| Slot time, N_RE 64 | 40,000 cycles | 32,149 | testbench run workload64 (its log) |
-| Testbench runs | all pass, under 40 s together | 11 of 11 at both levels; the CI run of this landing gave no note of runs over 40 s at ce_top, and the partition's sign-off run of run 13, on a loaded machine, read 41 s (over the bound) | `make function`, `signoff run` |
-| Mutants caught, all modules | 26 of 30 | 25 of 30 at ce_top (missed: survivors 5, 16 and 21 change no output by the RTL's structure, 3 only delays a filter pair, 20 changes only what the interface leaves undefined in shift; the testmode run now checks every shift output move at 9.25 ns after test_clk and fails on nine planted faults), 26 of 30 at ce_part | `signoff --only mutants` (1,346 s at -j 3 on commit b23846e), tests/cases/README.rst |
+| Slot time, N_RE 16 (`bench_slot_cycles`), every pilot's covariance updated | 40,000 cycles | 36,724 | `signoff --only bench`, ce_top, workload |
+| Slot time, N_RE 64, every pilot's covariance updated | 40,000 cycles | 36,746 | testbench run workload64 (its log) |
+| Slot time at one and three lanes, N_RE 16 (64) | about 80,000 and 27,000 cycles | 69,219 at one lane; 26,238 (26,716) at three | `make bench-lanes LANES=1` and `LANES=3`, commit 3373bd0 |
+| Testbench runs | all pass, under 40 s together | 12 of 12 at both levels (the bench's limit of runs), about 25 to 31 s together in the runs of this landing; the BIST status bench and the workload at three lanes pass beside them | `make function`, `signoff run`, CI of commit 8d2cd90 |
+| Mutants caught, all modules | 26 of 30 | 26 of 30 at ce_top (survivors 3, 5, 20 and 21; tests/cases/README.rst) and 26 of 30 at ce_part, one more equivalent (survivors 18, 19, 21 and 27 of the partition's draw on the current RTL) | `signoff --only mutants` in the CI run of commit 8d2cd90 (1,486 s at -j 3 for ce_top) |
 | Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | workload's load (16 users two per pilot, four interferers, three-path channels): 7.05 dB at 15 dB, 6.05 dB at 20 dB, 7.42, 7.20 and 8.54 dB at 25, 30 and 35 dB, with pivot clamps (ERR_PIVOT) in about 2% of slots from 15 dB, under 1 dB only up to 10 dB; one user per pilot 10.54 dB and one user alone 3.05 dB at 35 dB (missed) | `python3 model/accuracy.py workload --jobs 3`, doc/accuracy.rst |
 | Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 108,151 placed, 4,952 of them hold buffers (run 15 after its second ECO, the final database); `signoff --only size` passes with 95,711 synthesized | `scripts/check_cells.py`, runs/ce_part/signoff_r15.rst |
@@ -85,11 +89,14 @@ make ci
 It runs the checks of every landing: `signoff lock`, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow through
 placement, `signoff run --early` on the placed partition and on the top's
-synthesized netlist, the floorplan check `scripts/check_floorplan.py`, and the
-bad inputs of the project's own checks (`tests/cases/*_bad`). `.ci/run`
-installs what these need and calls it.
+synthesized netlist, the floorplan check `scripts/check_floorplan.py`, the
+shift-gate and BIST-status benches (`tb/shift_enable_check.py`,
+`tb/bist_status_check.py`), the workload at three lanes (`make bench-lanes
+LANES=3`), and the bad inputs of the project's own checks
+(`tests/cases/*_bad`). `.ci/run` installs what these need and calls it.
 
-Other targets: `make function` (testbench at both levels), `make cases`
+Other targets: `make function` (testbench at both levels), `make bench-lanes
+LANES=n` (the workload runs with every partition at `n` lanes), `make cases`
 (vectors from the model), `make model` (vectors and the accuracy study),
 `make part-place`, `make part-scan`, `make part-cts`, `make part-groute` and
 `make part-views` (partition stages), `make top-place`, `make top-cts` and
@@ -100,9 +107,10 @@ routing, fill and GDS, and `make flat-timing` times the routed hierarchy flat.
 and hold; its database is the partition's final one). `make top-gds` adds
 the GDS with the routed partition's, and `make signoff`
 runs every level through these, the project's own checks and `signoff run` at
-both levels. The partition's detailed route takes about three hours on eight
-threads and peaks at 35.9 GB (run 10), so it needs a machine with little else
-running. The top's detailed route takes about four hours on eight threads (run d4).
+both levels. The partition's detailed route takes 1 to 3 hours on eight
+threads and peaks near 40 GB (run 16: 39.8 GB), so it must run with nothing
+beside it but jobs of a few GB: beside a CI run it was ended by the
+out-of-memory killer. The top's detailed route takes about four hours on eight threads (run d4).
 
 ## Tools
 
@@ -129,38 +137,56 @@ KLayout and Python 3 with NumPy.
 ## RTL freeze
 
 The RTL is frozen at commit e5898e7. From there an RTL change needs a reason
-from a report, a review or a failing test, and its run record names it. One
-change since: commit f59647b gates the top's internal scan enable with
-scan_mode (`rtl/top/ce_clock_control.sv`), from the top's first full sign-off
-run (runs/ce_top/scan_enable.rst); `designs/` is unchanged. The partition's die is
-216.432 x 181.440 um (39,269 um2) and the top's 924.912 x 462.240 um
-(427,531 um2).
+from a report, a review or a failing test, and its run record or its test
+names it. The changes since:
+
+| Commit | Change | Test that fails before it |
+|---|---|---|
+| f59647b | the top's internal scan enable gated with scan_mode (`rtl/top/ce_clock_control.sv`) | the top's first full sign-off run (runs/ce_top/scan_enable.rst) |
+| 03b22bc | the partition's sig and its low flag reset to 4 and raised, as SIGMA2 = 0 gives at a TAKE (`rtl/part/ce_config.sv`) | bench run `commit` (FACTOR_START before any TAKE) |
+| 0d8e10e | TAKE_IN_FLIGHT held until every partition has accepted its SOS beat with TAKE (register file, spine, column ports) | bench run `commit` |
+| df12d71 | a BIST_START held through a core reset starts no BIST run (`rtl/top/ce_bist_control.sv`) | bench run `bist` (its reset part) |
+| 47c7221 | DONE rises two core_clk cycles after the fail flags | `tb/bist_status_check.py` |
+| fbda749, 3373bd0 | the filter's rounds span subbands, estimate rows are dealt to the lanes in turn, a shallower RAM arbiter, beat matrices at three lanes, and the updater's window at odd lane counts | `make bench-lanes LANES=3` |
+
+No routed database holds these changes yet (runs/ce_part/run16.rst, runs/ce_top/floorplan_f13.rst).
+The partition's die is 216.432 x 181.440 um (39,269 um2) and the top's
+924.912 x 462.240 um (427,531 um2).
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the review cases of
 the rework and their status are in doc/design_review.rst. The main ones:
 
-* The top has no routed layout on the current RTL (commit f59647b) and
-  floorplan. With only the pilot bus along the spine, the spine between
-  columns carries 268 to 275 nets (48%), but at the middle of columns 0 to 2,
-  where each pilot stage's own logic crosses, 440 to 650 nets (over the 75%
-  rule); top runs f1 to f7 got through placement only at f7, with setup
-  -441.4 ps at placement, and its tree stage stopped in hold repair
-  (runs/ce_top/floorplan_rework.rst).
-* The top's clock structure (fixed trunk and H-tree of 0.16 um wire)
-  estimates 352 ps to the partition pins against 330, and the top's own
-  flops are not yet clocked from the partition leaves, so the skew over all
-  flops is about 294 ps in the estimate.
-* The partition's tree reads 268.7 ps routed in run 15 against 230; the
-  wide trunk does not show in the extracted resistance.
-* With the shift constraints of this landing (the shift clocks' real phase
-  to test_clk), the top's own scan check fails: 16 scan_out hops miss hold
-  at FF by up to 129.6 ps and 128 hops have no hold check
-  (runs/ce_top/floorplan_rework.rst).
-* The partition's shift IR scenario (1.015% on run 15) and the two levels'
-  sum in shift (3.54% with the figures of a regridded run 14), the top's mutant bar, and the fixed-point accuracy above 25 dB,
-  for which `doc/accuracy.rst` gives three rule changes.
+* No routed partition holds the current RTL. Run 16 (commit 03b22bc, the
+  tree without the wide rule) reached 4 detailed-route violations before the
+  out-of-memory killer ended it beside a CI run (runs/ce_part/run16.rst);
+  run 17 rebuilds it on the current RTL. The best routed partition is run 15
+  after its second ECO, which fails routing on 46 spacing markers beside its
+  wide trunk and slew on 19 pins.
+* The top's global route still overflows: f14 ends with 1,717 units, most
+  of them at the spine's west end (x = 0 to 100 um), where the pilot input,
+  stage 0 and the lines from the west margin meet (runs/ce_top/floorplan_f13.rst).
+* The clocks: the partition's tree reads 269.6 ps against 230 (run 15) and
+  287.2 ps at global route without the wide rule (run 16); the top's
+  partition pins read 425 to 437 ps against the 330 ps share, the latest
+  flop 748.9 ps and the skew 213.9 ps at global route f14, and a fabric_clk
+  register of the clock controller sees 2 ns of clock slew.
+* The top's setup at global route, -163.9 ps at SS (f14, no repair after the
+  tree stage), and its shift IR share (2.964% to 3.226% against 2.5%).
+* The top's mutant bar (25 of 30) and the fixed-point accuracy, which misses
+  1 dB from 15 dB on the workload's load (7.05 dB at 15 dB, pivot clamps in
+  about 2% of slots; doc/accuracy.rst).
+* The commit lock follows the partition's port handshake. A FACTOR_START
+  that reaches a partition in the cycle it accepts its SOS beat with TAKE
+  makes it hold that beat through the factorization (about 1,700 cycles),
+  and a shadow write in that time is taken; no test covers this.
+* At `LANES = 3` the bench run `scan` fails, because it expects the pilot
+  input to have stopped when the first estimate leaves, which holds only at
+  two lanes; `make bench-lanes` runs the workload alone.
+* A failing RAM is seen only by `tb/bist_status_tb.sv` on the controller and
+  the TAP; no bench run takes a fail flag from a collar through the column
+  ports to BIST_STATUS.
 
 `make handoff` builds the hand-off views (netlists, SPEF, LEF and Liberty per
 corner, SDC, scan chain description, IR results, manifest) into
