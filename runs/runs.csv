@@ -85,3 +85,6 @@ ce_part,r15 eco2 signoff,full sign-off run on r15 after its second ECO,signoff,+
 ce_top,f10,f8 with a repeated scan_en line to each partition,groute,-778.0,,-259.5,-365.5,-259.5,135918,,,,ce_top/tree_f8.rst,e226e1f,Horizontal overflow over the partitions from column buses and repair's repeaters.,
 ce_top,f11,"s3's pilot rows with f10's tree stage, regions for the column ports beside their pins and for the control logic in the south strip, capture-control region over the gap, run 15's final views",groute,-14.9,,+2.9,,,21422,,,,ce_top/floorplan_f11.rst,9a7eec0,Setup and hold are the tree stage's; the global route's timing was not read. Placement setup -41.1 ps.,
 ce_top,f12,f11 with the column ports at the foot of their channels beside the south strip,groute,0.0,,+5.8,,,9692,,,,ce_top/floorplan_f11.rst,e09237c,Setup and hold are the tree stage's; placement setup -3.75 ps; the overflow lies in and beside the spine at column 1.,
+ce_part,r16,run 15's flow with the tree's upper levels at the layers' width and sig reset to 4 (commit 03b22bc),groute,-30.9,-54.1,+8.9,3611.1,+9.8,0,,,108639,ce_part/run16.rst,03b22bc,"Detailed route ended by the out-of-memory killer at 4 violations (1 h 13 min, 39.8 GB) beside a CI run.",drc: the detailed route did not finish
+ce_top,f13,"f12 with the placement regions released before legalization, run 16's views after the tree",groute,0.0,,+10.4,,,2433,,,,ce_top/floorplan_f13.rst,72a3d6c,"Setup and hold are the tree stage's; global-route timing -163.2 ps at SS, hold -57.6 ps at FF; placement -0.02 ps.",
+ce_top,f14,f13 with repeated lines to the scan-enable slab buffers and the partitions' scan_mode pins,groute,0.0,,+10.4,,,1717,,,,ce_top/floorplan_f13.rst,c392395,Global-route timing -163.9 ps at SS; the overflow lies at the spine's west end.,

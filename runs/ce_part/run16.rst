@@ -39,6 +39,9 @@ Stages
      - 219.1
      - 251.7
 
+In shift mode global route read setup +3,611.1 ps at SS and hold +9.8 ps at
+FF, and the partition held 108,639 cells after the tree's hold repair.
+
 At global route the tree reads 35.5 ps later than run 15's, which had the
 wide rule on its upper levels in the estimate. Run 15's routed tree read
 268.7 ps, 17 ps over its global-route figure in the other direction, since

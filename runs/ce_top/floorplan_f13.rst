@@ -84,3 +84,34 @@ The scan stitch (flow/ce_top/scan_stitch.py) now hangs each scan-enable slab
 buffer and each partition's scan_mode pin on a repeated line of its own, laid
 on the L-shaped path with fewer repeaters on partitions, as the partitions'
 scan enables already were. f14 restarts at the scan stage on f13's placement.
+
+The scan stitch reported the new lines::
+
+    scan stitch: top segments 316 316 316 316 320 316 316 316 316 316 316 316 320 316 316 316, 66 lockup latches, 16 retiming flops, 501 repeaters
+    scan stitch: 5064 scan enables on 242 buffers from scan_enable, 8 partitions' scan_en on 24 repeaters
+
+Global route f14::
+
+    M2             3231025        560375           17.34%             2 /  0 / 103
+    M4             3499508        462603           13.22%             2 /  0 / 129
+    M6             2463551        116157            4.72%             2 /  0 / 1483
+    Total         26541544       2453340            9.24%             7 /  0 / 1717
+
+The overflow fell from 2,433 to 1,717, and every unit now lies at x = 0 to
+100 um: 1,467 on gcells without horizontal capacity over partitions 0 and 4,
+on 71 nets, and 248 at the spine's west end. Traced through their buffers,
+the nets run between the spine's west end and the south strip or the west
+margin below it: the input skid buffer's read pointer, full flag and write
+pointer had been placed in the south strip beside the register file
+(u_pilot_spine.u_input.read_pointer_q at x = 101, y = 52 um), so the
+read-select trees of its 522 entries climbed the west margin; the register
+file's commit and TAKE flags (commit_pending_q, take_q) reach the spine's
+entry the same way, and the scan chain repeaters between the west margin and
+stage 0 add to them::
+
+    net3351: u_pilot_spine.u_input.read_pointer_q QN (101, 52) -> ... -> wire3352 Y (11, 169) -> wire3351 A (67, 263)
+    net4499: u_register_file.take_q QN (94, 50) -> wire4501 (93, 72) -> wire4500 Y (11, 161) -> _28493_ A (92, 256)
+
+``make top-clocks TOP_CLOCKS_STAGE=groute`` on f14 read setup -163.9 ps at SS
+(TNS -1,601.2 ps), hold -12.1 ps at SS and -57.6 ps at FF, insertion at most
+748.9 ps and skew 213.9 ps.
