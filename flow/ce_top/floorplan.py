@@ -91,13 +91,14 @@ PILOT_STAGE_CLEAR = 0.27
 # across the partitions at the pins' height (M4 and M6 overflow of 16,490).
 COLUMN_PORT = r"g_column\[{column}\]\.u_column_port\..*"
 CONTROL = [r"u_register_file\..*", r"u_bist_control\..*", r"u_tap\..*", r"u_ahb_slave\..*"]
-# The input skid buffer stands at the spine's west end, between the pilot
-# pins and stage 0, reaching into the west margin above and below the spine.
-# Placed freely, its pointers and full flag went to the south strip beside
-# the register file (top run f14), and the read-select trees of its 522
-# entries then climbed the west margin and crossed the spine's west end,
-# where global route overflowed.
-PILOT_INPUT = r"u_pilot_spine\.u_input\..*"
+# The input skid buffer's pointers, full flag and output valid stand at the
+# spine's west end beside its entries. Placed freely they went to the south
+# strip beside the register file (top run f14), and the read-select trees of
+# the 522 entries then climbed the west margin and crossed the spine's west
+# end, where global route overflowed. With the whole buffer in this box the
+# west end held the entries and their multiplexers too, and global route
+# overflowed there ten times as much (f15).
+PILOT_INPUT = r"u_pilot_spine\.u_input\.(read_pointer_q|write_pointer_q|full_q|out_valid).*"
 PILOT_INPUT_REACH = 25.0
 CHANNEL_CLEAR = 1.08
 COLUMN_PORT_RISE = 25.0
