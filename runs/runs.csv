@@ -88,3 +88,5 @@ ce_top,f12,f11 with the column ports at the foot of their channels beside the so
 ce_part,r16,run 15's flow with the tree's upper levels at the layers' width and sig reset to 4 (commit 03b22bc),groute,-30.9,-54.1,+8.9,3611.1,+9.8,0,,,108639,ce_part/run16.rst,03b22bc,"Detailed route ended by the out-of-memory killer at 4 violations (1 h 13 min, 39.8 GB) beside a CI run.",drc: the detailed route did not finish
 ce_top,f13,"f12 with the placement regions released before legalization, run 16's views after the tree",groute,0.0,,+10.4,,,2433,,,,ce_top/floorplan_f13.rst,72a3d6c,"Setup and hold are the tree stage's; global-route timing -163.2 ps at SS, hold -57.6 ps at FF; placement -0.02 ps.",
 ce_top,f14,f13 with repeated lines to the scan-enable slab buffers and the partitions' scan_mode pins,groute,0.0,,+10.4,,,1717,,,,ce_top/floorplan_f13.rst,c392395,Global-route timing -163.9 ps at SS; the overflow lies at the spine's west end.,
+ce_part,r17,"run 16's flow on the current RTL (the filter's rework for three lanes, at two lanes)",groute,+14.9,,+9.4,3606.9,+9.4,0,,,107115,ce_part/run17.rst,64ae99d,Placement setup +48.3 ps; tree 285.2 ps at global route.,drc: detailed route not run in this record
+ce_top,f15,"f14 with the whole input skid buffer in a region at the spine's west end, run 17's views after the tree",groute,0.0,,+9.3,,,26068,,,,ce_top/floorplan_f13.rst,ad1bdd9,Placement -57.1 ps; global-route timing -248.2 ps at SS; the region packed the west end.,

@@ -1,5 +1,5 @@
-Top runs f13 and f14: regions released before legalization, repeated static lines
-===============================================================================
+Top runs f13 to f16: regions released before legalization, repeated static lines
+================================================================================
 
 Run f12 (runs/ce_top/floorplan_f11.rst) left 9,692 units of overflow in and
 beside the spine at column 1, where the detailed placement had pushed stage
@@ -115,3 +115,25 @@ stage 0 add to them::
 ``make top-clocks TOP_CLOCKS_STAGE=groute`` on f14 read setup -163.9 ps at SS
 (TNS -1,601.2 ps), hold -12.1 ps at SS and -57.6 ps at FF, insertion at most
 748.9 ps and skew 213.9 ps.
+
+Run f15
+-------
+
+f15 put the whole input skid buffer (u_pilot_spine.u_input, 522 entries and
+its pointers) into a region at the spine's west end, from the west margin to
+stage 0 and 25 um above and below the spine, and took the partition's views
+after run 17's tree (runs/ce_part/run17.rst). Placement's repair ended at
+-57.1 ps at SS, the tree stage put in 1,821 and 173 hold buffers and read
+setup 0.0 ps and hold +9.3 ps, and global route overflowed far more::
+
+    M2             3231050        555762           17.20%             6 /  0 / 2031
+    M4             3499500        465905           13.31%             6 /  0 / 1828
+    M6             2462667        134270            5.45%             6 /  0 / 22104
+    Total         26539972       2526660            9.52%            22 /  1 / 26068
+
+Every unit of it lies at x = 0 to 100 um. The region packed the entries and
+their multiplexers into the spine's west end, beside the pilot pins' funnel,
+so its horizontal demand rose instead of falling. ``make top-clocks
+TOP_CLOCKS_STAGE=groute`` read setup -248.2 ps at SS and hold -52.8 ps at FF.
+f16 keeps the region for the buffer's pointers, full flag and output valid
+alone (flow/ce_top/floorplan.py, PILOT_INPUT).

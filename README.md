@@ -68,9 +68,9 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
 | Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,455 flops, no mismatch, on run 15 after its second ECO (Verilator, 347 s; runs 13 and 14 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s); no run on a top of the reworked floorplan | `scripts/scan_sim.py`, tests/scan/README.rst |
-| Top setup WNS at placement, SS | -51 ps or better | -3.75 ps in func on the reworked floorplan (run f12, the partition's final views, the flow's repair, placement parasitics); +0.4 ps on the earlier floorplan (run p9) | flow log 3_5_place_dp, runs/ce_top/floorplan_f11.rst |
-| core_clk insertion to any flop, SS | 595 ps | on the reworked floorplan: 799.3 ps to the latest flop extracted at global route f12, with the partition pins at 421.4 to 434.1 ps (f10: 762.7 ps); 649.5 ps in the estimate of c16 on the earlier floorplan (missed) | `make top-clocks`, runs/ce_top/floorplan_f11.rst, runs/ce_top/tree_f8.rst |
-| core_clk skew over all flops | 100 ps | 249.1 ps extracted at global route f12 (f10: 209.2 ps); 227.9 ps in c16 on the earlier floorplan, leaving out the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (missed) | `make top-clocks`, runs/ce_top/floorplan_f11.rst, runs/ce_top/tree_f8.rst |
+| Top setup WNS at placement, SS | -51 ps or better | -0.02 ps in func (run f13, the placement regions released before legalization, run 16's views after the tree, placement parasitics); -3.75 ps in f12 | flow log 3_5_place_dp, runs/ce_top/floorplan_f13.rst |
+| core_clk insertion to any flop, SS | 595 ps | 748.9 ps to the latest flop at global route f14, with the partition pins at 425.4 to 436.8 ps (f12: 799.3 ps); 649.5 ps in the estimate of c16 on the earlier floorplan (missed) | `make top-clocks`, runs/ce_top/floorplan_f13.rst |
+| core_clk skew over all flops | 100 ps | 213.9 ps at global route f14 (f12: 249.1 ps); 227.9 ps in c16 on the earlier floorplan, leaving out the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (missed) | `make top-clocks`, runs/ce_top/floorplan_f13.rst |
 | Flat timing across the hierarchy, SS and FF, every mode | 0 ps setup and hold | routed top d4 with run 13's partitions, SS: setup -596.0 ps (func, mbist), -595.6 ps (capture), -93.7 ps (shift); hold -184.9, -197.1 and -1,619.2 ps (shift); FF: setup -171.0 ps (func, mbist), -174.2 ps (capture), 0.0 ps (shift), hold -265.5, -263.2 and -1,283.3 ps (shift) (missed); core_clk over 128,577 flops at SS: insertion 1,251.8 ps, skew 430.0 ps | `make flat-timing`, runs/ce_top/signoff_d4.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail, 3% in sum | partition's final database, sign-off: 0.174%; own scenarios with gate-level activity: func 0.248% VDD and 0.245% VSS, shift 0.126% and 0.106% with the activity of a gate-level scan load; top f7 (placed, no tree): func 2.075% and 2.166% (sum 2.411%), shift 2.964% to 3.226%, over the top's share, and the sum up to 3.332% (missed) | runs/ir_scenarios.rst, runs/ir/drop_maps.rst |
