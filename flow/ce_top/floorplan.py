@@ -91,15 +91,6 @@ PILOT_STAGE_CLEAR = 0.27
 # across the partitions at the pins' height (M4 and M6 overflow of 16,490).
 COLUMN_PORT = r"g_column\[{column}\]\.u_column_port\..*"
 CONTROL = [r"u_register_file\..*", r"u_bist_control\..*", r"u_tap\..*", r"u_ahb_slave\..*"]
-# The input skid buffer's pointers, full flag and output valid stand at the
-# spine's west end beside its entries. Placed freely they went to the south
-# strip beside the register file (top run f14), and the read-select trees of
-# the 522 entries then climbed the west margin and crossed the spine's west
-# end, where global route overflowed. With the whole buffer in this box the
-# west end held the entries and their multiplexers too, and global route
-# overflowed there ten times as much (f15).
-PILOT_INPUT = r"u_pilot_spine\.u_input\.(read_pointer_q|write_pointer_q|full_q|out_valid).*"
-PILOT_INPUT_REACH = 25.0
 CHANNEL_CLEAR = 1.08
 COLUMN_PORT_RISE = 25.0
 
@@ -409,13 +400,6 @@ def main():
                         "box_um": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
                         "flops": [COLUMN_PORT.format(column=column)]})
         log.append(f"region column_port_{column}: x {x1:.3f} to {x2:.3f}, y {y1:.3f} to {y2:.3f} um")
-    input_east = xs[0] + pilot_low - PILOT_STAGE_MARGIN - CHANNEL_CLEAR
-    regions.append({"name": "pilot_input",
-                    "box_um": [round(CORE_INSET, 3), round(spine_lo - PILOT_INPUT_REACH, 3),
-                               round(input_east, 3), round(spine_hi + PILOT_INPUT_REACH, 3)],
-                    "flops": [PILOT_INPUT]})
-    log.append(f"region pilot_input: x {CORE_INSET:.3f} to {input_east:.3f}, y {spine_lo - PILOT_INPUT_REACH:.3f} "
-               f"to {spine_hi + PILOT_INPUT_REACH:.3f} um")
     control_top = band_top - COLLECTOR_BAND - CHANNEL_CLEAR
     regions.append({"name": "control",
                     "box_um": [round(xs[0], 3), round(CORE_INSET + CHANNEL_CLEAR, 3),
