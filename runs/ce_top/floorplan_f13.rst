@@ -135,5 +135,32 @@ Every unit of it lies at x = 0 to 100 um. The region packed the entries and
 their multiplexers into the spine's west end, beside the pilot pins' funnel,
 so its horizontal demand rose instead of falling. ``make top-clocks
 TOP_CLOCKS_STAGE=groute`` read setup -248.2 ps at SS and hold -52.8 ps at FF.
-f16 keeps the region for the buffer's pointers, full flag and output valid
-alone (flow/ce_top/floorplan.py, PILOT_INPUT).
+
+Run f16
+-------
+
+f16 kept in the region only the buffer's pointers, full flag and output
+valid (4 registers and 12 cells of their input logic), which then stood at
+x = 35 to 37 um beside the entries. Placement's repair ended at -82.96 ps at
+SS, and the spine cut failed at column 0::
+
+    FAIL cut column 0 x = 120.3 um: 482 nets, 84.6% of 570 tracks
+    PASS cut column 1 x = 348.4 um: 273 nets, 47.9% of 570 tracks
+
+The tree stage read setup 0.0 ps and hold +9.5 ps, and global route::
+
+    M2             3231034        571372           17.68%             2 /  0 / 368
+    M4             3499501        460765           13.17%             3 /  0 / 276
+    M6             2463264        131928            5.36%             3 /  0 / 4236
+    Total         26539948       2532519            9.54%             9 /  0 / 4925
+
+The spine's west end was nearly free of overflow, and 4,152 of the 4,925
+units now lay over partitions 0 and 4 at x = 100 to 200 um, the middle of
+column 0, with 773 in the spine there. ``make top-clocks`` read setup
+-166.0 ps at SS, hold -85.0 ps at FF, partition pins 436.5 to 448.4 ps,
+insertion at most 808.9 ps and skew 272.2 ps. Which nets moved into the
+column-0 cut was not traced in this round.
+
+Both forms of the region are worse than f14, so the region is removed again,
+and f17 takes f14's floorplan on run 17's views, which f15 and f16 also
+used, to tell the region's effect from the views'.
