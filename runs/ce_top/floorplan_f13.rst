@@ -164,3 +164,24 @@ column-0 cut was not traced in this round.
 Both forms of the region are worse than f14, so the region is removed again,
 and f17 takes f14's floorplan on run 17's views, which f15 and f16 also
 used, to tell the region's effect from the views'.
+
+Run f17
+-------
+
+f17 is f14's floorplan on run 17's views. Placement's repair ended at
+-49.26 ps at SS (f14 on run 16's views: -0.02 ps) with the spine cut at
+column 0 at 321 nets, the tree stage read setup 0.0 ps and hold +10.6 ps,
+and global route::
+
+    M2             3231078        559067           17.30%             2 /  0 / 107
+    M4             3499510        465205           13.29%             2 /  0 / 60
+    M6             2464566        115815            4.70%             2 /  0 / 1566
+    Total         26542572       2455922            9.25%             7 /  0 / 1735
+
+So the overflow is f14's within 18 units, and the region, not the views,
+made f15 and f16 worse. The views cost about 49 ps of setup at placement,
+which was not traced. ``make top-clocks`` read setup -180.6 ps at SS, hold
+-61.8 ps at FF, partition pins 425.4 to 435.0 ps, insertion at most 734.1 ps,
+skew 198.9 ps, and at most 831.1 ps of clock slew (the fabric reset
+synchronizer). The spine's west end stays the open question of the top's
+global route.
