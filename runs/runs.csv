@@ -89,6 +89,7 @@ ce_part,r16,run 15's flow with the tree's upper levels at the layers' width and 
 ce_top,f13,"f12 with the placement regions released before legalization, run 16's views after the tree",groute,0.0,,+10.4,,,2433,,,,ce_top/floorplan_f13.rst,72a3d6c,"Setup and hold are the tree stage's; global-route timing -163.2 ps at SS, hold -57.6 ps at FF; placement -0.02 ps.",
 ce_top,f14,f13 with repeated lines to the scan-enable slab buffers and the partitions' scan_mode pins,groute,0.0,,+10.4,,,1717,,,,ce_top/floorplan_f13.rst,c392395,Global-route timing -163.9 ps at SS; the overflow lies at the spine's west end.,
 ce_part,r17,"run 16's flow on the current RTL (the filter's rework for three lanes, at two lanes)",groute,+14.9,,+9.4,3606.9,+9.4,0,,,107115,ce_part/run17.rst,64ae99d,Placement setup +48.3 ps; tree 285.2 ps at global route.,drc: detailed route not run in this record
+ce_part,r17 routed,"detailed route, fill and GDS of run 17",droute,-50.6,-393.2,+3.9,3616.5,+6.7,,0,,,ce_part/run17.rst,64ae99d,Tree 269.1 ps; worst path filter engine 0 queue_read to lane 0's operand; no ECO yet.,overflow: detailed route
 ce_top,f15,"f14 with the whole input skid buffer in a region at the spine's west end, run 17's views after the tree",groute,0.0,,+9.3,,,26068,,,,ce_top/floorplan_f13.rst,ad1bdd9,Placement -57.1 ps; global-route timing -248.2 ps at SS; the region packed the west end.,
 ce_top,f16,"f14 with only the skid buffer's pointers, full flag and output valid in a region at the spine's west end, run 17's views",groute,0.0,,+9.5,,,4925,,,,ce_top/floorplan_f13.rst,ddce36b,Placement -82.96 ps; spine cut fails at column 0 (482 nets); global-route timing -166.0 ps at SS.,
 ce_top,f17,f14's floorplan on run 17's views,groute,0.0,,+10.6,,,1735,,,,ce_top/floorplan_f13.rst,699aed2,"Placement -49.26 ps; global-route timing -180.6 ps at SS, hold -61.8 ps at FF; insertion 734.1 ps, skew 198.9 ps.",
