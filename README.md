@@ -11,18 +11,18 @@ OpenROAD-flow-scripts at 983.04 MHz.
 
 ![Routed top d4: the estimate wires (pink) cross the south-row partitions on M7, and white crosses mark the detailed route's violations](runs/ce_top/routed_d4.png)
 
-The design is **not signed off**: no routed database holds the current RTL
-at either level, the top's global route still overflows (f14: 1,717 units),
-and both levels still miss timing, clock and IR targets that
-`signoff/pending` lists with their figures.
+The design is **not signed off**: the partition on the current RTL is routed
+(run 17) but has had neither its ECO nor a sign-off run, the top's global
+route still overflows (f17: 1,735 units), and both levels still miss timing,
+clock and IR targets that `signoff/pending` lists with their figures.
 
 The figures below come from the runs that each row names; the commit of each
 run is in the run table (runs/runs.csv, runs/README.rst). This README was
-last brought up to date on the commit that adds the records of partition run
-16 and of top runs f13 to f15.
+last brought up to date on the commit that adds the records of partition runs
+16 and 17 and of top runs f13 to f17.
 
-What is closed: the RTL at full size passes the testbench at both levels and
-the mutant bar at the partition, and three lanes meet their slot time; the
+What is closed: the RTL at full size passes the testbench and the mutant bar
+at both levels, and three lanes meet their slot time; the
 partition's best routed database (run 15 after its second ECO, on the RTL
 before the changes listed under RTL freeze) passes 26
 groups of its full sign-off run, slack, clocks, IR, DRC, LVS, the gate-level
@@ -30,14 +30,13 @@ runs and mutants among them, and its scan shift simulation and both IR
 scenarios; the partition's size passes the corrected 192,000 cells and
 108,000 placed cells, and both die areas pass their goals. On the reworked
 top floorplan the spine passes its cut rule at every column and placement
-meets setup within 0.02 ps. What is open: a routed partition on the current
-RTL (run 16's route was ended by the out-of-memory killer at 4 violations),
-the partition's routing and slew on run 15 (46 spacing markers beside its
-wide clock trunk, 19 slew pins), the top (no clean global route yet; the
+meets setup within 0.02 ps (f13). What is open: the ECO and sign-off of run
+17, the partition on the current RTL, routed with no violation but at
+-50.6 ps of setup; the partition's routing and slew on run 15 (46 spacing
+markers beside its wide clock trunk, 19 slew pins), the top (no clean global route yet; the
 routed d4 on the earlier floorplan fails routing, DRC, LVS, timing, clocks
-and IR), the clock budgets at both levels, the top's shift IR share, the
-top's mutant bar (25 of 30) and the fixed-point accuracy from 15 dB on the
-workload's load.
+and IR), the clock budgets at both levels, the top's shift IR share and the
+fixed-point accuracy from 15 dB on the workload's load.
 
 The design is about 880,000 placed cells (eight partitions of about 108,000
 and a top of about 14,000) against the requirements' estimate of about
@@ -61,9 +60,9 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
 | Partition setup WNS after the clock tree, SS | -51 ps or better | +4.9 ps after the tree, +13.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 11 |
 | Partition hold after the clock tree, FF | 0 ps or better | +5.8 ps after the tree, +8.6 ps after global route | runs/ce_part/route.rst, run 11 |
-| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | run 15 after its second ECO, sign-off: setup +4.8 ps at SS, hold +5.2 ps at FF, every mode and corner; run 14 after its ECO: +8.3 and +4.8 ps; run 15 as routed: setup -45.6 ps | runs/ce_part/signoff_r15.rst, runs/ce_part/run15.rst |
+| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | run 15 after its second ECO, sign-off: setup +4.8 ps at SS, hold +5.2 ps at FF, every mode and corner; run 14 after its ECO: +8.3 and +4.8 ps; run 15 as routed: setup -45.6 ps ; run 17 (current RTL) routed, before its ECO: setup -50.6 ps at SS, hold +3.9 ps at FF | runs/ce_part/signoff_r15.rst, runs/ce_part/run15.rst, runs/ce_part/run17.rst |
 | Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
-| Partition clock, pin to flop, SS | 230 ps (budget since RTL freeze) | run 15 after its second ECO: 269.6 ps latest, 201.9 ps earliest, 230.9 ps mean (the wide trunk is not seen by extraction); run 14 after its ECO: 254.2 ps latest (missed) | runs/ce_part/run15.rst, build/ce_part/reports/eco |
+| Partition clock, pin to flop, SS | 230 ps (budget since RTL freeze) | run 17, routed without the wide trunk rule: 269.1 ps latest, 198.1 ps earliest, 230.1 ps mean; run 15 after its second ECO, with the rule: 269.6 ps (missed) | runs/ce_part/run17.rst, runs/ce_part/run15.rst |
 | SLVT share | 32% | 19.6% of the partition's cells (run 15 after its second ECO; 19.7% in run 14) | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
@@ -158,24 +157,26 @@ The partition's die is 216.432 x 181.440 um (39,269 um2) and the top's
 Every miss stands in `signoff/pending` with its figure; the review cases of
 the rework and their status are in doc/design_review.rst. The main ones:
 
-* No routed partition holds the current RTL. Run 16 (commit 03b22bc, the
-  tree without the wide rule) reached 4 detailed-route violations before the
-  out-of-memory killer ended it beside a CI run (runs/ce_part/run16.rst);
-  run 17 rebuilds it on the current RTL. The best routed partition is run 15
-  after its second ECO, which fails routing on 46 spacing markers beside its
-  wide trunk and slew on 19 pins.
-* The top's global route still overflows: f14 ends with 1,717 units, most
-  of them at the spine's west end (x = 0 to 100 um), where the pilot input,
-  stage 0 and the lines from the west margin meet (runs/ce_top/floorplan_f13.rst).
-* The clocks: the partition's tree reads 269.6 ps against 230 (run 15) and
-  287.2 ps at global route without the wide rule (run 16); the top's
+* Partition run 17 holds the current RTL and is routed with no violation,
+  but reads setup -50.6 ps at SS on the extracted route (filter engine 0's
+  operand selection into lane 0) and has had neither its ECO nor a sign-off
+  run (runs/ce_part/run17.rst). Run 16 was ended by the out-of-memory killer
+  beside a CI run (runs/ce_part/run16.rst). The best signed-off attempt is
+  run 15 after its second ECO, which fails routing on 46 spacing markers
+  beside its wide trunk and slew on 19 pins.
+* The top's global route still overflows: f14 ends with 1,717 units and f17
+  with 1,735, all at the spine's west end (x = 0 to 100 um), where the pilot
+  input, stage 0 and the lines from the west margin meet; two regions for the
+  input skid buffer made it worse (f15, f16; runs/ce_top/floorplan_f13.rst).
+* The clocks: the partition's tree reads 269.1 ps routed against 230 (run
+  17, without the wide rule; run 15 with it read 269.6 ps); the top's
   partition pins read 425 to 437 ps against the 330 ps share, the latest
   flop 748.9 ps and the skew 213.9 ps at global route f14, and a fabric_clk
   register of the clock controller sees 2 ns of clock slew.
 * The top's setup at global route, -163.9 ps at SS (f14, no repair after the
   tree stage), and its shift IR share (2.964% to 3.226% against 2.5%).
-* The top's mutant bar (25 of 30) and the fixed-point accuracy, which misses
-  1 dB from 15 dB on the workload's load (7.05 dB at 15 dB, pivot clamps in
+* The fixed-point accuracy, which misses 1 dB from 15 dB on the workload's
+  load (7.05 dB at 15 dB, pivot clamps in
   about 2% of slots; doc/accuracy.rst).
 * The commit lock follows the partition's port handshake. A FACTOR_START
   that reaches a partition in the cycle it accepts its SOS beat with TAKE
