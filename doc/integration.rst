@@ -947,5 +947,4 @@ row says otherwise.
      - ``scripts/reset_sim.py``, not in ``signoff/pending``
 
 The open items that do not touch integration, such as the fixed-point
-accuracy from 15 dB on the workload's load and the top's mutant count, are in
-``signoff/pending``.
+accuracy from 15 dB on the workload's load, are in ``signoff/pending``.
