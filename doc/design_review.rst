@@ -162,9 +162,12 @@ Second review
      - serious
      - COMMIT register, TAKE sampled once at group 0's SOS beat and sent with
        every group's SOS beat, shadow writes rejected while a commit is
-       pending or until every partition has accepted its SOS beat with TAKE
+       pending or until every partition has accepted its SOS beat with TAKE;
+       a partition that has accepted its SOS beat refuses FACTOR_START, so
+       it copies the settings within the access that meets the beat
      - bench runs ``random`` (ERROR response and consistent estimates) and
-       ``commit`` (a partition that holds its SOS beat in the spine)
+       ``commit`` (a partition that holds its SOS beat in the spine, and
+       FACTOR swept across a partition's acceptance of its SOS beat)
      - fixed, bench run passes
    * - DR-16
      - The shift clocks have one of four phases to test_clk, and scan_out

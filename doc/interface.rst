@@ -252,7 +252,9 @@ access while busy is acknowledged at once, a write is dropped, a read returns
 zero, and ERR_ACCESS is set. An access during the clear after reset is held
 until the clear ends. FACTOR_START while busy is ignored and sets ERR_ACCESS;
 when idle it factors all eight pilots from the active set and the present
-covariances, as at a slot start.
+covariances, as at a slot start. For FACTOR_START, a partition whose port
+has accepted a slot's SOS beat is busy from that beat on, so the slot, and
+its copy of the settings with TAKE, is never held behind a factorization.
 
 A partition takes a configuration access ahead of a waiting SOS beat. Its
 ``pil_tready`` is a register and is low in every cycle that follows a cycle with
@@ -389,6 +391,9 @@ Requests that meet
      - the access first, the SOS beat is held
    * - Covariance access or FACTOR_START while busy
      - access acknowledged and dropped (reads zero), ERR_ACCESS set
+   * - FACTOR_START in the cycle a partition accepts an SOS beat
+     - FACTOR_START dropped, ERR_ACCESS set; the slot starts once the access
+       ends
    * - Configuration access during the covariance clear
      - held until the clear ends
    * - ``nv_valid`` and an SOS beat with TAKE in the same cycle

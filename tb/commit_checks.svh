@@ -198,9 +198,137 @@
               "partition 7 ACT_SEED after a shadow write that followed its TAKE");
   endtask
 
+  //--------------------------------------------------------------------------
+  // Shadow lock when FACTOR_START meets a partition's SOS beat with TAKE
+
+  // FACTOR crosses from fabric_clk into core_clk, so the cycle in which it
+  // reaches a partition follows the phase of its address phase to core_clk.
+  // Each sweep holds that phase to a sixteenth of a core_clk period and
+  // moves group 4's SOS beat one core_clk cycle at a time across FACTOR's
+  // arrival at partition 4: with the beat first, the slot starts and
+  // FACTOR_START is refused (ERR_ACCESS); with FACTOR first, the partition
+  // factors and the beat waits. A sweep that shows both has put the beat at
+  // the partition's port in the very cycle FACTOR reached it, which no port
+  // of ce_top shows directly.
+  localparam int FACTOR_SWEEP_FIRST = 2;
+  localparam int FACTOR_SWEEP_LAST = 9;
+  localparam real FACTOR_PHASES [3] = '{0.20, 0.45, 0.70};
+
+  // Returns at a fabric_clk edge that lies `phase` to `phase` + 1/16 of a
+  // core_clk period after the last core_clk edge (core_rise_time, kept for
+  // the TAP's Update-DR phase).
+  task automatic align_fabric_to_core(input real phase);
+    real offset;
+    for (int n = 0; n < 1000; n++) begin
+      @(posedge fabric_clk);
+      #0.001;
+      offset = ($realtime - 0.001 - core_rise_time) / core_period;
+      if (offset >= phase && offset < phase + 1.0 / 16)
+        return;
+    end
+    fail($sformatf("no fabric_clk edge at %.2f of a core_clk period in 1000 edges", phase));
+  endtask
+
+  // One trial: from reset, commit FIRST_SEED, start the slot in every
+  // partition but `group`, then write FACTOR and send group's SOS beat with
+  // TAKE `delay` core_clk cycles after FACTOR's address phase. Once the lock
+  // reads open, a shadow write must not reach the slot's active set.
+  // `refused` returns the partition's ERR_ACCESS: FACTOR_START came after
+  // the beat, or with it.
+  task automatic factor_meets_take(input int group, input real phase, input int delay, output bit refused);
+    logic [31:0] status;
+    int cursor;
+
+    // The previous test leaves beats streaming: take back the presented one
+    // while the resets are asserted.
+    fork
+      power_on_reset();
+      begin
+        wait_core(2);
+        u_source.abort();
+      end
+    join
+    wait_core(CLEAR_CYCLES + 8);
+
+    cursor = 0;
+    for (int g = 0; g < 8; g++)
+      if (g != group)
+        u_source.beat[cursor++] = commit_beat(g, 0);
+    u_source.beat[cursor++] = commit_beat(group, 0);
+
+    bus_write(broadcast_address(CFG_SHD_SEED), {16'd0, FIRST_SEED});
+    bus_write(ADDR_SIGMA2, {16'd0, FIRST_SIGMA2});
+    bus_write(ADDR_COMMIT, 32'h1);
+    send_beats(0, 7);
+    for (int g = 0; g < 8; g++)
+      if (g != group)
+        wait_partition_slot(g);
+
+    align_fabric_to_core(phase);
+    fork
+      bus_write(ADDR_FACTOR, 32'h1);
+      begin
+        wait_address_phase();
+        @(posedge core_clk);
+        repeat (delay) @(posedge core_clk);
+        u_source.start(7, 1);
+      end
+    join
+    wait_commit_clear();
+    bus_write(broadcast_address(CFG_SHD_SEED), 32'h0000_BEEF);
+
+    wait_partition_slot(group);
+    for (int g = 0; g < 8; g++)
+      bus_check(window_address(g, CFG_ACT_SEED), {16'd0, FIRST_SEED}, 32'hFFFF_FFFF,
+                $sformatf("partition %0d ACT_SEED, FACTOR at phase %.2f with group %0d's SOS beat %0d cycles after its address phase",
+                          g, phase, group, delay));
+    bus_check(window_address(group, CFG_SHD_SEED), 32'h0000_BEEF, 32'hFFFF_FFFF,
+              $sformatf("partition %0d SHD_SEED after the write that followed the lock", group));
+    bus_read(window_address(group, CFG_STATUS), status);
+    refused = status[8];
+  endtask
+
+  // Waits until a partition has taken a slot's settings (STATUS ACTIVE_VALID)
+  task automatic wait_partition_slot(input int group);
+    logic [31:0] status;
+    for (int poll = 0; poll < 200; poll++) begin
+      bus_read(window_address(group, CFG_STATUS), status);
+      if (status[3])
+        return;
+      #100;
+    end
+    fail($sformatf("partition %0d STATUS 0x%08h: no slot started", group, status));
+  endtask
+
+  task automatic check_factor_take();
+    bit refused;
+    int refused_count;
+    int taken_count;
+    int group;
+    group = 4;
+    foreach (FACTOR_PHASES[p]) begin
+      refused_count = 0;
+      taken_count = 0;
+      for (int delay = FACTOR_SWEEP_FIRST; delay <= FACTOR_SWEEP_LAST; delay++) begin
+        factor_meets_take(group, FACTOR_PHASES[p], delay, refused);
+        if (refused)
+          refused_count++;
+        else
+          taken_count++;
+      end
+      note($sformatf("FACTOR at phase %.2f: partition %0d refused it in %0d trials and factored in %0d",
+                     FACTOR_PHASES[p], group, refused_count, taken_count));
+      if (refused_count == 0 || taken_count == 0)
+        fail($sformatf("the sweep at phase %.2f did not cross FACTOR's arrival at partition %0d, so the case went untested",
+                       FACTOR_PHASES[p], group));
+    end
+  endtask
+
   task automatic run_commit();
     power_on_reset();
     watchdog_ns = $realtime + 150000.0;
     check_reset_sigma();
     check_take_lock();
+    watchdog_ns = $realtime + 150000.0;
+    check_factor_take();
   endtask

@@ -241,8 +241,10 @@ report_figures setup
 
 # hold at the other endpoints
 # The routed run 13 missed hold at FF by 0.6 ps on an SRAM data input, which
-# the flow's repair before routing had left at +8.7 ps.
-repair_timing -hold -hold_margin 4 -max_buffer_percent 1 -verbose
+# the flow's repair before routing had left at +8.7 ps. The margin is 8 ps
+# since flat timing of a whole chip reads hold inside a block 4 to 6 ps worse
+# than the block's own timing does.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose
 report_figures hold
 
 # edits

@@ -20,6 +20,7 @@ module ce_config (
   input  logic              busy,
   input  logic              clearing,
   input  logic              in_slot,
+  input  logic              slot_pending,
   input  logic              slot_done,
   input  logic              slot_start,
   input  logic              slot_take,
@@ -292,8 +293,13 @@ module ce_config (
   // commands
   logic control_write;
 
+  // A partition whose port has taken a slot's SOS beat counts as busy for
+  // FACTOR_START: the slot, and its copy of the shadow settings, goes first.
+  logic command_busy;
+
+  assign command_busy  = busy || slot_pending;
   assign control_write = write_register && (cfg_addr == 12'h000);
-  assign factor_start  = control_write && cfg_wdata[0] && !busy;
+  assign factor_start  = control_write && cfg_wdata[0] && !command_busy;
 
   // sticky flags; a new event wins over a clear in the same cycle
   // The units' events are registered first and so land a cycle later.
@@ -319,7 +325,7 @@ module ce_config (
   end
 
   assign error_clear = control_write && cfg_wdata[1];
-  assign set_access  = refused || (control_write && cfg_wdata[0] && busy);
+  assign set_access  = refused || (control_write && cfg_wdata[0] && command_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

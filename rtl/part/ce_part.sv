@@ -202,6 +202,7 @@ module ce_part #(
   logic              busy;
   logic              clearing;
   logic              in_slot;
+  logic              slot_pending;
   logic              slot_start;
   logic              slot_take;
   logic              slot_done;
@@ -265,6 +266,7 @@ module ce_part #(
     .slot_start         (slot_start),
     .slot_take          (slot_take),
     .in_slot            (in_slot),
+    .slot_pending       (slot_pending),
     .beat_valid         (beat_valid),
     .beat_take          (beat_take),
     .beat_data_n        (beat_data_n),
@@ -524,6 +526,7 @@ module ce_part #(
     .busy          (busy),
     .clearing      (clearing),
     .in_slot       (in_slot),
+    .slot_pending  (slot_pending),
     .slot_done     (slot_done),
     .slot_start    (slot_start),
     .slot_take     (slot_take),

@@ -29,6 +29,7 @@ module ce_pilot_in (
   output logic         slot_start,
   output logic         slot_take,
   output logic         in_slot,
+  output logic         slot_pending,
 
   // beat for the despreader
   output logic         beat_valid,
@@ -60,7 +61,8 @@ module ce_pilot_in (
   // until the beat is framed. pil_tready is set for the next cycle from the
   // next state, so no input reaches it in the same cycle. A beat accepted in
   // the cycle a configuration request arrives is held unframed until the
-  // access has been acknowledged, which keeps the access ahead of it.
+  // access has been acknowledged, which keeps the access ahead of it; while
+  // it waits, slot_pending makes the configuration slice refuse FACTOR_START.
   logic [255:0] port_data;
   logic         port_full;
   logic         port_full_next;
@@ -117,6 +119,9 @@ module ce_pilot_in (
   assign slot_start = starting;
   assign slot_take  = take;
   assign in_slot    = expecting;
+  // A slot's SOS beat waits unframed in the port register: taken in the cycle
+  // a configuration request arrived, it is framed once the access ends.
+  assign slot_pending = port_valid && port_sos && !expecting;
   assign last_beat  = {nre, 8'hff};
 
   logic [5:0] subband_length;

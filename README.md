@@ -188,10 +188,6 @@ the rework and their status are in doc/design_review.rst. The main ones:
 * The fixed-point accuracy, which misses 1 dB from 15 dB on the workload's
   load (7.05 dB at 15 dB, pivot clamps in
   about 2% of slots; doc/accuracy.rst).
-* The commit lock follows the partition's port handshake. A FACTOR_START
-  that reaches a partition in the cycle it accepts its SOS beat with TAKE
-  makes it hold that beat through the factorization (about 1,700 cycles),
-  and a shadow write in that time is taken; no test covers this.
 * At `LANES = 3` the bench run `scan` fails, because it expects the pilot
   input to have stopped when the first estimate leaves, which holds only at
   two lanes; `make bench-lanes` runs the workload alone.
