@@ -573,14 +573,14 @@ the exception, and ``tap_trst_n`` resets it asynchronously.
        ``tap_tdo``
 
 After ``rst_n`` rises, the synchronizer releases on the second ``core_clk``
-edge and the top's core logic on the third. The column ports release the
-partitions' ``rst_n`` and the estimate output register on the fourth, and the
-partitions' units leave reset on the sixth, because each partition registers
-its ``rst_n`` once and then once per unit. Each partition then clears both
-covariance RAMs (256 cycles) before it raises ``pil_tready`` or acknowledges a
-configuration access. AHB transfers issued meanwhile wait. On assertion,
-``pil_tready`` falls after the first ``core_clk`` edge and ``est_tvalid``
-after the second.
+edge, the relays on the third and the top's core logic and the estimate
+output register on the fourth. The column ports release the partitions'
+``rst_n`` on the fifth, and the partitions' units leave reset on the
+seventh, because each partition registers its ``rst_n`` once and then once
+per unit. Each partition then clears both covariance RAMs (256 cycles)
+before it raises ``pil_tready`` or acknowledges a configuration access. AHB
+transfers issued meanwhile wait. On assertion, ``pil_tready`` and
+``est_tvalid`` fall after the second ``core_clk`` edge.
 
 At power-up we hold all three resets low with ``core_clk`` and ``fabric_clk``
 running, and ``scan_mode`` and ``scan_en`` low. The two functional resets can

@@ -46,15 +46,15 @@ resets asynchronously. A partition registers its ``rst_n`` and hands each unit
 its own copy, so the partition's logic enters and leaves reset two cycles after
 the port.
 
-In the top, the synchronized core reset is registered once for the south strip
-and once for each column before it reaches any logic, and each column port
-registers it again for its two partitions. The estimate output register takes
-its copy from column 3's, one edge later, because a single core_clk cycle is
-too short for the wire from the southwest corner to the east edge. The top's
-core_clk logic therefore leaves reset three core_clk edges after ``rst_n``
-rises (the estimate output register four), and ``pil_tready`` rises after the
-fourth edge. ``pil_tready`` is low from the first core_clk edge after ``rst_n``
-falls and ``est_tvalid`` from the second.
+In the top, the synchronized core reset passes two registers on every route
+before it reaches any logic: a relay for the south strip and one for each
+column, then copies beside the logic they reset (the register file; each
+column's port and collector stage; each column's pilot spine stage; the
+estimate output register, behind column 3's relay). Each column port
+registers its copy again for its two partitions. The top's core_clk logic
+therefore leaves reset four core_clk edges after ``rst_n`` rises, and
+``pil_tready`` rises after the fifth edge. ``pil_tready`` and ``est_tvalid``
+are low from the second core_clk edge after ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -219,13 +219,22 @@ module ce_top_tb;
   // No pilot taken and no estimate offered in reset, and no estimate while the
   // covariances clear. The spine may take a few beats into its own stages
   // during the clear, up to SPINE_BEATS, and holds them for the partitions.
-  // The first edge after assertion is what applies the reset, so it is not judged.
+  // The reset reaches the spine's input and the estimate output through a
+  // relay and a copy, which gate pil_tready and est_tvalid after the second
+  // edge, so both are judged from the third edge after assertion.
   localparam int SPINE_BEATS = 8;
   int clear_beats;
   initial clear_beats = 0;
 
+  // rst_n as it stood 1 ps before: an edge in the same time step as rst_n's
+  // fall may or may not see it, and is not counted.
+  logic rst_n_before;
+  initial rst_n_before = 1'b0;
+  always @(rst_n)
+    rst_n_before <= #0.001 rst_n;
+
   always @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_before) begin
       core_reset_edges <= core_reset_edges + 1;
       if (core_reset_edges >= 1)
         core_reset_acted <= 1;
@@ -235,11 +244,10 @@ module ce_top_tb;
     end
 
     if (core_reset_acted && !scan_session) begin
-      if (!rst_n && core_reset_edges >= 1) begin
+      if (!rst_n && !rst_n_before && core_reset_edges >= 2) begin
         if (pil_tvalid && pil_tready)
           fail("pilot beat taken while rst_n is asserted");
-        // The estimate output register's reset copy comes one edge later.
-        if (est_tvalid && core_reset_edges >= 2)
+        if (est_tvalid)
           fail("est_tvalid high while rst_n is asserted");
       end
       if (rst_n && core_cycle - core_release_cycle < CLEAR_CYCLES) begin

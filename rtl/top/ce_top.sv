@@ -159,27 +159,50 @@ module ce_top (
     .scan_enable    (scan_enable)
   );
 
-  // core reset copies, south strip, columns and estimate port
-  // Every copy is its own kept flop. Synthesis would otherwise merge them into
-  // one, and the reset would again cross the die in a single cycle.
+  // core reset distribution
+  // The synchronizer stands at the southwest corner. Its output goes to a
+  // relay flop for the south strip and one for each column, and each relay
+  // feeds copies that stand beside the logic they reset: the register file
+  // (south), the column port and collector stage (column), the column's
+  // pilot spine stage (spine) and, behind column 3's relay, the estimate
+  // output register (east). Every route from the synchronizer therefore has
+  // two flops, each with a short wire or few loads. Every copy is its own
+  // kept flop; synthesis would otherwise merge them into one, and the reset
+  // would again cross the die in a single cycle.
+  logic                  south_relay_rst_n;
+  logic [3:0]            column_relay_rst_n;
+  logic [3:0]            spine_rst_n;
+
   (* keep *)
   always_ff @(posedge top_core_clk) begin
-    south_rst_n <= core_rst_n;
+    south_relay_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge top_core_clk) begin
+    south_rst_n <= south_relay_rst_n;
   end
 
   for (genvar column = 0; column < 4; column++) begin : g_column_reset
     (* keep *)
     always_ff @(posedge top_core_clk) begin
-      column_core_rst_n[column] <= core_rst_n;
+      column_relay_rst_n[column] <= core_rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge top_core_clk) begin
+      column_core_rst_n[column] <= column_relay_rst_n[column];
+    end
+
+    (* keep *)
+    always_ff @(posedge top_core_clk) begin
+      spine_rst_n[column] <= column_relay_rst_n[column];
     end
   end
 
-  // The estimate port's copy follows column 3's one cycle later, because one
-  // core_clk cycle is too short for the wire from the southwest corner to the
-  // east edge. The collector is idle for the covariance clear after reset.
   (* keep *)
   always_ff @(posedge top_core_clk) begin
-    east_rst_n <= column_core_rst_n[3];
+    east_rst_n <= column_relay_rst_n[3];
   end
 
   ce_ahb_slave u_ahb_slave (
@@ -241,7 +264,7 @@ module ce_top (
 
   ce_pilot_spine u_pilot_spine (
     .clk           (top_core_clk),
-    .rst_n         (column_core_rst_n),
+    .rst_n         (spine_rst_n),
     .pil_tvalid    (pil_tvalid),
     .pil_tready    (pil_tready),
     .pil_tdata     (pil_tdata),
