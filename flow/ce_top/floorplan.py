@@ -96,12 +96,18 @@ PILOT_STAGE_CLEAR = 0.27
 # partition's pins (f11) the buses from port to port still took a trunk
 # across the partitions at the pins' height (M4 and M6 overflow of 16,490).
 COLUMN_PORT = r"g_column\[{column}\]\.u_column_port\..*"
-# Each column's reset copy stands in the channel of its port, between the
-# port and the spine, since it resets both the port and the column's spine
-# stage. Placed freely, column 3's copy stood at x = 444 um, halfway to the
-# reset synchronizer, and its wire to the spine stage missed setup by 143 ps
-# (top run f18); at the port it still missed by 138 ps (f19).
-COLUMN_RESET = r"column_core_rst_n\[{column}\].*"
+# The core reset reaches each column through a relay and then copies beside
+# the logic they reset (rtl/top/ce_top.sv). The relay and the copy for the
+# column port and collector stage stand in the port's region, the copy for
+# the spine stage in the stage's region, and the estimate output register's
+# copy with that register. With one copy for both the port and the spine
+# stage, placed in the channel between them, column 3's copy missed setup to
+# the spine stage by 135 ps at global route (top run f22): its wire served
+# some 40 gates from the south strip to the spine.
+COLUMN_RESET = [r"column_relay_rst_n\[{column}\].*", r"column_core_rst_n\[{column}\].*"]
+SPINE_RESET = r"spine_rst_n\[{column}\].*"
+EAST_RESET = r"east_rst_n.*"
+SOUTH_RESET = [r"south_relay_rst_n.*", r"south_rst_n.*"]
 CONTROL = [r"u_register_file\..*", r"u_bist_control\..*", r"u_tap\..*", r"u_ahb_slave\..*"]
 CHANNEL_CLEAR = 1.08
 COLUMN_PORT_RISE = 25.0
@@ -385,7 +391,7 @@ def main():
     band_top = y_south - 1.08 - 0.54
     for column in range(COLUMNS):
         east = xs[column] + width if column < COLUMNS - 1 else die_w - CORE_INSET - 1.08
-        patterns = [COLLECTOR_FLOPS.format(column=column)] + ([COLLECTOR_OUTPUT] if column == COLUMNS - 1 else [])
+        patterns = [COLLECTOR_FLOPS.format(column=column)] + ([COLLECTOR_OUTPUT, EAST_RESET] if column == COLUMNS - 1 else [])
         regions.append({"name": f"collector_{column}",
                         "box_um": [round(xs[column], 3), round(band_top - COLLECTOR_BAND, 3),
                                    round(east, 3), round(band_top, 3)],
@@ -400,7 +406,7 @@ def main():
         y2 = spine_hi - 1.08 - PILOT_STAGE_CLEAR
         regions.append({"name": f"pilot_stage_{column}",
                         "box_um": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
-                        "flops": [PILOT_STAGE.format(column=column)]})
+                        "flops": [PILOT_STAGE.format(column=column), SPINE_RESET.format(column=column)]})
         log.append(f"region pilot_stage_{column}: x {x1:.3f} to {x2:.3f}, y {y1:.3f} to {y2:.3f} um")
     for column in range(COLUMNS):
         west = xs[column - 1] + width if column else CORE_INSET
@@ -410,19 +416,13 @@ def main():
         y2 = y_south + COLUMN_PORT_RISE
         regions.append({"name": f"column_port_{column}",
                         "box_um": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
-                        "flops": [COLUMN_PORT.format(column=column)]})
+                        "flops": [COLUMN_PORT.format(column=column)] + [p.format(column=column) for p in COLUMN_RESET]})
         log.append(f"region column_port_{column}: x {x1:.3f} to {x2:.3f}, y {y1:.3f} to {y2:.3f} um")
-        y1 = y2 + PILOT_STAGE_CLEAR
-        y2 = spine_lo - 1.08
-        regions.append({"name": f"column_reset_{column}",
-                        "box_um": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
-                        "flops": [COLUMN_RESET.format(column=column)]})
-        log.append(f"region column_reset_{column}: x {x1:.3f} to {x2:.3f}, y {y1:.3f} to {y2:.3f} um")
     control_top = band_top - COLLECTOR_BAND - CHANNEL_CLEAR
     regions.append({"name": "control",
                     "box_um": [round(xs[0], 3), round(CORE_INSET + CHANNEL_CLEAR, 3),
                                round(xs[0] + width, 3), round(control_top, 3)],
-                    "flops": CONTROL})
+                    "flops": CONTROL + SOUTH_RESET})
     log.append(f"region control: x {xs[0]:.3f} to {xs[0] + width:.3f}, y {CORE_INSET + CHANNEL_CLEAR:.3f} to "
                f"{control_top:.3f} um")
     capture_west = xs[1] + pilot_high + PILOT_STAGE_MARGIN + CAPTURE_CONTROL_CLEAR

@@ -228,17 +228,20 @@ CE_PART_GDS ?= build/ce_part/final/6_final.gds
 TOP_FINAL := $(TOP_RESULTS)/6_final.odb
 
 # Rounds of overflow repair in the top's global route, which then ends with
-# what is left (flow/common/groute.tcl)
+# what is left (flow/common/groute.tcl). Setup and hold are repaired on the
+# global route's parasitics; repair_design is left out (slow at the top).
+# Before top run f23 the top left every repair to the routed database, and
+# f22 read hold -18.8 ps at FF after global route.
 TOP_GROUTE_ITERATIONS := 10
 
 .PHONY: top-groute top-route top-gds
 top-groute: top-cts
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/groute \
 	  --input $(TOP_STAMPS)/cts --input flow/common/groute.tcl --input flow/ce_top/fastroute.tcl \
-	  --setting "$(TOP_GROUTE_ITERATIONS)" \
+	  --setting "$(TOP_GROUTE_ITERATIONS) GROUTE_SKIP_REPAIR_DESIGN=1" \
 	  --output $(TOP_GROUTED) \
 	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FASTROUTE_TCL=$(CURDIR)/flow/ce_top/fastroute.tcl \
-	       GROUTE_ITERATIONS=$(TOP_GROUTE_ITERATIONS) GROUTE_ALLOW_CONGESTION=1 GROUTE_SKIP_REPAIR=1 run \
+	       GROUTE_ITERATIONS=$(TOP_GROUTE_ITERATIONS) GROUTE_ALLOW_CONGESTION=1 GROUTE_SKIP_REPAIR_DESIGN=1 run \
 	       RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl RUN_LOG_NAME_STEM=5_1_groute \
 	       GROUTE_INPUT=$(CURDIR)/$(TOP_WORK)/cts.odb GROUTE_OUTPUT=$(CURDIR)/$(TOP_GROUTED) \
 	       GROUTE_SDC=$(CURDIR)/constraints/ce_top/func.sdc \

@@ -39,6 +39,10 @@ global_route -congestion_iterations $groute_iterations -congestion_report_file $
 # top: repair_design on its global-route parasitics had done 23,000 of its
 # 44,000 nets after 25 minutes).
 set groute_repair [expr {![env_var_exists_and_non_empty GROUTE_SKIP_REPAIR] || !$::env(GROUTE_SKIP_REPAIR)}]
+# GROUTE_SKIP_REPAIR_DESIGN = 1 keeps the timing repairs and leaves out
+# repair_design alone (the top, for the time above).
+set groute_repair_design [expr {$groute_repair && (![env_var_exists_and_non_empty GROUTE_SKIP_REPAIR_DESIGN] ||
+  !$::env(GROUTE_SKIP_REPAIR_DESIGN))}]
 
 # repair on global-route parasitics
 # Placement left weak drivers on some long nets (a RAM read register 110 um
@@ -47,11 +51,15 @@ set groute_repair [expr {![env_var_exists_and_non_empty GROUTE_SKIP_REPAIR] || !
 # legalized and its nets routed again.
 if { $groute_repair } {
   set_dont_use $::env(DONT_USE_CELLS)
+}
+if { $groute_repair_design } {
   estimate_parasitics -global_routing
   repair_design -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+}
+if { $groute_repair } {
 
   # The cap bounds the run: the flow's own repair on the first RTL ran far
   # past its iterations without progress.
