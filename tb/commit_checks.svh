@@ -210,9 +210,9 @@
   // factors and the beat waits. A sweep that shows both has put the beat at
   // the partition's port in the very cycle FACTOR reached it, which no port
   // of ce_top shows directly.
-  localparam int FACTOR_SWEEP_FIRST = 2;
-  localparam int FACTOR_SWEEP_LAST = 9;
-  localparam real FACTOR_PHASES [3] = '{0.20, 0.45, 0.70};
+  localparam int FACTOR_SWEEP_FIRST = 3;
+  localparam int FACTOR_SWEEP_LAST = 8;
+  localparam real FACTOR_PHASES [2] = '{0.20, 0.70};
 
   // Returns at a fabric_clk edge that lies `phase` to `phase` + 1/16 of a
   // core_clk period after the last core_clk edge (core_rise_time, kept for

@@ -15,11 +15,13 @@ The design is **not signed off**. The partition on the current RTL (run 17
 after its ECO and late ECO) passes 25 groups of its full sign-off run; of
 the rest, routing and electrical failed only on pending rows that had
 nothing left under them (now removed), record on figures of an older run,
-and rtl is open under its 'tool:' row. The top's global route on the new
-floorplan (f22) overflows by 48 units on one net and misses setup by
-135.0 ps on the core reset's copies, and has no detailed route; both levels
-still miss clock and IR targets that `signoff/pending` lists with their
-figures.
+and rtl is open under its 'tool:' row. The partition's change for the
+commit lock (a partition whose port holds a slot's SOS beat refuses
+FACTOR_START) is not yet in a signed-off database: partition run 18 holds
+it (runs/ce_part/run18.rst). The top's global route (f23) has no overflow
+and meets setup after its repair, misses hold at FF by 6.9 ps on two
+partition outputs, and has no detailed route; both levels still miss clock
+and IR targets that `signoff/pending` lists with their figures.
 
 The figures below come from the runs that each row names; the commit of each
 run is in the run table (runs/runs.csv, runs/README.rst). This README was
@@ -33,10 +35,9 @@ clocks, DRC, LVS, IR, the gate-level runs and mutants, and every measured
 item of routing and electrical; the partition's size passes the
 corrected 192,000 cells and 108,000 placed cells, and both die areas pass
 their goals. On the reworked top floorplan with its 18.36 um spine, the
-spine passes its cut rule at every column and global route overflows by
-tens of units, not thousands (f21, f22). What is open: the partition's record and
-'tool:' rtl items and its tree (269.7 ps against 230), the top (global route
-not yet free of overflow, setup on the core reset's copies, no detailed
+spine passes its cut rule at every column and global route has no
+overflow (f23). What is open: the partition's record and
+'tool:' rtl items and its tree (269.7 ps against 230), the top (no detailed
 route on this floorplan; the routed d4 on the earlier floorplan fails
 routing, DRC, LVS, timing, clocks and IR), the clock budgets at both levels,
 the top's shift IR share and the fixed-point accuracy from 15 dB on the
@@ -57,8 +58,8 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Slot time, N_RE 64, every pilot's covariance updated | 40,000 cycles | 36,746 | testbench run workload64 (its log) |
 | Slot time at one and three lanes, N_RE 16 (64) | about 80,000 and 27,000 cycles | 69,219 at one lane; 26,238 (26,716) at three | `make bench-lanes LANES=1` and `LANES=3`, commit 3373bd0 |
 | Testbench runs | all pass, under 40 s together | 12 of 12 at both levels (the bench's limit of runs), about 25 to 31 s together in the runs of this landing; the BIST status bench and the workload at three lanes pass beside them | `make function`, `signoff run`, CI of commit 8d2cd90 |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 at ce_top (survivors 3, 5, 20 and 21; tests/cases/README.rst) and 26 of 30 at ce_part, one more equivalent (survivors 18, 19, 21 and 27 of the partition's draw on the current RTL) | `signoff --only mutants` in the CI run of commit 8d2cd90 (1,486 s at -j 3 for ce_top) |
-| Coverage, lines and branches | 90% | ce_top 99.37% and 98.00%, ce_part 99.30% and 98.35% | `signoff --only coverage` in CI |
+| Mutants caught, all modules | 26 of 30 | 26 of 30 at ce_top (survivors 3, 5, 21 and 22; tests/cases/README.rst) and 26 of 30 at ce_part, one more equivalent (survivors 18, 19, 21 and 27) | `signoff --only coverage,mutants` on the RTL of commit 73f67e0 (1,421 s at -j 4 for ce_top, 1,172 s at -j 3 for ce_part) |
+| Coverage, lines and branches | 90% | ce_top 99.31% and 97.95%, ce_part 99.21% and 98.24% | `signoff --only coverage` on the RTL of commit 73f67e0 |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | workload's load (16 users two per pilot, four interferers, three-path channels): 7.05 dB at 15 dB, 6.05 dB at 20 dB, 7.42, 7.20 and 8.54 dB at 25, 30 and 35 dB, with pivot clamps (ERR_PIVOT) in about 2% of slots from 15 dB, under 1 dB only up to 10 dB; one user per pilot 10.54 dB and one user alone 3.05 dB at 35 dB (missed) | `python3 model/accuracy.py workload --jobs 3`, doc/accuracy.rst |
 | Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 107,124 placed, 4,386 of them hold buffers (run 17 after its late ECO, the final database); sign-off's size group passes with 103,938 synthesized | `scripts/check_cells.py`, runs/ce_part/run17_eco.rst |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
@@ -71,9 +72,9 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
 | Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,462 flops, no mismatch, on run 17 after its late ECO (Verilator, 472 s; runs 13 to 15 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s); no run on a top of the reworked floorplan | `scripts/scan_sim.py`, tests/scan/README.rst |
-| Top setup WNS at placement, SS | -51 ps or better | -2.36 ps in func (run f22, the 18.36 um spine, run 17's views after its ECOs, placement parasitics); on the global route's parasitics f22 reads -135.0 ps, on the core reset's copies | flow log 3_5_place_dp, runs/ce_top/floorplan_f18.rst |
-| core_clk insertion to any flop, SS | 595 ps | 752.8 ps to the latest flop at global route f22, with the partition pins at 409.9 to 417.7 ps (f14: 748.9 ps, pins 425.4 to 436.8 ps); 649.5 ps in the estimate of c16 on the earlier floorplan (missed) | `make top-clocks`, runs/ce_top/floorplan_f18.rst |
-| core_clk skew over all flops | 100 ps | 207.1 ps at global route f22 (f14: 213.9 ps); 227.9 ps in c16 on the earlier floorplan, leaving out the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (missed) | `make top-clocks`, runs/ce_top/floorplan_f13.rst |
+| Top setup WNS at placement, SS | -51 ps or better | +11.11 ps in func (run f23, the core reset through relays, run 17's views after its ECOs, placement parasitics); on the global route's parasitics f23 reads -71.7 ps before its repair and 0.0 ps after it, with the tree extracted (hold -6.9 ps at FF) | flow log 3_5_place_dp, runs/ce_top/floorplan_f23.rst |
+| core_clk insertion to any flop, SS | 595 ps | 747.9 ps to the latest flop at global route f23, with the partition pins at 411.1 to 421.4 ps (f22: 752.8 ps, pins 409.9 to 417.7 ps); 649.5 ps in the estimate of c16 on the earlier floorplan (missed) | `make top-clocks`, runs/ce_top/floorplan_f23.rst |
+| core_clk skew over all flops | 100 ps | 201.0 ps at global route f23 (f22: 207.1 ps); 227.9 ps in c16 on the earlier floorplan, leaving out the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (missed) | `make top-clocks`, runs/ce_top/floorplan_f23.rst, runs/ce_top/floorplan_f13.rst |
 | Flat timing across the hierarchy, SS and FF, every mode | 0 ps setup and hold | routed top d4 with run 13's partitions, SS: setup -596.0 ps (func, mbist), -595.6 ps (capture), -93.7 ps (shift); hold -184.9, -197.1 and -1,619.2 ps (shift); FF: setup -171.0 ps (func, mbist), -174.2 ps (capture), 0.0 ps (shift), hold -265.5, -263.2 and -1,283.3 ps (shift) (missed); core_clk over 128,577 flops at SS: insertion 1,251.8 ps, skew 430.0 ps | `make flat-timing`, runs/ce_top/signoff_d4.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
 | IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail, 3% in sum | partition's final database (run 17 after its late ECO), sign-off: 0.183%; own scenarios with gate-level activity: func 0.248% VDD and 0.245% VSS, shift 0.126% and 0.106% with the activity of a gate-level scan load; top f7 (placed, no tree): func 2.075% and 2.166% (sum 2.411%), shift 2.964% to 3.226%, over the top's share, and the sum up to 3.332% (missed) | runs/ir_scenarios.rst, runs/ir/drop_maps.rst |
@@ -154,6 +155,8 @@ names it. The changes since:
 | 47c7221 | DONE rises two core_clk cycles after the fail flags | `tb/bist_status_check.py` |
 | fbda749, 3373bd0 | the filter's rounds span subbands, estimate rows are dealt to the lanes in turn, a shallower RAM arbiter, beat matrices at three lanes, and the updater's window at odd lane counts | `make bench-lanes LANES=3` |
 | efdd385 | the TAKE handshakes and done flags registered where they reach the register file (timing only: the lock holds a cycle longer, SLOT_DONE rises a cycle later) | no test fails before it; global route f18 missed setup by 193.3 ps on these paths (runs/ce_top/floorplan_f18.rst) |
+| 0bce981 | a partition whose port holds a slot's SOS beat refuses FACTOR_START with ERR_ACCESS, so that beat is never held through a factorization after the commit lock opened (`rtl/part/ce_pilot_in.sv`, `rtl/part/ce_config.sv`) | bench run `commit` (FACTOR swept across a partition's acceptance of its SOS beat) |
+| 73f67e0 | the top's core reset through a relay per column and the south strip, then copies beside their logic; `pil_tready` falls after the second core_clk edge of a reset (was the first) | no test fails before it; global route f22 missed setup by 135.0 ps on the reset copies (runs/ce_top/floorplan_f18.rst) |
 
 The partition's routed and signed-off database (run 17 after its late ECO, runs/ce_part/run17_eco.rst) holds every partition change; the top holds them only as far as global route (runs/ce_top/floorplan_f18.rst).
 The partition's die is 216.432 x 181.440 um (39,269 um2) and the top's
@@ -172,18 +175,15 @@ the rework and their status are in doc/design_review.rst. The main ones:
   gone (runs/ce_part/run17_eco.rst). Its hold at FF is +4.0 ps, less than
   the 4 to 6 ps by which flat timing has read a block's hold worse than the
   block alone.
-* The top's global route on the 18.36 um spine overflows by 48 units on one
-  net (f22; 1,735 at 11.88 um in f17) and misses setup by 135.0 ps on the
-  core reset's copies: one copy a column serves both the column port and the
-  spine stage 200 um north of it, and the synchronizer's wire to column 3's
-  copy is 700 um long (runs/ce_top/floorplan_f18.rst). A relay flop and
-  separate spine copies would move the reset edges that the interface
-  chapter gives at the ports, so they wait for that change. The top has no
-  detailed route on this floorplan.
+* The top has no detailed route on this floorplan. Its global route f23
+  (the core reset through relays, setup and hold repaired on the route's
+  parasitics) has no overflow and meets setup, and misses hold at FF by
+  6.9 ps on two partition outputs on the extracted tree
+  (runs/ce_top/floorplan_f23.rst).
 * The clocks: the partition's tree reads 269.7 ps against 230 (run 17 after
-  its ECOs); the top's partition pins read 409.9 to 417.7 ps against the
-  330 ps share, the latest flop 752.8 ps and the skew 207.1 ps at global
-  route f22.
+  its ECOs); the top's partition pins read 411.1 to 421.4 ps against the
+  330 ps share, the latest flop 747.9 ps and the skew 201.0 ps at global
+  route f23.
 * The top's shift IR share (2.964% to 3.226% against 2.5%).
 * The fixed-point accuracy, which misses 1 dB from 15 dB on the workload's
   load (7.05 dB at 15 dB, pivot clamps in
