@@ -188,9 +188,13 @@ the rework and their status are in doc/design_review.rst. The main ones:
 * The fixed-point accuracy, which misses 1 dB from 15 dB on the workload's
   load (7.05 dB at 15 dB, pivot clamps in
   about 2% of slots; doc/accuracy.rst).
-* At `LANES = 3` the bench run `scan` fails, because it expects the pilot
-  input to have stopped when the first estimate leaves, which holds only at
-  two lanes; `make bench-lanes` runs the workload alone.
+* At `LANES = 3` the bench run `scan` fails ("pil_tready high with rst_n
+  asserted in scan mode"): it enters the scan session at the first estimate
+  beat and expects `pil_tready` low there, which holds only at two lanes;
+  at three the partitions still take pilots then, and waiting for a low
+  `pil_tready` before the session did not help, since it rises again as the
+  spine drains (tried on commit 5b7f4f9, not kept). `make bench-lanes` runs
+  the workload alone.
 * A failing RAM is seen only by `tb/bist_status_tb.sv` on the controller and
   the TAP; no bench run takes a fail flag from a collar through the column
   ports to BIST_STATUS.
