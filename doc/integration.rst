@@ -903,10 +903,10 @@ row says otherwise.
        them, so the GDS is not yet fit for a chip
      - ``runs/ce_top/route_d4.rst``, ``runs/ce_top/signoff_d4.rst``
    * - Spine channel and global route
-     - on the reworked floorplan the spine carries at most 353 nets at any
-       column (placed count), but global route f12 still overflows by 9,692
-       units, in and beside the spine at column 1
-     - ``top_groute``, ``runs/ce_top/floorplan_f11.rst``
+     - with the spine at 18.36 um, global route f23 has no overflow and
+       meets setup after its repair (hold -6.9 ps at FF on two partition
+       outputs); no detailed route on this floorplan yet
+     - ``runs/ce_top/floorplan_f23.rst``
    * - Top timing (estimate)
      - setup -471.2 ps at SS on a scan path into ``u_part4/scan_in[5]``, hold
        down to -240.5 ps at FF on the column ports into the partitions, flat
