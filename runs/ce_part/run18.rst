@@ -1,0 +1,103 @@
+Partition run 18: the commit-lock mend, routed and repaired
+===========================================================
+
+Run 18 rebuilds the partition from commit 0bce981, whose RTL adds the
+partition's part of the commit-lock mend: a partition whose port holds a
+slot's SOS beat refuses FACTOR_START (``slot_pending`` from ce_pilot_in to
+ce_config). The flow is run 17's (runs/ce_part/run17.rst,
+runs/ce_part/run17_eco.rst), with the ECO's hold margin raised from 4 to
+8 ps, since flat timing has read hold inside a block 4 to 6 ps worse than
+the block alone. ``make part-final`` ran the whole chain, four threads
+(eight for the detailed route), beside the top's f23 flow, the two levels'
+mutant runs and bench runs (a few GB each).
+
+The global route's first attempt stopped at once with ``invalid command
+name "ance"`` in flow/common/groute.tcl: the file was edited while
+OpenROAD was reading it. The stage ran again from the tree's database on
+the finished file; nothing else was repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Latest flop SS (ps)
+     - Run 17
+   * - Placement
+     - +17.9
+     - -8.5 (before the tree)
+     -
+     - +48.3 setup
+   * - Tree (estimate)
+     - +1.0
+     - +7.1
+     - 278.9
+     - +8.8 setup
+   * - Global route
+     - +7.6
+     - +7.9
+     - 286.2
+     - +14.9 setup, 285.2 latest
+   * - Detailed route, extracted
+     - -36.8 (TNS -340.3)
+     - +3.0
+     - 269.1
+     - -50.6 setup (TNS -393.2), +3.9 hold
+
+After global route the partition holds 107,841 cells, 21.1% of them SLVT,
+with 4,879 hold buffers (scripts/check_cells.py passes at 108,000, at most
+118,800), and 15,462 flops. Global route ends with no overflow. Shift mode
+after detailed route: setup +3,616.5 ps at SS, hold +6.7 ps at FF.
+
+Detailed route
+--------------
+
+Eight threads, 1 h 24 min (5,068 s) at a peak of 38.2 GB, ending with no
+violation::
+
+    pass            violations
+    first           44,052
+    optimization 1   8,196
+    optimization 2   6,571
+    optimization 3     240
+    later               11, 1, 1, 0
+
+On the extracted SPEF (build/ce_part/reports/route)::
+
+    func,slow,-36.8,-340.3,19.8,0.0
+    func,fast,176.9,0.0,3.0,0.0
+    shift,slow,3616.5,0.0,26.9,0.0
+    shift,fast,3768.4,0.0,6.7,0.0
+    slow,flops 15462,269.1,198.1,230.1,33.2,54.6
+
+The worst setup paths are run 17's: from filter engine 0's queue_read[1]
+through its operand selection and the sequencer's AO222 cells to lane 0's
+operand registers (``a_re_q[3]``, -36.8 ps), launched at 257.8 ps and
+captured at 208.8 ps.
+
+ECO
+---
+
+``make part-eco`` (flow/ce_part/eco.tcl, hold margin 8 ps) started at
+once on the routed database. Its report (build/ce_part/eco/eco.rpt), on
+the routed SPEF with the edits' own estimates::
+
+    routed  slow  setup WNS   -36.8 ps  hold WNS    19.8 ps  slew violations 38
+    routed  fast  setup WNS   176.9 ps  hold WNS     3.0 ps  slew violations 0
+    setup   slow  setup WNS     9.3 ps  hold WNS    19.8 ps  slew violations 16
+    hold    fast  setup WNS   176.9 ps  hold WNS     8.0 ps  slew violations 0
+    cells   added 47 (0 on scan-in hops, 6 for slew, 41 by hold repair), resized 28
+    route   wires removed from all 106498 signal nets
+    route   detailed-route violations 0, antenna repair rounds 0
+    rerouted slow  setup WNS     0.3 ps  hold WNS    26.2 ps  slew violations 15
+    rerouted fast  setup WNS   177.1 ps  hold WNS     7.5 ps  slew violations 0
+    slew    2 drivers over the limit after the route, 1 sized
+
+The full re-route's passes took 29, 32, 23 and 10 minutes, then four short
+ones down to no violation, at a peak of 40.6 GB. The slew pass's
+second detailed route over the whole design was still running (70
+violations at 90% of its first pass, 40.0 GB) when this session's work
+landed, which ended the stage before it wrote its database; ``make
+part-final`` runs it again from the routed database. The late ECO, the
+views and the sign-off run have not been run on run 18.

@@ -11,14 +11,17 @@ OpenROAD-flow-scripts at 983.04 MHz.
 
 ![Routed top d4: the estimate wires (pink) cross the south-row partitions on M7, and white crosses mark the detailed route's violations](runs/ce_top/routed_d4.png)
 
-The design is **not signed off**. The partition on the current RTL (run 17
-after its ECO and late ECO) passes 25 groups of its full sign-off run; of
-the rest, routing and electrical failed only on pending rows that had
-nothing left under them (now removed), record on figures of an older run,
-and rtl is open under its 'tool:' row. The partition's change for the
-commit lock (a partition whose port holds a slot's SOS beat refuses
-FACTOR_START) is not yet in a signed-off database: partition run 18 holds
-it (runs/ce_part/run18.rst). The top's global route (f23) has no overflow
+The design is **not signed off**. Partition run 17 after its ECO and late
+ECO, on the RTL before commit 0bce981, passes 25 groups of its full
+sign-off run; of the rest, routing and electrical failed only on pending
+rows that had nothing left under them (now removed), record on figures of
+an older run, and rtl is open under its 'tool:' row. Partition run 18
+holds the current RTL, with the commit-lock change of commit 0bce981 (a
+partition whose port holds a slot's SOS beat refuses FACTOR_START); it is
+routed with no violation (setup -36.8 ps, hold +3.0 ps at FF), and its ECO
+(setup +0.3 ps and hold +7.5 ps after its full re-route, before its slew
+pass) did not finish in this session; its late ECO, views and sign-off run
+are still to come (runs/ce_part/run18.rst). The top's global route (f23) has no overflow
 and meets setup after its repair, misses hold at FF by 6.9 ps on two
 partition outputs, and has no detailed route; both levels still miss clock
 and IR targets that `signoff/pending` lists with their figures.
@@ -26,11 +29,11 @@ and IR targets that `signoff/pending` lists with their figures.
 The figures below come from the runs that each row names; the commit of each
 run is in the run table (runs/runs.csv, runs/README.rst). This README was
 last brought up to date on the commit that adds the records of partition run
-17's ECOs and sign-off and of top runs f18 to f22.
+18's route and of top run f23.
 
 What is closed: the RTL at full size passes the testbench and the mutant bar
 at both levels, and three lanes meet their slot time; the partition on the
-current RTL (run 17 after its ECOs) passes slack in every mode and corner,
+RTL before commit 0bce981 (run 17 after its ECOs) passes slack in every mode and corner,
 clocks, DRC, LVS, IR, the gate-level runs and mutants, and every measured
 item of routing and electrical; the partition's size passes the
 corrected 192,000 cells and 108,000 placed cells, and both die areas pass
@@ -61,7 +64,7 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Mutants caught, all modules | 26 of 30 | 26 of 30 at ce_top (survivors 3, 5, 21 and 22; tests/cases/README.rst) and 26 of 30 at ce_part, one more equivalent (survivors 18, 19, 21 and 27) | `signoff --only coverage,mutants` on the RTL of commit 73f67e0 (1,421 s at -j 4 for ce_top, 1,172 s at -j 3 for ce_part) |
 | Coverage, lines and branches | 90% | ce_top 99.31% and 97.95%, ce_part 99.21% and 98.24% | `signoff --only coverage` on the RTL of commit 73f67e0 |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | workload's load (16 users two per pilot, four interferers, three-path channels): 7.05 dB at 15 dB, 6.05 dB at 20 dB, 7.42, 7.20 and 8.54 dB at 25, 30 and 35 dB, with pivot clamps (ERR_PIVOT) in about 2% of slots from 15 dB, under 1 dB only up to 10 dB; one user per pilot 10.54 dB and one user alone 3.05 dB at 35 dB (missed) | `python3 model/accuracy.py workload --jobs 3`, doc/accuracy.rst |
-| Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 107,124 placed, 4,386 of them hold buffers (run 17 after its late ECO, the final database); sign-off's size group passes with 103,938 synthesized | `scripts/check_cells.py`, runs/ce_part/run17_eco.rst |
+| Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 107,124 placed, 4,386 of them hold buffers (run 17 after its late ECO, the RTL before commit 0bce981); sign-off's size group passes with 103,938 synthesized | `scripts/check_cells.py`, runs/ce_part/run17_eco.rst |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
 | Partition setup WNS after the clock tree, SS | -51 ps or better | +4.9 ps after the tree, +13.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 11 |
 | Partition hold after the clock tree, FF | 0 ps or better | +5.8 ps after the tree, +8.6 ps after global route | runs/ce_part/route.rst, run 11 |
@@ -158,7 +161,7 @@ names it. The changes since:
 | 0bce981 | a partition whose port holds a slot's SOS beat refuses FACTOR_START with ERR_ACCESS, so that beat is never held through a factorization after the commit lock opened (`rtl/part/ce_pilot_in.sv`, `rtl/part/ce_config.sv`) | bench run `commit` (FACTOR swept across a partition's acceptance of its SOS beat) |
 | 73f67e0 | the top's core reset through a relay per column and the south strip, then copies beside their logic; `pil_tready` falls after the second core_clk edge of a reset (was the first) | no test fails before it; global route f22 missed setup by 135.0 ps on the reset copies (runs/ce_top/floorplan_f18.rst) |
 
-The partition's routed and signed-off database (run 17 after its late ECO, runs/ce_part/run17_eco.rst) holds every partition change; the top holds them only as far as global route (runs/ce_top/floorplan_f18.rst).
+Partition run 18 (runs/ce_part/run18.rst) holds every partition change in a routed database, before its ECO, not signed off; run 17's signed-off database (runs/ce_part/run17_eco.rst) holds all but 0bce981's. The top holds its changes only as far as global route (runs/ce_top/floorplan_f23.rst), on run 17's views.
 The partition's die is 216.432 x 181.440 um (39,269 um2) and the top's
 924.912 x 462.240 um (427,531 um2).
 
@@ -167,14 +170,18 @@ The partition's die is 216.432 x 181.440 um (39,269 um2) and the top's
 Every miss stands in `signoff/pending` with its figure; the review cases of
 the rework and their status are in doc/design_review.rst. The main ones:
 
-* Partition run 17 after its ECO and late ECO holds the current RTL and
-  passes its full sign-off run in every group but record, whose two stale
+* Partition run 18 on the current RTL is routed (runs/ce_part/run18.rst);
+  its ECO stopped unfinished in its slew pass and runs again with `make
+  part-final`, then the views and the full sign-off run, and the top takes
+  its views next.
+* Partition run 17 after its ECO and late ECO (the RTL before commit
+  0bce981) passes its full sign-off run in every group but record, whose two stale
   figures have since been written with `--record`, and rtl, open under its
   'tool:' row (the group alone passes 7 of 7 on the same database); routing and electrical failed
   only on pending rows that had nothing left under them, and those rows are
   gone (runs/ce_part/run17_eco.rst). Its hold at FF is +4.0 ps, less than
   the 4 to 6 ps by which flat timing has read a block's hold worse than the
-  block alone.
+  block alone; run 18's ECO repairs hold to an 8 ps margin.
 * The top has no detailed route on this floorplan. Its global route f23
   (the core reset through relays, setup and hold repaired on the route's
   parasitics) has no overflow and meets setup, and misses hold at FF by
