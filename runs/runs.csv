@@ -101,3 +101,5 @@ ce_top,f22,f21 on the views of run 17 after its ECOs,groute,-135.0,-171.8,-18.8,
 ce_part,r17 eco,"ECO on routed run 17: scan-in hold, slew sizing and splits, setup by sizing and Vt swaps, every signal net routed again, slew pass",eco,-6.3,-8.0,+4.0,3618.4,+6.8,,0,,,ce_part/run17_eco.rst,4326d40,"Setup +6.8 ps before the full re-route; 98.2 min, 40.0 GB.",overflow: detailed route
 ce_part,r17 final,"late ECO: two Vt swaps on the ECO's extracted route, then views and a full sign-off run",signoff,+3.1,,+4.0,3627.3,,,0,,107124,ce_part/run17_eco.rst,4326d40,"25 groups pass; routing and electrical failed only on their pending rows (removed), record on older figures; rtl open ('tool:').",overflow: detailed route
 ce_top,f23,"f22 with the core reset through relays and local copies, and setup and hold repair at global route",groute,0.0,0.0,-6.9,,,0,,,,ce_top/floorplan_f23.rst,0f43ff6,"Placement +11.11 ps; setup -71.7 ps before the repair; insertion 747.9 ps, skew 201.0 ps, partition pins 411.1 to 421.4 ps.",
+ce_part,r18,"run 17's flow on commit 0bce981's RTL (FACTOR_START refused with an SOS beat at the port), ECO hold margin 8 ps",groute,+7.6,,+7.9,,,0,,,107841,ce_part/run18.rst,cdb7d6c,Placement +17.9 ps; tree 286.2 ps at global route.,
+ce_part,r18 routed,"detailed route, fill and GDS of run 18",droute,-36.8,-340.3,+3.0,3616.5,+6.7,,0,,,ce_part/run18.rst,cdb7d6c,Tree 269.1 ps; worst path filter engine 0 queue_read to lane 0 operand; the ECO did not finish in the session.,overflow: detailed route
