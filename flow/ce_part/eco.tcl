@@ -405,6 +405,29 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_dir/routed.spef
 }
 report_figures rerouted
+
+# The drivers over the limit first take their SLVT flavour, which shares the
+# footprint and pin layout, so every wire stays. Only those still over it are
+# sized and routed again, because the second detailed route of run 18 went
+# over the whole partition again (70 violations in its first pass).
+set late_swapped {}
+foreach inst [slew_drivers 0.0] {
+  set driver [sta::sta_to_db_inst $inst]
+  set name [[$driver getMaster] getName]
+  if { [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL faster] } {
+    set master [[ord::get_db] findMaster $faster]
+    if { $master ne "NULL" } {
+      $driver swapMaster $master
+      lappend late_swapped "[$driver getName] $name -> $faster"
+    }
+  }
+}
+puts $report "slew    [llength $late_swapped] drivers over the limit after the route swapped to SLVT"
+foreach line $late_swapped {
+  puts $report "  $line"
+}
+report_figures swapped
+
 set late_drivers [slew_drivers 0.0]
 set late_sized {}
 foreach inst $late_drivers {
