@@ -1952,8 +1952,8 @@ module ce_top_tb;
   // Scan run
 
   // What the ports show of the design's flops
-  function automatic logic [324:0] port_state();
-    return {est_tvalid, est_tlast, est_tuser, est_tdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq};
+  function automatic logic [325:0] port_state();
+    return {pil_tready, est_tvalid, est_tlast, est_tuser, est_tdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq};
   endfunction
 
   // The capture's pulses are core_clk's own, to the columns and the top in the
@@ -1977,7 +1977,7 @@ module ce_top_tb;
     end
   end
 
-  task automatic check_frozen(input logic [324:0] frozen, input int cycles, input string when);
+  task automatic check_frozen(input logic [325:0] frozen, input int cycles, input string when);
     for (int i = 0; i < cycles; i++) begin
       @(negedge core_clk);
       if (port_state() !== frozen) begin
@@ -1993,7 +1993,7 @@ module ce_top_tb;
   // itself is not judged, because the RTL has no chains and shifts its
   // functional logic, while a netlist with chains scrambles every scanned flop.
   task automatic run_scan();
-    logic [324:0] frozen;
+    logic [325:0] frozen;
     logic [31:0]  value;
     int           resp;
 
@@ -2027,14 +2027,19 @@ module ce_top_tb;
     frozen = port_state();
     if (est_tvalid !== 1'b1 || ahb_hreadyout !== 1'b0)
       fail("scan mode began without an estimate beat waiting and a bridge transfer in flight");
+
+    // pil_tready is held at whatever it was as scan mode began, not expected
+    // low. At two lanes the spine is full by the first estimate beat, while
+    // at three the partitions are still taking pilots then.
+    if (pil_tready !== 1'b0 && pil_tready !== 1'b1)
+      fail($sformatf("pil_tready %b as scan mode began", pil_tready));
+    note($sformatf("scan mode began with pil_tready %b", pil_tready));
     check_frozen(frozen, 500, "in scan mode");
 
     // Resets act only through a clock edge of the design, so nothing moves
     rst_n = 0;
     ahb_hresetn = 0;
     check_frozen(frozen, 100, "with rst_n and ahb_hresetn asserted in scan mode");
-    if (pil_tready !== 1'b0)
-      fail("pil_tready high with rst_n asserted in scan mode");
     rst_n = 1;
     ahb_hresetn = 1;
     check_frozen(frozen, 100, "after rst_n and ahb_hresetn were released in scan mode");
@@ -2113,7 +2118,7 @@ module ce_top_tb;
   localparam int SCAN_PAUSES = 48;
 
   task automatic scan_pause(input int cycles);
-    logic [324:0] frozen;
+    logic [325:0] frozen;
     logic         ready;
     u_ahb.lock();
     @(negedge core_clk);
