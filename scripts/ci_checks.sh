@@ -54,6 +54,8 @@ step shift-enable python3 tb/shift_enable_check.py
 step shift-enable-bad-input sh tests/cases/shift_enable_bad/run.sh
 step bist-status python3 tb/bist_status_check.py --work build/ci/bist_status
 step bist-status-bad-input sh tests/cases/bist_status_bad/run.sh
+step bist-fail python3 tb/bist_fail_check.py --work build/ci/bist_fail
+step bist-fail-bad-input sh tests/cases/bist_fail_bad/run.sh
 step lanes-bench make bench-lanes LANES=3
 
 wait "$part"

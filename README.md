@@ -98,7 +98,9 @@ lock,design,bench,mutants,coverage` at both levels, the partition's flow through
 placement, `signoff run --early` on the placed partition and on the top's
 synthesized netlist, the floorplan check `scripts/check_floorplan.py`, the
 shift-gate and BIST-status benches (`tb/shift_enable_check.py`,
-`tb/bist_status_check.py`), the workload at three lanes (`make bench-lanes
+`tb/bist_status_check.py`), memory BIST on the whole top with one RAM
+given a stuck cell, once for each of the 32 RAMs (`tb/bist_fail_check.py`),
+the workload at three lanes (`make bench-lanes
 LANES=3`), and the bad inputs of the project's own checks
 (`tests/cases/*_bad`). `.ci/run` installs what these need and calls it.
 
@@ -195,16 +197,15 @@ the rework and their status are in doc/design_review.rst. The main ones:
 * The fixed-point accuracy, which misses 1 dB from 15 dB on the workload's
   load (7.05 dB at 15 dB, pivot clamps in
   about 2% of slots; doc/accuracy.rst).
-* At `LANES = 3` the bench run `scan` fails ("pil_tready high with rst_n
-  asserted in scan mode"): it enters the scan session at the first estimate
-  beat and expects `pil_tready` low there, which holds only at two lanes;
-  at three the partitions still take pilots then, and waiting for a low
-  `pil_tready` before the session did not help, since it rises again as the
-  spine drains (tried on commit 5b7f4f9, not kept). `make bench-lanes` runs
-  the workload alone.
-* A failing RAM is seen only by `tb/bist_status_tb.sv` on the controller and
-  the TAP; no bench run takes a fail flag from a collar through the column
-  ports to BIST_STATUS.
+* The bench run `scan` holds `pil_tready` at its value from the start of
+  the scan session (low at one and two lanes, high at three). A reset that
+  pulled `pil_tready` low without a clock edge would therefore be seen only
+  at three lanes, and the capture's check looks at the level of `core_clk`
+  rather than the time of its edge, so an unclocked move while `core_clk` is
+  high would pass it.
+* A failing RAM is taken from its collar to BIST_STATUS by
+  `tb/bist_fail_check.py`, one stuck cell at a time in RTL simulation.
+  Two failing RAMs at once, coupling faults and address faults have no run.
 
 `make handoff` builds the hand-off views (netlists, SPEF, LEF and Liberty per
 corner, SDC, scan chain description, IR results, manifest) into
