@@ -255,7 +255,7 @@ TOP_DROUTE_ITERATIONS := 5
 top-route: top-groute
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --input $(TOP_STAMPS)/groute \
 	  --setting "$(TOP_DROUTE_ITERATIONS)" --input flow/ce_top/restore_ndr.tcl \
-	  --output $(TOP_WORK)/final.odb \
+	  --output $(TOP_WORK)/routed.odb \
 	  -- sh -c 'cp $(TOP_GROUTED) $(TOP_RESULTS)/5_1_grt.odb && \
 	     cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
 	     NDR_ODB=$(TOP_RESULTS)/5_1_grt.odb openroad -exit -no_init flow/ce_top/restore_ndr.tcl \
@@ -264,14 +264,38 @@ top-route: top-groute
 	       DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	       do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report >/dev/null && \
-	     cp $(TOP_FINAL) $(TOP_WORK)/final.odb'
+	     cp $(TOP_FINAL) $(TOP_WORK)/routed.odb'
+
+# ECO on the routed database (flow/ce_top/eco.tcl): drivers sized for slew,
+# setup by sizing and Vt swaps, hold buffers at FF, and only the edited nets
+# routed again; then drivers still over their slew limit on the new route.
+# Its database is the top's final one. It works in a folder of its own, so
+# the routed results stay as they are.
+TOP_ECO := $(TOP_WORK)/eco
+TOP_ECO_RESULTS := $(TOP_ECO)/results/asap7/ce_top/eco
+TOP_ECO_ORFS = $(subst WORK_HOME=$(CURDIR)/$(TOP_WORK) ,WORK_HOME=$(CURDIR)/$(TOP_ECO) FLOW_VARIANT=eco ,$(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS)))
+TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_DROUTE_ITERATIONS := 10
+.PHONY: top-eco
+top-eco: top-route
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/eco --input $(TOP_STAMPS)/route \
+	  --input $(TOP_WORK)/routed.odb --input $(TOP_RESULTS)/6_final.spef --input flow/ce_top/eco.tcl \
+	  --setting "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_ITERATIONS) $(TOP_DPL_ARGS)" \
+	  $(foreach f,6_final.odb 6_final.v 6_final.spef eco.rpt,--output $(TOP_ECO)/$f) \
+	  --output $(TOP_WORK)/final.odb \
+	  -- sh -c '$(TOP_ECO_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/ce_top/eco.tcl \
+	       RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(CURDIR)/$(TOP_WORK)/routed.odb \
+	       ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/ce_top/func.sdc \
+	       ECO_DIR=$(CURDIR)/$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	       ECO_DROUTE_ITERATIONS=$(TOP_ECO_DROUTE_ITERATIONS) DETAIL_PLACEMENT_ARGS="$(TOP_DPL_ARGS)" >/dev/null && \
+	     cp $(TOP_ECO)/6_final.odb $(TOP_WORK)/final.odb && cat $(TOP_ECO)/eco.rpt'
 
 # The GDS takes in the routed partition's, so it waits for that alone.
-top-gds: top-route
-	$(TOP_STAGE) --stamp $(TOP_STAMPS)/gds --input $(TOP_STAMPS)/route --input $(CE_PART_GDS) \
+top-gds: top-eco
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/gds --input $(TOP_STAMPS)/eco --input $(CE_PART_GDS) \
 	  --output $(TOP_WORK)/final.gds \
-	  -- sh -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" ADDITIONAL_GDS=$(CURDIR)/$(CE_PART_GDS) \
-	       do-gds >/dev/null && cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds'
+	  -- sh -c '$(TOP_ECO_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" ADDITIONAL_GDS=$(CURDIR)/$(CE_PART_GDS) \
+	       do-gds >/dev/null && cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds'
 
 # Flat timing of the routed top with the eight routed partitions, each netlist
 # with its own SPEF, every mode at SS and FF, and core_clk insertion and skew
@@ -280,7 +304,7 @@ FLAT_REPORTS := build/flat
 FLAT_CORNERS := slow fast
 FLAT_MODES := func capture mbist shift
 FLAT_PART := build/ce_part/final/6_final
-FLAT_TOP := $(TOP_RESULTS)/6_final
+FLAT_TOP := $(TOP_ECO)/6_final
 
 .PHONY: flat-timing
 # OpenSTA links the hierarchy from the netlists alone, with the flow's own

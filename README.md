@@ -115,8 +115,12 @@ routing, fill and GDS, and `make flat-timing` times the routed hierarchy flat.
 `make part-eco` repairs the routed partition by script (slew, setup and
 hold, then every signal net routed again), and `make part-final` makes the
 Vt swaps that setup still needs on that route; its database
-(build/ce_part/final) is the partition's final one. `make top-gds` adds
-the GDS with the routed partition's, and `make signoff`
+(build/ce_part/final) is the partition's final one. `make top-eco`
+repairs the routed top by script (slew, setup and hold at FF, with only the
+edited nets routed again, flow/ce_top/eco.tcl), and its database
+(build/ce_top/final.odb) is the top's final one; it has run only on the
+kit's gcd design so far, since no top of the current floorplan has been
+routed. `make top-gds` adds the GDS with the routed partition's, and `make signoff`
 runs every level through these, the project's own checks and `signoff run` at
 both levels. The partition's detailed route takes 1 to 3 hours on eight
 threads and peaks near 40 GB (run 16: 39.8 GB), so it must run with nothing
