@@ -25,8 +25,9 @@ step() {
 }
 
 # flows
-# The views follow the newest database, which make sees only in a new run.
-step part-flow sh -c 'make part-final && make part-views'
+# The final views follow the newest database, which make sees only in a new
+# run. The top's flow takes the routed partition's views, its ECO the final ones.
+step part-flow sh -c 'make part-final part-views-routed && make part-views'
 step top-flow make top-gds top-clocks
 step flat-timing make flat-timing
 

@@ -90,7 +90,19 @@ PART_VIEWS_CLOCKS = $(if $(wildcard $(PART_CTS)),propagated,ideal)
 PART_VIEWS_SPEF = $(if $(wildcard $(PART_ECO_FINAL).odb),$(PART_ECO_FINAL).spef,$(if $(wildcard $(PART_FINAL)),$(PART_FINAL_SPEF)))
 PART_VIEWS_GDS = $(if $(wildcard $(PART_ECO_FINAL).odb),$(PART_ECO_FINAL).gds,$(PART_RESULTS)/6_final.gds)
 
-.PHONY: part-views
+# the views of one database: $(1) database, $(2) clocks, $(3) SPEF or empty,
+# $(4) folder
+define part_views_run
+for corner in $(PART_VIEW_CORNERS); do \
+  $(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/views.tcl \
+    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+    VIEWS_ODB=$(PART_ROOT)/$(1) VIEWS_CLOCKS=$(2) \
+    VIEWS_SDC=$(PART_VIEWS_SDC) VIEWS_DIR=$(PART_ROOT)/$(4) \
+    VIEWS_SPEF=$(if $(3),$(PART_ROOT)/$(3)) >/dev/null || exit 1; \
+done
+endef
+
+.PHONY: part-views part-views-routed
 part-views: part-place
 	$(PART_STAGE) --stamp $(PART_STAMPS)/views --input $(PART_VIEWS_ODB) \
 	  --input $(PART_VIEWS_SDC) --input flow/common/views.tcl \
@@ -98,13 +110,22 @@ part-views: part-place
 	  --setting "$(PART_VIEWS_ODB) $(PART_VIEWS_CLOCKS) $(PART_VIEWS_SPEF)" \
 	  --output $(PART_VIEWS)/ce_part.lef \
 	  $(foreach c,$(PART_VIEW_CORNERS),--output $(PART_VIEWS)/ce_part_$c.lib) \
-	  -- sh -c 'for corner in $(PART_VIEW_CORNERS); do \
-	       $(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/views.tcl \
-	         RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	         VIEWS_ODB=$(PART_ROOT)/$(PART_VIEWS_ODB) VIEWS_CLOCKS=$(PART_VIEWS_CLOCKS) \
-	         VIEWS_SDC=$(PART_VIEWS_SDC) VIEWS_DIR=$(PART_ROOT)/$(PART_VIEWS) \
-	         VIEWS_SPEF=$(if $(PART_VIEWS_SPEF),$(PART_ROOT)/$(PART_VIEWS_SPEF)) >/dev/null || exit 1; \
-	     done $(if $(PART_VIEWS_SPEF),&& cp $(PART_VIEWS_GDS) $(PART_VIEWS)/ce_part.gds)'
+	  -- sh -c '$(call part_views_run,$(PART_VIEWS_ODB),$(PART_VIEWS_CLOCKS),$(PART_VIEWS_SPEF),$(PART_VIEWS)) \
+	     $(if $(PART_VIEWS_SPEF),&& cp $(PART_VIEWS_GDS) $(PART_VIEWS)/ce_part.gds)'
+
+# Views of the routed database before its ECOs, which the top's flow takes
+# up to its detailed route (flow/ce_top/rules.mk). The ECOs keep the
+# partition's pins, layers and clock tree, so the top need not wait for them;
+# its ECO and sign-off read the final views.
+PART_ROUTED_VIEWS := $(PART_WORK)/views_routed
+part-views-routed: part-route
+	$(PART_STAGE) --stamp $(PART_STAMPS)/views_routed --input $(PART_STAMPS)/route \
+	  --input $(PART_FINAL) --input $(PART_FINAL_SPEF) \
+	  --input $(PART_VIEWS_SDC) --input flow/common/views.tcl \
+	  --input flow/ce_part/backend.mk --input flow/ce_part/parasitics.tcl \
+	  --output $(PART_ROUTED_VIEWS)/ce_part.lef \
+	  $(foreach c,$(PART_VIEW_CORNERS),--output $(PART_ROUTED_VIEWS)/ce_part_$c.lib) \
+	  -- sh -c '$(call part_views_run,$(PART_FINAL),propagated,$(PART_FINAL_SPEF),$(PART_ROUTED_VIEWS))'
 
 # Scan chains, stitched by location after placement. The chain file goes to
 # the top with the views.

@@ -4,11 +4,15 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/ce_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOORPLAN := $(TOP_WORK)/floorplan
 
-# partition views, from the partition's placed abstract, and the top's
-# run-time copies of its Liberty (top-views)
+# Partition views and the top's run-time copies of their Liberty. The flow
+# up to detailed route takes the routed partition's views from before its
+# ECOs (top-views); the top's ECO, its GDS and sign-off take the final ones
+# (top-views-final).
+CE_PART_PLAN_VIEWS ?= build/ce_part/views_routed
 CE_PART_VIEWS ?= build/ce_part/views
 TOP_VIEWS := $(TOP_WORK)/views
-CE_PART_LEF ?= $(CE_PART_VIEWS)/ce_part.lef
+TOP_FINAL_VIEWS := $(TOP_WORK)/views_final
+CE_PART_LEF ?= $(CE_PART_PLAN_VIEWS)/ce_part.lef
 CE_PART_LIB_SLOW := $(TOP_VIEWS)/ce_part_slow.lib
 CE_PART_LIB_FAST := $(TOP_VIEWS)/ce_part_fast.lib
 
@@ -74,15 +78,27 @@ top-synth-early: top-synth
 # is taken to be untreed, so the latency must not fall below it.
 TOP_PART_LATENCY := 270
 TOP_PART_SPREAD := 68
+
+# the top's copies of one set of views: $(1) partition views, $(2) copies
+define top_views_run
+mkdir -p $(2) && for corner in slow typ fast; do \
+  python3 flow/ce_top/part_clock_view.py $(1)/ce_part_$$corner.lib $(1)/ce_part_slow.lib \
+    $(2)/ce_part_$$corner.lib --latency $(TOP_PART_LATENCY) || exit 1; \
+done
+endef
+
+.PHONY: top-views-final
 top-views:
 	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views \
-	  --input $(CE_PART_VIEWS) --input flow/ce_top/part_clock_view.py \
+	  --input $(CE_PART_PLAN_VIEWS) --input flow/ce_top/part_clock_view.py \
 	  --output $(CE_PART_LIB_SLOW) --output $(CE_PART_LIB_FAST) --output $(TOP_VIEWS)/ce_part_typ.lib \
-	  -- sh -c 'mkdir -p $(TOP_VIEWS) && for corner in slow typ fast; do \
-	       python3 flow/ce_top/part_clock_view.py $(CE_PART_VIEWS)/ce_part_$$corner.lib \
-	         $(CE_PART_VIEWS)/ce_part_slow.lib $(TOP_VIEWS)/ce_part_$$corner.lib \
-	         --latency $(TOP_PART_LATENCY) || exit 1; \
-	     done'
+	  -- sh -c '$(call top_views_run,$(CE_PART_PLAN_VIEWS),$(TOP_VIEWS))'
+
+top-views-final:
+	$(TOP_STAGE_BASE) --stamp $(TOP_STAMPS)/views_final \
+	  --input $(CE_PART_VIEWS) --input flow/ce_top/part_clock_view.py \
+	  $(foreach c,slow typ fast,--output $(TOP_FINAL_VIEWS)/ce_part_$c.lib) \
+	  -- sh -c '$(call top_views_run,$(CE_PART_VIEWS),$(TOP_FINAL_VIEWS))'
 
 # partitions, pins and grid from the synthesised netlist, then ORFS
 top-floorplan: top-synth top-views
@@ -273,12 +289,15 @@ top-route: top-groute
 # the routed results stay as they are.
 TOP_ECO := $(TOP_WORK)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results/asap7/ce_top/eco
-TOP_ECO_ORFS = $(subst WORK_HOME=$(CURDIR)/$(TOP_WORK) ,WORK_HOME=$(CURDIR)/$(TOP_ECO) FLOW_VARIANT=eco ,$(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS)))
+TOP_ECO_ORFS = $(subst WORK_HOME=$(CURDIR)/$(TOP_WORK) ,WORK_HOME=$(CURDIR)/$(TOP_ECO) FLOW_VARIANT=eco ,$(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS))) \
+  CE_PART_LEF=$(CE_PART_VIEWS)/ce_part.lef CE_PART_LIB_SLOW=$(TOP_FINAL_VIEWS)/ce_part_slow.lib \
+  CE_PART_LIB_FAST=$(TOP_FINAL_VIEWS)/ce_part_fast.lib
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_DROUTE_ITERATIONS := 10
 .PHONY: top-eco
-top-eco: top-route
+top-eco: top-route top-views-final
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/eco --input $(TOP_STAMPS)/route \
+	  --input $(CE_PART_VIEWS)/ce_part.lef --input $(TOP_FINAL_VIEWS) \
 	  --input $(TOP_WORK)/routed.odb --input $(TOP_RESULTS)/6_final.spef --input flow/ce_top/eco.tcl \
 	  --setting "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DROUTE_ITERATIONS) $(TOP_DPL_ARGS)" \
 	  $(foreach f,6_final.odb 6_final.v 6_final.spef eco.rpt,--output $(TOP_ECO)/$f) \

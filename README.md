@@ -117,7 +117,10 @@ hold, then every signal net routed again), and `make part-final` makes the
 Vt swaps that setup still needs on that route; its database
 (build/ce_part/final) is the partition's final one. `make top-eco`
 repairs the routed top by script (slew, setup and hold at FF, with only the
-edited nets routed again, flow/ce_top/eco.tcl), and its database
+edited nets routed again, flow/ce_top/eco.tcl) on the partition's final
+views, while the top's flow up to detailed route takes the views of the
+routed partition before its ECOs (`make part-views-routed`), whose pins,
+layers and tree the ECOs keep. The ECO's database
 (build/ce_top/final.odb) is the top's final one; it has run only on the
 kit's gcd design so far, since no top of the current floorplan has been
 routed. `make top-gds` adds the GDS with the routed partition's, and `make signoff`
