@@ -1948,6 +1948,8 @@ module ce_top_tb;
     note($sformatf("%0d estimate beats checked", u_sink.total_received));
   endtask
 
+  `include "test_mode.svh"
+
   //--------------------------------------------------------------------------
   // Scan run
 
@@ -1956,35 +1958,14 @@ module ce_top_tb;
     return {pil_tready, est_tvalid, est_tlast, est_tuser, est_tdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq};
   endfunction
 
-  // The capture's pulses are core_clk's own, to the columns and the top in the
-  // same cycles, so the top's core_clk outputs may move only at a rising edge
-  // of core_clk. A change at a falling edge means a top capture clock out of
-  // phase with the columns.
-  bit capture_window;
-  int capture_moves;
-
-  initial begin
-    capture_window = 0;
-    capture_moves = 0;
-  end
-
-  always @(est_tvalid or est_tlast or est_tuser or est_tdata or pil_tready) begin
-    if (capture_window) begin
-      capture_moves++;
-      if (core_clk !== 1'b1)
-        fail($sformatf("est or pil port moved at %0.3f ns in the capture, away from a rising edge of core_clk",
-                       $realtime));
-    end
-  end
-
+  // Every move of an output counts, so a glitch between two samples fails too
   task automatic check_frozen(input logic [325:0] frozen, input int cycles, input string when);
-    for (int i = 0; i < cycles; i++) begin
+    clear_moves(MOVE_FROZEN);
+    repeat (cycles)
       @(negedge core_clk);
-      if (port_state() !== frozen) begin
-        fail($sformatf("an output changed %s, with scan_en low and no capture", when));
-        return;
-      end
-    end
+    move_window = MOVE_NONE;
+    if (frozen_moves != 0 || port_state() !== frozen)
+      fail($sformatf("outputs moved in %0d time steps %s, with scan_en low and no capture", frozen_moves, when));
   endtask
 
   // We see scan mode only through the ports. With scan_en low no clock may
@@ -1992,6 +1973,8 @@ module ce_top_tb;
   // in one capture, which applies the resets asserted in between. The shift
   // itself is not judged, because the RTL has no chains and shifts its
   // functional logic, while a netlist with chains scrambles every scanned flop.
+  // A second, short session begins after a reset with the spine empty, where
+  // pil_tready is high at every lane count, and asserts both resets there.
   task automatic run_scan();
     logic [325:0] frozen;
     logic [31:0]  value;
@@ -2068,11 +2051,7 @@ module ce_top_tb;
     end
     rst_n = 0;
     ahb_hresetn = 0;
-    capture_window = 1;
-    #1000;
-    capture_window = 0;
-    if (capture_moves == 0)
-      fail("no est or pil port moved in the capture, so its clock edges went unchecked");
+    scan_capture(1);
     if (est_tvalid !== 1'b0 || pil_tready !== 1'b0)
       fail($sformatf("after the capture with rst_n asserted: est_tvalid %b pil_tready %b, expected 0 and 0",
                      est_tvalid, pil_tready));
@@ -2101,6 +2080,35 @@ module ce_top_tb;
       bus_check(window_address(g, CFG_STATUS), 32'h0, 32'hFFFF_FFFF,
                 $sformatf("partition %0d STATUS after a scan session and a reset", g));
     bus_check(ADDR_STATUS, 32'h0, 32'h00FF_FF03, "STATUS after a scan session and a reset");
+
+    // Second session, with pil_tready high
+    if (pil_tready !== 1'b1)
+      fail("pil_tready low after the reset, so a reset that pulls it low in scan mode would go unseen");
+    tap_trst_n = 0;
+    @(posedge test_clk);
+    #0.5;
+    @(negedge core_clk);
+    scan_session = 1;
+    scan_mode = 1;
+    wait_core(4);
+    frozen = port_state();
+    note($sformatf("second scan session began with pil_tready %b", pil_tready));
+    if (pil_tready !== 1'b1)
+      fail("pil_tready fell as the second scan session began");
+    check_frozen(frozen, 50, "in the second scan session");
+    rst_n = 0;
+    ahb_hresetn = 0;
+    check_frozen(frozen, 100, "with rst_n and ahb_hresetn asserted in the second scan session");
+    if (pil_tready !== 1'b1)
+      fail("pil_tready fell with rst_n asserted in scan mode and no clock edge");
+
+    // The resets stay asserted as scan mode ends, and the reset below completes them
+    @(posedge test_clk);
+    #0.5;
+    @(negedge core_clk);
+    scan_mode = 0;
+    #100;
+    scan_session = 0;
 
     // Back to functional mode for the case
     u_sink.ready_percent = 85;
@@ -2167,7 +2175,6 @@ module ce_top_tb;
                est_tlast, est_tuser, est_tdata, pil_tready, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq,
                scan_out, tap_tdo);
 
-  `include "test_mode.svh"
   `include "bist_checks.svh"
   `include "commit_checks.svh"
 

@@ -1,4 +1,4 @@
-  // Test-mode run: TAP and shift timing through a scan session, included by ce_top_tb
+  // Test-mode run, and the port-move checks that the scan run shares, included by ce_top_tb
 
   localparam int TEST_MODE_SHIFTS = 100;
 
@@ -25,6 +25,11 @@
   realtime last_core_edge;
   realtime last_fabric_edge;
   int      stray_moves;
+  realtime first_stray_time;
+  realtime first_stray_offset;
+  realtime first_core_edge;
+  realtime core_move_time;
+  realtime fabric_move_time;
 
   initial begin
     move_window = MOVE_NONE;
@@ -49,49 +54,80 @@
     last_core_edge = -1.0;
     last_fabric_edge = -1.0;
     stray_moves = 0;
+    first_stray_time = -1.0;
+    first_stray_offset = -1.0;
+    first_core_edge = -1.0;
+    core_move_time = -1.0;
+    fabric_move_time = -1.0;
     last_move_time = -1.0;
     move_window = window;
   endtask
 
   // A move counts once per time step, however many ports change in it.
   // The top's flops and the AHB slave's shift on the same edge, the rising
-  // edge of shift_clk0, which keeps a fixed phase to test_clk. The capture
-  // gives a pair of core_clk pulses and a pair of fabric_clk pulses.
-  always @(est_tvalid or est_tlast or est_tuser or est_tdata or pil_tready or
-           ahb_hreadyout or ahb_hresp or ahb_hrdata or ahb_irq or scan_out) begin
-    if (move_window != MOVE_NONE && $realtime != last_move_time) begin
-      realtime offset;
+  // edge of shift_clk0, which keeps a fixed phase to test_clk.
+  always @(est_tvalid or est_tlast or est_tuser or est_tdata or pil_tready)
+    sort_move(1'b0);
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata or ahb_irq or scan_out)
+    sort_move(1'b1);
+
+  function automatic void sort_move(input bit fabric_side);
+    realtime offset;
+    if (move_window == MOVE_CAPTURE) begin
+      sort_capture_move(fabric_side);
+    end else if (move_window != MOVE_NONE && $realtime != last_move_time) begin
       last_move_time = $realtime;
       offset = $realtime - test_rise_time;
-      case (move_window)
-        MOVE_FROZEN:
-          frozen_moves++;
-        MOVE_SHIFT: begin
-          shift_moves++;
-          if ($realtime != fabric_rise_time)
-            shift_offset_misses++;
-          else if (shift_offset < 0.0)
-            shift_offset = offset;
-          else if (offset < shift_offset - 0.001 || offset > shift_offset + 0.001)
-            shift_offset_misses++;
-        end
-        MOVE_CAPTURE: begin
-          if (core_clk === 1'b1 && $realtime == core_rise_time) begin
-            if ($realtime != last_core_edge)
-              core_edges++;
-            last_core_edge = $realtime;
-          end else if (fabric_clk === 1'b1 && $realtime == fabric_rise_time) begin
-            if ($realtime != last_fabric_edge)
-              fabric_edges++;
-            last_fabric_edge = $realtime;
-          end else begin
-            stray_moves++;
-          end
-        end
-        default: ;
-      endcase
+      if (move_window == MOVE_FROZEN) begin
+        frozen_moves++;
+      end else if (move_window == MOVE_SHIFT) begin
+        shift_moves++;
+        if ($realtime != fabric_rise_time)
+          shift_offset_misses++;
+        else if (shift_offset < 0.0)
+          shift_offset = offset;
+        else if (offset < shift_offset - 0.001 || offset > shift_offset + 0.001)
+          shift_offset_misses++;
+      end
     end
-  end
+  endfunction
+
+  // The capture gives a pair of core_clk pulses and a pair of fabric_clk
+  // pulses. The est and pil outputs may move only on a rising edge of
+  // core_clk, and the AHB outputs and scan_out only on one of fabric_clk. We
+  // judge the time since that edge and not the clock's level, so a move while
+  // the clock is still high, 0.25 ns after its edge, is stray too.
+  localparam real CAPTURE_EDGE_NS = 0.001;
+
+  function automatic void sort_capture_move(input bit fabric_side);
+    realtime edge_time;
+    edge_time = fabric_side ? fabric_rise_time : core_rise_time;
+    if (fabric_side ? $realtime == fabric_move_time : $realtime == core_move_time)
+      return;
+    if (fabric_side)
+      fabric_move_time = $realtime;
+    else
+      core_move_time = $realtime;
+
+    if (edge_time < 0.0 || $realtime - edge_time > CAPTURE_EDGE_NS) begin
+      if (stray_moves == 0) begin
+        first_stray_time = $realtime;
+        first_stray_offset = $realtime - edge_time;
+      end
+      stray_moves++;
+    end else if (fabric_side) begin
+      if (edge_time != last_fabric_edge)
+        fabric_edges++;
+      last_fabric_edge = edge_time;
+    end else begin
+      if (edge_time != last_core_edge)
+        core_edges++;
+      if (first_core_edge < 0.0)
+        first_core_edge = edge_time;
+      last_core_edge = edge_time;
+    end
+  endfunction
 
   // scan_mode and scan_en are driven 1 ns after a rising edge of test_clk,
   // inside the tester's window of 0 to 4 ns. +scan_mode_ns moves the rise of
@@ -129,18 +165,23 @@
 
   // A capture lets one pair of core_clk pulses and one pair of fabric_clk
   // pulses through, whatever the state, so no output moves on a third edge.
-  // With the resets asserted, a capture in which no output moves on a
-  // core_clk edge went unseen.
+  // The core_clk pair comes in consecutive cycles, so the est and pil outputs
+  // move on edges one cycle apart at most. With the resets asserted, a
+  // capture in which no output moves on a core_clk edge went unseen.
   task automatic scan_capture(input bit resets);
     clear_moves(MOVE_CAPTURE);
     #1000;
     move_window = MOVE_NONE;
     note($sformatf("capture: outputs moved on %0d core_clk and %0d fabric_clk edges", core_edges, fabric_edges));
     if (stray_moves != 0)
-      fail($sformatf("%0d output moves in a capture away from a rising edge of core_clk or fabric_clk", stray_moves));
+      fail($sformatf("%0d output moves in a capture away from a rising edge of their clock, the first at %0.3f ns, %0.3f ns after the edge",
+                     stray_moves, first_stray_time, first_stray_offset));
     if (core_edges > 2 || fabric_edges > 2)
       fail($sformatf("outputs moved on %0d core_clk and %0d fabric_clk edges in a capture, two of each at most",
                      core_edges, fabric_edges));
+    if (last_core_edge - first_core_edge > core_period + CAPTURE_EDGE_NS)
+      fail($sformatf("est or pil outputs moved on core_clk edges %0.3f ns apart in a capture, more than one cycle",
+                     last_core_edge - first_core_edge));
     if (resets && core_edges == 0)
       fail("no output moved in the capture with the resets asserted");
   endtask

@@ -204,12 +204,16 @@ the rework and their status are in doc/design_review.rst. The main ones:
 * The fixed-point accuracy, which misses 1 dB from 15 dB on the workload's
   load (7.05 dB at 15 dB, pivot clamps in
   about 2% of slots; doc/accuracy.rst).
-* The bench run `scan` holds `pil_tready` at its value from the start of
-  the scan session (low at one and two lanes, high at three). A reset that
-  pulled `pil_tready` low without a clock edge would therefore be seen only
-  at three lanes, and the capture's check looks at the level of `core_clk`
-  rather than the time of its edge, so an unclocked move while `core_clk` is
-  high would pass it.
+* The bench's scan checks see the ports only, not the capture pulses, so a
+  pair of pulses that came one cycle late together would pass. In the run
+  `scan` at two lanes the outputs move on one core_clk edge of the capture,
+  so only the run `testmode` checks the spacing of the pulses. The first
+  scan session of the run `scan` does not hold `tap_trst_n` low, which the
+  first step of entering scan mode asks for (doc/integration.rst).
+* At `LANES = 3` the run `testmode` fails ("1 output moves in a shift, so
+  its phase went unchecked"), with the bench before and after its capture
+  check was tightened; at one and two lanes it passes. `make bench-lanes`
+  runs the workload alone.
 * A failing RAM is taken from its collar to BIST_STATUS by
   `tb/bist_fail_check.py`, one stuck cell at a time in RTL simulation.
   Two failing RAMs at once, coupling faults and address faults have no run.
