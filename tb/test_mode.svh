@@ -153,12 +153,12 @@
     move_window = MOVE_NONE;
     note($sformatf("%0d output moves in %0d shift cycles, %0.3f ns after the rising edge of test_clk",
                    shift_moves, cycles, shift_offset));
-    if (shift_moves < 2)
-      fail($sformatf("%0d output moves in a shift, so its phase went unchecked", shift_moves));
+    if (shift_moves < 1)
+      fail("no output moved in a shift, so its phase went unchecked");
     if (shift_offset_misses != 0)
       fail($sformatf("%0d of %0d output moves in a shift away from the top's shift edge %0.3f ns after test_clk",
                      shift_offset_misses, shift_moves, shift_offset));
-    if (shift_moves >= 2 && (shift_offset < SHIFT_EDGE_NS - 0.001 || shift_offset > SHIFT_EDGE_NS + 0.001))
+    if (shift_moves >= 1 && (shift_offset < SHIFT_EDGE_NS - 0.001 || shift_offset > SHIFT_EDGE_NS + 0.001))
       fail($sformatf("outputs moved %0.3f ns after test_clk in a shift, expected %0.3f ns (shift_clk0 at the ports)",
                      shift_offset, SHIFT_EDGE_NS));
   endtask

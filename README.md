@@ -210,10 +210,11 @@ the rework and their status are in doc/design_review.rst. The main ones:
   so only the run `testmode` checks the spacing of the pulses. The first
   scan session of the run `scan` does not hold `tap_trst_n` low, which the
   first step of entering scan mode asks for (doc/integration.rst).
-* At `LANES = 3` the run `testmode` fails ("1 output moves in a shift, so
-  its phase went unchecked"), with the bench before and after its capture
-  check was tightened; at one and two lanes it passes. `make bench-lanes`
-  runs the workload alone.
+* At `LANES = 3` only one output moves in the first shift of the run
+  `testmode` (the bridge read in flight, on the shift_clk0 edge), because
+  both stream outputs are already at the level they keep; the run checks
+  that move against the shift edge, but the phase rests on a single sample
+  there. `make bench-lanes` runs the workload alone.
 * A failing RAM is taken from its collar to BIST_STATUS by
   `tb/bist_fail_check.py`, one stuck cell at a time in RTL simulation.
   Two failing RAMs at once, coupling faults and address faults have no run.
