@@ -101,3 +101,56 @@ violations at 90% of its first pass, 40.0 GB) when this session's work
 landed, which ended the stage before it wrote its database; ``make
 part-final`` runs it again from the routed database. The late ECO, the
 views and the sign-off run have not been run on run 18.
+
+Rebuild on a new machine
+------------------------
+
+The build folder was empty at the start of the next session, so ``make
+part-route`` rebuilt run 18 from commit e4bc8cf's RTL, flow and settings
+(four threads, eight for the detailed route). Every stage repeated the
+first build to the last figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First build
+     - Rebuild
+   * - Placement, setup SS / hold FF (ps)
+     - +17.9 / -8.5
+     - +17.9 / -8.5
+   * - Tree, setup / hold / latest flop (ps)
+     - +1.0 / +7.1 / 278.9
+     - +1.0 / +7.1 / 278.9
+   * - Global route, setup / hold / latest flop (ps)
+     - +7.6 / +7.9 / 286.2
+     - +7.6 / +7.9 / 286.2
+   * - Detailed route, violations after the first pass
+     - 44,052
+     - 44,052
+
+Synthesis took 12 minutes and the stages up to the end of global route
+2 h 40 min. The detailed route ran slower than the first build's
+(1 h 24 min in all): its first pass took about 70 minutes, and its first
+optimization round stood at 90% (15,371 violations) after 48 minutes at a
+steady 37.8 GB. It would have ended, with fill, GDS and the reports, about
+50 minutes after this session's work had to land, and was stopped there,
+so the rebuild has no routed database. CI ran on a clean clone beside the
+stages before routing.
+
+ECO changes made meanwhile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build's ECO did not end because its slew pass routed the whole
+partition a second time. flow/ce_part/eco.tcl (commit 31f5dbe) now gives the
+drivers over their slew limit on the new route their SLVT flavour first,
+which keeps every wire, and sizes and routes again only those still over.
+On the kit's gcd design with a 25 ps slew limit forced after the route, 60
+drivers were swapped and 13 sized, and the route of their 34 nets ended with
+no violation. A split of the ECO into two sessions, with the slew pass in
+the second reading the first's routed database, was tried on the same
+design and dropped: that session's detailed route of the 98 nets of the
+sized drivers left 3,296 violations and broke nets that had not been touched
+(DRT-0206, "req_msg[1] 2 pin not visited"). The same edit and route of a
+few nets in a new session on the flow's own final database ended with no
+violation, which is what the top's ECO (flow/ce_top/eco.tcl) relies on.
