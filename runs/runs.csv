@@ -103,3 +103,4 @@ ce_part,r17 final,"late ECO: two Vt swaps on the ECO's extracted route, then vie
 ce_top,f23,"f22 with the core reset through relays and local copies, and setup and hold repair at global route",groute,0.0,0.0,-6.9,,,0,,,,ce_top/floorplan_f23.rst,0f43ff6,"Placement +11.11 ps; setup -71.7 ps before the repair; insertion 747.9 ps, skew 201.0 ps, partition pins 411.1 to 421.4 ps.",
 ce_part,r18,"run 17's flow on commit 0bce981's RTL (FACTOR_START refused with an SOS beat at the port), ECO hold margin 8 ps",groute,+7.6,,+7.9,,,0,,,107841,ce_part/run18.rst,cdb7d6c,Placement +17.9 ps; tree 286.2 ps at global route.,
 ce_part,r18 routed,"detailed route, fill and GDS of run 18",droute,-36.8,-340.3,+3.0,3616.5,+6.7,,0,,,ce_part/run18.rst,cdb7d6c,Tree 269.1 ps; worst path filter engine 0 queue_read to lane 0 operand; the ECO did not finish in the session.,overflow: detailed route
+ce_part,r18 rebuild,run 18 rebuilt from commit e4bc8cf on an empty build folder; stopped in its detailed route,droute,+7.6,,+7.9,,,0,15371,,107841,ce_part/run18.rst,0f3d455,"Figures equal to the first build at every stage up to the route's first pass (44,052); stopped at 90% of the first optimization round, which could not end within the session.","tns, shift: the rebuild's record gives setup and hold alone"
