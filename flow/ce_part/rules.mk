@@ -57,13 +57,13 @@ part-place: part-floorplan
 	     $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/place_repair.tcl \
 	       RUN_LOG_NAME_STEM=3_6_place_repair PLACED_ODB=$(PART_ROOT)/$(PART_WORK)/placed.odb \
 	       >/dev/null && \
-	     for mode in $(PART_MODES); do \
+	     pids=; for mode in $(PART_MODES); do \
 	       $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/mode_timing.tcl \
 	         RUN_LOG_NAME_STEM=3_7_timing_$$mode TIMING_MODE=$$mode \
 	         TIMING_ODB=$(PART_ROOT)/$(PART_WORK)/placed.odb \
 	         TIMING_SDC=constraints/ce_part/$$mode.sdc \
-	         TIMING_REPORTS=$(PART_ROOT)/$(PART_WORK)/reports/placed >/dev/null || exit 1; \
-	     done && \
+	         TIMING_REPORTS=$(PART_ROOT)/$(PART_WORK)/reports/placed >/dev/null & pids="$$pids $$!"; \
+	     done; for p in $$pids; do wait $$p || exit 1; done && \
 	     cat $(foreach m,$(PART_MODES),$(PART_WORK)/reports/placed/$m.csv) && \
 	     openroad -python -exit flow/common/picture.py $(PART_WORK)/placed.odb \
 	       $(PART_WORK)/reports/placed/placed.png >/dev/null'
@@ -168,19 +168,24 @@ part-cts: part-scan
 # corner, or empty for placement estimates. It is one subshell, so that after
 # "A && " a failure of A is the stage's status; with bare ";" between its
 # loops, the late ECO's first step failed and the stage still ended with 0.
+# The four modes run side by side, then the three corners, each a session of
+# its own with its own log and report files; every one is waited for and a
+# failure of any ends the subshell with 1.
 define part_tree_reports
-( for mode in $(PART_MODES); do \
+( pids=; for mode in $(PART_MODES); do \
   $(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/tree_timing.tcl \
     RUN_LOG_NAME_STEM=$(2)_timing_$$mode TIMING_MODE=$$mode TIMING_ODB=$(PART_ROOT)/$(1) \
     TIMING_SDC=constraints/ce_part/$$mode.sdc TIMING_SPEF_DIR=$(3) \
-    TIMING_REPORTS=$(PART_ROOT)/$(PART_WORK)/reports/$(2) >/dev/null || exit 1; \
+    TIMING_REPORTS=$(PART_ROOT)/$(PART_WORK)/reports/$(2) >/dev/null & pids="$$pids $$!"; \
 done; \
-for corner in $(PART_CLOCK_CORNERS); do \
+for p in $$pids; do wait $$p || exit 1; done; \
+pids=; for corner in $(PART_CLOCK_CORNERS); do \
   $(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/clock_report.tcl \
     RUN_LOG_NAME_STEM=$(2)_clock_$$corner CLOCK_CORNER=$$corner CLOCK_ODB=$(PART_ROOT)/$(1) \
     CLOCK_SDC=constraints/ce_part/func.sdc CLOCK_SPEF=$(if $(3),$(3)/$$corner.spef) \
-    CLOCK_REPORT=$(PART_ROOT)/$(PART_WORK)/reports/$(2)/clock_$$corner.csv >/dev/null || exit 1; \
+    CLOCK_REPORT=$(PART_ROOT)/$(PART_WORK)/reports/$(2)/clock_$$corner.csv >/dev/null & pids="$$pids $$!"; \
 done; \
+for p in $$pids; do wait $$p || exit 1; done; \
 cat $(foreach m,$(PART_MODES),$(PART_WORK)/reports/$(2)/$m.csv) \
   $(foreach c,$(PART_CLOCK_CORNERS),$(PART_WORK)/reports/$(2)/clock_$c.csv) )
 endef
