@@ -48,7 +48,9 @@ First review
        access over the configuration bus
      - sign-off gate-level runs from random and all-ones starts, bench runs
        ``regs`` and ``resets``
-     - bench runs pass; gate-level runs not yet made
+     - bench runs pass; sign-off's gate-level runs pass 24 of 24 on the
+       partition (run 17 after its late ECO) and fail 9 tests from ones on
+       the routed top d4 (``est_tvalid`` high in reset)
    * - DR-4
      - With sequential phases ``N_RE = 64`` needs 48,168 cycles.
      - moderate
