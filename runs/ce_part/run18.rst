@@ -154,3 +154,65 @@ sized drivers left 3,296 violations and broke nets that had not been touched
 (DRT-0206, "req_msg[1] 2 pin not visited"). The same edit and route of a
 few nets in a new session on the flow's own final database ended with no
 violation, which is what the top's ECO (flow/ce_top/eco.tcl) relies on.
+
+Second rebuild
+--------------
+
+The build folder was empty again at the start of a later session, on a
+machine of the same kind with a faster processor. ``make part-route``
+rebuilt run 18 from commit a288f19, whose RTL, constraints and stage
+scripts up to the route are those of commit e4bc8cf (a288f19 only starts
+the timing reports of a stage side by side, and the ECO's script has the
+SLVT swap of commit 31f5dbe). The stages before the detailed route repeated the
+first build's figures again, and took 1 h 18 min in all (synthesis 8
+minutes, global placement 14, the tree 13 and global route 30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First build
+     - Second rebuild
+   * - Placement, setup SS / hold FF (ps)
+     - +17.9 / -8.5
+     - +17.9 / -8.5
+   * - Tree, setup / hold / latest flop (ps)
+     - +1.0 / +7.1 / 278.9
+     - +1.0 / +7.1 / 278.9
+   * - Global route, setup / hold / latest flop (ps)
+     - +7.6 / +7.9 / 286.2
+     - +7.6 / +7.9 / 286.2
+   * - Detailed route, violations after each pass
+     - 44,052, 8,196, 6,571, 240, 11, 1, 1, 0
+     - 44,052, 15,371 (at 90%), 5,929, 194, 11, 1, 1, 0
+   * - Extracted, setup SS / TNS / hold FF (ps)
+     - -36.8 / -340.3 / +3.0
+     - -36.8 / -340.3 / +3.0
+   * - Extracted, shift setup SS / hold FF (ps)
+     - +3,616.5 / +6.7
+     - +3,628.4 / +6.6
+   * - Latest flop at SS (ps)
+     - 269.1
+     - 272.3
+
+The detailed route ran eight threads for 2 h 34 min (9,235 s) at a peak of
+38.5 GB and ended with no violation. From the third pass on its counts
+differ from the first build's, as the router's threads share work in a
+different order, and its wires differ with them: the worst setup path is
+the same (filter engine 0's ``queue_read[1]`` to lane 0's ``a_re_q[3]``,
+-36.8 ps), and the latest flop is 3.2 ps later.
+
+The ECO started on the routed database at once. Its repairs before the
+re-route repeated the first build's report line for line (setup +9.3 ps
+at SS and hold +8.0 ps at FF on the routed SPEF with the edits' own
+estimates, 47 cells added and 28 resized), and its full re-route of the
+106,498 signal nets began. A re-route of that size takes about 1 h 40 min
+on this machine, so the stage could not end before this session's work had
+to land, and was stopped; no ECO database of run 18 exists yet.
+
+The top's floorplan stage, run on the routed views for the first time on
+this floorplan, stopped at its check: none of the bump source points in
+signoff/ce_top.toml lay on an M9 strap, because they were still those of
+the 924.9 x 462.2 um die from before the 18.36 um spine. The block now
+holds the points that flow/ce_top/floorplan.py writes for the 926.6 x
+463.3 um die.
