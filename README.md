@@ -20,10 +20,10 @@ holds the current RTL, with the commit-lock change of commit 0bce981 (a
 partition whose port holds a slot's SOS beat refuses FACTOR_START); it is
 routed with no violation (setup -36.8 ps, hold +3.0 ps at FF), and its ECO
 (setup +0.3 ps and hold +7.5 ps after its full re-route, before its slew
-pass) did not finish. Rebuilt on an empty build folder, run 18 repeated
-every figure up to its detailed route's first pass, and that route was
-stopped before it ended, so no routed database of run 18 exists now; its
-ECO (now with an SLVT swap ahead of any second route for slew), late ECO,
+pass) did not finish. Rebuilt a second time on an empty build folder, run
+18 is routed again with no violation and the same slack (setup -36.8 ps,
+hold +3.0 ps at FF); its ECO (now with an SLVT swap ahead of any second
+route for slew) was stopped in its full re-route, and the ECO, late ECO,
 views and sign-off run are still to come (runs/ce_part/run18.rst). The top's global route (f23) has no overflow
 and meets setup after its repair, misses hold at FF by 6.9 ps on two
 partition outputs, and has no detailed route; both levels still miss clock
@@ -32,7 +32,7 @@ and IR targets that `signoff/pending` lists with their figures.
 The figures below come from the runs that each row names; the commit of each
 run is in the run table (runs/runs.csv, runs/README.rst). This README was
 last brought up to date on the commit that adds the record of partition run
-18's rebuild.
+18's second rebuild.
 
 What is closed: the RTL at full size passes the testbench and the mutant bar
 at both levels, and three lanes meet their slot time; the partition on the
@@ -173,9 +173,9 @@ names it. The changes since:
 | 0bce981 | a partition whose port holds a slot's SOS beat refuses FACTOR_START with ERR_ACCESS, so that beat is never held through a factorization after the commit lock opened (`rtl/part/ce_pilot_in.sv`, `rtl/part/ce_config.sv`) | bench run `commit` (FACTOR swept across a partition's acceptance of its SOS beat) |
 | 73f67e0 | the top's core reset through a relay per column and the south strip, then copies beside their logic; `pil_tready` falls after the second core_clk edge of a reset (was the first) | no test fails before it; global route f22 missed setup by 135.0 ps on the reset copies (runs/ce_top/floorplan_f18.rst) |
 
-Partition run 18 (runs/ce_part/run18.rst) holds every partition change; its first build reached a routed database before its ECO, not signed off, and its rebuild was stopped in detailed route; run 17's signed-off database (runs/ce_part/run17_eco.rst) holds all but 0bce981's. The top holds its changes only as far as global route (runs/ce_top/floorplan_f23.rst), on run 17's views.
-The partition's die is 216.432 x 181.440 um (39,269 um2) and the top's
-924.912 x 462.240 um (427,531 um2).
+Partition run 18 (runs/ce_part/run18.rst) holds every partition change; its first build and its second rebuild reached a routed database before the ECO, not signed off; run 17's signed-off database (runs/ce_part/run17_eco.rst) holds all but 0bce981's. The top holds its changes only as far as global route (runs/ce_top/floorplan_f23.rst), on run 17's views.
+The partition's die is 216.864 x 181.440 um (39,348 um2, run 18) and the
+top's 926.640 x 463.320 um (429,331 um2).
 
 ## Open items
 
@@ -183,9 +183,10 @@ Every miss stands in `signoff/pending` with its figure; the review cases of
 the rework and their status are in doc/design_review.rst. The main ones:
 
 * Partition run 18 on the current RTL is routed (runs/ce_part/run18.rst);
-  its ECO stopped unfinished in its slew pass and runs again with `make
-  part-final`, then the views and the full sign-off run, and the top takes
-  its views next.
+  its ECO has not yet ended in any session (stopped in its slew pass in the
+  first build, in its full re-route in the second rebuild) and runs again
+  with `make part-final`, then the views and the full sign-off run, and the
+  top takes its views next.
 * Partition run 17 after its ECO and late ECO (the RTL before commit
   0bce981) passes its full sign-off run in every group but record, whose two stale
   figures have since been written with `--record`, and rtl, open under its
