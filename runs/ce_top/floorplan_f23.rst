@@ -65,3 +65,24 @@ What is left
 * No detailed route: the next top route takes the views of partition run
   18 (runs/ce_part/run18.rst), and needs about 18 GB for four hours, which
   cannot run beside the partition's detailed route and ECO (about 40 GB).
+
+Again on partition run 18's routed views
+----------------------------------------
+
+The same flow ran from synthesis to global route on the views of
+partition run 18's routed database before its ECO (``make
+part-views-routed``, commit 0baf432), after the floorplan check had
+stopped the first attempt on stale bump sources in signoff/ce_top.toml.
+The stages took 54 minutes beside the partition's ECO. Global route ends
+with no overflow. Its setup repair starts from -34.8 ps
+(``u_pilot_spine.g_column[0].u_stage.out_val``) and its hold repair from
+-27.7 ps (``u_pilot_spine.take_accepted[2]``), with 90 hold buffers.
+``make top-clocks TOP_CLOCKS_STAGE=groute`` on the extracted tree::
+
+    partition pins slow late: 393.9 to 406.2 ps, skew 12.3 ps
+    all flops slow: insertion at most 740.7 ps, skew 205.9 ps, early to late 276.0 ps
+    timing slow: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 1.6 ps
+    timing fast: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -12.0 ps
+
+The hold miss at FF is 5.1 ps worse than on run 17's views, and its paths
+were not read in this session. The run was not detail-routed.
