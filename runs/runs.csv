@@ -105,3 +105,4 @@ ce_part,r18,"run 17's flow on commit 0bce981's RTL (FACTOR_START refused with an
 ce_part,r18 routed,"detailed route, fill and GDS of run 18",droute,-36.8,-340.3,+3.0,3616.5,+6.7,,0,,,ce_part/run18.rst,cdb7d6c,Tree 269.1 ps; worst path filter engine 0 queue_read to lane 0 operand; the ECO did not finish in the session.,overflow: detailed route
 ce_part,r18 rebuild,run 18 rebuilt from commit e4bc8cf on an empty build folder; stopped in its detailed route,droute,+7.6,,+7.9,,,0,15371,,107841,ce_part/run18.rst,0f3d455,"Figures equal to the first build at every stage up to the route's first pass (44,052); stopped at 90% of the first optimization round, which could not end within the session.","tns, shift: the rebuild's record gives setup and hold alone"
 ce_part,r18 rebuild 2,"run 18 rebuilt again from commit a288f19 on an empty build folder; routed, ECO stopped in its re-route",droute,-36.8,-340.3,+3.0,+3628.4,+6.6,0,0,,107841,ce_part/run18.rst,0ec1b35,"Figures equal to the first build through global route; detailed route 2 h 34 min at 38.5 GB, latest flop 272.3 ps; ECO stopped in its full re-route at the session's end.",
+ce_top,f23 r18,f23's flow on partition run 18's routed views,groute,0.0,0.0,-12.0,,,0,,,,ce_top/floorplan_f23.rst,c2dab9c,"Insertion at most 740.7 ps, skew 205.9 ps, partition pins 393.9 to 406.2 ps; not detail-routed.",

@@ -73,7 +73,7 @@ The same flow ran from synthesis to global route on the views of
 partition run 18's routed database before its ECO (``make
 part-views-routed``, commit 0baf432), after the floorplan check had
 stopped the first attempt on stale bump sources in signoff/ce_top.toml.
-The stages took 54 minutes beside the partition's ECO. Global route ends
+The stages took 53 minutes beside the partition's ECO. Global route ends
 with no overflow. Its setup repair starts from -34.8 ps
 (``u_pilot_spine.g_column[0].u_stage.out_val``) and its hold repair from
 -27.7 ps (``u_pilot_spine.take_accepted[2]``), with 90 hold buffers.
