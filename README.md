@@ -198,7 +198,8 @@ the rework and their status are in doc/design_review.rst. The main ones:
 * The top has no detailed route on this floorplan. Its global route f23
   (the core reset through relays, setup and hold repaired on the route's
   parasitics) has no overflow and meets setup, and misses hold at FF by
-  6.9 ps on two partition outputs on the extracted tree
+  6.9 ps on two partition outputs on the extracted tree; on run 18's
+  routed views it misses hold at FF by 12.0 ps, on paths not yet read
   (runs/ce_top/floorplan_f23.rst).
 * The clocks: the partition's tree reads 269.7 ps against 230 (run 17 after
   its ECOs); the top's partition pins read 411.1 to 421.4 ps against the
