@@ -25,9 +25,16 @@ step() {
 }
 
 # flows
-# The final views follow the newest database, which make sees only in a new
-# run. The top's flow takes the routed partition's views, its ECO the final ones.
-step part-flow sh -c 'make part-final part-views-routed && make part-views'
+# The partition comes from its release (release/ce_part) when that was made
+# from the sources as they are, and from its whole flow otherwise, or always
+# with SIGNOFF_PART_REBUILD=1. Its synthesis runs either way, since its
+# sign-off reads the synthesised netlist. The final views follow the newest
+# database, which make sees only in a new run.
+if [ "${SIGNOFF_PART_REBUILD:-0}" != 1 ] && make --no-print-directory part-release-check; then
+  step part-flow sh -c 'make part-restore && make part-synth'
+else
+  step part-flow sh -c 'make part-final && make part-views'
+fi
 step top-flow make top-gds top-clocks
 step flat-timing make flat-timing
 

@@ -50,5 +50,15 @@ export PART_FLOW_SDC = $(PROJECT_ROOT)/constraints/ce_part/flow.sdc
 export CTS_REPAIR_ITERATIONS = 300
 # Hold inside a block reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+# The global route's own repair margins (flow/common/groute.tcl). From the
+# global route's estimate to the extracted detailed route, worst setup at SS
+# fell by 65.5 ps in run 17 (+14.9 to -50.6) and 44.4 ps in run 18 (+7.6 to
+# -36.8), hold at FF by 4.9 ps in run 18 (+7.9 to +3.0), and 105 and 38 pins
+# went over their slew limit at SS. An ECO that routes every signal net again
+# then cost as long as the route itself. The margins below let the routed
+# database close with Vt swaps alone, which keep every wire (part-final).
+export GROUTE_SETUP_MARGIN = 40
+export GROUTE_HOLD_MARGIN = 15
+export GROUTE_SLEW_MARGIN = 15
 # report_checks from a port that gates the clock (scan_en) does not end.
 export SKIP_REPORT_METRICS = 1

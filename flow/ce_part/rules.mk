@@ -82,8 +82,8 @@ PART_VIEW_CORNERS := slow typ fast
 PART_FINAL := $(PART_RESULTS)/6_final.odb
 PART_FINAL_SPEF := $(PART_RESULTS)/6_final.spef
 # The late ECO's database (part-final), once it exists, is the partition's
-# final one; make signoff runs part-final after part-eco, and each ECO stage
-# restarts whenever the database before it changes.
+# final one; make signoff runs part-final after part-route, and the stage
+# restarts whenever the routed database changes.
 PART_ECO_FINAL = $(PART_WORK)/final/6_final
 PART_VIEWS_ODB = $(or $(wildcard $(PART_ECO_FINAL).odb),$(wildcard $(PART_FINAL)),$(wildcard $(PART_CTS)),$(PART_PLACED))
 PART_VIEWS_CLOCKS = $(if $(wildcard $(PART_CTS)),propagated,ideal)
@@ -209,7 +209,8 @@ part-groute: part-cts
 # Detailed route, fill, the final database with its netlist, SPEF and GDS,
 # then every mode timed on the extracted parasitics. The router takes eight
 # threads. Extraction has one set of rules, so every corner reads one SPEF.
-PART_ROUTE_ORFS = $(subst NUM_CORES=4,NUM_CORES=8,$(PART_BACK_ORFS))
+# The router and the ECOs after it take twelve threads, run alone.
+PART_ROUTE_ORFS = $(subst NUM_CORES=4,NUM_CORES=12,$(PART_BACK_ORFS))
 PART_ROUTE_REPORTS := $(PART_WORK)/reports/route
 
 .PHONY: part-route
@@ -227,9 +228,13 @@ part-route: part-groute
 	     $(call part_tree_reports,$(PART_FINAL),route,$(PART_ROOT)/$(PART_ROUTE_REPORTS))'
 
 # ECO on the routed database (eco.tcl): delay cells on the scan-in hops and
-# drivers sized for slew, routed again in place, then its GDS and every mode
-# timed on its extracted SPEF. It works in a folder of its own, so the
-# routed results stay as they are.
+# drivers sized for slew, setup and hold repaired, every signal net routed
+# again, then its GDS and every mode timed on its extracted SPEF. It works in
+# a folder of its own, so the routed results stay as they are. Since the
+# global route repairs with the margins of flow/ce_part/backend.mk, the late
+# ECO (part-final) reads the routed database itself, and this stage is no
+# longer part of the chain; it remains for a route that those swaps cannot
+# close.
 PART_ECO := $(PART_WORK)/eco
 PART_ECO_RESULTS := $(PART_ECO)/results/asap7/ce_part/eco
 PART_ECO_REPORTS := $(PART_WORK)/reports/eco
@@ -255,28 +260,28 @@ part-eco: part-route
 	     $(call part_tree_reports,$(PART_ECO)/6_final.odb,eco,$(PART_ROOT)/$(PART_ECO_REPORTS)) && \
 	     cat $(PART_ECO)/eco.rpt'
 
-# Late ECO on the ECO's database: Vt swaps where setup still misses on the
-# extracted route (eco_late.tcl chooses them, eco_late_apply.tcl makes them),
-# which leave every wire as it is. Its GDS and every mode timed on its SPEF
-# follow.
+# Late ECO on the routed database: SLVT swaps of drivers over their slew
+# limit and Vt swaps where setup misses on the extracted route (eco_late.tcl
+# chooses them, eco_late_apply.tcl makes them), which leave every wire as it
+# is. Its GDS and every mode timed on its SPEF follow.
 PART_LATE := $(PART_WORK)/final
 PART_LATE_RESULTS := $(PART_LATE)/results/asap7/ce_part/late
 PART_LATE_REPORTS := $(PART_WORK)/reports/final
 PART_LATE_ORFS = $(subst WORK_HOME=$(PART_ROOT)/$(PART_WORK) ,WORK_HOME=$(PART_ROOT)/$(PART_LATE) FLOW_VARIANT=late ,$(PART_ROUTE_ORFS))
 
 .PHONY: part-final
-part-final: part-eco
-	$(PART_STAGE) --stamp $(PART_STAMPS)/final --input $(PART_STAMPS)/eco \
-	  --input $(PART_ECO)/6_final.odb --input $(PART_ECO)/6_final.spef --input flow/ce_part/eco_late.tcl --input flow/ce_part/eco_late_apply.tcl \
+part-final: part-route
+	$(PART_STAGE) --stamp $(PART_STAMPS)/final --input $(PART_STAMPS)/route \
+	  --input $(PART_FINAL) --input $(PART_FINAL_SPEF) --input flow/ce_part/eco_late.tcl --input flow/ce_part/eco_late_apply.tcl \
 	  --input flow/ce_part/backend.mk --input flow/ce_part/parasitics.tcl \
 	  --input flow/common/tree_timing.tcl --input flow/common/clock_report.tcl \
 	  $(foreach f,6_final.odb 6_final.v 6_final.spef 6_final.gds eco.rpt,--output $(PART_LATE)/$f) \
 	  -- sh -c '$(PART_LATE_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/ce_part/eco_late.tcl \
-	       RUN_LOG_NAME_STEM=5_5_eco_late LATE_INPUT=$(PART_ROOT)/$(PART_ECO)/6_final.odb \
-	       LATE_SPEF=$(PART_ROOT)/$(PART_ECO)/6_final.spef LATE_SDC=$(PART_ROOT)/constraints/ce_part/flow.sdc \
+	       RUN_LOG_NAME_STEM=5_5_eco_late LATE_INPUT=$(PART_ROOT)/$(PART_FINAL) \
+	       LATE_SPEF=$(PART_ROOT)/$(PART_FINAL_SPEF) LATE_SDC=$(PART_ROOT)/constraints/ce_part/flow.sdc \
 	       LATE_DIR=$(PART_ROOT)/$(PART_LATE) >/dev/null && \
 	     $(PART_LATE_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/ce_part/eco_late_apply.tcl \
-	       RUN_LOG_NAME_STEM=5_6_eco_late_apply LATE_INPUT=$(PART_ROOT)/$(PART_ECO)/6_final.odb \
+	       RUN_LOG_NAME_STEM=5_6_eco_late_apply LATE_INPUT=$(PART_ROOT)/$(PART_FINAL) \
 	       LATE_SDC=$(PART_ROOT)/constraints/ce_part/flow.sdc LATE_DIR=$(PART_ROOT)/$(PART_LATE) >/dev/null && \
 	     $(PART_LATE_ORFS) do-gds >/dev/null && \
 	     cp $(PART_LATE_RESULTS)/6_final.gds $(PART_LATE)/6_final.gds && \
@@ -286,3 +291,42 @@ part-final: part-eco
 	     done && \
 	     $(call part_tree_reports,$(PART_LATE)/6_final.odb,final,$(PART_ROOT)/$(PART_LATE_REPORTS)) && \
 	     cat $(PART_LATE)/eco.rpt'
+
+# The released layout (release/ce_part, scripts/part_release.py): the final
+# database's DEF and netlist, its views and scan chains, with the digest of
+# the partition's sources and tools. part-release writes it from the build;
+# part-restore, when the digest matches, rebuilds from it the final database,
+# netlist, SPEF and GDS (flow/ce_part/release.tcl, the flow's GDS step) and
+# the views that the top reads, and fails if the rebuilt database does not
+# repeat the released one's facts. The release's own script and the make
+# files, which change no stage, are not among the sources.
+PART_RELEASE := release/ce_part
+PART_SOURCES = $(PART_RTL) $(PART_SDC) $(PART_VIEWS_SDC) flow/ce_part/config.mk flow/ce_part/backend.mk \
+  flow/ce_part/floorplan.py $(filter-out flow/ce_part/release.tcl,$(sort $(wildcard flow/ce_part/*.tcl))) \
+  $(addprefix flow/common/,synth.tcl scan_swap.tcl place_repair.tcl mode_timing.tcl picture.py \
+    scan_stitch.py scan_check.py clock_gate_split.tcl clock_balance.tcl tree_timing.tcl clock_report.tcl \
+    groute.tcl views.tcl)
+PART_RELEASE_ARGS = --release $(PART_RELEASE) --build $(PART_WORK) \
+  $(foreach f,$(PART_SOURCES),--source $f) --setting "$(PART_TOOLS)"
+
+.PHONY: part-release part-release-check part-restore
+part-release:
+	mkdir -p $(PART_WORK)/release
+	$(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/ce_part/release.tcl RUN_LOG_NAME_STEM=release_facts \
+	  RELEASE_DB=$(PART_ROOT)/$(PART_ECO_FINAL).odb > $(PART_WORK)/release/facts.log 2>&1
+	python3 scripts/part_release.py write $(PART_RELEASE_ARGS) --facts $(PART_WORK)/release/facts.log
+
+part-release-check:
+	python3 scripts/part_release.py check $(PART_RELEASE_ARGS)
+
+part-restore: part-release-check
+	python3 scripts/part_release.py unpack $(PART_RELEASE_ARGS)
+	mkdir -p $(PART_WORK)/release
+	$(PART_LATE_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/ce_part/release.tcl RUN_LOG_NAME_STEM=release_restore \
+	  RELEASE_DEF=$(PART_ROOT)/$(PART_LATE_RESULTS)/6_final.def RELEASE_OUT=$(PART_ROOT)/$(PART_ECO_FINAL) \
+	  > $(PART_WORK)/release/restore.log 2>&1
+	python3 scripts/part_release.py facts $(PART_RELEASE_ARGS) --facts $(PART_WORK)/release/restore.log \
+	  --spef $(PART_ECO_FINAL).spef
+	$(PART_LATE_ORFS) do-gds > $(PART_WORK)/release/gds.log 2>&1
+	cp $(PART_LATE_RESULTS)/6_final.gds $(PART_ECO_FINAL).gds
+	cp $(PART_ECO_FINAL).gds $(PART_VIEWS)/ce_part.gds

@@ -5,10 +5,12 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOORPLAN := $(TOP_WORK)/floorplan
 
 # Partition views and the top's run-time copies of their Liberty. The flow
-# up to detailed route takes the routed partition's views from before its
-# ECOs (top-views); the top's ECO, its GDS and sign-off take the final ones
-# (top-views-final).
-CE_PART_PLAN_VIEWS ?= build/ce_part/views_routed
+# takes the partition's final views (build/ce_part/views, from part-views or
+# part-restore) throughout; CE_PART_PLAN_VIEWS=build/ce_part/views_routed
+# starts it up to its detailed route on the routed partition's views before
+# the late ECO, whose Vt swaps keep every pin and wire (top-views), while its
+# ECO, GDS and sign-off take the final ones (top-views-final).
+CE_PART_PLAN_VIEWS ?= build/ce_part/views
 CE_PART_VIEWS ?= build/ce_part/views
 TOP_VIEWS := $(TOP_WORK)/views
 TOP_FINAL_VIEWS := $(TOP_WORK)/views_final

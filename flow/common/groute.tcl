@@ -52,9 +52,23 @@ set groute_repair_design [expr {$groute_repair && (![env_var_exists_and_non_empt
 if { $groute_repair } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# GROUTE_SETUP_MARGIN, GROUTE_HOLD_MARGIN (ps) and GROUTE_SLEW_MARGIN (percent
+# of each limit) set this stage's own margins, where the detailed route is
+# known to read worse than the global route's estimate; without them the
+# flow's SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN and no slew margin hold.
+proc groute_margin { name default } {
+  if { [env_var_exists_and_non_empty $name] } {
+    return $::env($name)
+  }
+  return $default
+}
+set groute_setup_margin [groute_margin GROUTE_SETUP_MARGIN $::env(SETUP_SLACK_MARGIN)]
+set groute_hold_margin [groute_margin GROUTE_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)]
+set groute_slew_margin [groute_margin GROUTE_SLEW_MARGIN 0]
+puts "groute margins: setup $groute_setup_margin ps, hold $groute_hold_margin ps, slew $groute_slew_margin %"
 if { $groute_repair_design } {
   estimate_parasitics -global_routing
-  repair_design -verbose
+  repair_design -verbose -slew_margin $groute_slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -65,8 +79,8 @@ if { $groute_repair } {
   # past its iterations without progress.
   estimate_parasitics -global_routing
   repair_timing -setup -verbose -repair_tns $::env(TNS_END_PERCENT) \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 400
-  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN)
+    -setup_margin $groute_setup_margin -max_iterations 400
+  repair_timing -hold -verbose -hold_margin $groute_hold_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
