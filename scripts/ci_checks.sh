@@ -56,7 +56,7 @@ step bist-status python3 tb/bist_status_check.py --work build/ci/bist_status
 step bist-status-bad-input sh tests/cases/bist_status_bad/run.sh
 step bist-fail python3 tb/bist_fail_check.py --work build/ci/bist_fail
 step bist-fail-bad-input sh tests/cases/bist_fail_bad/run.sh
-step part-release-bad-input sh tests/cases/part_release_bad/run.sh
+step release-bad-input sh tests/cases/release_bad/run.sh
 step lanes-bench make bench-lanes LANES=3
 
 wait "$part"

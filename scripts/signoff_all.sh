@@ -35,7 +35,14 @@ if [ "${SIGNOFF_PART_REBUILD:-0}" != 1 ] && make --no-print-directory part-relea
 else
   step part-flow sh -c 'make part-final && make part-views'
 fi
-step top-flow make top-gds top-clocks
+# The top's routed database comes from its release (release/ce_top) in the
+# same way, its ECO and GDS from the flow; top-clocks, which reads the tree's
+# database, runs only in the top's whole flow.
+if [ "${SIGNOFF_TOP_REBUILD:-0}" != 1 ] && make --no-print-directory top-release-check; then
+  step top-flow make top-synth top-gds TOP_ROUTED=top-restore
+else
+  step top-flow make top-gds top-clocks
+fi
 step flat-timing make flat-timing
 
 # own checks

@@ -292,40 +292,40 @@ part-final: part-route
 	     $(call part_tree_reports,$(PART_LATE)/6_final.odb,final,$(PART_ROOT)/$(PART_LATE_REPORTS)) && \
 	     cat $(PART_LATE)/eco.rpt'
 
-# The released layout (release/ce_part, scripts/part_release.py): the final
+# The released layout (release/ce_part, scripts/release.py): the final
 # database's DEF and netlist, its views and scan chains, with the digest of
 # the partition's sources and tools. part-release writes it from the build;
 # part-restore, when the digest matches, rebuilds from it the final database,
-# netlist, SPEF and GDS (flow/ce_part/release.tcl, the flow's GDS step) and
+# netlist, SPEF and GDS (flow/common/release.tcl, the flow's GDS step) and
 # the views that the top reads, and fails if the rebuilt database does not
 # repeat the released one's facts. The release's own script and the make
 # files, which change no stage, are not among the sources.
 PART_RELEASE := release/ce_part
 PART_SOURCES = $(PART_RTL) $(PART_SDC) $(PART_VIEWS_SDC) flow/ce_part/config.mk flow/ce_part/backend.mk \
-  flow/ce_part/floorplan.py $(filter-out flow/ce_part/release.tcl,$(sort $(wildcard flow/ce_part/*.tcl))) \
+  flow/ce_part/floorplan.py $(sort $(wildcard flow/ce_part/*.tcl)) \
   $(addprefix flow/common/,synth.tcl scan_swap.tcl place_repair.tcl mode_timing.tcl picture.py \
     scan_stitch.py scan_check.py clock_gate_split.tcl clock_balance.tcl tree_timing.tcl clock_report.tcl \
     groute.tcl views.tcl)
-PART_RELEASE_ARGS = --release $(PART_RELEASE) --build $(PART_WORK) \
+PART_RELEASE_ARGS = --level ce_part --release $(PART_RELEASE) --build $(PART_WORK) \
   $(foreach f,$(PART_SOURCES),--source $f) --setting "$(PART_TOOLS)"
 
 .PHONY: part-release part-release-check part-restore
 part-release:
 	mkdir -p $(PART_WORK)/release
-	$(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/ce_part/release.tcl RUN_LOG_NAME_STEM=release_facts \
+	$(PART_BACK_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/release.tcl RUN_LOG_NAME_STEM=release_facts \
 	  RELEASE_DB=$(PART_ROOT)/$(PART_ECO_FINAL).odb > $(PART_WORK)/release/facts.log 2>&1
-	python3 scripts/part_release.py write $(PART_RELEASE_ARGS) --facts $(PART_WORK)/release/facts.log
+	python3 scripts/release.py write $(PART_RELEASE_ARGS) --facts $(PART_WORK)/release/facts.log
 
 part-release-check:
-	python3 scripts/part_release.py check $(PART_RELEASE_ARGS)
+	python3 scripts/release.py check $(PART_RELEASE_ARGS)
 
 part-restore: part-release-check
-	python3 scripts/part_release.py unpack $(PART_RELEASE_ARGS)
+	python3 scripts/release.py unpack $(PART_RELEASE_ARGS)
 	mkdir -p $(PART_WORK)/release
-	$(PART_LATE_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/ce_part/release.tcl RUN_LOG_NAME_STEM=release_restore \
+	$(PART_LATE_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/release.tcl RUN_LOG_NAME_STEM=release_restore \
 	  RELEASE_DEF=$(PART_ROOT)/$(PART_LATE_RESULTS)/6_final.def RELEASE_OUT=$(PART_ROOT)/$(PART_ECO_FINAL) \
 	  > $(PART_WORK)/release/restore.log 2>&1
-	python3 scripts/part_release.py facts $(PART_RELEASE_ARGS) --facts $(PART_WORK)/release/restore.log \
+	python3 scripts/release.py facts $(PART_RELEASE_ARGS) --facts $(PART_WORK)/release/restore.log \
 	  --spef $(PART_ECO_FINAL).spef
 	$(PART_LATE_ORFS) do-gds > $(PART_WORK)/release/gds.log 2>&1
 	cp $(PART_LATE_RESULTS)/6_final.gds $(PART_ECO_FINAL).gds

@@ -296,8 +296,11 @@ TOP_ECO_ORFS = $(subst WORK_HOME=$(CURDIR)/$(TOP_WORK) ,WORK_HOME=$(CURDIR)/$(TO
   CE_PART_LIB_FAST=$(TOP_FINAL_VIEWS)/ce_part_fast.lib
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_DROUTE_ITERATIONS := 10
+# The routed database comes from the top's chain, or with
+# TOP_ROUTED=top-restore from its release (below).
+TOP_ROUTED ?= top-route
 .PHONY: top-eco
-top-eco: top-route top-views-final
+top-eco: $(TOP_ROUTED) top-views-final
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/eco --input $(TOP_STAMPS)/route \
 	  --input $(CE_PART_VIEWS)/ce_part.lef --input $(TOP_FINAL_VIEWS) \
 	  --input $(TOP_WORK)/routed.odb --input $(TOP_RESULTS)/6_final.spef --input flow/ce_top/eco.tcl \
@@ -310,6 +313,49 @@ top-eco: top-route top-views-final
 	       ECO_DIR=$(CURDIR)/$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	       ECO_DROUTE_ITERATIONS=$(TOP_ECO_DROUTE_ITERATIONS) DETAIL_PLACEMENT_ARGS="$(TOP_DPL_ARGS)" >/dev/null && \
 	     cp $(TOP_ECO)/6_final.odb $(TOP_WORK)/final.odb && cat $(TOP_ECO)/eco.rpt'
+
+# The top's released layout (release/ce_top, scripts/release.py): the routed
+# database before its ECO, as DEF and netlist with the router's violations,
+# the digest of the top's sources, the partition views that it was built on
+# and the settings of its stages. top-release writes it from the build;
+# top-restore, when the digest matches, rebuilds from it the routed database
+# and its SPEF (flow/common/release.tcl), fails if the rebuilt database does
+# not repeat the released one's facts, and then stands for the route stage,
+# whose stamp it writes, so that `make top-gds TOP_ROUTED=top-restore` runs
+# the ECO and the GDS on it. The ECO's script, the release's own script and
+# the make files are not among the sources; the make files' settings are.
+TOP_RELEASE := release/ce_top
+TOP_SOURCES = $(TOP_RTL) rtl/part/ce_part.sv $(TOP_SDC) flow/ce_top/config.mk flow/ce_top/clock.mk \
+  $(filter-out flow/ce_top/eco.tcl,$(sort $(wildcard flow/ce_top/*.tcl flow/ce_top/*.py))) \
+  $(filter-out flow/common/release.tcl,$(sort $(wildcard flow/common/*.tcl flow/common/*.py))) \
+  $(CE_PART_LEF) $(foreach c,slow typ fast,$(CE_PART_PLAN_VIEWS)/ce_part_$c.lib)
+TOP_RELEASE_SETTING = $(TOP_TOOLS) | $(TOP_DONT_USE) | $(TOP_SYNTH_DONT_USE) | $(TOP_PART_LATENCY) \
+  $(TOP_PART_SPREAD) | $(TOP_DPL_ARGS) | $(TOP_GROUTE_ITERATIONS) | $(TOP_DROUTE_ITERATIONS)
+TOP_RELEASE_ARGS = --level ce_top --release $(TOP_RELEASE) --build $(TOP_WORK) \
+  $(foreach f,$(TOP_SOURCES),--source $f) --setting "$(TOP_RELEASE_SETTING)"
+
+.PHONY: top-release top-release-check top-restore
+top-release:
+	mkdir -p $(TOP_WORK)/release
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/release.tcl RUN_LOG_NAME_STEM=release_facts \
+	  RELEASE_DB=$(CURDIR)/$(TOP_WORK)/routed.odb > $(TOP_WORK)/release/facts.log 2>&1
+	python3 scripts/release.py write $(TOP_RELEASE_ARGS) --facts $(TOP_WORK)/release/facts.log
+
+top-release-check:
+	python3 scripts/release.py check $(TOP_RELEASE_ARGS)
+
+top-restore: top-release-check
+	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --input $(TOP_RELEASE) \
+	  --output $(TOP_WORK)/routed.odb --output $(TOP_RESULTS)/6_final.spef \
+	  -- sh -c 'python3 scripts/release.py unpack $(TOP_RELEASE_ARGS) && \
+	     mkdir -p $(TOP_WORK)/release && \
+	     $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/release.tcl RUN_LOG_NAME_STEM=release_restore \
+	       RELEASE_DEF=$(CURDIR)/$(TOP_RESULTS)/6_final.def RELEASE_OUT=$(CURDIR)/$(TOP_WORK)/release/restored \
+	       > $(TOP_WORK)/release/restore.log 2>&1 && \
+	     python3 scripts/release.py facts $(TOP_RELEASE_ARGS) --facts $(TOP_WORK)/release/restore.log \
+	       --spef $(TOP_WORK)/release/restored.spef && \
+	     cp $(TOP_WORK)/release/restored.odb $(TOP_WORK)/routed.odb && \
+	     cp $(TOP_WORK)/release/restored.spef $(TOP_RESULTS)/6_final.spef'
 
 # The GDS takes in the routed partition's, so it waits for that alone.
 top-gds: top-eco

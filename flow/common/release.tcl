@@ -1,9 +1,11 @@
-# The partition's released layout: facts of a database, or the database, its
-# extracted SPEF rebuilt from the released DEF.
-#   RELEASE_DB   read this database and print its facts (part-release), or
-#   RELEASE_DEF  read the technology, the cells and this DEF, print the facts
-#                and write RELEASE_OUT.odb and .spef (part-restore; the
-#                netlist is the released one)
+# A level's released layout (scripts/release.py): facts of a database, or the
+# database and its extracted SPEF rebuilt from the released DEF.
+#   RELEASE_DB   read this database and print its facts (part-release,
+#                top-release), or
+#   RELEASE_DEF  read the technology, the cells (the partition's abstract
+#                among them at the top) and this DEF, print the facts and
+#                write RELEASE_OUT.odb and .spef (part-restore, top-restore;
+#                the netlist is the released one)
 source $::env(SCRIPTS_DIR)/util.tcl
 
 if { [env_var_exists_and_non_empty RELEASE_DB] } {
@@ -23,7 +25,7 @@ set block [ord::get_db_block]
 # Facts that a rebuilt database must repeat: cells by master, every cell's
 # place and orientation (not its status, which DEF keeps coarser), the nets
 # that have wires, and the die. The wires
-# themselves are compared by their extracted capacitance (part_release.py).
+# themselves are compared by their extracted capacitance (scripts/release.py).
 package require sha256
 set masters [dict create]
 set places {}

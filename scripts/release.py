@@ -1,25 +1,33 @@
 #!/usr/bin/env python3
-"""The partition's released layout in the repository (release/ce_part).
+"""A level's released layout in the repository (release/ce_part, release/ce_top).
 
-The partition's chain from synthesis to its final database takes longer than
-the top's, and the top needs only its views, its layout and its netlist. A
-release holds, for one final database of the partition:
+A level's chain from synthesis to its routed database takes longer than a
+working session, and what follows it needs only that database and what was
+written with it. A release holds, for one database:
 
-  ce_part.def.xz        the final layout (cells by name, wires, fill, grid)
-  ce_part.v.xz          its netlist
-  ce_part.lef           its abstract view
-  ce_part_<corner>.lib.xz   its timing views, one a corner
-  ce_part_chains.txt    its scan chains
-  eco.rpt               the late ECO's report
-  MANIFEST.json         the digest of the partition's sources and tools, the
-                        commit, each file's sha256 (uncompressed) and the
-                        database's facts (flow/ce_part/release.tcl)
+  ce_part (the final database, after the late ECO; make part-release):
+    ce_part.def.xz        the layout (cells by name, wires, fill, grid)
+    ce_part.v.xz          its netlist
+    ce_part.lef           its abstract view
+    ce_part_<corner>.lib.xz   its timing views, one a corner
+    ce_part_chains.txt    its scan chains
+    eco.rpt               the late ECO's report
+  ce_top (the routed database, before its ECO; make top-release):
+    ce_top.def.xz         the layout
+    ce_top.v.xz           its netlist
+    5_route_drc.rpt       the detailed route's violations
+  and for either:
+    MANIFEST.json         the digest of the level's sources and tools, the
+                          commit, each file's sha256 (uncompressed), the
+                          database's facts (flow/common/release.tcl) and the
+                          nets and total capacitance of its extracted SPEF
 
-write   copies a built partition into the release (make part-release)
-check   exits 0 if the release matches the partition's sources and tools
-        now, 1 if not or if it is missing
+write   copies a built database's files into the release
+check   exits 0 if the release matches the level's sources and tools now, 1
+        if not or if it is missing
 unpack  writes the release's files into the build folder with their sha256
-        checked (make part-restore rebuilds the database, SPEF and GDS)
+        checked (make part-restore and top-restore rebuild the database and
+        its SPEF from the DEF)
 facts   compares a 'release facts:' line of a log, and the total capacitance
         of a SPEF, with the manifest's
 """
@@ -49,8 +57,16 @@ def file_sha(path):
     return sha.hexdigest()
 
 
-def release_files(build):
+def release_files(level, build):
     """(release name, build path, compressed) of every released file"""
+    if level == "ce_top":
+        base = os.path.join(build, "results", "asap7", "ce_top", "base")
+        return [
+            ("ce_top.def", os.path.join(base, "6_final.def"), True),
+            ("ce_top.v", os.path.join(base, "6_final.v"), True),
+            ("5_route_drc.rpt", os.path.join(build, "reports", "asap7", "ce_top", "base", "5_route_drc.rpt"),
+             False),
+        ]
     late = os.path.join(build, "final")
     views = os.path.join(build, "views")
     files = [
@@ -66,11 +82,18 @@ def release_files(build):
     return files
 
 
+def spef_path(level, build):
+    """the extracted SPEF of the released database, in the build folder"""
+    if level == "ce_top":
+        return os.path.join(build, "results", "asap7", "ce_top", "base", "6_final.spef")
+    return os.path.join(build, "final", "6_final.spef")
+
+
 def read_facts(log):
     with open(log) as handle:
         found = re.findall(r"^release facts: (.*)$", handle.read(), re.M)
     if len(found) != 1:
-        raise SystemExit(f"part release: FAIL, {len(found)} 'release facts' lines in {log}")
+        raise SystemExit(f"release: FAIL, {len(found)} 'release facts' lines in {log}")
     return found[0].strip()
 
 
@@ -83,7 +106,7 @@ def spef_total(path):
                 nets += 1
                 total += float(line.split()[2])
     if not nets:
-        raise SystemExit(f"part release: FAIL, no *D_NET in {path}")
+        raise SystemExit(f"release: FAIL, no *D_NET in {path}")
     return nets, total
 
 
@@ -92,23 +115,23 @@ def source_key(args):
 
 
 def write(args):
-    missing = [path for _, path, _ in release_files(args.build) if not os.path.isfile(path)]
+    missing = [path for _, path, _ in release_files(args.level, args.build) if not os.path.isfile(path)]
     if missing:
-        raise SystemExit(f"part release: FAIL, no {', '.join(missing)}")
+        raise SystemExit(f"{args.level} release: FAIL, no {', '.join(missing)}")
     os.makedirs(args.release, exist_ok=True)
     for name in os.listdir(args.release):
         os.remove(os.path.join(args.release, name))
     manifest = {
-        "generator": "scripts/part_release.py write (make part-release)",
+        "generator": f"scripts/release.py write (make {args.level[3:]}-release)",
         "sources": source_key(args),
         "tools": args.setting,
         "commit": subprocess.run(["git", "-C", ROOT, "rev-parse", "HEAD"], capture_output=True,
                                  text=True, check=True).stdout.strip(),
         "facts": read_facts(args.facts),
-        "spef": spef_total(os.path.join(args.build, "final", "6_final.spef")),
+        "spef": spef_total(spef_path(args.level, args.build)),
         "files": {},
     }
-    for name, path, compressed in release_files(args.build):
+    for name, path, compressed in release_files(args.level, args.build):
         manifest["files"][name] = file_sha(path)
         if compressed:
             with open(path, "rb") as source, lzma.open(os.path.join(args.release, name + ".xz"), "wb",
@@ -119,13 +142,13 @@ def write(args):
     with open(os.path.join(args.release, "MANIFEST.json"), "w") as handle:
         json.dump(manifest, handle, indent=1, sort_keys=True)
         handle.write("\n")
-    print(f"part release: written, sources {manifest['sources'][:12]}, facts {manifest['facts']}")
+    print(f"{args.level} release: written, sources {manifest['sources'][:12]}, facts {manifest['facts']}")
 
 
 def load(args):
     path = os.path.join(args.release, "MANIFEST.json")
     if not os.path.isfile(path):
-        print(f"part release: none in {args.release}")
+        print(f"{args.level} release: none in {args.release}")
         return None
     with open(path) as handle:
         return json.load(handle)
@@ -137,10 +160,10 @@ def check(args):
         return 1
     now = source_key(args)
     if manifest["sources"] != now:
-        print(f"part release: stale, made from sources {manifest['sources'][:12]} "
+        print(f"{args.level} release: stale, made from sources {manifest['sources'][:12]} "
               f"(commit {manifest['commit'][:7]}), sources now {now[:12]}")
         return 1
-    print(f"part release: matches the sources (commit {manifest['commit'][:7]})")
+    print(f"{args.level} release: matches the sources (commit {manifest['commit'][:7]})")
     return 0
 
 
@@ -148,7 +171,7 @@ def unpack(args):
     manifest = load(args)
     if manifest is None:
         return 1
-    for name, path, compressed in release_files(args.build):
+    for name, path, compressed in release_files(args.level, args.build):
         os.makedirs(os.path.dirname(path), exist_ok=True)
         if compressed:
             with lzma.open(os.path.join(args.release, name + ".xz"), "rb") as source, open(path, "wb") as target:
@@ -157,9 +180,9 @@ def unpack(args):
             shutil.copyfile(os.path.join(args.release, name), path)
         if file_sha(path) != manifest["files"][name]:
             os.remove(path)
-            print(f"part release: FAIL, {name} does not match its sha256 in the manifest")
+            print(f"{args.level} release: FAIL, {name} does not match its sha256 in the manifest")
             return 1
-    print(f"part release: {len(manifest['files'])} files unpacked into {args.build}")
+    print(f"{args.level} release: {len(manifest['files'])} files unpacked into {args.build}")
     return 0
 
 
@@ -169,7 +192,7 @@ def facts(args):
         return 1
     found = read_facts(args.facts)
     if found != manifest["facts"]:
-        print(f"part release: FAIL, the rebuilt database reads\n  {found}\nwhere the release reads\n"
+        print(f"{args.level} release: FAIL, the rebuilt database reads\n  {found}\nwhere the release reads\n"
               f"  {manifest['facts']}")
         return 1
     # The wires, by the extraction of the rebuilt database against the
@@ -177,10 +200,10 @@ def facts(args):
     nets, total = spef_total(args.spef)
     want_nets, want_total = manifest["spef"]
     if nets != want_nets or abs(total - want_total) > 1e-6 * want_total:
-        print(f"part release: FAIL, the rebuilt SPEF has {nets} nets of {total:.6f} in all, "
+        print(f"{args.level} release: FAIL, the rebuilt SPEF has {nets} nets of {total:.6f} in all, "
               f"the released database's {want_nets} of {want_total:.6f}")
         return 1
-    print(f"part release: the rebuilt database repeats the release's facts ({found}) "
+    print(f"{args.level} release: the rebuilt database repeats the release's facts ({found}) "
           f"and its extraction ({nets} nets, {total:.6f} in all against {want_total:.6f})")
     return 0
 
@@ -188,13 +211,16 @@ def facts(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("action", choices=("write", "check", "unpack", "facts"))
-    parser.add_argument("--release", default="release/ce_part")
-    parser.add_argument("--build", default="build/ce_part")
+    parser.add_argument("--level", choices=("ce_part", "ce_top"), default="ce_part")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--build", help="the level's build folder (write, unpack)")
     parser.add_argument("--source", action="append", default=[], help="a file, folder or glob of the sources")
     parser.add_argument("--setting", default="", help="tool versions, as the stages take them")
     parser.add_argument("--facts", help="a log with one 'release facts:' line")
     parser.add_argument("--spef", help="the rebuilt database's SPEF (facts)")
     args = parser.parse_args()
+    if args.action in ("write", "unpack") and not args.build:
+        parser.error(f"{args.action} needs --build")
     return {"write": write, "check": check, "unpack": unpack, "facts": facts}[args.action](args) or 0
 
 

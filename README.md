@@ -115,23 +115,40 @@ LANES=n` (the workload runs with every partition at `n` lanes), `make cases`
 `make top-clocks` (top stages). Every stage restarts only when the content of
 its inputs changed. `make part-route` and `make top-route` add detailed
 routing, fill and GDS, and `make flat-timing` times the routed hierarchy flat.
-`make part-eco` repairs the routed partition by script (slew, setup and
-hold, then every signal net routed again), and `make part-final` makes the
-Vt swaps that setup still needs on that route; its database
-(build/ce_part/final) is the partition's final one. `make top-eco`
-repairs the routed top by script (slew, setup and hold at FF, with only the
-edited nets routed again, flow/ce_top/eco.tcl) on the partition's final
-views, while the top's flow up to detailed route takes the views of the
-routed partition before its ECOs (`make part-views-routed`), whose pins,
-layers and tree the ECOs keep. The ECO's database
-(build/ce_top/final.odb) is the top's final one; it has run only on the
-kit's gcd design so far, since no top of the current floorplan has been
-routed. `make top-gds` adds the GDS with the routed partition's, and `make signoff`
-runs every level through these, the project's own checks and `signoff run` at
-both levels. The partition's detailed route takes 1 to 3 hours on eight
-threads and peaks near 40 GB (run 16: 39.8 GB), so it must run with nothing
-beside it but jobs of a few GB: beside a CI run it was ended by the
-out-of-memory killer. The top's detailed route takes about four hours on eight threads (run d4).
+`make part-final` runs the late ECO on the routed partition
+(flow/ce_part/eco_late.tcl and eco_late_apply.tcl: SLVT swaps of drivers
+over their slew limit, then Vt swaps where setup still misses on the
+extracted route, with a hold floor, every wire left as routed); its database
+(build/ce_part/final) is the partition's final one, and `make part-views`
+writes its abstract and timing views from it, one corner per OpenROAD run.
+The global route repairs with margins of its own (40 ps setup, 15 ps hold,
+15% slew, flow/ce_part/backend.mk), so that the routed database needs no
+more than those swaps. `make part-eco` (flow/ce_part/eco.tcl: sizing and
+buffers for slew, setup and hold, then every signal net routed again) is no
+longer in the chain and no build or CI step calls it. It is kept for a
+route that the late ECO's swaps cannot close; its last complete run is run
+17's ECO, at commit 046b370 (runs/ce_part/run17_eco.rst), and at commit
+a288f19 (run 18's second rebuild) it made its repairs and was stopped in its
+full re-route. `make part-release` writes the final
+database's DEF, netlist, views and scan chains with the digest of the
+partition's sources into release/ce_part (scripts/release.py), and
+`make part-restore` rebuilds the final database, SPEF, GDS and views from
+it, checking that the rebuilt database repeats the released one's cell,
+net and placement facts and its SPEF's total capacitance. `make
+top-release` and `make top-restore` do the same for the top's routed
+database before its ECO (release/ce_top), and `make top-gds
+TOP_ROUTED=top-restore` runs the top's ECO and GDS on the restored one.
+`make signoff` takes each level's release when it matches the sources. The top's flow takes
+the partition's final views (build/ce_part/views) throughout. `make
+top-eco` repairs the routed top by script (slew, setup and hold at FF, with
+only the edited nets routed again, flow/ce_top/eco.tcl); its database
+(build/ce_top/final.odb) is the top's final one, and it has run only on the
+kit's gcd design so far. `make top-gds` adds the GDS with the routed
+partition's, and `make signoff` runs every level through these, the
+project's own checks and `signoff run` at both levels. The partition's
+detailed route takes about 2 h 15 min on twelve threads and peaks near
+40 GB, so it must run with nothing beside it but jobs of a few GB: beside a
+CI run it was ended by the out-of-memory killer. The top's detailed route takes about four hours on eight threads (run d4).
 
 ## Tools
 
