@@ -6,14 +6,14 @@ working session, and what follows it needs only that database and what was
 written with it. A release holds, for one database:
 
   ce_part (the final database, after the late ECO; make part-release):
-    ce_part.def.xz        the layout (cells by name, wires, fill, grid)
+    ce_part.odb.xz        the database
     ce_part.v.xz          its netlist
     ce_part.lef           its abstract view
     ce_part_<corner>.lib.xz   its timing views, one a corner
     ce_part_chains.txt    its scan chains
     eco.rpt               the late ECO's report
   ce_top (the routed database, before its ECO; make top-release):
-    ce_top.def.xz         the layout
+    ce_top.odb.xz         the database
     ce_top.v.xz           its netlist
     5_route_drc.rpt       the detailed route's violations
   and for either:
@@ -26,8 +26,8 @@ write   copies a built database's files into the release
 check   exits 0 if the release matches the level's sources and tools now, 1
         if not or if it is missing
 unpack  writes the release's files into the build folder with their sha256
-        checked (make part-restore and top-restore rebuild the database and
-        its SPEF from the DEF)
+        checked (make part-restore and top-restore then extract the SPEF,
+        and the partition's DEF and GDS, from the database)
 facts   compares a 'release facts:' line of a log, and the total capacitance
         of a SPEF, with the manifest's
 """
@@ -62,7 +62,7 @@ def release_files(level, build):
     if level == "ce_top":
         base = os.path.join(build, "results", "asap7", "ce_top", "base")
         return [
-            ("ce_top.def", os.path.join(base, "6_final.def"), True),
+            ("ce_top.odb", os.path.join(build, "routed.odb"), True),
             ("ce_top.v", os.path.join(base, "6_final.v"), True),
             ("5_route_drc.rpt", os.path.join(build, "reports", "asap7", "ce_top", "base", "5_route_drc.rpt"),
              False),
@@ -70,7 +70,7 @@ def release_files(level, build):
     late = os.path.join(build, "final")
     views = os.path.join(build, "views")
     files = [
-        ("ce_part.def", os.path.join(late, "results", "asap7", "ce_part", "late", "6_final.def"), True),
+        ("ce_part.odb", os.path.join(late, "6_final.odb"), True),
         ("ce_part.v", os.path.join(late, "6_final.v"), True),
         ("ce_part.lef", os.path.join(views, "ce_part.lef"), False),
     ]

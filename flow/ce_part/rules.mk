@@ -293,13 +293,13 @@ part-final: part-route
 	     cat $(PART_LATE)/eco.rpt'
 
 # The released layout (release/ce_part, scripts/release.py): the final
-# database's DEF and netlist, its views and scan chains, with the digest of
-# the partition's sources and tools. part-release writes it from the build;
-# part-restore, when the digest matches, rebuilds from it the final database,
-# netlist, SPEF and GDS (flow/common/release.tcl, the flow's GDS step) and
-# the views that the top reads, and fails if the rebuilt database does not
-# repeat the released one's facts. The release's own script and the make
-# files, which change no stage, are not among the sources.
+# database and netlist, its views and scan chains, with the digest of the
+# partition's sources and tools. part-release writes it from the build;
+# part-restore, when the digest matches, unpacks it and extracts from the
+# database its SPEF, DEF and GDS (flow/common/release.tcl, the flow's GDS
+# step), and fails if the database's facts or the SPEF's total capacitance
+# differ from the release's. The release's own script and the make files,
+# which change no stage, are not among the sources.
 PART_RELEASE := release/ce_part
 PART_SOURCES = $(PART_RTL) $(PART_SDC) $(PART_VIEWS_SDC) flow/ce_part/config.mk flow/ce_part/backend.mk \
   flow/ce_part/floorplan.py $(sort $(wildcard flow/ce_part/*.tcl)) \
@@ -321,10 +321,10 @@ part-release-check:
 
 part-restore: part-release-check
 	python3 scripts/release.py unpack $(PART_RELEASE_ARGS)
-	mkdir -p $(PART_WORK)/release
+	mkdir -p $(PART_WORK)/release $(PART_LATE_RESULTS)
 	$(PART_LATE_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/release.tcl RUN_LOG_NAME_STEM=release_restore \
-	  RELEASE_DEF=$(PART_ROOT)/$(PART_LATE_RESULTS)/6_final.def RELEASE_OUT=$(PART_ROOT)/$(PART_ECO_FINAL) \
-	  > $(PART_WORK)/release/restore.log 2>&1
+	  RELEASE_DB=$(PART_ROOT)/$(PART_ECO_FINAL).odb RELEASE_SPEF=$(PART_ROOT)/$(PART_ECO_FINAL).spef \
+	  RELEASE_DEF_OUT=$(PART_ROOT)/$(PART_LATE_RESULTS)/6_final.def > $(PART_WORK)/release/restore.log 2>&1
 	python3 scripts/release.py facts $(PART_RELEASE_ARGS) --facts $(PART_WORK)/release/restore.log \
 	  --spef $(PART_ECO_FINAL).spef
 	$(PART_LATE_ORFS) do-gds > $(PART_WORK)/release/gds.log 2>&1

@@ -265,8 +265,9 @@ top-groute: top-cts
 	       GROUTE_SDC=$(CURDIR)/constraints/ce_top/func.sdc \
 	       GROUTE_REPORTS=$(CURDIR)/$(TOP_GROUTE_REPORTS) >/dev/null'
 
-# Detailed route on eight threads, ending after at most TOP_DROUTE_ITERATIONS
-# rounds with what is left, so that a run that does not converge still gives
+# Detailed route on twelve threads, run alone (d4 took 18 GB on eight),
+# ending after at most TOP_DROUTE_ITERATIONS rounds with what is left, so
+# that a run that does not converge still gives
 # a database, its violations and a GDS to judge within a working day. Route
 # d3 fell from 9,627 to 8,060 violations over its last five rounds.
 TOP_DROUTE_ITERATIONS := 5
@@ -278,7 +279,7 @@ top-route: top-groute
 	     cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
 	     NDR_ODB=$(TOP_RESULTS)/5_1_grt.odb openroad -exit -no_init flow/ce_top/restore_ndr.tcl \
 	       > $(TOP_WORK)/restore_ndr.log && grep restore_ndr $(TOP_WORK)/restore_ndr.log && \
-	     $(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	     $(subst NUM_CORES=4,NUM_CORES=12,$(TOP_ORFS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	       DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	       do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report >/dev/null && \
@@ -291,7 +292,7 @@ top-route: top-groute
 # the routed results stay as they are.
 TOP_ECO := $(TOP_WORK)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results/asap7/ce_top/eco
-TOP_ECO_ORFS = $(subst WORK_HOME=$(CURDIR)/$(TOP_WORK) ,WORK_HOME=$(CURDIR)/$(TOP_ECO) FLOW_VARIANT=eco ,$(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS))) \
+TOP_ECO_ORFS = $(subst WORK_HOME=$(CURDIR)/$(TOP_WORK) ,WORK_HOME=$(CURDIR)/$(TOP_ECO) FLOW_VARIANT=eco ,$(subst NUM_CORES=4,NUM_CORES=12,$(TOP_ORFS))) \
   CE_PART_LEF=$(CE_PART_VIEWS)/ce_part.lef CE_PART_LIB_SLOW=$(TOP_FINAL_VIEWS)/ce_part_slow.lib \
   CE_PART_LIB_FAST=$(TOP_FINAL_VIEWS)/ce_part_fast.lib
 TOP_ECO_HOLD_MARGIN := 5
@@ -315,15 +316,15 @@ top-eco: $(TOP_ROUTED) top-views-final
 	     cp $(TOP_ECO)/6_final.odb $(TOP_WORK)/final.odb && cat $(TOP_ECO)/eco.rpt'
 
 # The top's released layout (release/ce_top, scripts/release.py): the routed
-# database before its ECO, as DEF and netlist with the router's violations,
-# the digest of the top's sources, the partition views that it was built on
-# and the settings of its stages. top-release writes it from the build;
-# top-restore, when the digest matches, rebuilds from it the routed database
-# and its SPEF (flow/common/release.tcl), fails if the rebuilt database does
-# not repeat the released one's facts, and then stands for the route stage,
-# whose stamp it writes, so that `make top-gds TOP_ROUTED=top-restore` runs
-# the ECO and the GDS on it. The ECO's script, the release's own script and
-# the make files are not among the sources; the make files' settings are.
+# database before its ECO, with its netlist and the router's violations, the
+# digest of the top's sources, the partition views that it was built on and
+# the settings of its stages. top-release writes it from the build;
+# top-restore, when the digest matches, unpacks it, extracts its SPEF
+# (flow/common/release.tcl), fails if the database's facts or the SPEF's
+# total capacitance differ from the release's, and then stands for the route
+# stage, whose stamp it writes, so that `make top-gds TOP_ROUTED=top-restore`
+# runs the ECO and the GDS on it. The ECO's script, the release's own script
+# and the make files are not among the sources; the make files' settings are.
 TOP_RELEASE := release/ce_top
 TOP_SOURCES = $(TOP_RTL) rtl/part/ce_part.sv $(TOP_SDC) flow/ce_top/config.mk flow/ce_top/clock.mk \
   $(filter-out flow/ce_top/eco.tcl,$(sort $(wildcard flow/ce_top/*.tcl flow/ce_top/*.py))) \
@@ -348,14 +349,12 @@ top-restore: top-release-check
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --input $(TOP_RELEASE) \
 	  --output $(TOP_WORK)/routed.odb --output $(TOP_RESULTS)/6_final.spef \
 	  -- sh -c 'python3 scripts/release.py unpack $(TOP_RELEASE_ARGS) && \
-	     mkdir -p $(TOP_WORK)/release && \
+	     mkdir -p $(TOP_WORK)/release $(TOP_RESULTS) && \
 	     $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/release.tcl RUN_LOG_NAME_STEM=release_restore \
-	       RELEASE_DEF=$(CURDIR)/$(TOP_RESULTS)/6_final.def RELEASE_OUT=$(CURDIR)/$(TOP_WORK)/release/restored \
+	       RELEASE_DB=$(CURDIR)/$(TOP_WORK)/routed.odb RELEASE_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
 	       > $(TOP_WORK)/release/restore.log 2>&1 && \
 	     python3 scripts/release.py facts $(TOP_RELEASE_ARGS) --facts $(TOP_WORK)/release/restore.log \
-	       --spef $(TOP_WORK)/release/restored.spef && \
-	     cp $(TOP_WORK)/release/restored.odb $(TOP_WORK)/routed.odb && \
-	     cp $(TOP_WORK)/release/restored.spef $(TOP_RESULTS)/6_final.spef'
+	       --spef $(TOP_RESULTS)/6_final.spef'
 
 # The GDS takes in the routed partition's, so it waits for that alone.
 top-gds: top-eco

@@ -11,7 +11,7 @@ fail() { echo "release_bad: $1"; exit 1; }
 
 build=$work/build
 mkdir -p "$build/final/results/asap7/ce_part/late" "$build/views" "$build/scan"
-echo "DESIGN ce_part ;" > "$build/final/results/asap7/ce_part/late/6_final.def"
+echo "ce_part database" > "$build/final/6_final.odb"
 echo "module ce_part; endmodule" > "$build/final/6_final.v"
 echo "MACRO ce_part" > "$build/views/ce_part.lef"
 for corner in slow typ fast; do echo "library (ce_part_$corner) { }" > "$build/views/ce_part_$corner.lib"; done
@@ -45,7 +45,7 @@ python3 scripts/release.py unpack $args --build "$work/unpacked2" && fail "a dam
 
 top=$work/top
 mkdir -p "$top/results/asap7/ce_top/base" "$top/reports/asap7/ce_top/base"
-echo "DESIGN ce_top ;" > "$top/results/asap7/ce_top/base/6_final.def"
+echo "ce_top database" > "$top/routed.odb"
 echo "module ce_top; endmodule" > "$top/results/asap7/ce_top/base/6_final.v"
 echo "violation 1" > "$top/reports/asap7/ce_top/base/5_route_drc.rpt"
 printf '*D_NET c 1.5\n' > "$top/results/asap7/ce_top/base/6_final.spef"
@@ -57,8 +57,8 @@ python3 scripts/release.py check $targs --setting "iterations 6" --build "$top" 
   && fail "a changed top setting was not found stale"
 python3 scripts/release.py unpack $targs --setting "iterations 5" --build "$work/top_unpacked" \
   || fail "top unpack failed"
-cmp "$top/results/asap7/ce_top/base/6_final.def" "$work/top_unpacked/results/asap7/ce_top/base/6_final.def" \
-  || fail "unpacked top DEF differs"
+cmp "$top/routed.odb" "$work/top_unpacked/routed.odb" \
+  || fail "unpacked top database differs"
 echo "CHANGED" > "$work/release_top/5_route_drc.rpt"
 python3 scripts/release.py unpack $targs --setting "iterations 5" --build "$work/top_unpacked2" \
   && fail "a damaged top file was unpacked"

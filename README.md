@@ -130,14 +130,14 @@ route that the late ECO's swaps cannot close; its last complete run is run
 17's ECO, at commit 046b370 (runs/ce_part/run17_eco.rst), and at commit
 a288f19 (run 18's second rebuild) it made its repairs and was stopped in its
 full re-route. `make part-release` writes the final
-database's DEF, netlist, views and scan chains with the digest of the
-partition's sources into release/ce_part (scripts/release.py), and
-`make part-restore` rebuilds the final database, SPEF, GDS and views from
-it, checking that the rebuilt database repeats the released one's cell,
-net and placement facts and its SPEF's total capacitance. `make
-top-release` and `make top-restore` do the same for the top's routed
-database before its ECO (release/ce_top), and `make top-gds
-TOP_ROUTED=top-restore` runs the top's ECO and GDS on the restored one.
+database, its netlist, views and scan chains with the digest of the
+partition's sources into release/ce_part (scripts/release.py, about 26 MB
+compressed), and `make part-restore` unpacks them and extracts the SPEF, DEF
+and GDS from the database, failing if its facts or the SPEF's total
+capacitance differ from the release's. `make top-release` and `make
+top-restore` do the same for the top's routed database before its ECO
+(release/ce_top), and `make top-gds TOP_ROUTED=top-restore` runs the top's
+ECO and GDS on the restored one.
 `make signoff` takes each level's release when it matches the sources. The top's flow takes
 the partition's final views (build/ce_part/views) throughout. `make
 top-eco` repairs the routed top by script (slew, setup and hold at FF, with
@@ -146,9 +146,9 @@ only the edited nets routed again, flow/ce_top/eco.tcl); its database
 kit's gcd design so far. `make top-gds` adds the GDS with the routed
 partition's, and `make signoff` runs every level through these, the
 project's own checks and `signoff run` at both levels. The partition's
-detailed route takes about 2 h 15 min on twelve threads and peaks near
-40 GB, so it must run with nothing beside it but jobs of a few GB: beside a
-CI run it was ended by the out-of-memory killer. The top's detailed route takes about four hours on eight threads (run d4).
+detailed route took 54 minutes on twelve threads in run 19 (2 h 15 min on
+a slower machine of the same kind) and peaks near 40 GB, so it must run with nothing beside it but jobs of a few GB: beside a
+CI run it was ended by the out-of-memory killer. The top's detailed route took about four hours on eight threads (run d4) and now runs twelve.
 
 ## Tools
 
