@@ -273,7 +273,7 @@ top-groute: top-cts
 TOP_DROUTE_ITERATIONS := 5
 top-route: top-groute
 	$(TOP_STAGE) --stamp $(TOP_STAMPS)/route --input $(TOP_STAMPS)/groute \
-	  --setting "$(TOP_DROUTE_ITERATIONS)" --input flow/ce_top/restore_ndr.tcl \
+	  --setting "$(TOP_DROUTE_ITERATIONS)" --input flow/ce_top/restore_ndr.tcl --input flow/ce_top/pre_droute.tcl \
 	  --output $(TOP_WORK)/routed.odb \
 	  -- sh -c 'cp $(TOP_GROUTED) $(TOP_RESULTS)/5_1_grt.odb && \
 	     cp $(TOP_RESULTS)/4_cts.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
@@ -281,6 +281,8 @@ top-route: top-groute
 	       > $(TOP_WORK)/restore_ndr.log && grep restore_ndr $(TOP_WORK)/restore_ndr.log && \
 	     $(subst NUM_CORES=4,NUM_CORES=12,$(TOP_ORFS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	       DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
+	       PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/ce_top/pre_droute.tcl \
+	       TOP_ROUTE_GUIDES=$(CURDIR)/$(TOP_GROUTE_REPORTS)/route.guide \
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	       do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report >/dev/null && \
 	     cp $(TOP_FINAL) $(TOP_WORK)/routed.odb'
