@@ -106,3 +106,6 @@ ce_part,r18 routed,"detailed route, fill and GDS of run 18",droute,-36.8,-340.3,
 ce_part,r18 rebuild,run 18 rebuilt from commit e4bc8cf on an empty build folder; stopped in its detailed route,droute,+7.6,,+7.9,,,0,15371,,107841,ce_part/run18.rst,0f3d455,"Figures equal to the first build at every stage up to the route's first pass (44,052); stopped at 90% of the first optimization round, which could not end within the session.","tns, shift: the rebuild's record gives setup and hold alone"
 ce_part,r18 rebuild 2,"run 18 rebuilt again from commit a288f19 on an empty build folder; routed, ECO stopped in its re-route",droute,-36.8,-340.3,+3.0,+3628.4,+6.6,0,0,,107841,ce_part/run18.rst,0ec1b35,"Figures equal to the first build through global route; detailed route 2 h 34 min at 38.5 GB, latest flop 272.3 ps; ECO stopped in its full re-route at the session's end.",
 ce_top,f23 r18,f23's flow on partition run 18's routed views,groute,0.0,0.0,-12.0,,,0,,,,ce_top/floorplan_f23.rst,c2dab9c,"Insertion at most 740.7 ps, skew 205.9 ps, partition pins 393.9 to 406.2 ps; not detail-routed.",
+ce_part,r19,"run 18's RTL on commit 95d7603's flow: repair margins at global route (40 ps setup, 15 ps hold, 15% slew)",groute,+45.0,,+13.2,3651.8,+8.0,0,,,112464,ce_part/run19.rst,7bbb97c,"Placement +17.9 ps; tree 286.2 ps at global route; 4,997 hold buffers at global route.",
+ce_part,r19 routed,"detailed route, fill and GDS of run 19, twelve threads",droute,-38.0,-141.5,+6.7,3664.4,+7.2,,0,,112464,ce_part/run19.rst,7bbb97c,"Detailed route 53 min 47 s at 40.4 GB; tree 270.9 ps; worst path filter engine 0 queue_read to lane 0 operand.",overflow: detailed route
+ce_part,r19 final,"late ECO on the routed database (8 Vt swaps), views, release and a full sign-off run",signoff,+3.1,,+6.7,3664.4,+7.2,,0,,112464,ce_part/run19.rst,7bbb97c,"27 groups pass; record failed on two figures recorded from run 17; rtl open ('tool:').",overflow: detailed route
