@@ -187,3 +187,9 @@ runs/ce_part/run19_reports.txt, and the layout of the final database is
 runs/ce_part/routed_run19.png (``flow/ce_top/picture.tcl`` with
 ``CE_TOP_DB=build/ce_part/final/6_final.odb``, all layers, 0.18 um a
 pixel).
+
+The rtl group alone on the same database (``signoff run
+signoff/ce_part.toml -j 2 --only rtl --out build/signoff/ce_part_rtl``)
+passes 7 of 7 items in 992 s, with 256 of 48,288 compare points resting on
+20,000 random cycles (runs/ce_part/signoff_r19_rtl.txt): the stand-in that
+the 'tool:' row names.
