@@ -1,8 +1,8 @@
 name,figure,value
 ce_part,bench_slot_cycles,36724
-ce_part,cell_area_um2,15440.6
-ce_part,core_area_um2,37569.3
-ce_part,die_area_um2,39269.4
+ce_part,cell_area_um2,15778.7
+ce_part,core_area_um2,37645.8
+ce_part,die_area_um2,39347.8
 ce_part,excepted_endpoints,0
 ce_part,exceptions,12
 ce_part,hold_slack_ns,0.004752
@@ -11,7 +11,7 @@ ce_part,power_mw,41.6127
 ce_part,setup_slack_ns,0.008312
 ce_part,synth_cells,104099
 ce_part,timed_endpoints,132013
-ce_part,wire_length_um,661604
+ce_part,wire_length_um,676223
 ce_top,bench_slot_cycles,32163
 ce_top,cell_area_um2,5952.18
 ce_top,core_area_um2,424540

@@ -193,3 +193,10 @@ signoff/ce_part.toml -j 2 --only rtl --out build/signoff/ce_part_rtl``)
 passes 7 of 7 items in 992 s, with 256 of 48,288 compare points resting on
 20,000 random cycles (runs/ce_part/signoff_r19_rtl.txt): the stand-in that
 the 'tool:' row names.
+
+``signoff run signoff/ce_part.toml -j 4 --only placement,routing --record
+--out build/signoff/ce_part_record`` then wrote the placement and routing
+figures of run 19 into runs/signoff.csv (cell area 15,778.7 um2, wire
+length 676,223 um, die and core areas; runs/ce_part/signoff_r19_record.txt).
+The full run's other recorded figures were within their bounds and stay
+as run 17 recorded them.
