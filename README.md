@@ -9,48 +9,50 @@ pilot input and estimate output, a TAP, memory BIST and staggered scan shift.
 It is written in SystemVerilog and implemented in the ASAP7 kit with
 OpenROAD-flow-scripts at 983.04 MHz.
 
-![Routed top d4: the estimate wires (pink) cross the south-row partitions on M7, and white crosses mark the detailed route's violations](runs/ce_top/routed_d4.png)
+![The top routed on partition run 19's final views (floorplan f23): eight partitions in two rows, the 18.36 um spine between them, all layers](runs/ce_top/routed_r19.png)
 
-The design is **not signed off**. Partition run 17 after its ECO and late
-ECO, on the RTL before commit 0bce981, passes 25 groups of its full
-sign-off run; of the rest, routing and electrical failed only on pending
-rows that had nothing left under them (now removed), record on figures of
-an older run, and rtl is open under its 'tool:' row. Partition run 18
-holds the current RTL, with the commit-lock change of commit 0bce981 (a
-partition whose port holds a slot's SOS beat refuses FACTOR_START); it is
-routed with no violation (setup -36.8 ps, hold +3.0 ps at FF), and its ECO
-(setup +0.3 ps and hold +7.5 ps after its full re-route, before its slew
-pass) did not finish. Rebuilt a second time on an empty build folder, run
-18 is routed again with no violation and the same slack (setup -36.8 ps,
-hold +3.0 ps at FF); its ECO (now with an SLVT swap ahead of any second
-route for slew) was stopped in its full re-route, and the ECO, late ECO,
-views and sign-off run are still to come (runs/ce_part/run18.rst). The top's global route (f23) has no overflow
-and meets setup after its repair, misses hold at FF by 6.9 ps on two
-partition outputs, and has no detailed route; both levels still miss clock
-and IR targets that `signoff/pending` lists with their figures.
+The design is **not signed off**. Partition run 19 holds the current
+partition RTL, with the commit-lock mend of commit 0bce981 (a partition
+whose port holds a slot's SOS beat refuses FACTOR_START): routed with no
+violation and repaired by its late ECO (setup +3.1 ps at SS, hold +6.7 ps
+at FF), it has its views, a release (release/ce_part) and a full sign-off
+run that passes 27 groups, with record failed on two figures recorded from
+run 17 (since written again from run 19) and rtl open under its 'tool:'
+row (runs/ce_part/run19.rst; record at commit 7bbb97c, flow of commit
+95d7603): it is the partition's last finished layout and lacks none of the
+mends. The top's three mends (commits 0d8e10e with efdd385, 47c7221 and
+df12d71) are laid out as far as a detailed route that left violations: on
+run 19's final views, floorplan f23's global route has no overflow, setup
+0.0 ps and hold +10.5 ps after its repair, and its detailed route ended
+its rounds with 124 violations, 104 of them shorts at partition pins; that
+database is released in release/ce_top, and the top's ECO, GDS, flat
+timing and sign-off run have not run on it (runs/ce_top/route_r19.rst,
+record at commit 545d86d). **The top's layout is not finished.** Its last
+finished layout, d4 on the earlier floorplan with run 13's partitions
+(records at commits 9d26075 and f4b3aac), lacks all four mends and fails
+its sign-off run. Both levels still miss clock and IR
+targets that `signoff/pending` lists with their figures.
 
 The figures below come from the runs that each row names; the commit of each
 run is in the run table (runs/runs.csv, runs/README.rst). This README was
-last brought up to date on the commit that adds the record of partition run
-18's second rebuild.
+last brought up to date on the commit that adds the records of partition
+run 19 and of the top's route on its views.
 
 What is closed: the RTL at full size passes the testbench and the mutant bar
 at both levels, and three lanes meet their slot time; the partition on the
-RTL before commit 0bce981 (run 17 after its ECOs) passes slack in every mode and corner,
-clocks, DRC, LVS, IR, the gate-level runs and mutants, and every measured
-item of routing and electrical; the partition's size passes the
-corrected 192,000 cells and 108,000 placed cells, and both die areas pass
-their goals. On the reworked top floorplan with its 18.36 um spine, the
-spine passes its cut rule at every column and global route has no
-overflow (f23). What is open: the partition's record and
-'tool:' rtl items and its tree (269.7 ps against 230), the top (no detailed
-route on this floorplan; the routed d4 on the earlier floorplan fails
-routing, DRC, LVS, timing, clocks and IR), the clock budgets at both levels,
-the top's shift IR share and the fixed-point accuracy from 15 dB on the
-workload's load.
+current RTL (run 19 after its late ECO) passes slack in every mode and
+corner, clocks, DRC, LVS, routing, electrical, IR, the gate-level runs and
+mutants in its full sign-off run; the partition's size passes the
+corrected 192,000 cells and the placed-cell check at 112,464 (at most
+118,800), and both die areas pass their goals. On the reworked top
+floorplan with its 18.36 um spine, the spine passes its cut rule at every
+column and global route has no overflow. What is open: the partition's
+'tool:' rtl item and its tree (270.9 ps against 230), the top (no finished layout on this floorplan; the routed d4 on the earlier floorplan fails routing, DRC, LVS, timing, clocks and IR),
+the clock budgets at both levels, the top's shift IR share and the
+fixed-point accuracy from 15 dB on the workload's load.
 
-The design is about 880,000 placed cells (eight partitions of about 108,000
-and a top of about 14,000) against the requirements' estimate of about
+The design is about 938,000 placed cells (eight partitions of 112,464 in
+run 19 and a top of 38,024 after its tree in f23) against the requirements' estimate of about
 206,000: at `LANES = 2`, the smallest count that meets 40,000 cycles, the
 filter engines, the inverter and the despreader have datapaths of their own
 beside the lanes (doc/specification.rst, Sizes). The specification is in
@@ -67,28 +69,29 @@ beside the lanes (doc/specification.rst, Sizes). The specification is in
 | Mutants caught, all modules | 26 of 30 | 26 of 30 at ce_top (survivors 3, 5, 21 and 22; tests/cases/README.rst) and 26 of 30 at ce_part, one more equivalent (survivors 18, 19, 21 and 27) | `signoff --only coverage,mutants` on the RTL of commit 73f67e0 (1,421 s at -j 4 for ce_top, 1,172 s at -j 3 for ce_part) |
 | Coverage, lines and branches | 90% | ce_top 99.31% and 97.95%, ce_part 99.21% and 98.24% | `signoff --only coverage` on the RTL of commit 73f67e0 |
 | Fixed-point loss against float MMSE, 0 to 35 dB | 1 dB | workload's load (16 users two per pilot, four interferers, three-path channels): 7.05 dB at 15 dB, 6.05 dB at 20 dB, 7.42, 7.20 and 8.54 dB at 25, 30 and 35 dB, with pivot clamps (ERR_PIVOT) in about 2% of slots from 15 dB, under 1 dB only up to 10 dB; one user per pilot 10.54 dB and one user alone 3.05 dB at 35 dB (missed) | `python3 model/accuracy.py workload --jobs 3`, doc/accuracy.rst |
-| Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 107,124 placed, 4,386 of them hold buffers (run 17 after its late ECO, the RTL before commit 0bce981); sign-off's size group passes with 103,938 synthesized | `scripts/check_cells.py`, runs/ce_part/run17_eco.rst |
+| Partition cells | about 108,000 placed (corrected at RTL freeze from 24,000; 192,000 in the limits) | 112,464 placed, 9,289 of them hold buffers (run 19 after its late ECO; at most 118,800 in the check); sign-off's size group passes with 104,170 synthesized | `scripts/check_cells.py`, runs/ce_part/run19.rst |
 | Partition setup WNS at placement, SS, every mode | -51 ps or better | +21.2 ps (func, capture, mbist), +3,690.7 ps (shift) | runs/ce_part/timing_rework.rst, run 4 |
 | Partition setup WNS after the clock tree, SS | -51 ps or better | +4.9 ps after the tree, +13.1 ps after global route (func, capture, mbist) | runs/ce_part/route.rst, run 11 |
 | Partition hold after the clock tree, FF | 0 ps or better | +5.8 ps after the tree, +8.6 ps after global route | runs/ce_part/route.rst, run 11 |
-| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | run 17 (current RTL) after its ECO and late ECO, sign-off: setup +3.1 ps at SS, hold +4.0 ps at FF, every mode and corner (shift setup +3,627.3 ps); as routed -50.6 ps, after the ECO -6.3 ps; run 15 after its second ECO (earlier RTL): +4.8 and +5.2 ps | runs/ce_part/run17_eco.rst, runs/ce_part/run17.rst, runs/ce_part/signoff_r15.rst |
+| Partition after detailed route, extracted | 0 ps setup at SS, 0 ps hold at FF | run 19 (current RTL) after its late ECO (8 Vt swaps), sign-off: setup +3.067 ps, hold +6.702 ps, every mode and corner (shift setup +3,664.4 ps at SS, hold +7.2 ps at FF); as routed -38.0 ps setup | runs/ce_part/run19.rst, runs/ce_part/signoff_r19.txt |
 | Partition utilization | 52% | 49.9% of a 211.2 x 177.1 um core | `scripts/check_floorplan.py` |
-| Partition clock, pin to flop, SS | 230 ps (budget since RTL freeze) | run 17 after its late ECO, without the wide trunk rule: 269.7 ps latest, 198.1 ps earliest, 230.3 ps mean; run 15 after its second ECO, with the rule: 269.6 ps (missed) | runs/ce_part/run17_eco.rst, runs/ce_part/run15.rst |
-| SLVT share | 32% | 20.5% of the partition's cells (run 17 after its late ECO; 19.6% in run 15 after its second ECO) | `scripts/check_cells.py` |
+| Partition clock, pin to flop, SS | 230 ps (budget since RTL freeze) | run 19 after its late ECO: 270.9 ps latest, 199.1 ps earliest, 230.0 ps mean; run 15 after its second ECO, with a wide trunk rule: 269.6 ps (missed) | runs/ce_part/run19.rst, runs/ce_part/run15.rst |
+| SLVT share | 32% | 20.3% of the partition's cells (run 19 after its late ECO) | `scripts/check_cells.py` |
 | Scan chains, partition | 8, balanced within 5% | 8 of 1,934 to 1,935 flops | `make part-scan`, run 9 |
 | Scan chains, top | 16 through the partitions, a lockup latch at every phase crossing | 16 of 8,052 to 8,053 flops, 66 latches (the last of each chain a DHLx1), traced again after the tree | doc/scan.rst, `make top-scan`, run c13 |
-| Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,462 flops, no mismatch, on run 17 after its late ECO (Verilator, 472 s; runs 13 to 15 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s); no run on a top of the reworked floorplan | `scripts/scan_sim.py`, tests/scan/README.rst |
-| Top setup WNS at placement, SS | -51 ps or better | +11.11 ps in func (run f23, the core reset through relays, run 17's views after its ECOs, placement parasitics); on the global route's parasitics f23 reads -71.7 ps before its repair and 0.0 ps after it, with the tree extracted (hold -6.9 ps at FF) | flow log 3_5_place_dp, runs/ce_top/floorplan_f23.rst |
+| Scan shift simulation | every chain loaded, captured, unloaded | partition: 3 patterns through 8 chains of 15,462 flops, no mismatch, on run 19 after its late ECO (Verilator, 389 s; runs 13 to 17 passed too); top: one pattern through 16 chains of 128,662 flops, no mismatch, on the routed top d4 with run 13's routed partition netlists (Verilator, 2,685 s); no run on a top of the reworked floorplan | `scripts/scan_sim.py`, tests/scan/README.rst |
+| Top setup WNS at placement, SS | -51 ps or better | +2.97 ps in func on partition run 19's final views (f23, runs/ce_top/route_r19.rst; global route -48.5 ps before its repair, 0.0 ps after it, hold +10.5 ps at FF); +11.11 ps in func (run f23, the core reset through relays, run 17's views after its ECOs, placement parasitics); on the global route's parasitics f23 reads -71.7 ps before its repair and 0.0 ps after it, with the tree extracted (hold -6.9 ps at FF) | flow log 3_5_place_dp, runs/ce_top/route_r19.rst, runs/ce_top/floorplan_f23.rst |
 | core_clk insertion to any flop, SS | 595 ps | 747.9 ps to the latest flop at global route f23, with the partition pins at 411.1 to 421.4 ps (f22: 752.8 ps, pins 409.9 to 417.7 ps); 649.5 ps in the estimate of c16 on the earlier floorplan (missed) | `make top-clocks`, runs/ce_top/floorplan_f23.rst |
 | core_clk skew over all flops | 100 ps | 201.0 ps at global route f23 (f22: 207.1 ps); 227.9 ps in c16 on the earlier floorplan, leaving out the test clock controller's five core_clk registers, which are clocked ahead of the partition pins on purpose (missed) | `make top-clocks`, runs/ce_top/floorplan_f23.rst, runs/ce_top/floorplan_f13.rst |
 | Flat timing across the hierarchy, SS and FF, every mode | 0 ps setup and hold | routed top d4 with run 13's partitions, SS: setup -596.0 ps (func, mbist), -595.6 ps (capture), -93.7 ps (shift); hold -184.9, -197.1 and -1,619.2 ps (shift); FF: setup -171.0 ps (func, mbist), -174.2 ps (capture), 0.0 ps (shift), hold -265.5, -263.2 and -1,283.3 ps (shift) (missed); core_clk over 128,577 flops at SS: insertion 1,251.8 ps, skew 430.0 ps | `make flat-timing`, runs/ce_top/signoff_d4.rst |
 | Reset: control outputs known, test_clk stopped | none unknown | none unknown, both levels (synthesized netlists) | `scripts/reset_sim.py` |
-| IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail, 3% in sum | partition's final database (run 17 after its late ECO), sign-off: 0.183%; own scenarios with gate-level activity: func 0.248% VDD and 0.245% VSS, shift 0.126% and 0.106% with the activity of a gate-level scan load; top f7 (placed, no tree): func 2.075% and 2.166% (sum 2.411%), shift 2.964% to 3.226%, over the top's share, and the sum up to 3.332% (missed) | runs/ir_scenarios.rst, runs/ir/drop_maps.rst |
-| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition, run 17 after its late ECO: SIGNOFF FAIL with 25 groups passing (DRC, LVS, slack, clocks, IR, gate-level runs, mutants among them); routing and electrical failed only on their pending rows, which had nothing left under them and are removed, record on two figures of an older run in runs/signoff.csv, and rtl is open ('tool:'); top d4: SIGNOFF FAIL, 15 groups pass, routing (7,325 markers), DRC (1,981), LVS (167 shorts) and levels fail, ten groups open under their rows | runs/ce_part/run17_eco.rst, runs/ce_top/signoff_d4.rst |
+| IR drop, partition share 0.5%, top share 2.5% | 0.5% and 2.5% per rail, 3% in sum | partition's final database (run 19 after its late ECO), sign-off: 0.173% VDD, 0.166% VSS; own scenarios with gate-level activity: func 0.248% VDD and 0.245% VSS, shift 0.126% and 0.106% with the activity of a gate-level scan load; top f7 (placed, no tree): func 2.075% and 2.166% (sum 2.411%), shift 2.964% to 3.226%, over the top's share, and the sum up to 3.332% (missed) | runs/ir_scenarios.rst, runs/ir/drop_maps.rst |
+| Routing, DRC, LVS, full sign-off run | see doc/specification.rst | partition, run 19 after its late ECO: SIGNOFF FAIL with 27 groups passing (routing, DRC, LVS, electrical, slack, clocks, IR, gate-level runs, mutants among them), record failed on two figures recorded from run 17 (cell area, wire length; written again from run 19 since), rtl open ('tool:'); top d4 (RTL without the four mends): SIGNOFF FAIL, 15 groups pass, routing (7,325 markers), DRC (1,981), LVS (167 shorts) and levels fail, ten groups open under their rows | runs/ce_part/run19.rst, runs/ce_part/signoff_r19.txt, runs/ce_top/signoff_d4.rst |
 
-Figures of the top's runs rest on partition views written from the
-partition's database after its clock tree, with placement parasitics and the
-SRAMs' typical-only views, so they are estimates.
+Figures of the top's runs before its route on partition run 19
+(runs/ce_top/route_r19.rst) rest on partition views of earlier partition
+databases, and every partition view rests on the SRAMs' typical-only views,
+so paths through the SRAMs are estimates.
 
 ## Test command
 
@@ -148,7 +151,7 @@ partition's, and `make signoff` runs every level through these, the
 project's own checks and `signoff run` at both levels. The partition's
 detailed route took 54 minutes on twelve threads in run 19 (2 h 15 min on
 a slower machine of the same kind) and peaks near 40 GB, so it must run with nothing beside it but jobs of a few GB: beside a
-CI run it was ended by the out-of-memory killer. The top's detailed route took about four hours on eight threads (run d4) and now runs twelve.
+CI run it was ended by the out-of-memory killer. The top's detailed route took 1 h 28 min on twelve threads on run 19's views (d4: about four hours on eight).
 
 ## Tools
 
@@ -190,8 +193,8 @@ names it. The changes since:
 | 0bce981 | a partition whose port holds a slot's SOS beat refuses FACTOR_START with ERR_ACCESS, so that beat is never held through a factorization after the commit lock opened (`rtl/part/ce_pilot_in.sv`, `rtl/part/ce_config.sv`) | bench run `commit` (FACTOR swept across a partition's acceptance of its SOS beat) |
 | 73f67e0 | the top's core reset through a relay per column and the south strip, then copies beside their logic; `pil_tready` falls after the second core_clk edge of a reset (was the first) | no test fails before it; global route f22 missed setup by 135.0 ps on the reset copies (runs/ce_top/floorplan_f18.rst) |
 
-Partition run 18 (runs/ce_part/run18.rst) holds every partition change; its first build and its second rebuild reached a routed database before the ECO, not signed off; run 17's signed-off database (runs/ce_part/run17_eco.rst) holds all but 0bce981's. The top holds its changes only as far as global route (runs/ce_top/floorplan_f23.rst), on run 17's views.
-The partition's die is 216.864 x 181.440 um (39,348 um2, run 18) and the
+Partition run 19 (runs/ce_part/run19.rst) holds every partition change in a routed, repaired database with its views, its release and a full sign-off run. The top holds its changes as far as a detailed route with 124 violations left, on run 19's views (runs/ce_top/route_r19.rst); the last finished top layout, d4 (runs/ce_top/route_d4.rst), holds none of the four mends (0d8e10e with efdd385, 47c7221, df12d71 and the partition's 0bce981).
+The partition's die is 216.864 x 181.440 um (39,348 um2, run 19) and the
 top's 926.640 x 463.320 um (429,331 um2).
 
 ## Open items
@@ -199,29 +202,32 @@ top's 926.640 x 463.320 um (429,331 um2).
 Every miss stands in `signoff/pending` with its figure; the review cases of
 the rework and their status are in doc/design_review.rst. The main ones:
 
-* Partition run 18 on the current RTL is routed (runs/ce_part/run18.rst);
-  its ECO has not yet ended in any session (stopped in its slew pass in the
-  first build, in its full re-route in the second rebuild) and runs again
-  with `make part-final`, then the views and the full sign-off run, and the
-  top takes its views next.
-* Partition run 17 after its ECO and late ECO (the RTL before commit
-  0bce981) passes its full sign-off run in every group but record, whose two stale
-  figures have since been written with `--record`, and rtl, open under its
-  'tool:' row (the group alone passes 7 of 7 on the same database); routing and electrical failed
-  only on pending rows that had nothing left under them, and those rows are
-  gone (runs/ce_part/run17_eco.rst). Its hold at FF is +4.0 ps, less than
-  the 4 to 6 ps by which flat timing has read a block's hold worse than the
-  block alone; run 18's ECO repairs hold to an 8 ps margin.
-* The top has no detailed route on this floorplan. Its global route f23
-  (the core reset through relays, setup and hold repaired on the route's
-  parasitics) has no overflow and meets setup, and misses hold at FF by
-  6.9 ps on two partition outputs on the extracted tree; on run 18's
-  routed views it misses hold at FF by 12.0 ps, on paths not yet read
-  (runs/ce_top/floorplan_f23.rst).
-* The clocks: the partition's tree reads 269.7 ps against 230 (run 17 after
-  its ECOs); the top's partition pins read 411.1 to 421.4 ps against the
-  330 ps share, the latest flop 747.9 ps and the skew 201.0 ps at global
-  route f23.
+* The top has no finished layout that holds the mends. On partition run
+  19's final views its global route (f23) has no overflow and meets setup
+  and hold after its repair, with 16 endpoints at lockup latches inside
+  the repair's 10 ps setup margin; its detailed route (twelve threads, at
+  most five rounds) took 1 h 28 min and left 124 violations, 104 of them
+  shorts between top nets and the partitions' obstructions beside their
+  pins (runs/ce_top/route_r19.rst). That routed database is released
+  (release/ce_top) and restores with the same facts and extraction, but no
+  ECO, GDS, flat timing or top sign-off run holds the mends yet. The steps
+  that follow: `make part-restore`, `make top-synth top-gds
+  TOP_ROUTED=top-restore`, `make flat-timing` and `signoff run
+  signoff/ce_top.toml` (or `make signoff`, which takes both releases). The
+  top's ECO (flow/ce_top/eco.tcl) has run only on the kit's gcd design.
+* Partition run 19's full sign-off run (runs/ce_part/run19.rst) failed
+  record on two figures recorded from run 17, which `signoff run
+  signoff/ce_part.toml --only placement,routing --record` has since written
+  from run 19, and has rtl open under its 'tool:' row. Its hold at FF is
+  +6.7 ps, against the 4 to 6 ps by which flat timing has read a block's
+  hold worse than the block alone; no flat timing of the new top has run.
+* The global route's 40 ps setup margin did not hold in run 19: the route
+  read 83 ps worse at SS on the filter engine 0 to lane 0 paths, and the
+  late ECO's eight Vt swaps closed them to +3.1 ps.
+* The clocks: the partition's tree reads 270.9 ps against 230 (run 19);
+  the top's partition pins read 411.1 to 421.4 ps against the 330 ps
+  share, the latest flop 747.9 ps and the skew 201.0 ps at global route
+  f23 (on run 17's views; not measured on run 19's).
 * The top's shift IR share (2.964% to 3.226% against 2.5%).
 * The fixed-point accuracy, which misses 1 dB from 15 dB on the workload's
   load (7.05 dB at 15 dB, pivot clamps in
