@@ -67,7 +67,20 @@ end-of-line spacing fault; by layer M6 44, M5 30, M4 20, M2 18, M3 11, M7 1.
 Fill and the final report followed (6_final.odb, its SPEF and DEF), and
 build/ce_top/routed.odb is the routed database. Its layout is
 runs/ce_top/routed_r19.png (flow/ce_top/picture.tcl, all layers, 0.75 um
-a pixel). Its timing on the extracted route has not been read.
+a pixel).
+
+Timing of the routed database in func on its extracted SPEF (flow/common/tree_timing.tcl run on its own on build/ce_top/routed.odb,
+build/ce_top/reports/route/func.csv)::
+
+    func,slow,-7.6,-8.1,-15.5,-115.5
+    func,fast,0.0,0.0,-40.5,-2286.8
+
+Setup misses by 7.6 ps at SS from the spine input's ``read_pointer_q`` to
+spine stage 0's ``entry_q[238]``. Hold misses by 40.5 ps at FF, the worst
+from partition 3's estimate outputs to column 3's merge stage
+(``out_data[0]``, and more of that stage up to -32 ps), and on the core
+reset's column relay (-35.4 ps); these are the top ECO's hold repair. The
+other modes were not timed.
 
 Release
 -------
