@@ -109,4 +109,4 @@ ce_top,f23 r18,f23's flow on partition run 18's routed views,groute,0.0,0.0,-12.
 ce_part,r19,"run 18's RTL on commit 95d7603's flow: repair margins at global route (40 ps setup, 15 ps hold, 15% slew)",groute,+45.0,,+13.2,3651.8,+8.0,0,,,112464,ce_part/run19.rst,7bbb97c,"Placement +17.9 ps; tree 286.2 ps at global route; 4,997 hold buffers at global route.",
 ce_part,r19 routed,"detailed route, fill and GDS of run 19, twelve threads",droute,-38.0,-141.5,+6.7,3664.4,+7.2,,0,,112464,ce_part/run19.rst,7bbb97c,"Detailed route 53 min 47 s at 40.4 GB; tree 270.9 ps; worst path filter engine 0 queue_read to lane 0 operand.",overflow: detailed route
 ce_part,r19 final,"late ECO on the routed database (8 Vt swaps), views, release and a full sign-off run",signoff,+3.1,,+6.7,3664.4,+7.2,,0,,112464,ce_part/run19.rst,7bbb97c,"27 groups pass; record failed on two figures recorded from run 17; rtl open ('tool:').",overflow: detailed route
-ce_top,f23 r19,"f23's flow on partition run 19's final views, the top RTL with its three mends; detailed route twelve threads, five rounds",droute,,,,,,0,124,,,ce_top/route_r19.rst,545d86d,"Placement +2.97 ps; global route setup -48.5 ps before repair, 0.0 ps after, hold +10.5 ps; detailed route 1 h 28 min, 104 of 124 violations shorts at partition pins; released; no ECO, GDS or sign-off yet.","setup, hold: the routed top's timing has not been read"
+ce_top,f23 r19,"f23's flow on partition run 19's final views, the top RTL with its three mends; detailed route twelve threads, five rounds",droute,-7.6,-8.1,-40.5,,,0,124,,,ce_top/route_r19.rst,73082d2,"Placement +2.97 ps; global route setup -48.5 ps before repair, 0.0 ps after, hold +10.5 ps; detailed route 1 h 28 min, 104 of 124 violations shorts at partition pins; func only; released; no ECO, GDS or sign-off yet.",

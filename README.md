@@ -208,7 +208,10 @@ the rework and their status are in doc/design_review.rst. The main ones:
   the repair's 10 ps setup margin; its detailed route (twelve threads, at
   most five rounds) took 1 h 28 min and left 124 violations, 104 of them
   shorts between top nets and the partitions' obstructions beside their
-  pins (runs/ce_top/route_r19.rst). That routed database is released
+  pins (runs/ce_top/route_r19.rst); in func on its extracted SPEF it
+  misses setup by 7.6 ps at SS and hold by 40.5 ps at FF (partition 3's
+  estimate outputs into column 3's merge stage), which the top's ECO is
+  to repair. That routed database is released
   (release/ce_top) and restores with the same facts and extraction, but no
   ECO, GDS, flat timing or top sign-off run holds the mends yet. The steps
   that follow: `make part-restore`, `make top-synth top-gds
