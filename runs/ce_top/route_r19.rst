@@ -94,10 +94,35 @@ folder, the same partition views) passed its checks: the same facts, and
 equals the route's but for the date line, and it wrote the route stage's
 stamp.
 
+ECO
+---
+
+``make top-eco`` (flow/ce_top/eco.tcl, before this only run on the kit's
+gcd design) started on the routed database and stopped after 10 minutes,
+before its route, with no database (runs/ce_top/eco_r19.txt)::
+
+    routed   slow  setup WNS    -7.6 ps  hold WNS   -15.5 ps  slew violations 882
+    routed   fast  setup WNS     0.0 ps  hold WNS   -40.5 ps  slew violations 298
+    slew     404 drivers within 10.0 ps of the limit, 393 sized
+    hold     fast  setup WNS     0.0 ps  hold WNS   -28.6 ps  slew violations 289
+    cells    added 815, resized 396
+    route    wires removed from 0 nets
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Three faults of the script on the real top show here, none yet mended:
+its unrouting found no net among the 1,211 edited cells' nets ("wires
+removed from 0 nets"), so the edited cells would keep their old wires; its
+incremental global route runs without ``-allow_congestion`` and stops on
+the congestion that the top's own global route is allowed to leave
+(flow/common/groute.tcl with ``GROUTE_ALLOW_CONGESTION = 1``); and its hold
+repair at FF left -28.6 ps of the -40.5 ps, with 504 slew violations at SS
+after its slew sizing (882 before). The routed database also has 882 pins
+over their slew limit at SS, which the global route, with repair_design
+left out at the top, never repaired.
+
 Not done
 --------
 
-The top's ECO (``make top-eco``, flow/ce_top/eco.tcl, which has run only on
-the kit's gcd design), its GDS, flat timing across the hierarchy and the
-top's full sign-off run have not run on this route; the 124 violations are
-left to the ECO's incremental detailed route or to more rounds.
+The top's GDS, flat timing across the hierarchy and the top's full
+sign-off run have not run on this route; the 124 route violations are left
+to the ECO's incremental detailed route or to more rounds.
