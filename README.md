@@ -145,8 +145,9 @@ ECO and GDS on the restored one.
 the partition's final views (build/ce_part/views) throughout. `make
 top-eco` repairs the routed top by script (slew, setup and hold at FF, with
 only the edited nets routed again, flow/ce_top/eco.tcl); its database
-(build/ce_top/final.odb) is the top's final one, and it has run only on the
-kit's gcd design so far. `make top-gds` adds the GDS with the routed
+(build/ce_top/final.odb) is the top's final one. It has run through only
+on the kit's gcd design; on the routed top of run 19's views it stops
+before its route (runs/ce_top/route_r19.rst). `make top-gds` adds the GDS with the routed
 partition's, and `make signoff` runs every level through these, the
 project's own checks and `signoff run` at both levels. The partition's
 detailed route took 54 minutes on twelve threads in run 19 (2 h 15 min on
@@ -210,14 +211,18 @@ the rework and their status are in doc/design_review.rst. The main ones:
   shorts between top nets and the partitions' obstructions beside their
   pins (runs/ce_top/route_r19.rst); in func on its extracted SPEF it
   misses setup by 7.6 ps at SS and hold by 40.5 ps at FF (partition 3's
-  estimate outputs into column 3's merge stage), which the top's ECO is
-  to repair. That routed database is released
+  estimate outputs into column 3's merge stage), with 882 pins over their
+  slew limit at SS. The top's ECO (flow/ce_top/eco.tcl) stopped on it
+  before its route: its unrouting found none of the edited cells' nets, and
+  its incremental global route, which does not allow congestion, stopped
+  with GRT-0116 (runs/ce_top/eco_r19.txt); both faults of the script are
+  still to mend. That routed database is released
   (release/ce_top) and restores with the same facts and extraction, but no
   ECO, GDS, flat timing or top sign-off run holds the mends yet. The steps
   that follow: `make part-restore`, `make top-synth top-gds
   TOP_ROUTED=top-restore`, `make flat-timing` and `signoff run
-  signoff/ce_top.toml` (or `make signoff`, which takes both releases). The
-  top's ECO (flow/ce_top/eco.tcl) has run only on the kit's gcd design.
+  signoff/ce_top.toml` (or `make signoff`, which takes both releases),
+  once the ECO runs through.
 * Partition run 19's full sign-off run (runs/ce_part/run19.rst) failed
   record on two figures recorded from run 17, which `signoff run
   signoff/ce_part.toml --only placement,routing --record` has since written
