@@ -110,3 +110,4 @@ ce_part,r19,"run 18's RTL on commit 95d7603's flow: repair margins at global rou
 ce_part,r19 routed,"detailed route, fill and GDS of run 19, twelve threads",droute,-38.0,-141.5,+6.7,3664.4,+7.2,,0,,112464,ce_part/run19.rst,7bbb97c,"Detailed route 53 min 47 s at 40.4 GB; tree 270.9 ps; worst path filter engine 0 queue_read to lane 0 operand.",overflow: detailed route
 ce_part,r19 final,"late ECO on the routed database (8 Vt swaps), views, release and a full sign-off run",signoff,+3.1,,+6.7,3664.4,+7.2,,0,,112464,ce_part/run19.rst,7bbb97c,"27 groups pass; record failed on two figures recorded from run 17; rtl open ('tool:').",overflow: detailed route
 ce_top,f23 r19,"f23's flow on partition run 19's final views, the top RTL with its three mends; detailed route twelve threads, five rounds",droute,-7.6,-8.1,-40.5,,,0,124,,,ce_top/route_r19.rst,73082d2,"Placement +2.97 ps; global route setup -48.5 ps before repair, 0.0 ps after, hold +10.5 ps; detailed route 1 h 28 min, 104 of 124 violations shorts at partition pins; func only; released; no ECO, GDS or sign-off yet.",
+ce_top,f23 r19 eco,"make top-eco on the routed top of run 19's views; stopped before its route",eco,0.0,,-28.6,,,,,,,ce_top/route_r19.rst,d2a46fe,"Figures are the ECO's estimates after its edits (815 cells added, 396 resized); unrouting found 0 nets; incremental global route stopped with GRT-0116; no database.","drc: the ECO stopped before its route"
